@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by reviewers who had no part in writing it. They worked concrete cases
+through it and reported each fault with a case that fails. Rows R1 to R14
+are those findings. Rows S1 to S3 are later cases on block closing, entry
+reuse and the NCO phase, settled in the specification.
+
+Testbench runs are named by their ``+test=`` plusarg. "Covered by" means
+that the named test or run checks the case in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - The replica banks were never cleared. Block 0 added its bins to
+       unwritten words, and block 2 without replicas subtracted block 0's
+       sum. The first window after reset read the unwritten older half of
+       the overlap RAM.
+     - high
+     - Each bank has an empty flag, set when INV has read it. The first
+       REP into an empty bank writes without adding, and INV of a block
+       without replicas reads zero. The first window after a core reset
+       waits for 256 samples.
+     - Covered by the banks run and the core_reset run.
+   * - R2
+     - With segments ordered by entry (entry 0 for blocks 10 to 12, then
+       entry 1), segment (0, 12) needs bank A, which holds block 10 until
+       INV(10), which waits for segment (1, 10) queued behind it. The
+       block deadlocks.
+     - high
+     - Block-major segment order is an upstream rule of the interface,
+       and a waiting segment of a later block closes the open block.
+     - Covered by the ordering run.
+   * - R3
+     - Keeping window samples 128 to 255 meets the wrap of the circular
+       delay. At half a sample of delay the residual at sample 255 is
+       about −12 dB.
+     - medium
+     - Samples 64 to 191 are kept and 64 are discarded at each end, which
+       gives −43 dB at half a sample. Sample 64 leaves the inverse pass at
+       position 2, so the latency is unchanged.
+     - Covered by the residual study (``model/residual_study.py``) and the
+       span run at t = 64.
+   * - R4
+     - A pause in a replica segment stalls the whole engine. Block b's
+       drain freezes behind REP(b + 1), the framer's skid fills, and a
+       segment that never ends holds the block until reset.
+     - high
+     - Segments must arrive without pauses. A pause stalls the pass with
+       exact data but voids the throughput and latency figures. A pause
+       longer than ``PAUSE_LIMIT`` completes the pass with zeros, drops
+       the rest of the segment, retires the entry and is counted.
+     - Covered by the pause run.
+   * - R5
+     - The kit's RAM models OR each write into the old word and drive X
+       when not enabled. A bank word holding 5 and updated to 8 stores 13,
+       and table reloads merge.
+     - medium
+     - The project models all six macro types itself, which
+       overwrite and give read data only in the cycle after a read. The
+       sign-off configuration names them.
+     - Covered by the tables run.
+   * - R6
+     - Nothing checked that a bank was free. With ``out_tready`` low,
+       INV(b + 2) overwrote block b's unsent samples, and a late segment of
+       block b landed after RX(b + 2) and REP(b + 2) had reused its banks.
+     - high
+     - RX(b) and the first REP(b) wait until INV(b − 2) has read the banks,
+       and INV(b) waits until block b − 2's last cleaned sample has left.
+       A segment after its block's close meets a retired entry and is
+       dropped. A close at the completion of window b + 2, first added for
+       this case, was later removed (S1).
+     - Covered by the banks run and the ordering run.
+   * - R7
+     - With only the entry number in TUSER, a lost segment or a segment
+       ahead of its descriptor shifts each later segment of that packet by
+       one block.
+     - high
+     - No block tag is added, because it would change the customer's
+       interface. The upstream rules are documented, a detected miss
+       retires the entry and drops its later segments, and each such event
+       is counted.
+     - Covered by the ordering run.
+   * - R8
+     - A configuration reset during a waiting table write let the core
+       acknowledge the stale access later, so the next access was
+       acknowledged unwritten or written in a wrong cycle.
+     - medium
+     - The core captures an access when it sees the request and drops it
+       unacknowledged if the request falls first. After a configuration
+       reset the master waits for the acknowledge to be low.
+     - Covered by the cfg_reset run and the core_reset run.
+   * - R9
+     - A bank column of 84 + 42 = 126 um in a core about 130 um high leaves
+       a row band of 4 to 7 um, under the 14 um rule.
+     - medium
+     - Replica banks lie flush with the north edge and received banks
+       flush with the south edge, with a hard placement blockage between.
+     - Checked by the floorplan check script and by the sign-off
+       placement check.
+   * - R10
+     - At 15 and 16 entries the ramp reads the delay table 255 + P cycles
+       after its pass was granted, so a write timed by an RX or INV grant
+       meets a ramp read and corrupts one bin.
+     - medium
+     - A delay-table write waits for a cycle with no replica bin at the
+       ramp input, and a quarter-wave write for a cycle in which the
+       rotator reads nothing.
+     - Covered by the tables run.
+   * - R11
+     - The locked ceiling of 100,000 cells lets synthesis hold three times
+       the 50,000-cell estimate.
+     - medium
+     - No change. 50,000 is the customer's estimate, not a limit. The cell
+       count is reported against it, and ``REPLICA_ENTRIES`` is set to
+       come nearest to it.
+     - Recorded with the first synthesis cell count in runs/.
+   * - R12
+     - At 16 entries block b's latency depends on REP(b + 1, 0) arriving
+       without a pause.
+     - low
+     - No change beyond R4. 14 entries are planned, and more stand only if
+       the workload and latency runs show them.
+     - Covered by the workload run and the latency run at the chosen
+       entry count.
+   * - R13
+     - An RVT clock tree gives about 380 ps of insertion against the
+       planned 300 ps.
+     - low
+     - LVT clock buffers and an insertion target of 350 ps.
+     - Measured in the clock tree report in runs/.
+   * - R14
+     - The south pin count was given as 105.
+     - low
+     - Corrected to 104.
+     - Set by the pin placement script.
+   * - S1
+     - During a burst on ``rx_``, a close at the completion of window
+       b + 2 would close block b early and retire replicas that are on
+       time.
+     - high
+     - There is no window rule. A block closes only when each entry of its
+       set has delivered, when the segment waiting on ``rep_`` belongs to
+       a later block, or at ``BLOCK_TIMEOUT`` (9,216 core cycles by default)
+       counted from its RX grant.
+       Until then ``rx_tready`` holds back further samples.
+     - Covered by the burst run.
+   * - S2
+     - A reused entry loses the first block of its new packet when the new
+       descriptor waits behind the old packet's last segment until after
+       the new block's RX grant.
+     - medium
+     - Upstream rules: descriptors come in order of first block, and an
+       entry is reused only for a packet whose first block is at least
+       three after the previous packet's last block. Blocks close in
+       order, so the old entry is free before RX of the new first block.
+     - Covered by the burst run, which reuses an entry at last + 3.
+   * - S3
+     - A late packet's NCO phase could lose the blocks whose segments were
+       dropped.
+     - medium
+     - The stored phase advances by 128 samples' worth for each segment of
+       the entry, used or dropped, so the phase for block b is always
+       phase0 + (b − first) · 128 · D.
+     - Covered by the span run, which checks the residual against an
+       independently generated signal as well as bit-exactness.
+
+One risk was raised without a failing case. At the 35% SLVT ceiling,
+leakage at SS and 100 C would approach the idle power allowance, so the
+idle limit rather than the SLVT ceiling bounds SLVT use. The idle power
+figure from the workload run's idle window checks it.

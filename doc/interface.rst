@@ -1,0 +1,515 @@
+Replica subtractor interface
+============================
+
+``replica_subtractor`` has three input streams and one output stream on
+the core clock, a register port on a configuration clock of its own, and
+scan ports. Its one parameter, ``REPLICA_ENTRIES``, sets the number of
+replica table entries (10 to 16, default 14). The values that the block
+computes and the schedule behind them are given in the specification,
+sections Formats and arithmetic and Schedule. This document gives what you
+see at the ports and registers.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 6 10 7 54
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - Core clock, 904 ps.
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - south
+     - Core reset, active low, asynchronous.
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - south
+     - Configuration clock, 10 ns, asynchronous to ``clk``.
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - south
+     - Configuration reset, active low, asynchronous.
+   * - ``rx_tdata``
+     - in
+     - 32
+     - ``clk``
+     - west
+     - Received sample {Q, I}.
+   * - ``rx_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Received sample valid.
+   * - ``rx_tready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - Received sample taken when high with ``rx_tvalid``.
+   * - ``rep_tdata``
+     - in
+     - 32
+     - ``clk``
+     - west
+     - Replica sample {Q, I}.
+   * - ``rep_tuser``
+     - in
+     - 4
+     - ``clk``
+     - west
+     - Entry number of the segment.
+   * - ``rep_tlast``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Last beat of a segment.
+   * - ``rep_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Replica beat valid.
+   * - ``rep_tready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - Replica beat taken when high with ``rep_tvalid``.
+   * - ``desc_data``
+     - in
+     - 96
+     - ``clk``
+     - west
+     - Descriptor, laid out as in section Descriptors.
+   * - ``desc_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Descriptor valid.
+   * - ``desc_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - Descriptor accepted when high with ``desc_valid``.
+   * - ``out_tdata``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - Cleaned sample {Q, I}.
+   * - ``out_tlast``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Last sample (window sample 191) of a block.
+   * - ``out_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Cleaned sample valid.
+   * - ``out_tready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - Downstream ready.
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - south
+     - Access request, a level held until ``cfg_ack`` rises.
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``cfg_clk``
+     - south
+     - High for a write, low for a read.
+   * - ``cfg_addr``
+     - in
+     - 16
+     - ``cfg_clk``
+     - south
+     - Word address.
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - south
+     - Write data.
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - south
+     - Access performed.
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - south
+     - Read data, valid while ``cfg_ack`` is high after a read.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - Scan shift enable and test enable of the clock gates. Hold it
+       low in functional operation.
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - south
+     - Scan chain inputs, unused in functional operation.
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - south
+     - Scan chain outputs. They are low in the RTL, where the chains are
+       not yet stitched.
+
+A sample word has I in bits 15:0 and Q in bits 31:16, both two's
+complement. Each port is registered inside the block.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets below are the external delays relative to the port's clock in
+the functional mode. Each input is driven by a ``BUFx4_ASAP7_75t_R`` and
+each output drives 5 fF.
+
+=====================================  ===========  ============
+Ports                                  Input delay  Output delay
+=====================================  ===========  ============
+``rx_``                                360 ps       405 ps
+``rep_``, ``desc_``                    450 ps       405 ps
+``out_``                               450 ps       405 ps
+``cfg_`` (on ``cfg_clk``)              4 ns         4 ns
+scan ports, in the scan shift mode     1.5 ns       1.5 ns
+=====================================  ===========  ============
+
+Streams
+-------
+
+Received samples
+~~~~~~~~~~~~~~~~
+
+A sample is taken in each cycle with ``rx_tvalid`` and ``rx_tready`` high.
+The nominal rate is one sample per 36 cycles, and faster bursts, up to
+one sample per cycle, are accepted while the framer's skid buffer has
+room. ``rx_tready`` falls when the skid buffer, at least 16 samples deep,
+is full. This happens when a window waits for its banks, for example under
+output backpressure, or when a burst outruns the FFT. The first sample
+after a core reset is sample 0.
+
+Replica segments
+~~~~~~~~~~~~~~~~
+
+A beat is taken in each cycle with ``rep_tvalid`` and ``rep_tready`` high.
+A segment is the beats up to and including the beat with ``rep_tlast``.
+The block reads the entry number from ``rep_tuser`` with the first beat,
+and you hold ``rep_tuser`` constant over the segment.
+
+``rep_tready`` stays low while the first beat of a segment waits for its
+pass. Once the pass has taken the first beat, ``rep_tready`` stays high up
+to TLAST and the block expects one beat per cycle. A cycle without a beat
+in that time is a pause. The beats of a dropped segment are taken as they
+come, up to TLAST.
+
+Cleaned samples
+~~~~~~~~~~~~~~~
+
+``out_tdata`` carries window samples 64 to 191 of each block in order,
+block after block, with ``out_tlast`` on sample 191. The first block after
+a core reset is block 0, and the specification, section Windows and
+blocks, relates window samples to received samples. The stream follows AXI4-Stream, so ``out_tdata`` and
+``out_tlast`` hold while ``out_tvalid`` is high and ``out_tready`` low.
+``out_tvalid`` can fall between samples of a block. You can hold
+``out_tready`` low for any time, and no sample is lost or repeated.
+
+Descriptors
+-----------
+
+A descriptor is accepted in a cycle with ``desc_valid`` and ``desc_ready``
+high. It is accepted only when its entry is free. For a busy entry
+``desc_ready`` stays low until the entry frees, and descriptors are
+accepted one at a time in the order offered. A descriptor whose entry
+number is not below ``REPLICA_ENTRIES`` is accepted and discarded, and
+counted in ``DESC_REJECTED``.
+
+=======  ===========  ==================  ===========================================
+Bits     Field        Format              Meaning
+=======  ===========  ==================  ===========================================
+3:0      ``entry``    unsigned 4 bits     table entry, 0 to 15
+15:4     ``first``    unsigned 12 bits    first block of the packet
+27:16    ``last``     unsigned 12 bits    last block of the packet
+45:28    ``doppler``  signed 18 bits      D, in 2\ :sup:`−24` turn per sample
+63:46    ``phase``    unsigned 18 bits    initial phase, in 2\ :sup:`−18` turn
+75:64    ``gain_i``   signed 12 bits      real part of the gain, Q10 (1.0 = 1024)
+87:76    ``gain_q``   signed 12 bits      imaginary part of the gain, Q10
+95:88    ``delay``    signed 8 bits       t, in 1/128 sample
+=======  ===========  ==================  ===========================================
+
+An entry frees when the segment for its last block has been taken, used or
+dropped, or when it is retired. The STATUS register shows which entries are
+valid.
+
+Upstream rules
+--------------
+
+``rep_tuser`` carries only the entry number, and the block gives each
+segment its block from the entry's count of segments, so the entry's n-th
+segment is for block first + n. The sender of ``rep_`` and ``desc_`` must
+therefore keep these rules:
+
+1. Send a packet's descriptor before its first segment, and send
+   descriptors in order of first block.
+2. Have the descriptor accepted before the RX pass of its first block is
+   granted, or that block's segment is dropped as late. Acceptance before
+   window ``first`` is complete is enough (STATUS shows the window being
+   filled).
+3. Reuse an entry number only for a packet whose first block is at least
+   three blocks after the previous packet's last block.
+4. Send segments in block-major order. All segments for block b come
+   before any segment for block b + 1, and entries may come in any order
+   within a block. A valid entry sends one segment for each block from
+   first to last.
+5. Send each segment as 256 beats without a pause from the first beat to
+   TLAST.
+
+The block does not hang when a rule is broken. It drops or retires what it
+cannot place, counts each event, and goes on. The specification, section
+Error handling, lists the events.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``cfg_clk``:
+
+1. You set ``cfg_we``, ``cfg_addr`` and, for a write, ``cfg_wdata``, and
+   raise ``cfg_req``. You hold them stable until ``cfg_ack`` rises.
+2. The block performs the access and raises ``cfg_ack``. For a read,
+   ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+3. You drop ``cfg_req``.
+4. The block drops ``cfg_ack``. You raise the next request only after
+   ``cfg_ack`` has fallen.
+
+If ``cfg_req`` falls before the access has been performed, the access is
+dropped and not acknowledged. An access takes a few cycles of each clock
+for the crossing. A table write also waits for a cycle in which the
+datapath does not read that table, which can take up to one block period
+(4,608 core cycles) at full load, and longer while a pause stalls the
+engine. It is acknowledged after the write.
+
+Reset rules:
+
+* While the core is in reset, a request waits unacknowledged, and it is
+  performed once the core has left reset.
+* A configuration reset drives ``cfg_ack`` low and leaves the core
+  running. After it, raise no request until you see ``cfg_ack`` low.
+
+Registers
+---------
+
+Addresses are word addresses, one 32-bit register each. Bits not listed
+read as 0 and ignore writes. Writes to read-only registers are ignored.
+Other addresses read as 0 and ignore writes, and every access is
+acknowledged. A core reset restores the reset values, and the tables keep
+their contents. The tables are undefined after power-up, so load both
+before the first descriptor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 16 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ``ID``
+     - read
+     - 0x5253_01\ *nn*
+     - Bits 31:16 hold 0x5253, bits 15:8 the version 0x01, and bits 7:0
+       ``REPLICA_ENTRIES`` (0x0E at 14).
+   * - 0x0001
+     - ``BLOCK_TIMEOUT``
+     - read, write
+     - 9,216
+     - Bits 15:0. Core cycles from the RX grant of a block to its forced
+       close.
+   * - 0x0002
+     - ``PAUSE_LIMIT``
+     - read, write
+     - 64
+     - Bits 15:0. Longest pause inside a segment, in core cycles.
+   * - 0x0003
+     - ``STATUS``
+     - read
+     - 0
+     - Bits 11:0 hold the number of the window being filled, which is the
+       count of completed windows modulo 4,096. Bit 16 + e is set while
+       entry e is valid.
+   * - 0x0010
+     - ``SEG_UNKNOWN``
+     - read, clear
+     - 0
+     - Segments of a free or out-of-range entry.
+   * - 0x0011
+     - ``SEG_LATE``
+     - read, clear
+     - 0
+     - Segments dropped because the entry was not in the block's set.
+   * - 0x0012
+     - ``RETIRED``
+     - read, clear
+     - 0
+     - Entries retired at a block close or after a pause.
+   * - 0x0013
+     - ``SEG_LENGTH``
+     - read, clear
+     - 0
+     - Used segments of other than 256 beats.
+   * - 0x0014
+     - ``PAUSES``
+     - read, clear
+     - 0
+     - Pauses longer than ``PAUSE_LIMIT``.
+   * - 0x0015
+     - ``DESC_REJECTED``
+     - read, clear
+     - 0
+     - Descriptors with an entry number not below ``REPLICA_ENTRIES``.
+   * - 0x0016
+     - ``BLOCKS_OUT``
+     - read, clear
+     - 0
+     - Blocks whose last sample has left on ``out_``.
+   * - 0x0017
+     - ``BLOCK_TIMEOUTS``
+     - read, clear
+     - 0
+     - Blocks closed by their timeout.
+   * - 0x0100 to 0x01FF
+     - quarter-wave table
+     - write
+     - kept
+     - Word i = address − 0x0100 holds C[i] in bits 15:0 and S[i] in bits
+       31:16. Reads return 0.
+   * - 0x0200 to 0x02FF
+     - delay table
+     - write
+     - kept
+     - Word i = address − 0x0200, laid out as the quarter-wave table.
+       Reads return 0.
+
+The counters are 16 bits wide in bits 15:0, stop at 0xFFFF, and a write of
+any value clears them. They and the control registers live in the core
+domain.
+
+Resets
+------
+
+The two resets and their effects on the core are described in the
+specification, section Clocks and resets. At the ports:
+
+* While ``rst_n`` is low, and for the synchronizer's latency after it
+  rises, ``rx_tready``, ``rep_tready``, ``desc_ready`` and ``out_tvalid``
+  are low. A transfer offered in the first cycle after the reset ends is
+  accepted once the port is ready.
+* A block that the core reset cuts off ends without ``out_tlast``, and the
+  stream continues with block 0 of the new numbering.
+* The table is empty after a core reset, so the rest of a segment that was
+  in progress is dropped and counted in ``SEG_UNKNOWN``. Send the
+  descriptors again before new segments.
+* ``cfg_rst_n`` leaves the streams running.
+
+Where requests meet
+-------------------
+
+Where two requests meet on one address or resource, the outcome is fixed
+unless the table says that the order is free. Where it is free, any of the
+outcomes named can occur.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Table write and pass reads of the same table
+     - The write waits for a cycle in which the datapath reads nothing
+       from that table. A pass that reads the word before the write uses
+       the old value, and one that reads it after uses the new value.
+       Which passes in flight see the new value is free. For a defined
+       result, write values that are already loaded, or change a table
+       only while no REP pass is in flight (for example with an empty
+       replica table).
+   * - Descriptor for a busy entry
+     - ``desc_ready`` stays low until the entry frees, and descriptors
+       behind it wait. The descriptor then enters the table.
+   * - Descriptor accepted near the RX grant of its first block
+     - Accepted before the grant, the entry joins that block's set.
+       Accepted in the same cycle, the order is free, and the first
+       segment is used or dropped as late. Accepted after, the first
+       segment is dropped as late and the later blocks are used.
+   * - Two segments for one block, from different entries
+     - They are accumulated in the order in which they arrive. The sum is
+       the same in either order unless a 24-bit sum saturates, in which
+       case the arrival order decides.
+   * - Second segment of one entry for one block
+     - An entry has one segment per block. The block takes a repeated
+       segment as the entry's segment for its next block, and the
+       waiting segment closes the open block.
+   * - Segment for a block that has closed
+     - If the entry was in the block's set, it was retired at the close,
+       so the segment is dropped and counted in ``SEG_UNKNOWN``. If the
+       entry joined after the block's RX grant, the segment is dropped as
+       late.
+   * - Output backpressure and the next blocks
+     - INV(b) waits until the last sample of block b − 2 has been read
+       out, and RX(b) waits for INV(b − 2). ``rx_tready`` then falls and
+       segments wait. Blocks leave complete and in order, without loss or
+       repeat.
+   * - Register access and core reset
+     - A request that the core has not seen when the reset is asserted is
+       performed after the reset. For an access that the core performed
+       just before the reset the order is free: it is acknowledged before
+       the reset, or performed again after it. It is acknowledged once. A
+       written control register then holds either its reset value or the
+       written value.
+   * - Table write and configuration reset
+     - The order is free. The write is performed once or dropped, and it
+       is not acknowledged after the reset.
+   * - Counter event and a write that clears the counter in one cycle
+     - The order is free. The counter reads 0 or 1 afterwards.
+   * - Write to ``BLOCK_TIMEOUT`` or ``PAUSE_LIMIT`` while a block is open
+       or a segment is in progress
+     - Which value applies to that block or segment is free. Later blocks
+       and segments use the new value.

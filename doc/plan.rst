@@ -1,0 +1,858 @@
+Replica subtractor specification
+================================
+
+The replica subtractor removes already-decoded packets from the received
+signal of one 30.72 Msps carrier group, so that the next demodulator
+iteration sees only the residual. It runs on a core clock of 1,105.92 MHz
+(904 ps), which is 36 times the sample rate, and it is hardened flat on
+ASAP7 as the single level ``replica_subtractor``.
+
+Received samples are processed in windows of 256 that advance by 128. For
+each window the block transforms the received samples, transforms each
+replica segment that touches the window, delays and accumulates the replica
+spectra, and subtracts the sum from the received spectrum. An inverse
+transform returns the window, and its middle 128 samples leave as cleaned
+samples. One 256-point FFT carries all of these passes.
+
+Figures marked as estimates rest on the planning sizes or on the
+typical-only SRAM views. The first synthesis, the first placement and the
+sign-off runs replace them, and runs/ records the measured values.
+
+Design
+------
+
+Units and data flow
+~~~~~~~~~~~~~~~~~~~
+
+Data flows from the input ports on the west edge through the FFT to the
+banks and the output on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 45 15
+
+   * - Unit
+     - Module
+     - Function
+     - Memories
+   * - Input framer
+     - ``input_framer``
+     - Takes ``rx_`` samples into a skid buffer and the overlap RAM. When
+       128 new samples are in, it requests a received pass that reads the
+       256-sample window, oldest first.
+     - overlap
+   * - Replica rotator
+     - ``replica_rotator``
+     - Takes one ``rep_`` segment per pass and multiplies each sample by
+       the entry's complex gain and by the NCO phasor from the
+       quarter-wave table.
+     - quarter-wave
+   * - Replica table and scheduler
+     - ``replica_table``, ``pass_scheduler``
+     - Holds the entries loaded from ``desc_``, tracks blocks and banks,
+       and grants the FFT one pass per frame.
+     - flops
+   * - Shared FFT
+     - ``fft256``
+     - Radix-2\ :sup:`2` single-delay-feedback pipeline, one sample per
+       cycle, natural order in and bit-reversed order out. Twiddle
+       multipliers follow stages 2, 4 and 6.
+     - delays 128, 64 and 32
+   * - Delay ramp
+     - ``delay_ramp``
+     - Multiplies each replica bin by a phase ramp from the delay table.
+     - delay table
+   * - Accumulate and subtract
+     - ``spectrum_accumulator``, ``spectrum_subtractor``
+     - Accumulates replica bins in the bank of their block, and feeds the
+       difference of received and replica spectra into the inverse pass.
+     - replica banks A, B
+   * - Received store and output
+     - ``spectrum_store``, ``output_stream``
+     - Stores the received spectrum, then the kept samples of the inverse
+       pass, and streams them on ``out_``.
+     - received banks A, B
+   * - Register port
+     - ``register_port``, ``control_registers``
+     - Request and acknowledge port on ``cfg_clk``, crossed into the core,
+       where the control and status registers are. It loads the two
+       lookup tables.
+     - none
+
+Each SRAM is instantiated inside an ``sram_*`` wrapper, each clock gate
+inside ``clock_gate``, each synchronizer inside ``sync_cell`` and each
+reset synchronizer inside ``reset_sync``. Each module is in a file of its
+own.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 8 46
+
+   * - Memory
+     - Macro
+     - Ports
+     - Word
+   * - overlap
+     - ``fakeram7_256x32``
+     - 1RW
+     - one received sample
+   * - quarter-wave table
+     - ``fakeram7_256x32``
+     - 1RW
+     - cosine in bits 15:0, sine in bits 31:16
+   * - delay table
+     - ``fakeram7_256x32``
+     - 1RW
+     - as the quarter-wave table
+   * - FFT delay 128
+     - ``fakeregfile_128x64``
+     - 1R1W
+     - one sample in bits 31:0
+   * - FFT delay 64
+     - ``fakeregfile_64x64``
+     - 1R1W
+     - one sample in bits 31:0
+   * - FFT delay 32
+     - ``fakeregfile_32x46``
+     - 1R1W
+     - one sample in bits 31:0
+   * - replica banks A and B
+     - ``fakeram_256x128``
+     - 1RW
+     - bins k and k + 128, 24-bit I and Q each, in words 0 to 127
+   * - received banks A and B
+     - ``fakeram_256x64``
+     - 1RW
+     - bins k and k + 128 in words 0 to 127, cleaned samples 64 to 191
+       in words 128 to 255
+
+Bank A serves even blocks and bank B odd ones. The FFT delivers bins k and
+k + 128 in consecutive cycles, so a replica bank word is read in one cycle
+and written back in the next, and one bin per cycle is sustained on a
+single port. The FFT delay macros never read and write one address in the
+same cycle, because the read pointer leads the write pointer and the read
+register completes the delay. Unused word bits are written as zero and
+never read.
+
+The kit's RAM models OR each write into the old word and drive X when not
+enabled, so the project has its own models of all six macro types in
+``sim/macros``. They overwrite, and read data is valid only in the cycle
+after a read, which is the cycle in which the design captures it. All SRAM
+timing rests on typical-only views with a 10% derate, so any timing
+figure that involves a macro is an estimate.
+
+Pass sequence
+~~~~~~~~~~~~~
+
+A block b is processed in three kinds of pass of 256 cycles each:
+
+* RX(b) transforms received window b and stores its spectrum R\ :sub:`b`.
+* REP(b, e) transforms the segment of entry e for block b, applies the
+  delay ramp and accumulates the result into A\ :sub:`b`. There is one
+  REP pass for each entry in the replica set of b.
+* INV(b) transforms R\ :sub:`b` − A\ :sub:`b` back to the time domain and
+  stores the kept samples 64 to 191.
+
+RX and REP are forward transforms. INV uses the same forward FFT with I and
+Q exchanged at its input and output, which gives the inverse transform.
+Both directions are scaled by 1/16, so the round trip has unit gain.
+
+Formats and arithmetic
+----------------------
+
+Results are bit-exact to the reference model, which follows this section.
+
+Samples
+~~~~~~~
+
+A complex sample is a 32-bit word {Q[15:0], I[15:0]} with I in bits
+15:0 and Q in bits 31:16, both two's complement. This holds for
+``rx_tdata``, ``rep_tdata``, ``out_tdata`` and all internal samples. The
+channelizer's 12-bit samples arrive sign-extended, and the block uses all
+16 bits as given.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All arithmetic is exact integer arithmetic with these primitives:
+
+``rhe(x, s)``
+   x / 2\ :sup:`s` rounded to nearest with ties to even. With
+   q = x >> s (arithmetic shift, so floor) and r = x − q·2\ :sup:`s`, the
+   result is q + 1 when r > 2\ :sup:`s−1`, or when r = 2\ :sup:`s−1` and q
+   is odd, and q otherwise. ``rhe(x, 0)`` is x.
+
+``sext24(x)``
+   x sign-extended to 24 bits.
+
+``sat(x, w)``
+   x clamped to −2\ :sup:`w−1` .. 2\ :sup:`w−1` − 1. ``sat16`` and
+   ``sat24`` are the 16-bit and 24-bit forms.
+
+``neg(x)``
+   ``sat16(−x)``, so ``neg(−32768)`` is 32767.
+
+``cmul(a, b, s)``
+   The complex product re = a\ :sub:`re`\ b\ :sub:`re` −
+   a\ :sub:`im`\ b\ :sub:`im`, im = a\ :sub:`re`\ b\ :sub:`im` +
+   a\ :sub:`im`\ b\ :sub:`re`, computed exactly, after which each part is
+   ``sat16(rhe(part, s))``.
+
+``swap(x)``
+   I and Q exchanged.
+
+Windows and blocks
+~~~~~~~~~~~~~~~~~~
+
+Received samples are numbered from 0 after each core reset. Window b holds
+samples 128b to 128b + 255, so the first window needs 256 samples. Block
+numbers are a 12-bit count of windows since the core reset and are
+compared modulo 4,096. An entry covers block b when
+(b − first) mod 4096 ≤ (last − first) mod 4096.
+
+Block b outputs window samples 64 to 191, which are received samples
+128b + 64 to 128b + 191. Samples 0 to 63 after a reset are not output,
+and each later sample is output once.
+
+Rotator and NCO
+~~~~~~~~~~~~~~~
+
+The descriptor fields (phase, D, gain and delay t) are laid out in the
+interface, section Descriptors. The NCO phase is 24 bits. For the segment
+of block b of an entry,
+
+   φ\ :sub:`b` = (phase << 6) + ((b − first) mod 4096) · 128 · sext24(D)
+   mod 2\ :sup:`24`
+
+   φ\ :sub:`n` = φ\ :sub:`b` + n · sext24(D) mod 2\ :sup:`24`, for
+   n = 0 to 255.
+
+The entry keeps its phase and adds 128·D for each of its segments, used or
+dropped, which gives the same φ\ :sub:`b`. The NCO runs 256 samples per
+segment but advances by 128 between blocks, because windows overlap by
+half.
+
+The phasor index is q = rhe(φ\ :sub:`n`, 14) mod 1024, with φ\ :sub:`n`
+unsigned. Word i of the quarter-wave table holds C[i] in bits 15:0 and
+S[i] in bits 31:16. For q = 256h + i the phasor w is
+
+=====  ==============  ==============
+h      w re            w im
+=====  ==============  ==============
+0      C[i]            S[i]
+1      neg(S[i])       C[i]
+2      neg(C[i])       neg(S[i])
+3      S[i]            neg(C[i])
+=====  ==============  ==============
+
+You normally load C[i] = round(32767 cos(2πi/1024)) and
+S[i] = round(32767 sin(2πi/1024)), but the block uses whatever is loaded.
+The rotated sample is y = cmul(cmul(x, g, 10), w, 15), with
+g = gain_i + j·gain_q, and y enters the FFT at position n.
+
+FFT
+~~~
+
+The transform acts on a vector x of 256 positions. It has four radix-4
+blocks j = 1 to 4 with sizes M = 256, 64, 16 and 4. Block j works on each
+sub-vector of M positions that starts at a multiple o of M, in four steps:
+
+1. First butterfly (stage 2j − 1). For n = 0 to M/2 − 1, with
+   a = x[o + n] and b = x[o + n + M/2], x[o + n] becomes rhe(a + b, 1)
+   and x[o + n + M/2] becomes rhe(a − b, 1), per component. The result
+   always fits in 16 bits.
+2. Multiplication by −j. Each position o + p with p = 3M/4 to M − 1
+   changes from (re, im) to (im, neg(re)).
+3. Second butterfly (stage 2j). For h = 0 and M/2 and n = 0 to M/4 − 1,
+   with a = x[o + h + n] and b = x[o + h + n + M/4], x[o + h + n] becomes
+   sat16(a + b) and x[o + h + n + M/4] becomes sat16(a − b).
+4. Twiddle, in blocks 1 to 3 only. Position o + k1·M/2 + k2·M/4 + n3, with
+   k1 and k2 in {0, 1} and n3 = 0 to M/4 − 1, is multiplied by W\ :sup:`e`
+   with e = n3 · (k1 + 2·k2) · 256/M, using cmul(., W\ :sup:`e`, 15). For
+   e = 0 the sample passes unchanged.
+
+The twiddles are W\ :sup:`e` = TW_RE[e] + j·TW_IM[e] with
+TW_RE[e] = round(32767 cos(2πe/256)) and
+TW_IM[e] = round(−32767 sin(2πe/256)). No ties occur. After block 4,
+position p holds bin k = bitrev8(p), and the transform equals the DFT
+divided by 16, apart from rounding.
+
+The FFT takes one sample per cycle in natural order and delivers output
+positions 0 to 255 in order. Input position n enters at frame position n,
+and output position p leaves 255 + P + p cycles after input position 0.
+P counts the pipeline registers beyond the feedback delays and is at most
+30. The frame counter advances with the engine clock, a pass always starts
+at frame position 0, and a frame without a pass carries zeros so that
+earlier passes drain.
+
+Delay ramp and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A REP pass leaves bin Y[k] at position p, with k = bitrev8(p). The ramp
+uses the signed bin index k\ :sub:`s` = k for k < 128 and k − 256
+otherwise, and the phase index P\ :sub:`k` = rhe(−k\ :sub:`s` · t, 5) mod
+1024. The phasor w comes from the delay table by the quadrant rule of the
+rotator, and the delayed bin is Y′[k] = cmul(Y[k], w, 15). The index is
+computed from k and not from the position, because bins leave in
+bit-reversed order. You load the delay table with the same values as the
+quarter-wave table. The ramp multiplies by exp(−j2πk\ :sub:`s`\ τ/256)
+with τ = t/128 samples.
+
+For each component, the first REP pass of block b writes
+A\ :sub:`b`\ [k] = sext24(Y′[k]), and each later REP pass of block b
+writes sat24(A\ :sub:`b`\ [k] + Y′[k]). Each bank has an empty flag that is
+set when INV has read the bank, so the first REP pass into an empty bank
+writes without adding, and INV of a block without replicas reads zero.
+
+Inverse pass and kept samples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+INV(b) feeds x[k] = swap(D\ :sub:`b`\ [k]) for k = 0 to 255 in natural bin
+order, where D\ :sub:`b`\ [k] = sat16(R\ :sub:`b`\ [k] − A\ :sub:`b`\ [k])
+per component and A\ :sub:`b` = 0 for a block without replicas. The swap
+of the FFT output at position p is cleaned window sample n = bitrev8(p).
+Samples 64 to 191 are stored and output in order. Sample 64 leaves at
+position 2, so the kept samples cost no latency.
+
+The ramp delays a replica circularly within its window, while the received
+signal is delayed linearly. The difference gathers at both ends of the
+window, which is why the middle half is kept. The study script measures
+this with the integer arithmetic above (rotator at unit gain and zero
+phase, both forward passes, ramp, subtraction and inverse pass), for one
+replica that equals the received signal apart from its delay. The test
+signal is complex Gaussian noise at 400 rms per component in 12-bit
+samples, flat to 0.35 of the sample rate with a raised-cosine edge that
+reaches zero at 0.45. It is generated as periodic records of 8,192 samples
+and delayed without error in the frequency domain, and 128 windows are averaged.
+You run it with::
+
+   python3 model/residual_study.py
+
+It finishes in under a second and gives these residual powers relative to
+the received power (dB). The worst column is the worst single window
+position, and the floating-point column is the circular ramp applied
+without rounding to the unquantized signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - t
+     - Delay (samples)
+     - 64..191 mean
+     - 64..191 worst
+     - 64..191 floating point
+     - 128..255 mean
+     - 128..255 worst
+   * - 0
+     - 0
+     - exact
+     - exact
+     - exact
+     - exact
+     - exact
+   * - 8
+     - 0.0625
+     - −45.6
+     - −44.7
+     - −60.6
+     - −40.6
+     - −23.2
+   * - 16
+     - 0.125
+     - −45.0
+     - −44.1
+     - −54.7
+     - −36.1
+     - −17.9
+   * - 24
+     - 0.1875
+     - −44.7
+     - −43.5
+     - −51.5
+     - −33.5
+     - −15.2
+   * - 32
+     - 0.25
+     - −44.6
+     - −43.5
+     - −49.4
+     - −31.9
+     - −13.5
+   * - 40
+     - 0.3125
+     - −43.7
+     - −42.4
+     - −48.0
+     - −30.8
+     - −12.5
+   * - 48
+     - 0.375
+     - −43.3
+     - −41.9
+     - −47.1
+     - −30.1
+     - −12.1
+   * - 56
+     - 0.4375
+     - −43.0
+     - −41.8
+     - −46.6
+     - −29.9
+     - −11.9
+   * - 64
+     - 0.5
+     - −43.4
+     - −42.0
+     - −46.4
+     - −30.0
+     - −12.1
+
+At t = 0 the residual is zero, because both passes see the same integer
+samples. For other delays the kept samples sit near −45 dB, a floor that
+the FFT's rounding sets: each forward pass adds about 1.5 LSB rms to bins
+of about 566 rms. The circular error alone stays below that floor up to
+about 0.4 sample. Keeping samples 128 to 255 instead would cost 13 dB at
+half a sample, and the worst position (sample 255) would reach −12 dB. The
+level depends on the signal, and a spectrum that reaches closer to half
+the sample rate raises the circular error.
+
+Schedule
+--------
+
+Grants
+~~~~~~
+
+The FFT runs one pass per frame of 256 engine cycles. At each frame start
+the scheduler grants one pass, with priority RX, then INV, then REP:
+
+* RX(b) needs window b complete and the banks of parity b free, which
+  means INV(b − 2) has read them.
+* INV(b) needs block b closed, R\ :sub:`b` stored, every REP(b)
+  accumulated, and the last cleaned sample of block b − 2 read out of the
+  received bank.
+* REP(b, e) needs RX(b) granted and the segment waiting on ``rep_``.
+
+Output backpressure therefore reaches ``rx_tready`` and does not overwrite
+unsent samples. A replica segment must arrive without pauses. A pause
+stalls the whole engine, clock gate included, so the data stays exact, but
+the passes in flight are delayed and the throughput and latency figures no
+longer hold.
+
+Throughput
+~~~~~~~~~~
+
+A block of 128 samples arrives each 128 × 36 = 4,608 cycles, which is 18
+frames. A block needs one RX pass, one REP pass per entry in its set and
+one INV pass. INV(b) reads bins in natural order and needs all bins of
+the last REP(b) in the bank. The last bin leaves the FFT 255 + P + 255
+cycles after that REP frame starts and reaches the bank about 10 cycles
+later, which is more than two frames. INV(b) can therefore start in the
+third frame after the last REP(b) at the earliest, and the two frames in
+between serve RX(b + 1) and REP(b + 1) when their data is ready.
+
+At full load, with each entry touching each block, the frames divide as
+follows.
+
+=======  ================  =================  ============  ==================================
+Entries  Passes per block  Frames used of 18  Spare frames  Passes of block b + 1 before INV(b)
+=======  ================  =================  ============  ==================================
+14       16                16                 2             none
+15       17                17                 1             RX(b + 1)
+16       18                18                 0             RX(b + 1), REP(b + 1, 0)
+=======  ================  =================  ============  ==================================
+
+In each case INV(b) starts three frames after the last REP(b). At 16
+entries INV(b) waits behind REP(b + 1, 0), so a pause in that segment
+delays block b, and no frame is spare to make up a lost one. 14 entries
+are planned, and more stand only if the workload and latency runs show
+them. The testbench's workload run prints ``FIGURE block_interval_cycles
+N``, the mean interval between ``out_tlast`` beats over at least eight
+blocks in steady state, and N must not exceed 4,608.
+
+The framer's skid buffer holds at least 16 samples. At the nominal rate of
+one sample per 36 cycles, that covers a pass in progress, the 256-cycle RX
+read and a pause of the default limit ((256 + 256 + 64) / 36 = 16).
+
+Latency
+~~~~~~~
+
+Latency runs from the last replica sample of block b (its TLAST accepted)
+to the first cleaned sample of block b on ``out_``, without contention.
+The bound is 900 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 22 20
+
+   * - Stage
+     - Budget (cycles)
+     - Measured
+   * - Rotator
+     - 10
+     - not yet measured
+   * - FFT, replica pass
+     - 255 + P
+     - not yet measured
+   * - Delay ramp and bank write
+     - 10
+     - not yet measured
+   * - Bank read and subtract
+     - 5
+     - not yet measured
+   * - FFT, inverse pass
+     - 255 + P
+     - not yet measured
+   * - First kept sample (n = 64 leaves at position 2) and output register
+     - 5
+     - not yet measured
+   * - Sum of the stages
+     - 540 + 2P
+     - not yet measured
+   * - Wait for the frame of INV(b)
+     - 243 − P
+     - not yet measured
+   * - Total
+     - 783 + P (813 at P = 30)
+     - not yet measured
+
+INV(b) starts at the third frame boundary after the last REP(b) frame,
+which is 523 cycles after the last replica sample whatever P is. The total
+is therefore the rotator, that offset, the inverse pass and the output
+register (10 + 513 + 257 + P + 3). A register added in the rotator, in the
+FFT or on the output path adds one cycle. Registers in the ramp, the bank
+write or the subtract read add nothing as long as the last bin is in the
+bank 5 cycles before the INV frame starts, which holds for P + (added
+registers) up to about 240. The testbench's latency run prints
+``FIGURE latency_cycles N`` and fails above 900. The output streams sample
+n as soon as samples 64 to n are stored, so ``out_tvalid`` can fall
+between samples of a block.
+
+Replica table and block closing
+-------------------------------
+
+The table holds ``REPLICA_ENTRIES`` entries (14 planned, 10 to 16
+accepted). An entry holds a packet's Doppler word, NCO phase, gain, delay,
+first and last block, and a count of the segments it has seen. Its next
+segment is for block first + (segments seen).
+
+* A descriptor is accepted when its entry is free, as the interface,
+  section Descriptors, describes.
+* The replica set of block b is fixed when RX(b) is granted. It contains
+  each valid entry that covers b.
+* A segment of a valid entry for block nb waits (``rep_tready`` low) until
+  RX(nb) has been granted. It is used in REP(nb, e) when the entry is in
+  the set of nb and nb is open. When the entry is not in the set, because
+  its descriptor was accepted after RX(nb), the segment is dropped, and the
+  entry still advances its count and phase.
+* An entry frees when the segment for its last block has been taken, used
+  or dropped, or when it is retired.
+
+Blocks close in block order. Block b closes when the block before it has
+closed and one of these holds:
+
+1. every entry of its set has delivered its segment for b,
+2. the segment waiting on ``rep_`` belongs to a valid entry whose next
+   block is later than b, after which block-major order allows no more
+   segments for b,
+3. ``BLOCK_TIMEOUT`` core cycles have passed since RX(b) was granted.
+
+At the close, each entry of the set that has not delivered is retired and
+freed, so its later segments are dropped as unknown. No rule closes a
+block because later windows arrive. During a burst on ``rx_``, RX(b + 2)
+waits for INV(b) and ``rx_tready`` holds back further samples, so replicas
+that are on time are not retired. The reset value of ``BLOCK_TIMEOUT`` is
+two block periods.
+
+Once a REP pass has taken its first beat, a cycle without a beat stalls
+the engine. A pause longer than ``PAUSE_LIMIT`` cycles ends the segment.
+The pass completes with zeros in place of the missing samples and is
+accumulated, the rest of the segment up to TLAST is dropped, and the entry
+is retired.
+
+A segment is the beats up to and including TLAST. Beats 0 to 255 are used.
+A segment that ends early is completed with zeros, and beats after the
+256th are dropped up to TLAST.
+
+Error handling
+--------------
+
+No error stops the block. Each event below is counted in a status
+counter (the interface, section Registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Event
+     - Action
+     - Counter
+   * - Segment whose entry is free or not below ``REPLICA_ENTRIES``
+     - Dropped up to TLAST.
+     - ``SEG_UNKNOWN``
+   * - Segment of an entry that is not in the set of its block
+     - Dropped up to TLAST. The entry advances.
+     - ``SEG_LATE``
+   * - Entry of the set that has not delivered when its block closes
+     - Retired and freed.
+     - ``RETIRED``
+   * - Block closed by its timeout
+     - Closed, and its missing entries retired.
+     - ``BLOCK_TIMEOUTS``
+   * - Used segment of other than 256 beats
+     - Completed with zeros or cut.
+     - ``SEG_LENGTH``
+   * - Pause longer than ``PAUSE_LIMIT``
+     - Pass completed with zeros, rest dropped, entry retired.
+     - ``PAUSES`` and ``RETIRED``
+   * - Descriptor with an entry number not below ``REPLICA_ENTRIES``
+     - Accepted and discarded.
+     - ``DESC_REJECTED``
+
+A dropped segment counts once, by the reason for the drop, and its length
+is not checked. ``BLOCKS_OUT`` counts blocks whose last sample has left.
+
+Clocks and resets
+-----------------
+
+=============  ============  ==========  ====================================
+Clock          Port          Period      Domain
+=============  ============  ==========  ====================================
+core           ``clk``       0.904 ns    all logic except the register
+                                         port's configuration side
+configuration  ``cfg_clk``   10 ns       register port, asynchronous to
+                                         ``clk``
+=============  ============  ==========  ====================================
+
+The functional mode uses these periods. In the scan shift mode both clocks
+run at 5 ns with ``scan_en`` high. Timing holds at SS, 0.63 V and 100 C
+with 5% OCV, and hold also at FF. Clock uncertainty is 27 ps for setup and
+8 ps for hold.
+
+``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins.
+Each passes through a two-flop ``reset_sync`` of its own and is used as a
+synchronous reset, because the kit's scan flops have no asynchronous
+reset. Hold each reset low for at least eight cycles of its clock, with
+the clock running. Clock-gate enables include the reset, so that gated
+registers see it.
+
+A core reset alone clears the replica table, the scheduler, the blocks in
+flight, the status counters, the output stream and the control registers,
+which return to their reset values. It keeps both lookup tables. Sample
+numbering restarts at 0, so the first window waits for 256 samples and
+samples 0 to 63 are not output. The configuration side keeps running.
+
+A configuration reset alone clears only the configuration side of the
+register port. The core keeps running with its registers, counters and
+tables unchanged. The interface, sections Register port and Where requests
+meet, gives what happens to an access in progress at either reset.
+
+The register port crosses with a four-phase level handshake. The request
+is synchronized into ``clk`` and the acknowledge back into ``cfg_clk``,
+while address, write data, direction and read data are held stable. These
+crossings and the two reset inputs are bounded by a maximum delay of one
+``clk`` period and have no hold check.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+The outline is a rectangle of 1.4:1 at 54% starting utilization, counting
+macros and standard cells against the core area. It is fixed at RTL freeze
+from the measured synthesized area.
+
+===================  =====  =============  =========
+Macro                Count  Size (um)      Area (um²)
+===================  =====  =============  =========
+fakeram7_256x32      3      8.36 × 42.0    1,053
+fakeram_256x128      2      16.72 × 84.0   2,809
+fakeram_256x64       2      16.72 × 42.0   1,404
+fakeregfile_128x64   1      8.36 × 33.6    281
+fakeregfile_64x64    1      8.36 × 28.0    234
+fakeregfile_32x46    1      6.08 × 16.8    102
+Total                10                    5,884
+===================  =====  =============  =========
+
+The macros take about 5,900 um².
+
+The standard cells are estimated at 7,000 um² for about 50,000 cells and
+7,000 flops. The 7,000 scan flops of 0.36 um² take 2,550 um², the 43,000
+other cells about 3,900 um², and placement buffers and the clock tree add
+about 8%. By unit the planned cell counts are FFT 20,000,
+rotator 6,000, table and scheduler 7,000 at 14 entries, delay ramp 4,500,
+accumulate and subtract 5,000, framer and output 3,000, and register port
+and control 3,000. ``REPLICA_ENTRIES`` is set after the first synthesis to
+come nearest 50,000 cells, as far as throughput allows.
+
+The core area is (5,884 + 7,000) / 0.54 = 23,860 um², which gives a core
+of about 182.8 × 130.5 um (483 rows of 0.27 um).
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros are placed from the data flow, west to east. Each macro has its
+pins on its west side in R0, so a macro whose pins must face east is
+mirrored (MY). No macro is turned by 90 degrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Macro
+     - Place
+     - Pins face
+   * - overlap RAM
+     - west third, 16 um from the west edge, flush with the south edge
+     - east (MY), toward the framer and the FFT input
+   * - quarter-wave table
+     - above the overlap RAM in the same column, flush with the north
+       edge
+     - east (MY), toward the rotator
+   * - FFT delays 128, 64, 32
+     - flush with the north edge in stage order from west to east, spread
+       evenly between the west column and bank A
+     - west (R0)
+   * - delay table
+     - flush with the south edge, 18 um west of received bank A, near the
+       ramp
+     - west (R0)
+   * - replica bank A, received bank A
+     - west column of the bank pair, replica bank flush with the north
+       edge, received bank flush with the south edge
+     - east (MY), into the channel
+   * - replica bank B, received bank B
+     - east column, flush with the east edge, placed the same way
+     - west (R0), into the channel
+
+The accumulate, subtract, store and output logic sits in the channel
+between the two bank columns. The inverse pass carries one or two pipeline
+registers on its way from the channel back to the FFT input, within the
+bank read and subtract budget.
+
+The margins follow from two rules. A macro lies flush with an edge or at
+least 14 um from it, and no row band beside a macro is narrower than
+14 um, because such rows get no taps. Rows are also cut 2 um around each
+macro for taps and end caps. The placement therefore keeps 16 um from an
+edge and 18 um between neighbouring macros. A soft halo of 5 um on the pin
+side of each macro leaves room for hold buffers.
+
+* A bank column is 84 + 42 = 126 um high, which leaves a band of 4.5 um
+  between its two banks. A hard placement blockage covers that band, and
+  the rows that cross it are cut.
+* The channel is 30 um wide, which holds 14 um of rows, the two 5 um
+  halos and the 2 um row cut on each side, with 2 um to spare.
+* The bank pair is 16.72 + 30 + 16.72 = 63.4 um wide, so bank A starts
+  about 119 um from the west edge. The FFT delays and the delay table lie
+  between 16 + 8.36 + 18 = 42.4 um and 119.4 − 18 = 101.4 um from the west
+  edge.
+* The three FFT delays are 22.8 um wide together and need two gaps of
+  18 um, so the north edge needs a core of at least 182.6 um. The
+  estimated core of 182.8 um leaves 0.2 um. If the measured cell area
+  gives a narrower core, the arrangement must change before the outline
+  is frozen.
+* The west column leaves 130.5 − 84 = 46.5 um between the overlap RAM and
+  the quarter-wave table for the framer and the rotator.
+
+Pins
+~~~~
+
+=====================================  ======  ====
+Interface                              Edge    Pins
+=====================================  ======  ====
+``rx_``, ``rep_``, ``desc_``           west    171
+``out_``                               east    35
+register port, clocks, resets, scan    south   104
+=====================================  ======  ====
+
+The die is 2.16 um larger than the core on each side, to leave room for
+the pins. West and east pins are on M6, because bank B on the east edge
+blocks M4 there and macros block only M1 to M4. South pins are on M5. The
+171 west pins have 0.76 um each along 130.5 um, which is about 12 tracks
+of M6. Each port is registered at the boundary, and no clock-gate enable
+or engine stall is computed from a port in the same cycle.
+
+Signals are routed on M7 and below. M8 and M9 carry power.
+
+Clock tree
+----------
+
+``clk`` enters at the south edge. Each unit has its clock gate high in the
+tree, next to the root, and at least 90% of flops sit behind a gate. With
+no input and an empty table only the framer's input watch and the register
+port keep a running clock.
+
+The engine clock drives the rotator pipeline, the FFT, the delay ramp, the
+accumulate pipeline and the subtract read pipeline. Its gate stops the
+clock when a REP pass lacks its next beat, and when the engine is idle at
+frame position 0 with nothing in flight and no table write waiting. Each
+engine edge is one step, so the datapath units have no stall inputs. The
+FFT delay macros hang on the FFT's register tree, because their read
+timing depends on where the clock arrives at them. Gate enables are
+computed from registered state only, and each gate takes ``scan_en`` on
+its test enable.
+
+The skew target is 30 ps and the insertion delay must stay under 350 ps,
+which needs LVT clock buffers (an RVT tree was estimated at about 380 ps).
+``cfg_clk`` has a separate small tree.
+
+Power grid
+----------
+
+The grid has rails on M1 and M2 along the rows, straps on M5 and M6 at a
+pitch of 5.4 um and on M7 at 10.8 um, and a mesh on M8 and M9 at 20 um,
+joined by via stacks. M5 straps at 2.7 um also run over each macro and
+join its M4 supply pins. The grid is fed at eight M9 supply points for
+each net, about 40 um apart.
+
+The static drop must stay within 3% of 0.63 V, which is 18.9 mV on each
+rail, measured from the M9 supply points. The ten macros draw 3 mW each,
+30 mW in all. The standard cells at full load are estimated at 13 mW.
+The 7,000 flops and the clock tree take about 7 mW, the logic about 5 mW
+at 20% activity, and leakage about 1 mW. The total of 43 mW is 68 mA, or
+about 8.5 mA per supply point.
+
+============================  ===============
+Level                         Budget (mV)
+============================  ===============
+M7 to M9 and via stacks       4
+M5 and M6 straps              6
+M1 and M2 rails               6
+margin                        2.9
+total                         18.9
+============================  ===============
+
+The static IR analysis checks the total. The split guides the strap
+pitches if the check fails.
+
+Scan
+----
+
+The block has full scan in eight chains. Seven chains are on ``clk`` with
+about 1,000 flops each (estimate), and none is longer than about 1,100.
+One chain is on ``cfg_clk`` and holds the register port's configuration
+side. No chain mixes clocks, so no lockup latches are needed, and no chain
+ends on the first stage of a synchronizer. Each clock gate takes
+``scan_en`` on its test enable, so that the shift clock reaches all
+flops. A load of 1,100 flops at 5 ns takes 5.5 us.
+
+Flops are swapped for scan flops after the floorplan and stitched by
+location after the first global placement. The RTL declares ``scan_in``
+and ``scan_out`` and ties ``scan_out`` low until the chains are stitched.
+Note that the kit's scan flop has only an inverted output, so data inverts
+at each stage of a chain, and the shift simulation predicts the pattern
+from the chain length.
+
+Threshold voltage
+-----------------
+
+LVT is used for most logic and for the clock tree, RVT where timing allows
+and SLVT only on paths that need it, on at most 35% of cells. Idle
+standard-cell power (no input, empty table) must stay under 15% of full
+load at SS and 100 C, where leakage is highest. At the 35% SLVT ceiling,
+leakage alone is estimated at 1.4 mW against an idle allowance near 2 mW,
+so the idle limit, not the SLVT ceiling, bounds SLVT use. SLVT cells are
+swapped back where slack allows after closure.
