@@ -1,0 +1,14 @@
+# Layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach macro {fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(DEF)
+
+# Draw cells and macros without the grid
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Shape Types/Pins" visible true
+save_image -resolution 0.25 $::env(PICTURE)

@@ -1,0 +1,195 @@
+# Floorplan and scan targets
+
+set build $::env(FLOW_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set failures 0
+
+proc pass {text} { puts "check floorplan: ok    $text" }
+proc fail {text} { incr ::failures; puts "check floorplan: FAIL  $text" }
+proc judge {ok text} { if {$ok} { pass $text } else { fail $text } }
+
+# Read the placed design
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach macro {fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $build/3_3_place.def
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+# Apply a deliberately broken case, when one is given
+if {[info exists ::env(CHECK_CASE)]} {
+    puts "check floorplan: applying $::env(CHECK_CASE)"
+    source $::env(CHECK_CASE)
+}
+
+# Take the core as the die less the margin that the west and south rows show, because a DEF gives no core
+# and the rows stop short of the bank column on the east edge.
+set die [$block getDieArea]
+set rows_box [$block getCoreArea]
+set margin_x [expr {[$rows_box xMin] - [$die xMin]}]
+set margin_y [expr {[$rows_box yMin] - [$die yMin]}]
+set left [expr {[$die xMin] + $margin_x}]
+set bottom [expr {[$die yMin] + $margin_y}]
+set right [expr {[$die xMax] - $margin_x}]
+set top [expr {[$die yMax] - $margin_y}]
+set core_width [expr {($right - $left) / $units}]
+set core_height [expr {($top - $bottom) / $units}]
+
+# Outline against the synthesized area
+set synthesized [lindex [split [string trim [exec cat $build/1_synth/area.txt]]] end]
+set start [expr {$synthesized / ($core_width * $core_height)}]
+judge [expr {abs($core_width / $core_height - 1.4) < 0.02}] [format "aspect ratio %.3f (1.4)" [expr {$core_width / $core_height}]]
+judge [expr {abs($start - 0.54) < 0.01}] [format "starting utilization %.1f%% (54%%)" [expr {100 * $start}]]
+
+# Collect macros and blockages
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+judge [expr {[llength $macros] == 10}] "[llength $macros] macros (10)"
+set hard {}
+set soft {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { lappend soft [$blockage getBBox] } else { lappend hard [$blockage getBBox] }
+}
+
+# Macro orientation and edges
+set limit [expr {14.0 * $units}]
+foreach inst $macros {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    judge [expr {$orient in {R0 MY MX R180}}] "$name orientation $orient, never turned 90 degrees"
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top}]
+    judge $inside "$name inside the core"
+    set edges_ok 1
+    foreach distance [list [expr {[$box xMin] - $left}] [expr {$right - [$box xMax]}] [expr {[$box yMin] - $bottom}] [expr {$top - [$box yMax]}]] {
+        if {$distance > 0.3 * $units && $distance < $limit} { set edges_ok 0 }
+    }
+    judge $edges_ok "$name flush with each edge (within the track snap) or 14 um from it"
+
+    # Check the soft halo on the pin side
+    set pin_side [expr {$orient in {MY R180} ? "east" : "west"}]
+    set halo_ok 0
+    foreach halo $soft {
+        if {[$halo yMin] > [$box yMin] || [$halo yMax] < [$box yMax]} continue
+        if {$pin_side eq "east" && [$halo xMin] == [$box xMax] && [$halo xMax] - [$box xMax] >= 5.0 * $units - 1} { set halo_ok 1 }
+        if {$pin_side eq "west" && [$halo xMax] == [$box xMin] && [$box xMin] - [$halo xMin] >= 5.0 * $units - 1} { set halo_ok 1 }
+        if {$pin_side eq "east" && [$box xMax] == $right} { set halo_ok 1 }
+        if {$pin_side eq "west" && [$box xMin] == $left} { set halo_ok 1 }
+    }
+    judge $halo_ok "$name has a 5 um halo on its $pin_side pin side"
+}
+
+# Row bands between macros
+set bands_ok 1
+foreach first $macros {
+    foreach second $macros {
+        if {[$first getId] >= [$second getId]} continue
+        set a [$first getBBox]
+        set b [$second getBBox]
+        set x_gap [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+        set y_gap [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+        if {$x_gap < 0 && $y_gap < 0} {
+            fail "[$first getName] overlaps [$second getName]"
+            set bands_ok 0
+            continue
+        }
+        set gap [expr {$x_gap < 0 ? $y_gap : ($y_gap < 0 ? $x_gap : -1)}]
+        if {$gap < 0 || $gap >= $limit} continue
+
+        # A narrower band must lie under a hard blockage
+        set covered 0
+        foreach blockage $hard {
+            if {$y_gap >= 0 && [$blockage yMin] <= min([$a yMax], [$b yMax]) && [$blockage yMax] >= max([$a yMin], [$b yMin])} { set covered 1 }
+            if {$x_gap >= 0 && [$blockage xMin] <= min([$a xMax], [$b xMax]) && [$blockage xMax] >= max([$a xMin], [$b xMin])} { set covered 1 }
+        }
+        if {!$covered} {
+            fail [format "band of %.2f um between %s and %s" [expr {$gap / $units}] [$first getName] [$second getName]]
+            set bands_ok 0
+        }
+    }
+}
+judge $bands_ok "no open row band under 14 um beside a macro"
+
+# Pin sides and layers
+set sides_ok 1
+set layers_ok 1
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set expected [expr {[regexp {^(rx_|rep_|desc_)} $name] ? "west" : ([regexp {^out_} $name] ? "east" : "south")}]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set die [$block getDieArea]
+            set side [expr {[$box xMin] <= [$die xMin] ? "west" : ([$box xMax] >= [$die xMax] ? "east" : ([$box yMin] <= [$die yMin] ? "south" : "north"))}]
+            if {$side ne $expected} { set sides_ok 0; puts "check floorplan: $name on the $side edge" }
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$level > 7} { set layers_ok 0; puts "check floorplan: $name on [[$box getTechLayer] getName]" }
+        }
+    }
+}
+judge $sides_ok "pins west (rx_, rep_, desc_), east (out_), south (the rest)"
+judge $layers_ok "signal pins on M7 and below"
+
+# Routing layers in the flow's settings
+set layer_setting_ok 1
+foreach script {flow/cts.tcl flow/route.tcl} {
+    set text [exec cat $script]
+    foreach {match layer} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+M\d+-M(\d+)} $text] {
+        if {$layer > 7} { set layer_setting_ok 0 }
+    }
+}
+judge $layer_setting_ok "routing layers of the flow end at M7"
+
+# Scan flops and their inputs
+set plain 0
+set open_scan 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master]} { incr plain }
+    if {[string match SDFH* $master] && [[$inst findITerm SI] getNet] eq "NULL"} { incr open_scan }
+}
+judge [expr {$plain == 0}] "$plain flops without scan"
+judge [expr {$open_scan == 0}] "$open_scan scan inputs unconnected"
+
+# Chains
+set chains [split [string trim [exec cat $build/scan_chains.txt]] \n]
+judge [expr {[llength $chains] == 8}] "[llength $chains] chains (8)"
+set clocks {}
+foreach chain $chains {
+    set words [split $chain]
+    lassign $words - index clock length
+    lappend clocks $clock
+    set members [lrange $words 4 end]
+    judge [expr {$length <= 1100}] "chain $index on $clock, $length flops (1,100 at most)"
+    judge [expr {![string match *first_stage* [lindex $members end]]}] "chain $index ends on [lindex $members end], no synchroniser's first stage"
+}
+judge [expr {[llength [lsearch -all $clocks clk]] == 7 && [llength [lsearch -all $clocks cfg_clk]] == 1}] "seven chains on clk and one on cfg_clk"
+
+# Scan enable tree
+set worst 0
+foreach net [$block getNets] {
+    set fanout [llength [$net getITerms]]
+    if {[string match *scan_en* [$net getName]] && $fanout > $worst} { set worst $fanout }
+}
+judge [expr {$worst <= 33}] "scan enable buffered, largest net $worst pins"
+
+# Placement utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } elseif {![string match TAPCELL* [$master getName]]} { set cell_area [expr {$cell_area + $area}] }
+}
+set placed [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+judge [expr {$placed < 0.70}] [format "placed utilization %.1f%% (under 70%%)" [expr {100 * $placed}]]
+
+if {$failures} {
+    puts "check floorplan: $failures failed"
+    exit 1
+}
+puts "check floorplan: all passed"

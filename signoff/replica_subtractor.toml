@@ -1,0 +1,80 @@
+# Replica subtractor sign-off
+
+include = "signoff/replica_subtractor.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth/synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# SRAM macros, with the project's own models in place of the kit's
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/macros/fakeregfile_32x46.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/replica_subtractor.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/replica_subtractor.shift.sdc"]
+
+# Scan, added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched into eight chains after the floorplan"
+
+# Resets, each through its own two-flop synchroniser
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and reach only their reset_sync chains"
+
+# Register port handshake between cfg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["*register_port*request*", "*acknowledge*"]
+modes = ["func"]
+reason = "four-phase request and acknowledge, each through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*register_port*address*", "*register_port*write_data*", "*register_port*write_enable*", "*read_data*"]
+modes = ["func"]
+reason = "address, write data and read data are held stable while the request or acknowledge that qualifies them crosses"
+
+# Supply bumps on M9, about 40 um apart, and the steady-state window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
+sources.VDD = [["M9", 7.16, 20.0], ["M9", 47.16, 60.0], ["M9", 87.16, 20.0], ["M9", 127.16, 60.0], ["M9", 167.16, 20.0],
+               ["M9", 7.16, 100.0], ["M9", 87.16, 100.0], ["M9", 167.16, 100.0]]
+sources.VSS = [["M9", 30.36, 40.0], ["M9", 70.36, 80.0], ["M9", 110.36, 40.0], ["M9", 150.36, 80.0], ["M9", 190.36, 40.0],
+               ["M9", 30.36, 120.0], ["M9", 110.36, 120.0], ["M9", 190.36, 120.0]]
