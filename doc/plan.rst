@@ -261,9 +261,10 @@ blocks j = 1 to 4 with sizes M = 256, 64, 16 and 4. Block j works on each
 sub-vector of M positions that starts at a multiple o of M, in four steps:
 
 1. First butterfly (stage 2j − 1). For n = 0 to M/2 − 1, with
-   a = x[o + n] and b = x[o + n + M/2], x[o + n] becomes rhe(a + b, 1)
-   and x[o + n + M/2] becomes rhe(a − b, 1), per component. The result
-   always fits in 16 bits.
+   a = x[o + n] and b = x[o + n + M/2], x[o + n] becomes
+   sat16(rhe(a + b, 1)) and x[o + n + M/2] becomes sat16(rhe(a − b, 1)),
+   per component. Only 32767 − (−32768) needs the saturation, because
+   rounding half to even takes 32767.5 up to 32768.
 2. Multiplication by −j. Each position o + p with p = 3M/4 to M − 1
    changes from (re, im) to (im, neg(re)).
 3. Second butterfly (stage 2j). For h = 0 and M/2 and n = 0 to M/4 − 1,

@@ -86,8 +86,8 @@ def fft256(data_re, data_im):
         im = data_im.reshape(count, -1, size)
 
         # first butterfly with halving
-        re = np.concatenate((rhe(re[..., :half] + re[..., half:], 1), rhe(re[..., :half] - re[..., half:], 1)), axis=-1)
-        im = np.concatenate((rhe(im[..., :half] + im[..., half:], 1), rhe(im[..., :half] - im[..., half:], 1)), axis=-1)
+        re = sat(np.concatenate((rhe(re[..., :half] + re[..., half:], 1), rhe(re[..., :half] - re[..., half:], 1)), axis=-1), 16)
+        im = sat(np.concatenate((rhe(im[..., :half] + im[..., half:], 1), rhe(im[..., :half] - im[..., half:], 1)), axis=-1), 16)
 
         # multiply the last quarter by -j
         rotated_re = im[..., 3 * quarter:].copy()
