@@ -1,0 +1,30 @@
+// Register file model, 32 x 46
+module fakeregfile_32x46 (
+  input  wire           wclk,
+  input  wire           rclk,
+  input  wire           wen_in,
+  input  wire           ren_in,
+  input  wire [4:0]     waddr_in,
+  input  wire [4:0]     raddr_in,
+  input  wire [45:0]    wdata_in,
+  input  wire [45:0]    wmask_in,
+  output reg  [45:0]    rdata_out
+);
+
+  reg [45:0] memory [0:31];
+
+  // Write the masked bits
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // Drive read data for one cycle after a read, X otherwise
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+    else
+      rdata_out <= {46{1'bx}};
+  end
+
+endmodule

@@ -1,0 +1,6 @@
+sim/macros/fakeram7_256x32.v
+rtl/sram_1rw_256x32.sv
+rtl/complex_multiplier.sv
+rtl/phasor_table.sv
+rtl/delay_ramp.sv
+tests/unit/delay_ramp_tb.sv
