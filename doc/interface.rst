@@ -439,9 +439,12 @@ Resets
 The two resets and their effects on the core are described in the
 specification, section Clocks and resets. At the ports:
 
-* While ``rst_n`` is low, and for the synchronizer's latency after it
-  rises, ``rx_tready``, ``rep_tready``, ``desc_ready`` and ``out_tvalid``
-  are low. A transfer offered in the first cycle after the reset ends is
+* ``rst_n`` reaches the logic through its two-flop synchronizer, so the
+  ports close at the third rising edge of ``clk`` after ``rst_n`` falls. A
+  transfer taken in those three cycles is lost with the rest of the
+  traffic in flight. From that edge until the synchronizer releases the
+  reset, ``rx_tready``, ``rep_tready``, ``desc_ready`` and ``out_tvalid``
+  are low, and no request is acknowledged. A transfer offered in the first cycle after the reset ends is
   accepted once the port is ready.
 * A block that the core reset cuts off ends without ``out_tlast``, and the
   stream continues with block 0 of the new numbering.
