@@ -235,8 +235,9 @@ A segment is the beats up to and including the beat with ``rep_tlast``.
 The block reads the entry number from ``rep_tuser`` with the first beat,
 and you hold ``rep_tuser`` constant over the segment.
 
-``rep_tready`` stays low while the first beat of a segment waits for its
-pass. Once the pass has taken the first beat, ``rep_tready`` stays high up
+The block takes up to eight beats of a segment into its intake buffer
+ahead of the pass, and ``rep_tready`` then stays low until the pass
+starts. Once the pass has taken the first beat, ``rep_tready`` stays high up
 to TLAST and the block expects one beat per cycle. A cycle without a beat
 in that time is a pause. The beats of a dropped segment are taken as they
 come, up to TLAST.
