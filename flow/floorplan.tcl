@@ -138,13 +138,15 @@ place_inside $replica_bank_a $column_a [expr {$top - [macro_height $replica_bank
 place_inside $received_bank_a $column_a $bottom MY
 
 # Place the overlap and quarter-wave RAMs in the west third
-# Both are mirrored so that their pins face the framer and rotator logic to the east.
+# Both are mirrored so that their pins face the framer and rotator logic to the east. The quarter-wave
+# table sits flush in the north-west corner, because the north edge has no room for the FFT delays
+# otherwise.
 set west_column [expr {$left + $edge_spacing}]
-place_inside $quarter_wave $west_column [expr {$top - [macro_height $quarter_wave]}] MY
+place_inside $quarter_wave $left [expr {$top - [macro_height $quarter_wave]}] MY
 place_inside $overlap $west_column $bottom MY
 
 # Place the FFT delay macros along the north edge in stage order
-set first [expr {$west_column + [macro_width $quarter_wave] + $spacing}]
+set first [expr {$left + [macro_width $quarter_wave] + $spacing}]
 set last [expr {$column_a - $spacing}]
 set widths 0.0
 foreach name $fft_delays { set widths [expr {$widths + [macro_width $name]}] }

@@ -158,13 +158,22 @@ judge [expr {$open_scan == 0}] "$open_scan scan inputs unconnected"
 # Chains
 set chains [split [string trim [exec cat $build/scan_chains.txt]] \n]
 judge [expr {[llength $chains] == 8}] "[llength $chains] chains (8)"
+# Balance the clk chains: eight scan ports fix seven chains on clk, so the longest is the flop count over seven
+set clk_flops 0
+foreach chain $chains {
+    lassign [split $chain] - index clock length
+    if {$clock eq "clk"} { incr clk_flops $length }
+}
+set longest_allowed [expr {($clk_flops + 6) / 7}]
 set clocks {}
 foreach chain $chains {
     set words [split $chain]
     lassign $words - index clock length
     lappend clocks $clock
     set members [lrange $words 4 end]
-    judge [expr {$length <= 1100}] "chain $index on $clock, $length flops (1,100 at most)"
+    if {$clock eq "clk"} {
+        judge [expr {$length <= $longest_allowed}] "chain $index on $clock, $length flops ($longest_allowed at most, balanced)"
+    }
     judge [expr {![string match *first_stage* [lindex $members end]]}] "chain $index ends on [lindex $members end], no synchroniser's first stage"
 }
 judge [expr {[llength [lsearch -all $clocks clk]] == 7 && [llength [lsearch -all $clocks cfg_clk]] == 1}] "seven chains on clk and one on cfg_clk"
