@@ -692,6 +692,11 @@ come nearest 50,000 cells, as far as throughput allows.
 The core area is (5,884 + 7,000) / 0.54 = 23,860 um², which gives a core
 of about 182.8 × 130.5 um (483 rows of 0.27 um).
 
+The first synthesis of the full design measured 6,560 um² of standard
+cells in 46,350 cells with 8,750 flops. The outline follows from that
+figure: (5,884 + 6,560) / 0.54 = 23,044 um², a core of 179.9 × 128.5 um
+(476 rows), as the floorplan script computes it.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -710,8 +715,7 @@ mirrored (MY). No macro is turned by 90 degrees.
      - west third, 16 um from the west edge, flush with the south edge
      - east (MY), toward the framer and the FFT input
    * - quarter-wave table
-     - above the overlap RAM in the same column, flush with the north
-       edge
+     - flush with the north and west edges, in the north-west corner
      - east (MY), toward the rotator
    * - FFT delays 128, 64, 32
      - flush with the north edge in stage order from west to east, spread
@@ -747,16 +751,16 @@ side of each macro leaves room for hold buffers.
 * The channel is 30 um wide, which holds 14 um of rows, the two 5 um
   halos and the 2 um row cut on each side, with 2 um to spare.
 * The bank pair is 16.72 + 30 + 16.72 = 63.4 um wide, so bank A starts
-  about 119 um from the west edge. The FFT delays and the delay table lie
-  between 16 + 8.36 + 18 = 42.4 um and 119.4 − 18 = 101.4 um from the west
-  edge.
-* The three FFT delays are 22.8 um wide together and need two gaps of
-  18 um, so the north edge needs a core of at least 182.6 um. The
-  estimated core of 182.8 um leaves 0.2 um. If the measured cell area
-  gives a narrower core, the arrangement must change before the outline
-  is frozen.
-* The west column leaves 130.5 − 84 = 46.5 um between the overlap RAM and
-  the quarter-wave table for the framer and the rotator.
+  about 116.5 um from the west edge of the measured 179.9 um core.
+* The quarter-wave table lies flush in the north-west corner. The FFT
+  delays then lie between 8.36 + 18 = 26.4 um and 116.5 − 18 = 98.5 um
+  from the west edge. They are 22.8 um wide together, which leaves two
+  gaps of 24.7 um. With the table 16 um from the west edge, as first
+  planned, the gaps would be 16.7 um, under the 18 um that the row rule
+  needs.
+* The west side leaves 128.5 − 84 = 44.5 um between the overlap RAM and
+  the quarter-wave table for the framer and the rotator. West pins are on
+  M6, which passes over the table.
 
 Pins
 ~~~~
