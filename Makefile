@@ -16,7 +16,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth floorplan place cts route final eco views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place cts route final eco views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -130,3 +130,18 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# Continuous integration: the README's test command
+CI_SIGNOFF_OUT := build/signoff/ci
+ci:
+	scripts/ci_steps.sh \
+		"signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)" \
+		"$(MAKE) --no-print-directory ci-flow" \
+		"$(MAKE) --no-print-directory equiv" \
+		"$(MAKE) --no-print-directory signoff-early"
+
+# Timing report of one stage: make report-timing REPORT_STAGE=3_3_place
+REPORT_STAGE ?= 3_3_place
+report-timing:
+	REPORT_STAGE=$(REPORT_STAGE) $(call layout,flow/report_timing.tcl,$(FLOW_DIR)/report_$(REPORT_STAGE).log)
+	@grep -v '^\[' $(FLOW_DIR)/report_$(REPORT_STAGE).log | sed -n '/worst slack/,$$p'

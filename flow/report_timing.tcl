@@ -1,0 +1,27 @@
+# Timing report of a stage
+
+source flow/libraries.tcl
+set build $::env(FLOW_DIR)
+set stage $::env(REPORT_STAGE)
+set tree_built [expr {[string match *4_* $stage] || [string match *5_* $stage] || [string match *6_* $stage]}]
+read_stage $build/$stage.odb $tree_built
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Estimate wires from the placement, or from the global route when there is one
+if {[string match *5_* $stage] || [string match *6_* $stage]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# Summarize and list the worst paths of each check
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_clock_skew -digits 1
+report_design_area
