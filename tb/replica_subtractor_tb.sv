@@ -174,6 +174,11 @@ module replica_subtractor_tb;
   int segment_block;
   int segment_serial;
   int segment_gap;
+  bit segment_gapped;
+  bit segment_stalled;
+  int segment_resumes;
+  bit segment_after_regular;
+  bit previous_regular;
   int segment_paused_after;
   bit segment_delivered;
   bit segment_pending;
@@ -345,6 +350,10 @@ module replica_subtractor_tb;
     segment_presented = 1'b0;
     segment_beats = 0;
     segment_gap = 0;
+    segment_gapped = 1'b0;
+    segment_stalled = 1'b0;
+    segment_resumes = 0;
+    previous_regular = 1'b1;
     segment_paused_after = -1;
     segment_delivered = 1'b0;
     segment_pending = 1'b0;
@@ -578,6 +587,9 @@ module replica_subtractor_tb;
       segment_entry = int'(rep_tuser);
       segment_paused_after = -1;
       segment_gap = 0;
+      segment_gapped = 1'b0;
+      segment_resumes = 0;
+      segment_after_regular = previous_regular;
       for (int n = 0; n < POINTS; n++)
         segment_words[n] = '0;
       segment_pending = segment_entry < entries && entry_valid[segment_entry]
@@ -613,6 +625,15 @@ module replica_subtractor_tb;
     if (rep_beat == job.pause_after)
       rep_pause_left = job.pause_cycles;
     if (rep_tlast === 1'b1) begin
+
+      // Check that rep_tready fell at most once, while the segment waited for its pass
+      // Beats of a short segment ahead share the intake buffer and can cost extra stalls, so
+      // only a segment that follows a regular one is checked.
+      if (!segment_pending && segment_fate == FATE_USED && segment_after_regular && !segment_gapped
+          && segment_resumes > 1)
+        fail($sformatf("rep_tready fell %0d times inside the segment of entry %0d for block %0d",
+                       segment_resumes, segment_entry, segment_block));
+      previous_regular = segment_beats == POINTS && !segment_gapped;
       rep_job_done[job.id] = 1'b1;
       rep_index++;
       rep_beat = 0;
@@ -739,10 +760,16 @@ module replica_subtractor_tb;
       segment_presented = 1'b1;
       schedule_present(int'(rep_tuser));
     end
-    if (rep_tvalid === 1'b1 && rep_tready === 1'b1)
+    if (rep_tvalid === 1'b1 && rep_tready === 1'b1) begin
+      if (segment_beats > 0 && segment_stalled)
+        segment_resumes++;
+      segment_stalled = 1'b0;
       take_rep();
+    end else if (segment_beats > 0 && rep_tvalid === 1'b1)
+      segment_stalled = 1'b1;
     else if (segment_beats > 0 && rep_tvalid !== 1'b1) begin
       segment_gap++;
+      segment_gapped = 1'b1;
 
       // A pause beyond PAUSE_LIMIT completes the pass with zeros
       if (segment_gap == pause_limit_value + 1 && !segment_delivered && !segment_pending) begin
@@ -816,6 +843,17 @@ module replica_subtractor_tb;
       table_dt[index] = value;
     else
       table_qw[index] = value;
+  endtask
+
+  // Read a table word with junk on cfg_wdata, which a read must ignore
+  task automatic table_read(input bit delay_table, input int index, input logic [31:0] junk);
+    logic [31:0] data;
+    bit completed;
+    cfg_access(1'b0, delay_table ? 16'h0200 + 16'(index) : 16'h0100 + 16'(index), junk, data, completed);
+    if (!completed)
+      fail($sformatf("read of table word %0d not completed", index));
+    else if (data !== 32'h0)
+      fail($sformatf("table word %0d reads %h, expected 0", index, data));
   endtask
 
   task automatic load_tables();
@@ -899,11 +937,14 @@ module replica_subtractor_tb;
     logic [15:0] mask;
     names = '{"SEG_UNKNOWN", "SEG_LATE", "RETIRED", "SEG_LENGTH", "PAUSES", "DESC_REJECTED", "BLOCKS_OUT",
               "BLOCK_TIMEOUTS"};
-    for (int c = 0; c < COUNTERS; c++) begin
-      cfg_read(16'h0010 + 16'(c), value);
-      if (value !== 32'(status_count[c]))
-        fail($sformatf("%s reads %0d, expected %0d", names[c], value, status_count[c]));
-    end
+
+    // Read every counter twice, since a read must leave it unchanged
+    for (int round = 1; round <= 2; round++)
+      for (int c = 0; c < COUNTERS; c++) begin
+        cfg_read(16'h0010 + 16'(c), value);
+        if (value !== 32'(status_count[c]))
+          fail($sformatf("%s reads %0d at read %0d, expected %0d", names[c], value, round, status_count[c]));
+      end
     cfg_read(16'h0003, status);
     mask = schedule_valid_mask();
     if (status[11:0] !== 12'(window_done.size()) || status[31:16] !== mask)
@@ -965,6 +1006,11 @@ module replica_subtractor_tb;
     $display("FIGURE block_interval_cycles %0d", interval);
     $display("FIGURE full_start_ns %0d", longint'(tlast_time[first_measured]));
     $display("FIGURE full_end_ns %0d", longint'(tlast_time[last_measured]));
+
+    // Check that no frame idles while samples and segments wait
+    if (interval > (entries + 2) * POINTS)
+      fail($sformatf("block interval of %0d cycles is above %0d frames of %0d cycles at full input rate",
+                     interval, entries + 2, POINTS));
 
     // Idle with an empty table
     wait_cycles(100);
@@ -1171,6 +1217,7 @@ module replica_subtractor_tb;
     int id [10];
     int id_late;
     int id_reused [2];
+    int id_short [3];
     int unknown_job;
     timeouts_allowed = 1'b1;
     queue_rx_random(samples_for(19), 2047);
@@ -1215,6 +1262,12 @@ module replica_subtractor_tb;
     id[5] = queue_desc(random.descriptor(5, 11, 12), 11, -1, -1);
     void'(queue_segment(5, 200, id[5]));
     void'(queue_segment(5, 300, id[5]));
+
+    // Queue three segments of two beats behind one pass
+    for (int e = 9; e <= 11; e++)
+      id_short[e - 9] = queue_desc(random.descriptor(e, 13, 13), 13, -1, -1);
+    for (int e = 9; e <= 11; e++)
+      void'(queue_segment(e, 2, id_short[e - 9]));
 
     // Send two entries in entry-major order
     id[6] = queue_desc(random.descriptor(6, 14, 15), 14, -1, -1);
@@ -1301,12 +1354,16 @@ module replica_subtractor_tb;
     // Rewrite both tables during replica passes
     while (rep_granted_block_max < 1)
       @(posedge clk);
-    $display("[%0.1f ns] rewriting table words during replica passes", $realtime);
+    $display("[%0.1f ns] rewriting and reading table words during replica passes", $realtime);
     for (int i = 0; i < 40; i++) begin
       index = random.range(0, 255);
       table_write(1'b0, index, table_qw[index]);
       index = random.range(0, 255);
       table_write(1'b1, index, table_dt[index]);
+      index = random.range(0, 255);
+      table_read(1'b0, index, ~table_qw[index]);
+      index = random.range(0, 255);
+      table_read(1'b1, index, ~table_dt[index]);
     end
 
     // Change both tables between blocks 4 and 7
@@ -1354,6 +1411,12 @@ module replica_subtractor_tb;
     table_write(1'b0, 1, 32'h8000_7FFF);
     table_write(1'b1, 0, 32'h8000_8000);
     table_write(1'b1, 1, 32'h7FFF_8000);
+
+    // Append four windows on a grid of 8192
+    // Products of such samples with the twiddles often end exactly halfway between two
+    // integers, which is where round half to even differs from plain rounding.
+    for (int n = 0; n < 4 * 128; n++)
+      rx_source.push_back(pack_word(8192 * random.range(-2, 2), 8192 * random.range(-2, 2)));
     tables_ready = 1'b1;
   endtask
 
@@ -1665,7 +1728,7 @@ module replica_subtractor_tb;
       if (cfg_resets == resets_at_start) begin
         cfg_we = op.write;
         cfg_addr = op.address;
-        cfg_wdata = op.write ? op.data : 32'h0;
+        cfg_wdata = op.data;
         cfg_req = 1'b1;
         cfg_acks_this_request = 0;
         waited = 0;
