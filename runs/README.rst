@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is in ps at the
+slow corner (setup) and the fast corner (hold), as the flow's own timer gives
+it at that stage, with estimated parasitics before routing. Area is the
+standard-cell and macro area over the core. A record below explains each run
+that decided something.
+
+========== ========= ============ ======= ======= ======= ========== ========= =====================
+Run        Commit    Stage        WNS     TNS     Hold    Overflow   DRC       Area (util.)
+========== ========= ============ ======= ======= ======= ========== ========= =====================
+trial-1    9767f08   floorplan    stopped                                      north edge 16.7 um gaps
+trial-1a   9767f08   clock tree   +16.7   0       +5.7                         59% (26 um channel)
+trial-2    d8c28a1   placement    +32.8   0       −4.8                         13,375 um² (58%)
+trial-2    d8c28a1   clock tree   +21.5   0       +5.5                         13,583 um² (59%)
+trial-2    d8c28a1   route        not read                0          242       fill stopped
+========== ========= ============ ======= ======= ======= ========== ========= =====================
+
+Records:
+
+* ``trial_1.rst``: the first floorplan of the measured outline, and why the
+  quarter-wave table moved to the north-west corner.
+* ``trial_2.rst``: placement and clock tree of the full design.
+
+``layout.png`` is made by ``make picture`` and reduced to 480 pixels with
+ImageMagick (``convert layout.png -resize 480x -colors 64``); the run that
+drew it is named in the README.
