@@ -59,15 +59,23 @@ reason = "both resets are asynchronous at the pins and reach only their reset_sy
 # Register port handshake between cfg_clk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["*register_port*request*", "*acknowledge*"]
+from = ["port.request_level", "port.acknowledge_level"]
 modes = ["func"]
-reason = "four-phase request and acknowledge, each through a sync_cell"
+reason = "four-phase request and acknowledge levels, each through a two-flop sync_cell"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*register_port*address*", "*register_port*write_data*", "*register_port*write_enable*", "*read_data*"]
+from = ["port.address_level", "port.data_level", "port.write_level"]
+to = ["port.access_address", "port.access_write_data", "port.access_write"]
 modes = ["func"]
-reason = "address, write data and read data are held stable while the request or acknowledge that qualifies them crosses"
+reason = "the master holds address, data and direction while the request is high; the core takes them once the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["port.read_hold"]
+to = ["port.cfg_rdata"]
+modes = ["func"]
+reason = "the core holds the read data while the acknowledge is high; cfg_rdata takes it once the synchronised acknowledge is seen"
 
 # Supply bumps on M9, about 40 um apart, and the steady-state window of the workload run
 [power]
