@@ -493,31 +493,31 @@ The bound is 900 cycles.
      - Measured
    * - Rotator
      - 10
-     - not yet measured
+     - 7
    * - FFT, replica pass
      - 255 + P
-     - not yet measured
+     - 273 (P = 18)
    * - Delay ramp and bank write
      - 10
-     - not yet measured
+     - not measured alone
    * - Bank read and subtract
      - 5
-     - not yet measured
+     - not measured alone
    * - FFT, inverse pass
      - 255 + P
-     - not yet measured
+     - 273 (P = 18)
    * - First kept sample (n = 64 leaves at position 2) and output register
      - 5
-     - not yet measured
+     - not measured alone
    * - Sum of the stages
      - 540 + 2P
-     - not yet measured
+     - not measured alone
    * - Wait for the frame of INV(b)
      - 243 − P
-     - not yet measured
+     - not measured alone
    * - Total
      - 783 + P (813 at P = 30)
-     - not yet measured
+     - 807 (latency run, RTL)
 
 INV(b) starts at the third frame boundary after the last REP(b) frame,
 which is 523 cycles after the last replica sample whatever P is. The total
