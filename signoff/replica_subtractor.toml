@@ -77,12 +77,11 @@ to = ["port.cfg_rdata"]
 modes = ["func"]
 reason = "the core holds the read data while the acknowledge is high; cfg_rdata takes it once the synchronised acknowledge is seen"
 
-# Supply bumps on M9, about 40 um apart, and the steady-state window of the workload run
+# Supply bumps on M9 in a staggered grid of 40 um, each on a strap of its own net
+# Straps run north to south every 20 um, VDD from x = 10.36 um and VSS from x = 7.16 um.
 [power]
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
-sources.VDD = [["M9", 7.16, 20.0], ["M9", 47.16, 60.0], ["M9", 87.16, 20.0], ["M9", 127.16, 60.0], ["M9", 167.16, 20.0],
-               ["M9", 7.16, 100.0], ["M9", 87.16, 100.0], ["M9", 167.16, 100.0]]
-sources.VSS = [["M9", 30.36, 40.0], ["M9", 70.36, 80.0], ["M9", 110.36, 40.0], ["M9", 150.36, 80.0], ["M9", 190.36, 40.0],
-               ["M9", 30.36, 120.0], ["M9", 110.36, 120.0], ["M9", 190.36, 120.0]]
+sources.VDD = [["M9", 10.36, 25.0], ["M9", 50.36, 25.0], ["M9", 90.36, 25.0], ["M9", 130.36, 25.0], ["M9", 170.36, 25.0], ["M9", 10.36, 105.0], ["M9", 50.36, 105.0], ["M9", 90.36, 105.0], ["M9", 130.36, 105.0], ["M9", 170.36, 105.0], ["M9", 30.36, 65.0], ["M9", 70.36, 65.0], ["M9", 110.36, 65.0], ["M9", 150.36, 65.0]]
+sources.VSS = [["M9", 27.16, 25.0], ["M9", 67.16, 25.0], ["M9", 107.16, 25.0], ["M9", 147.16, 25.0], ["M9", 27.16, 105.0], ["M9", 67.16, 105.0], ["M9", 107.16, 105.0], ["M9", 147.16, 105.0], ["M9", 7.16, 65.0], ["M9", 47.16, 65.0], ["M9", 87.16, 65.0], ["M9", 127.16, 65.0], ["M9", 167.16, 65.0]]
