@@ -68,6 +68,7 @@ $(FLOW_DIR)/route.sum: $(FLOW_DIR)/4_cts.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
 	@echo "route: global route, antennas, detailed route and fill"
 	$(call layout,flow/route.tcl,$(FLOW_DIR)/5_route.log)
+	@grep -h "^route:" $(FLOW_DIR)/5_route.log
 route: $(FLOW_DIR)/5_route.odb
 
 # Final database, netlist, parasitics and GDS
@@ -76,6 +77,7 @@ $(FLOW_DIR)/final.sum: $(FLOW_DIR)/5_route.odb FORCE
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sum
 	@echo "final: database, netlist and parasitics"
 	$(call layout,flow/final.tcl,$(FLOW_DIR)/6_final.log)
+	@grep -h "^worst slack\|^tns" $(FLOW_DIR)/6_final.log
 	@echo "final: GDS"
 	klayout -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$(FLOW_DIR)/6_final.gds > $(FLOW_DIR)/6_gds.log 2>&1
 final: $(FLOW_DIR)/6_final.odb
@@ -125,6 +127,134 @@ equiv: $(FLOW_DIR)/3_3_place.odb
 # Full sign-off from a clean build
 signoff: final views
 	signoff run $(SIGNOFF)
+
+# Own checks on the routed block
+CHECKS_DIR := $(FLOW_DIR)/checks
+KIT := $(FLOW_HOME)/platforms/asap7
+CHECK_MACROS := fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+CHECK_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(CHECK_MACROS),$(KIT)/lef/$(macro).lef)
+CHECK_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
+	$(foreach macro,$(CHECK_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+export CHECK_LEFS CHECK_LIBS
+
+FINAL_DEF ?= $(FLOW_DIR)/6_final.def
+FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
+FINAL_SPEF ?= $(FLOW_DIR)/6_final_slow.spef
+BENCH_FILES ?= model/replica_model.sv tb/replica_subtractor_tb.sv
+BENCH_TOP ?= replica_subtractor_tb
+CELL_MODELS = $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(CHECKS_DIR)/sim/vt_cells.v
+
+# Run one layout check and keep its progress lines: $(call run_check,name,variables)
+run_check = @mkdir -p $(CHECKS_DIR); echo "check: $(1)"; \
+	$(2) $(call layout_check,scripts/check_$(1).tcl) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -E '^($(1): |CHECK )' $(CHECKS_DIR)/$(1).log; \
+	grep -q '^CHECK ' $(CHECKS_DIR)/$(1).log || echo "CHECK $(1) FAIL: the session ended without a verdict, see $(CHECKS_DIR)/$(1).log"; \
+	test $$status -eq 0
+
+# Expect a check to fail on a bad input for the given reason: $(call expect_failure,command,log,reason)
+expect_failure = @mkdir -p $(CHECKS_DIR)/cases; if $(1) > $(2) 2>&1; then echo "cases: passed on a bad input, see $(2)"; exit 1; fi; \
+	grep '^CHECK ' $(2) | tail -1; grep -q '$(3)' $(2) || { echo "cases: unexpected failure, see $(2)"; exit 1; }
+
+.PHONY: checks check-fanout check-vt-mix check-gating check-clock-tree check-power check-scan check-xcheck check-latency check-cases
+
+checks: check-fanout check-vt-mix check-gating check-clock-tree check-power check-scan check-xcheck check-latency
+
+# Layout checks
+check-fanout: $(FINAL_DEF)
+	$(call run_check,fanout,CHECK_DEF=$(FINAL_DEF))
+check-vt-mix: $(FINAL_DEF)
+	$(call run_check,vt_mix,CHECK_DEF=$(FINAL_DEF))
+check-gating: $(FINAL_DEF)
+	$(call run_check,gating,CHECK_DEF=$(FINAL_DEF))
+check-clock-tree: $(FINAL_DEF) $(FINAL_SPEF)
+	$(call run_check,clock_tree,CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(FUNC_SDC))
+
+# Simulation file lists
+$(CHECKS_DIR)/sim/vt_cells.v: scripts/vt_cell_models.py
+	python3 scripts/vt_cell_models.py $(KIT)/verilog/stdcell $@
+$(CHECKS_DIR)/sim/gates.f: $(FINAL_NETLIST) $(CHECKS_DIR)/sim/vt_cells.v
+	printf '%s\n' $(BENCH_FILES) $(FINAL_NETLIST) $(CELL_MODELS) > $@
+	cat sim/macros/files.f >> $@
+# The clock gates instantiate the kit's ICG cell, whose model lies with the sequential cells
+$(CHECKS_DIR)/sim/rtl.f: $(RTL_LIST)
+	@mkdir -p $(@D)
+	cat $(RTL_LIST) sim/macros/files.f > $@
+	echo $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $@
+
+# Workload windows from the RTL, activity from the final netlist
+$(CHECKS_DIR)/power/workload.log: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
+	@mkdir -p $(@D)
+	cp $< $(@D)/workload.f
+	printf '%s\n' $(BENCH_FILES) >> $(@D)/workload.f
+	$(call simulate,$(@D)/workload.f,$(BENCH_TOP),+test=workload) > $@ 2>&1 || { tail -5 $@; exit 1; }
+window = $$(awk '/^FIGURE $(1) /{printf "%d", $$3 * 1000}' $(CHECKS_DIR)/power/workload.log)
+$(CHECKS_DIR)/power/%.saif: $(CHECKS_DIR)/power/workload.log $(CHECKS_DIR)/sim/gates.f
+	@echo "power: $* window on the final netlist"
+	-$(call simulate_gates,$(CHECKS_DIR)/sim/gates.f,$(BENCH_TOP),+test=workload \
+		$(call activity_window,$(BENCH_TOP).dut,$(call window,$*_start_ns),$(call window,$*_end_ns),$@)) > $(CHECKS_DIR)/power/$*.log 2>&1
+	@test -s $@ || { tail -5 $(CHECKS_DIR)/power/$*.log; exit 1; }
+check-power: $(FINAL_DEF) $(FINAL_SPEF) $(CHECKS_DIR)/power/full.saif $(CHECKS_DIR)/power/idle.saif
+	$(call run_check,power,CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(FUNC_SDC) \
+		CHECK_WORKLOAD_LOG=$(CHECKS_DIR)/power/workload.log CHECK_FULL_ACTIVITY=$(CHECKS_DIR)/power/full.saif \
+		CHECK_IDLE_ACTIVITY=$(CHECKS_DIR)/power/idle.saif CHECK_ACTIVITY_SCOPE=$(BENCH_TOP)/dut)
+
+# Scan shift through every chain of the final netlist
+check-scan: $(FINAL_NETLIST) $(CHECKS_DIR)/sim/vt_cells.v
+	@mkdir -p $(CHECKS_DIR)/scan
+	python3 scripts/scan_chains.py $(FINAL_NETLIST) $(CHECKS_DIR)/scan/scan_chains.svh
+	printf '%s\n' +incdir+$(CHECKS_DIR)/scan tests/scan/scan_shift_tb.sv $(FINAL_NETLIST) $(CELL_MODELS) > $(CHECKS_DIR)/scan/scan.f
+	cat sim/macros/files.f >> $(CHECKS_DIR)/scan/scan.f
+	-$(call simulate_gates,$(CHECKS_DIR)/scan/scan.f,scan_shift_tb,) > $(CHECKS_DIR)/scan/scan_shift.log 2>&1
+	python3 scripts/check_sim_log.py scan_shift $(CHECKS_DIR)/scan/scan_shift.log
+
+# Four-state simulation of the RTL after reset
+check-xcheck: $(CHECKS_DIR)/sim/rtl.f
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	cp $< $(CHECKS_DIR)/xcheck/xcheck.f
+	echo tests/xcheck/xcheck_tb.sv >> $(CHECKS_DIR)/xcheck/xcheck.f
+	-$(call simulate,$(CHECKS_DIR)/xcheck/xcheck.f,xcheck_tb,) > $(CHECKS_DIR)/xcheck/xcheck.log 2>&1
+	python3 scripts/check_sim_log.py xcheck $(CHECKS_DIR)/xcheck/xcheck.log
+
+# Latency run on the final netlist
+check-latency: $(CHECKS_DIR)/sim/gates.f
+	@mkdir -p $(CHECKS_DIR)/latency
+	-$(call simulate_gates,$(CHECKS_DIR)/sim/gates.f,$(BENCH_TOP),+test=latency) > $(CHECKS_DIR)/latency/latency.log 2>&1
+	python3 scripts/check_latency.py $(CHECKS_DIR)/latency/latency.log
+
+# Deliberate bad inputs, each of which must fail its check
+CASES := $(CHECKS_DIR)/cases
+case_layout = CASE_NETLIST=tests/cases/$(1).v CASE_TOP=$(2) CASE_OUTPUT=$(CASES)/$(1) $(call layout_check,tests/cases/case_layout.tcl) > $(CASES)/$(1).layout.log 2>&1
+check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
+	@mkdir -p $(CASES)
+	@$(call case_layout,fanout_40_loads,fanout_case)
+	$(call expect_failure,CHECK_DEF=$(CASES)/fanout_40_loads.def $(call layout_check,scripts/check_fanout.tcl),$(CASES)/fanout.log,drive more than 32 loads)
+	@$(call case_layout,vt_slvt_heavy,vt_case)
+	$(call expect_failure,CHECK_DEF=$(CASES)/vt_slvt_heavy.def $(call layout_check,scripts/check_vt_mix.tcl),$(CASES)/vt_mix.log,SLVT is 60.0%)
+	@$(call case_layout,gating_free_running,gating_case)
+	$(call expect_failure,CHECK_DEF=$(CASES)/gating_free_running.def $(call layout_check,scripts/check_gating.tcl),$(CASES)/gating.log,below 90%)
+	@$(call case_layout,clock_tree_long,clock_tree_case)
+	$(call expect_failure,CHECK_DEF=$(CASES)/clock_tree_long.def CHECK_SPEF=$(CASES)/clock_tree_long.spef CHECK_SDC=tests/cases/clock_tree_long.sdc CHECK_CLOCKS=clk \
+		$(call layout_check,scripts/check_clock_tree.tcl),$(CASES)/clock_tree.log,insertion .* above 350 ps)
+	@CASE_NETLIST=tests/cases/power_idle_busy/power_case.v CASE_TOP=power_case CASE_OUTPUT=$(CASES)/power_idle_busy \
+		$(call layout_check,tests/cases/case_layout.tcl) > $(CASES)/power_idle_busy.layout.log 2>&1
+	$(call expect_failure,CHECK_DEF=$(CASES)/power_idle_busy.def CHECK_SPEF=$(CASES)/power_idle_busy.spef \
+		CHECK_SDC=tests/cases/power_idle_busy/power_case.sdc CHECK_WORKLOAD_LOG=tests/cases/power_idle_busy/workload.log \
+		CHECK_FULL_ACTIVITY=tests/cases/power_idle_busy/full.saif CHECK_IDLE_ACTIVITY=tests/cases/power_idle_busy/idle.saif \
+		CHECK_ACTIVITY_SCOPE=power_case_tb/dut $(call layout_check,scripts/check_power.tcl),$(CASES)/power.log,above 15%)
+	$(call expect_failure,python3 scripts/scan_chains.py tests/cases/scan_broken_link.v $(CASES)/scan_broken_link.svh,$(CASES)/scan_chains.log,chain 3 is broken)
+	@python3 scripts/scan_chains.py tests/cases/scan_enable_cut.v $(CASES)/scan_enable_cut/scan_chains.svh > /dev/null
+	@printf '%s\n' +incdir+$(CASES)/scan_enable_cut tests/scan/scan_shift_tb.sv tests/cases/scan_enable_cut.v $(CELL_MODELS) > $(CASES)/scan_enable_cut.f
+	@-$(call simulate_gates,$(CASES)/scan_enable_cut.f,scan_shift_tb,) > $(CASES)/scan_enable_cut.sim.log 2>&1
+	$(call expect_failure,python3 scripts/check_sim_log.py scan_shift $(CASES)/scan_enable_cut.sim.log,$(CASES)/scan_shift.log,1 of 8 chains)
+	@grep -v 'rtl/reset_sync.sv' $(CHECKS_DIR)/sim/rtl.f > $(CASES)/reset_sync_unknown.f
+	@printf '%s\n' tests/cases/reset_sync_unknown.sv tests/xcheck/xcheck_tb.sv >> $(CASES)/reset_sync_unknown.f
+	@-$(call simulate,$(CASES)/reset_sync_unknown.f,xcheck_tb,) > $(CASES)/reset_sync_unknown.sim.log 2>&1
+	$(call expect_failure,python3 scripts/check_sim_log.py xcheck $(CASES)/reset_sync_unknown.sim.log,$(CASES)/xcheck.log,X or Z after reset)
+	$(call expect_failure,python3 scripts/check_latency.py tests/cases/latency_over.log,$(CASES)/latency.log,948 cycles)
+	@echo "cases: every bad input failed its check"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

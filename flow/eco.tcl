@@ -20,7 +20,7 @@ global_route -end_incremental
 
 # Route the changed nets and fill again
 detailed_route -output_drc $build/7_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 
 write_db $build/7_eco.odb

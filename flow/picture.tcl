@@ -8,7 +8,13 @@ foreach macro {fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 }
 read_def $::env(DEF)
 
-# Draw cells and macros without the grid
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/Pins" visible true
-save_image -resolution 0.25 $::env(PICTURE)
+# Draw cells, macros and pins without wires, grid or fill
+# The display controls exist only once the viewer runs, so the drawing is handed to it as a script.
+gui::show {
+    gui::fit
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Instances/Physical/Fill cell" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -width 800 $::env(PICTURE)
+} false

@@ -18,6 +18,13 @@ layout = pya.Layout()
 print("stream: reading %s" % def_file)
 layout.read(def_file, options)
 
+# Stop if the DEF's vias were lost, which the reader only warns about when it misses a LEF
+top = layout.cell(os.environ.get("DESIGN_TOP", "replica_subtractor"))
+vias = sum(1 for inst in top.each_inst() if inst.cell.name.startswith("VIA_"))
+if vias == 0:
+    raise SystemExit("stream: no vias in %s" % def_file)
+print("stream: %d vias" % vias)
+
 # Replace the cells' abstracts with the kit's GDS
 # The macros ship no GDS, so they keep their LEF abstracts.
 cell_options = pya.LoadLayoutOptions()

@@ -15,6 +15,9 @@ trial-1a   9767f08   clock tree   +16.7   0       +5.7                         5
 trial-2    d8c28a1   placement    +32.8   0       −4.8                         13,375 um² (58%)
 trial-2    d8c28a1   clock tree   +21.5   0       +5.5                         13,583 um² (59%)
 trial-2    d8c28a1   route        not read                0          242       fill stopped
+trial-3a   13053e8   final        +8.8    0       +4.5    0          0         13,630 um² (59%)
+trial-3b   bcdf058   route        +9.5    0       −1.8    0          0         13,633 um² (59%)
+trial-3b   bcdf058   final        +10.3   0       +5.7                         13,633 um² (59%)
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Records:
@@ -22,6 +25,8 @@ Records:
 * ``trial_1.rst``: the first floorplan of the measured outline, and why the
   quarter-wave table moved to the north-west corner.
 * ``trial_2.rst``: placement and clock tree of the full design.
+* ``trial_3.rst``: detailed routing after the fix of the pin access at the
+  FFT delay macros, the final database and the views.
 
 ``layout.png`` is made by ``make picture`` and reduced to 480 pixels with
 ImageMagick (``convert layout.png -resize 480x -colors 64``); the run that
