@@ -143,7 +143,8 @@ export CHECK_LEFS CHECK_LIBS
 FINAL_DEF ?= $(FLOW_DIR)/6_final.def
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 FINAL_SPEF ?= $(FLOW_DIR)/6_final_slow.spef
-BENCH_FILES ?= model/replica_model.sv tb/replica_subtractor_tb.sv
+# The bench's files, in the order that design.json gives them
+BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_TOP ?= replica_subtractor_tb
 CELL_MODELS = $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(CHECKS_DIR)/sim/vt_cells.v
 

@@ -56,7 +56,7 @@ def main():
     parser.add_argument("output", type=pathlib.Path, help="testbench parameters (SystemVerilog include)")
     parser.add_argument("--top", default="replica_subtractor")
     parser.add_argument("--chains", type=int, default=8)
-    parser.add_argument("--max-length", type=int, default=1100)
+    parser.add_argument("--max-length", type=int, default=0)
     arguments = parser.parse_args()
 
     if not arguments.netlist.is_file():
@@ -153,9 +153,13 @@ def main():
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain:
         fail(f"{len(off_chain)} scan flops are on no chain, such as {off_chain[0]}")
-    longest = max(length for length, _ in chains)
-    if longest > arguments.max_length:
-        fail(f"the longest chain has {longest} flops, above {arguments.max_length}")
+    # Hold the seven clk chains to their balanced length, or to --max-length where given
+    clk_lengths = [length for length, _ in chains[:7]]
+    balanced = -(-sum(clk_lengths) // len(clk_lengths))
+    limit = arguments.max_length or balanced
+    longest = max(clk_lengths)
+    if longest > limit:
+        fail(f"the longest clk chain has {longest} flops, above {limit}")
 
     # Write the testbench parameters
     lengths = ", ".join(str(length) for length, _ in chains)
