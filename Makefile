@@ -125,8 +125,12 @@ equiv: $(FLOW_DIR)/3_3_place.odb
 	$(call equivalence,$(DESIGN),$(RTL_LIST),$(FLOW_DIR)/3_3_place.v,$(SYNTH_DIR),$(FLOW_DIR)/equiv)
 
 # Full sign-off from a clean build
+# Full sign-off from a clean build, then the project's own checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: final views
-	signoff run $(SIGNOFF)
+	scripts/ci_steps.sh \
+		"signoff run $(SIGNOFF) $(SIGNOFF_ARGS)" \
+		"$(MAKE) --no-print-directory checks"
 
 # Own checks on the routed block
 CHECKS_DIR := $(FLOW_DIR)/checks
