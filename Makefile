@@ -16,7 +16,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth floorplan place cts route final eco views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci
+.PHONY: all synth floorplan place cts route final eco views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff report-timing
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -280,3 +280,16 @@ REPORT_STAGE ?= 3_3_place
 report-timing:
 	REPORT_STAGE=$(REPORT_STAGE) $(call layout,flow/report_timing.tcl,$(FLOW_DIR)/report_$(REPORT_STAGE).log)
 	@grep -v '^\[' $(FLOW_DIR)/report_$(REPORT_STAGE).log | sed -n '/worst slack/,$$p'
+
+# Hand-off views for chip integration
+HANDOFF := build/handoff
+handoff: views
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(FLOW_DIR)/6_final.def $(HANDOFF)/$(DESIGN).def
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(FLOW_DIR)/6_final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(FLOW_DIR)/views/* $(HANDOFF)/
+	@test -f $(CHECKS_DIR)/power.log || $(MAKE) --no-print-directory check-power
+	grep '^power: ' $(CHECKS_DIR)/power.log > $(HANDOFF)/power.txt
+	@ls $(HANDOFF)

@@ -807,31 +807,30 @@ which needs LVT clock buffers (an RVT tree was estimated at about 380 ps).
 Power grid
 ----------
 
-The grid has rails on M1 and M2 along the rows, straps on M5 and M6 at a
-pitch of 5.4 um and on M7 at 10.8 um, and a mesh on M8 and M9 at 20 um,
-joined by via stacks. M5 straps at 2.7 um also run over each macro and
-join its M4 supply pins. The grid is fed at eight M9 supply points for
-each net, about 40 um apart.
+The grid has rails on M1 and M2 along the rows, straps on M5 every 2.7 um,
+on M6 every 5.4 um and on M7 every 5.4 um, and a mesh on M8 and M9 of
+straps 2 um wide, one VDD and one VSS every 7.2 um, joined by via stacks.
+M5 straps every 1.35 um also run over each macro and join its M4 supply
+pins. M8 and M9 carry no signals, so their straps are as wide as the rules
+allow.
 
 The static drop must stay within 3% of 0.63 V, which is 18.9 mV on each
-rail, measured from the M9 supply points. The ten macros draw 3 mW each,
-30 mW in all. The standard cells at full load are estimated at 13 mW.
-The 7,000 flops and the clock tree take about 7 mW, the logic about 5 mW
-at 20% activity, and leakage about 1 mW. The total of 43 mW is 68 mA, or
-about 8.5 mA per supply point.
+rail, measured from M9 bumps on a staggered grid of 40 um with VDD and VSS
+alternating. Each bump is a 16 um pad that feeds every strap of its net
+under it. The ten macros draw 3 mW each by the requirement, 30 mW in all.
+The standard cells were estimated at 13 mW at full load and measured at
+26.1 mW (run signoff-d): 12.0 mW in the flops, 9.4 mW in the logic and
+4.7 mW in the clock tree, with 0.4 mW of leakage.
 
-============================  ===============
-Level                         Budget (mV)
-============================  ===============
-M7 to M9 and via stacks       4
-M5 and M6 straps              6
-M1 and M2 rails               6
-margin                        2.9
-total                         18.9
-============================  ===============
-
-The static IR analysis checks the total. The split guides the strap
-pitches if the check fails.
+A first grid with M5 and M6 every 5.4 um, M7 every 10.8 um and 1.6 um
+straps on M8 and M9 every 20 um dropped 18 mV in the open rows and 63 mV
+beside the FFT delay macros, against 18.9 mV. The denser M5 straps shorten
+the thin M2 rails between vias, and the wide top straps spread the bump
+current. The grid above gives 18.6 mV (2.95%) on VSS and 16.4 mV on VDD,
+which leaves 0.3 mV of margin. The worst point is at the supply pins of
+the 32-deep FFT delay macro on the north edge. The analysis charges each
+of the three register files 6.1 mW, 3 mW on each of its two clock pins,
+so it is pessimistic against the requirement's 3 mW by 9 mW in all.
 
 Scan
 ----

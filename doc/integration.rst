@@ -1,0 +1,141 @@
+Replica subtractor integration notes
+====================================
+
+The gateway chip carries sixteen copies of ``replica_subtractor``, one for
+each 30.72 Msps carrier group. Each copy is a hard macro with its own ten
+SRAMs, fed by the channelizer on its west side and the remodulator, and
+delivering cleaned samples on its east side. This note gives what you need
+to place, connect and time a copy at the chip level. The behaviour at the
+ports is in the interface document, and the design in the specification.
+
+Views
+-----
+
+``make final views`` builds every view from a clean checkout, and
+``make handoff`` collects them in ``build/handoff/``. None of them is
+committed.
+
+===========================  ==============================================
+File                         Contents
+===========================  ==============================================
+``replica_subtractor.gds``   Layout, with the kit's cells and the macros' GDS
+``replica_subtractor.lef``   Abstract: outline, pins, obstructions to M9
+``*_slow.lib``               Timing model at SS, 0.63 V, 100 C
+``*_fast.lib``               Timing model at FF, for hold
+``*_slow.sdc``, ``*_fast.sdc``  The constraints that the models were written with
+``replica_subtractor.v``     Routed netlist, with scan stitched
+``*_slow.spef``              Parasitics of the routed block
+``replica_subtractor.def``   Routed database as DEF
+``power.txt``                Full-load and idle power of the block
+===========================  ==============================================
+
+Each timing model was written in a session with its own corner loaded, from
+constraints without ``set_driving_cell``, so the fast model carries the fast
+clock-to-output delays. Every path that starts or ends at an SRAM rests on
+the kit's typical-only macro views with a 10% derate, so the models are
+estimates at the SRAM pins.
+
+Outline and pins
+----------------
+
+The die is 184.248 × 132.840 um (24,476 um²), with a core of
+179.928 × 128.520 um inset by 2.16 um. The outline was fixed at RTL
+freeze from the synthesized area at 54% starting utilization and 1.4:1.
+
+=========================================  ======  ====  =====
+Interface                                  Edge    Pins  Layer
+=========================================  ======  ====  =====
+``rx_``, ``rep_``, ``desc_``               west    171   M6
+``out_``                                   east    35    M6
+``cfg_``, clocks, resets, ``scan_``        south   104   M5
+=========================================  ======  ====  =====
+
+Signals use M2 to M7, and M8 and M9 carry only the supply grid. The block
+fills every layer up to M9, so chip wires go around it. The west and east pins
+cross over the quarter-wave table and the bank column on M6, so keep the
+channels in front of those edges free for the channelizer and the output
+buses.
+
+Power
+-----
+
+VDD and VSS are M9 straps 2 um wide that run north to south across the
+whole block, one pair every 7.2 um: VDD at x = 180.56 − 7.2k um and VSS at
+x = 176.96 − 7.2k um. Under them are M8 straps of the same size, M7 straps
+every 5.4 um, M6 and M5 straps (M5 every 2.7 um), and M1 and M2 rails. M5
+straps cover each SRAM and join its M4 supply pins.
+
+The static drop of the block alone is 2.95% (18.6 mV of 630 mV) at full
+load, taking each SRAM at 3 mW, with the supply fed at M9 bumps on a
+staggered 40 um grid (16 um pads, VDD and VSS alternating). The whole 3%
+allowance is used inside the block, so the chip must bring its bumps
+straight onto these M9 straps at that pitch or closer. Any drop in the
+chip's own grid adds to the block's and is not covered by this figure.
+
+=======================================  ============  ============
+Figure at SS, 0.63 V, 100 C              Full load     Idle
+=======================================  ============  ============
+Standard cells (mW)                      26.1          0.89
+Idle as a share of full load                           3.4%
+SRAMs (mW, 3 mW each by the requirement)  30.0
+=======================================  ============  ============
+
+Full load is the testbench's workload run (every one of 14 entries on every
+block, inputs at full rate); idle is the same run after the packets end,
+with no input and an empty table.
+
+Clocks and resets
+-----------------
+
+``clk`` (904 ps) and ``cfg_clk`` (10 ns) are asynchronous to each other and
+enter on the south edge. The mean insertion delay of ``clk`` to the block's
+registers is 204 ps at SS, 147 ps at TT and 116 ps at FF, and that of
+``cfg_clk`` is 65 ps at SS. Balance the chip's clock to the block's
+clock pin so that the port budgets below hold. In the scan shift mode both
+clocks run at 5 ns with ``scan_en`` high.
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and each passes
+through a two-flop synchronizer. Hold each low for at least eight cycles of
+its clock with the clock running.
+
+Port budgets
+------------
+
+The block was closed against these external delays, counted from the mean
+clock arrival at the block's registers, with a BUFx4 driving each input and
+5 fF on each output:
+
+=================================  ==========  ===========
+Ports                              Input (ps)  Output (ps)
+=================================  ==========  ===========
+``rx_``                            360         405
+``rep_``, ``desc_``                450         405
+``out_``                           450         405
+``cfg_`` (on ``cfg_clk``)          4,000       4,000
+=================================  ==========  ===========
+
+Every port is registered inside the block, so the chip sees one register
+and a buffer behind each pin.
+
+Scan
+----
+
+The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains
+0 to 6 run on ``clk`` with 1,237 or 1,238 flops each, and chain 7 runs on
+``cfg_clk`` with 87 flops. The scan flops have only an inverting output, so
+a chain inverts the data once for each flop whose output feeds the next
+one; the chain list that the flow writes (``scan_chains.txt``) and the shift
+testbench give each chain's parity. Each clock gate takes ``scan_en`` on its
+test enable.
+
+Performance
+-----------
+
+=====================================  ==================  ====================
+Figure                                 Measured            Requirement
+=====================================  ==================  ====================
+Block interval at full input rate      4,096 cycles        4,608 cycles or less
+Latency, last replica beat to the      807 cycles (RTL     900 cycles or less
+first cleaned sample                   and routed netlist)
+Replica table entries                  14                  10 to 16
+=====================================  ==================  ====================
