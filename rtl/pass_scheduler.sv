@@ -113,7 +113,7 @@ module pass_scheduler #(
   logic [1:0]  fft_replica;
 
   // Classify the front segment
-  assign front_known = front_valid && lookup_fresh && front_entry < 4'(ENTRIES) && lookup_valid;
+  assign front_known = front_valid && lookup_fresh && 5'(front_entry) < 5'(ENTRIES) && lookup_valid;
   assign segment_block = lookup_next_block;
   assign granted_distance = next_window - segment_block;
   assign segment_granted = granted_distance != 12'd0 && granted_distance <= 12'd2048;
@@ -122,7 +122,7 @@ module pass_scheduler #(
                      && record_waiting[use_parity][front_entry];
   assign segment_use = front_known && segment_granted && use_match;
   assign segment_late = front_known && segment_granted && !use_match;
-  assign segment_unknown = front_valid && lookup_fresh && !(front_entry < 4'(ENTRIES) && lookup_valid);
+  assign segment_unknown = front_valid && lookup_fresh && !(5'(front_entry) < 5'(ENTRIES) && lookup_valid);
 
   // Close blocks that a later segment overtakes
   always_comb begin

@@ -64,7 +64,7 @@ module replica_table #(
   // The ready is raised for one cycle, then held low for three, so that the
   // entry seen belongs to the descriptor now on the port and a taken
   // descriptor has reached its entry.
-  assign entry_free = entry_seen >= 4'(ENTRIES) || !entry_valid[entry_seen];
+  assign entry_free = 5'(entry_seen) >= 5'(ENTRIES) || !entry_valid[entry_seen];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -92,7 +92,7 @@ module replica_table #(
   end
 
   assign accepted = valid_seen && ready_seen;
-  assign descriptor_rejected = accepted && descriptor[3:0] >= 4'(ENTRIES);
+  assign descriptor_rejected = accepted && 5'(descriptor[3:0]) >= 5'(ENTRIES);
 
   always_ff @(posedge table_clock) begin
     descriptor_span <= descriptor[27:16] - descriptor[15:4];
