@@ -27,6 +27,10 @@ Records:
 * ``trial_2.rst``: placement and clock tree of the full design.
 * ``trial_3.rst``: detailed routing after the fix of the pin access at the
   FFT delay macros, the final database and the views.
+* ``entries.rst``: the replica table size, and a fault that a 16-entry
+  synthesis showed.
+* ``signoff.rst``: the whole sign-off runs, the clock slew and IR drop
+  fixes between them, and the own checks.
 
 ``layout.png`` is made by ``make picture`` and reduced to 480 pixels with
 ImageMagick (``convert layout.png -resize 480x -colors 64``); the run that
