@@ -16,7 +16,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth floorplan place cts route final eco views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff report-timing
+.PHONY: all synth floorplan place cts route final eco views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -106,6 +106,13 @@ picture: $(FLOW_DIR)/3_3_place.odb
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/3_3_place.odb
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The floorplan check on a deliberately broken copy of the placed design, which must fail
+check-floorplan-case: $(FLOW_DIR)/3_3_place.odb
+	@if CHECK_CASE=tests/cases/floorplan_bad_macros.tcl openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/floorplan_case.log 2>&1; \
+		then echo "check floorplan case: the broken floorplan passed"; exit 1; fi
+	@grep "FAIL" $(FLOW_DIR)/floorplan_case.log
+	@echo "check floorplan case: the broken floorplan failed, as it must"
 
 # CI path: synthesis to placement, with its checks
 ci-flow: $(FLOW_DIR)/3_3_place.odb
@@ -273,7 +280,9 @@ ci:
 		"signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)" \
 		"$(MAKE) --no-print-directory ci-flow" \
 		"$(MAKE) --no-print-directory equiv" \
-		"$(MAKE) --no-print-directory signoff-early"
+		"$(MAKE) --no-print-directory signoff-early" \
+		"$(MAKE) --no-print-directory check-floorplan-case" \
+		"$(MAKE) --no-print-directory check-cases"
 
 # Timing report of one stage: make report-timing REPORT_STAGE=3_3_place
 REPORT_STAGE ?= 3_3_place

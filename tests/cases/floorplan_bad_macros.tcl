@@ -1,7 +1,7 @@
 # Broken floorplan for the floorplan check
 
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
+set case_units [$block getDbUnitsPerMicron]
 
 # Turn one replica bank by 90 degrees
 foreach inst [$block getInsts] {
@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_256x32" && [string match *ramp* [$inst getName]] || [string match *delay_table* [$inst getName]]} {
         lassign [$inst getLocation] x y
         $inst setPlacementStatus PLACED
-        $inst setLocation $x [expr {$y + 6 * $units}]
+        $inst setLocation $x [expr {$y + 6 * $case_units}]
         break
     }
 }
