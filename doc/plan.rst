@@ -804,6 +804,19 @@ The skew target is 30 ps and the insertion delay must stay under 350 ps,
 which needs LVT clock buffers (an RVT tree was estimated at about 380 ps).
 ``cfg_clk`` has a separate small tree.
 
+The tree is built with BUFx12f, BUFx8 and BUFx6f in LVT on M5 wire values,
+with leaf clusters of at most 16 sinks within 20 um. The SRAM clock pins
+are taken off the clock before the tree is built, because the tree builder
+would give them a tree of their own, clocked well ahead of the registers.
+Afterwards each SRAM gets a BUFx12f of its own on the parent net of its
+nearest leaf. Its clock pins are about 25 fF each, and hung straight on a
+leaf with 30 flops they took that leaf's slew to 160 ps.
+
+In run release-2 the registers of ``clk`` see 203.7 to 217.3 ps of
+insertion at SS (13.6 ps of skew), the SRAM clock pins 214.3 to 236.8 ps,
+and the registers of ``cfg_clk`` 67.3 to 68.4 ps. The largest register
+clock slew at TT is 20.7 ps against the 60 ps limit.
+
 Power grid
 ----------
 
@@ -835,13 +848,16 @@ so it is pessimistic against the requirement's 3 mW by 9 mW in all.
 Scan
 ----
 
-The block has full scan in eight chains. Seven chains are on ``clk`` with
-about 1,000 flops each (estimate), and none is longer than about 1,100.
+The block has full scan in eight chains. Seven chains are on ``clk``. The
+plan estimated about 1,000 flops each and none longer than about 1,100, for
+7,000 flops. The synthesized design has 8,750 flops, 8,663 of them on
+``clk``, and eight scan ports allow only seven clk chains, so the chains are
+balanced at 1,237 and 1,238 flops.
 One chain is on ``cfg_clk`` and holds the register port's configuration
 side. No chain mixes clocks, so no lockup latches are needed, and no chain
 ends on the first stage of a synchronizer. Each clock gate takes
 ``scan_en`` on its test enable, so that the shift clock reaches all
-flops. A load of 1,100 flops at 5 ns takes 5.5 us.
+flops. A load of 1,238 flops at 5 ns takes 6.2 us.
 
 Flops are swapped for scan flops after the floorplan and stitched by
 location after the first global placement. The RTL declares ``scan_in``

@@ -15,10 +15,18 @@ trial-1a   9767f08   clock tree   +16.7   0       +5.7                         5
 trial-2    d8c28a1   placement    +32.8   0       −4.8                         13,375 um² (58%)
 trial-2    d8c28a1   clock tree   +21.5   0       +5.5                         13,583 um² (59%)
 trial-2    d8c28a1   route        not read                0          242       fill stopped
-trial-3a   13053e8   final        +8.8    0       +4.5    0          0         13,630 um² (59%)
-trial-3b   bcdf058   route        +9.5    0       −1.8    0          0         13,633 um² (59%)
-trial-3b   bcdf058   final        +10.3   0       +5.7                         13,633 um² (59%)
+trial-3a   823aeee*  final        +8.8    0       +4.5    0          0         13,630 um² (59%)
+trial-3b   823aeee*  route        +9.5    0       −1.8    0          0         13,633 um² (59%)
+trial-3b   823aeee*  final        +10.3   0       +5.7                         13,633 um² (59%)
+full-1     823aeee*  sign-off     +22.4   0       +4.7    0          0         IR 9.98%, slew 111 ps
+signoff-d  808ef52   sign-off     +17.8   0       +6.6    0          0         IR 2.95%, slew 20.7 ps
+release-1  d3bfa8e   sign-off     +17.8   0       +6.6    0          0         SIGNOFF PASS
+release-2  8f9d65d   sign-off     +17.8   0       +6.6    0          0         SIGNOFF PASS, 51,283 cells
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
+
+Rows marked * ran on a working tree whose flow scripts were committed in the
+commit named. Sign-off rows give the sign-off command's slack on extracted
+parasitics; the others give the flow's own estimate at that stage.
 
 Records:
 
