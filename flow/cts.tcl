@@ -110,7 +110,9 @@ report_clock_latency
 
 # Repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+# Hold is repaired to 12 ps, because a margin of 5 ps left only 6.6 ps at sign-off, where the
+# typical-only SRAM views make every macro path an estimate.
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement
 
