@@ -62,21 +62,22 @@ Power
 VDD and VSS are M9 straps 2 um wide that run north to south across the
 whole block, one pair every 7.2 um: VDD at x = 180.56 − 7.2k um and VSS at
 x = 176.96 − 7.2k um. Under them are M8 straps of the same size, M7 straps
-every 5.4 um, M6 and M5 straps (M5 every 2.7 um), and M1 and M2 rails. M5
+every 5.4 um, M6 and M5 straps every 2.7 um, and M1 and M2 rails. M5
 straps cover each SRAM and join its M4 supply pins.
 
-The static drop of the block alone is 2.95% (18.6 mV of 630 mV) at full
-load, taking each SRAM at 3 mW, with the supply fed at M9 bumps on a
-staggered 40 um grid (16 um pads, VDD and VSS alternating). The whole 3%
-allowance is used inside the block, so the chip must bring its bumps
-straight onto these M9 straps at that pitch or closer. Any drop in the
+The static drop of the block alone is 2.27% on VSS (14.3 mV of 630 mV)
+and 2.05% on VDD at full load (run release-3), taking each SRAM at 3 mW,
+with the supply fed at M9 bumps on a staggered 40 um grid (16 um pads, VDD
+and VSS alternating). Only 0.73% (4.6 mV) of the 3% allowance is left for
+the chip, so it must bring its bumps straight onto these M9 straps at that
+pitch or closer. Any drop in the
 chip's own grid adds to the block's and is not covered by this figure.
 
 =======================================  ============  ============
 Figure at SS, 0.63 V, 100 C              Full load     Idle
 =======================================  ============  ============
-Standard cells (mW)                      26.1          0.89
-Idle as a share of full load                           3.4%
+Standard cells (mW)                      26.3          0.92
+Idle as a share of full load                           3.5%
 SRAMs (mW, 3 mW each by the requirement)  30.0
 =======================================  ============  ============
 
@@ -88,9 +89,10 @@ Clocks and resets
 -----------------
 
 ``clk`` (904 ps) and ``cfg_clk`` (10 ns) are asynchronous to each other and
-enter on the south edge. The mean insertion delay of ``clk`` to the block's
-registers is 204 ps at SS, 147 ps at TT and 116 ps at FF, and that of
-``cfg_clk`` is 65 ps at SS. Balance the chip's clock to the block's
+enter on the south edge. The insertion delay of ``clk`` to the block's
+registers is 218 to 236 ps at SS, 159 to 171 ps at TT and 125 to 136 ps
+at FF, and that of ``cfg_clk`` is 68 ps at SS, 48 ps at TT and 37 ps at FF
+(run release-3). Balance the chip's clock to the block's
 clock pin so that the port budgets below hold. In the scan shift mode both
 clocks run at 5 ns with ``scan_en`` high.
 

@@ -812,9 +812,9 @@ Afterwards each SRAM gets a BUFx12f of its own on the parent net of its
 nearest leaf. Its clock pins are about 25 fF each, and hung straight on a
 leaf with 30 flops they took that leaf's slew to 160 ps.
 
-In run release-3 the registers of ``clk`` see 203.7 to 217.3 ps of
-insertion at SS (13.6 ps of skew), the SRAM clock pins 214.3 to 236.8 ps,
-and the registers of ``cfg_clk`` 67.3 to 68.4 ps. The largest register
+In run release-3 the registers of ``clk`` see 218.1 to 236.4 ps of
+insertion at SS (18.3 ps of skew), the SRAM clock pins 232.7 to 253.0 ps,
+and the registers of ``cfg_clk`` 67.6 to 68.7 ps. The largest register
 clock slew at TT is 20.7 ps against the 60 ps limit.
 
 Power grid
@@ -832,7 +832,7 @@ rail, measured from M9 bumps on a staggered grid of 40 um with VDD and VSS
 alternating. Each bump is a 16 um pad that feeds every strap of its net
 under it. The ten macros draw 3 mW each by the requirement, 30 mW in all.
 The standard cells were estimated at 13 mW at full load and measured at
-26.1 mW (run release-3): 12.0 mW in the flops, 9.4 mW in the logic and
+26.3 mW (run release-3): 12.0 mW in the flops, 9.5 mW in the logic and
 4.7 mW in the clock tree, with 0.4 mW of leakage.
 
 A first grid with M5 and M6 every 5.4 um, M7 every 10.8 um and 1.6 um
@@ -840,9 +840,9 @@ straps on M8 and M9 every 20 um dropped 18 mV in the open rows and 63 mV
 beside the FFT delay macros, against 18.9 mV. The denser M5 straps shorten
 the thin M2 rails between vias, and the wide top straps spread the bump
 current. That grid, with M6 still every 5.4 um, gave 18.6 mV (2.95%) on
-VSS, which left 0.3 mV of margin. Halving the M6 pitch as well brought the
-drop to 14.3 mV (2.27%) on VSS and 12.9 mV (2.05%) on VDD, 4.6 mV inside
-the limit. The worst point is at the supply pins of
+VSS in run release-2, which left 0.3 mV of margin. Halving the M6 pitch as well brought the
+drop to 14.3 mV (2.27%) on VSS and 12.9 mV (2.05%) on VDD in run
+release-3, 4.6 mV inside the limit. The worst point is at the supply pins of
 the 32-deep FFT delay macro on the north edge. The analysis charges each
 of the three register files 6.1 mW, 3 mW on each of its two clock pins,
 so it is pessimistic against the requirement's 3 mW by 9 mW in all.

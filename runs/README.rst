@@ -22,6 +22,8 @@ full-1     823aeee*  sign-off     +22.4   0       +4.7    0          0         I
 signoff-d  808ef52   sign-off     +17.8   0       +6.6    0          0         IR 2.95%, slew 20.7 ps
 release-1  d3bfa8e   sign-off     +17.8   0       +6.6    0          0         SIGNOFF PASS
 release-2  8f9d65d   sign-off     +17.8   0       +6.6    0          0         SIGNOFF PASS, 51,283 cells
+signoff-e  87ff157*  sign-off     +21.5   0       +11.0   0          0         IR 2.27%, slew 20.7 ps
+release-3  87ff157   sign-off     +21.5   0       +11.0   0          0         SIGNOFF PASS, 51,429 cells
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
@@ -37,8 +39,8 @@ Records:
   FFT delay macros, the final database and the views.
 * ``entries.rst``: the replica table size, and a fault that a 16-entry
   synthesis showed.
-* ``signoff.rst``: the whole sign-off runs, the clock slew and IR drop
-  fixes between them, and the own checks.
+* ``signoff.rst``: the whole sign-off runs, the clock slew, IR drop and
+  hold fixes between them, and the own checks.
 
 ``layout.png`` is made by ``make picture`` and reduced to 480 pixels with
 ImageMagick (``convert layout.png -resize 480x -colors 64``); the run that

@@ -101,3 +101,65 @@ Not checked: the DRC deck ran on 54 of the die's 266 windows, as the
 sign-off command draws them, and the 13 rule classes that stock blocks
 also break are not judged. The SRAM timing and power rest on the kit's
 typical-only views and are estimates.
+
+Signoff-e: the grid and hold margins widened
+--------------------------------------------
+
+Release-2 passed with 0.3 mV of IR margin and 6.6 ps of hold, too little
+for a block whose SRAM figures are estimates. The worst drop stayed at the
+supply pins of the 32-deep FFT delay, where the M6 straps every 5.4 um
+carried the current from the M7 straps down to the dense M5 straps. The M6
+pitch is now 2.7 um, like M5 (``flow/pdn.tcl``). Hold had been repaired
+to 5 ps in the flow and came out 6.6 ps at sign-off. The flow now repairs
+it to 12 ps after the tree and again at global route (``flow/cts.tcl``,
+``flow/route.tcl``). ``--only power,ir,clocks,slack,routing`` on the
+rebuilt layout gave:
+
+============================  ==========  ==========
+Figure                        Release-2   Signoff-e
+============================  ==========  ==========
+Drop, VSS                     2.95%       2.27%
+Drop, VDD                     2.60%       2.05%
+Setup slack, SS               +17.8 ps    +21.5 ps
+Hold slack, FF                +6.6 ps     +11.0 ps
+Register clock slew, TT       20.7 ps     20.7 ps
+============================  ==========  ==========
+
+Release-3: the whole run with the wider grid
+--------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of
+commit 87ff157 took 35 minutes from an empty build folder, of which 20 were in the
+sign-off command and 12 in the own checks, and gave the same figures as
+signoff-e::
+
+    PASS  slack        36 of 36 items passed, 316 s
+    PASS  ir           2 of 2 items passed, 1171 s
+    SIGNOFF PASS replica_subtractor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    2 passed, 0 failed
+
+The worst setup path runs from ``fft.twiddle3.twiddle_im[9]`` into the
+third twiddle multiplier (+21.5 ps at SS). The worst hold path is the
+``rx_tdata`` input budget into the framer (+11.0 ps at FF), and the worst
+hold between registers is +17.7 ps at TT. The drop is 14.3 mV on VSS and
+12.9 mV on VDD, both at the 32-deep FFT delay.
+
+======================================  =================  ===========
+Check                                   Measured           Limit
+======================================  =================  ===========
+Largest register fanout, routed         26                 32
+SLVT share of standard cells            7.7% of 51,429     35%
+Flops behind clock gates                97.4% of 8,750     90%
+clk skew at registers, SS               18.3 ps            30 ps
+clk insertion at registers, SS          218.1 to 236.4 ps  350 ps
+Idle standard-cell power, SS            3.5% of full load  15%
+Latency on the routed netlist           807 cycles         900
+Scan shift through eight chains         all pass
+Four-state reset of the RTL             all pass
+======================================  =================  ===========
+
+Against release-2 the SLVT share rose from 6.3% to 7.7%, the clock skew
+from 13.6 to 18.3 ps and the cell area by 12 um² (7,648 um² against
+7,636). The cause of the skew change was not traced. The recorded
+figures are in ``runs/signoff.csv``. The same items as in release-2 went
+unchecked.

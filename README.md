@@ -10,7 +10,7 @@ flat on ASAP7 at 1,105.92 MHz (904 ps) with ten SRAM macros.
 
 ![Layout](runs/layout.png)
 
-The picture shows the placed block (run trial-2): the quarter-wave table in
+The picture shows the routed block without its wires (run release-3): the quarter-wave table in
 the north-west corner, the three FFT delays along the north edge, the overlap
 RAM and the delay table on the south edge, and the replica and received banks
 in two columns at the east.
@@ -18,7 +18,7 @@ in two columns at the east.
 ## Status
 
 **Signed off.** A whole run of `make signoff` from a clean checkout of
-commit 8f9d65d (run release-2) rebuilt the block from RTL to GDS and ended
+commit 87ff157 (run release-3) rebuilt the block from RTL to GDS and ended
 in `SIGNOFF PASS`, and every one of the project's own checks passed after
 it. `runs/signoff.rst` has the report lines and `runs/signoff.csv` the
 recorded figures. No item is pending.
@@ -33,28 +33,28 @@ failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +17.8 ps | release-2 |
-| Hold at FF (and at SS, TT), both modes | slack ≥ 0 | +6.6 ps | release-2 |
-| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,176 ps | release-2 |
-| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | release-2 |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +21.5 ps | release-3 |
+| Hold at FF (and at SS, TT), both modes | slack ≥ 0 | +11.0 ps | release-3 |
+| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,178 ps | release-3 |
+| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | release-3 |
 | Throughput | one block every 4,608 cycles or less | 4,096 cycles | bench `workload` |
 | Latency, last replica sample to first cleaned sample | 900 cycles or less | 807 cycles, RTL and routed netlist | bench `latency`, `make check-latency` |
-| Size | about 50,000 placed cells (estimate) | 46,350 synthesized, 51,283 placed and routed | release-2 |
-| Outline | 1.4:1 at 54% starting utilization | 179.9 × 128.5 um core, 53.2% at the floorplan | release-2 |
-| Static IR drop, 3 mW per SRAM | 3% per rail | 2.95% VSS, 2.60% VDD | release-2 |
-| Idle standard-cell power | 15% of full load | 3.4% (0.89 mW of 26.1 mW at SS) | `make check-power` |
-| Flops behind clock gates | 90% or more | 97.4% of 8,750 | `make check-gating` |
-| SLVT share | 35% of cells or less | 6.3% | `make check-vt-mix` |
-| Register fanout, routed | 32 loads or less | 28 | `make check-fanout` |
-| Clock slew at registers, TT | 60 ps | 20.7 ps | release-2 |
-| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 13.6 ps, 204 to 217 ps | `make check-clock-tree` |
+| Size | about 50,000 placed cells (estimate) | 46,340 standard cells synthesized, 51,429 placed and routed | release-3 |
+| Outline | 1.4:1 at 54% starting utilization | 179.9 × 128.5 um core, 53.2% at the floorplan | release-3 |
+| Static IR drop, 3 mW per SRAM | 3% per rail | 2.27% VSS, 2.05% VDD | release-3 |
+| Idle standard-cell power | 15% of full load | 3.5% (0.92 mW of 26.3 mW at SS) | `make check-power`, release-3 |
+| Flops behind clock gates | 90% or more | 97.4% of 8,750 | `make check-gating`, release-3 |
+| SLVT share | 35% of cells or less | 7.7% | `make check-vt-mix`, release-3 |
+| Register fanout, routed | 32 loads or less | 26 | `make check-fanout`, release-3 |
+| Clock slew at registers, TT | 60 ps | 20.7 ps | release-3 |
+| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 18.3 ps, 218 to 236 ps | `make check-clock-tree`, release-3 |
 | Pins, layers, macro rules, scan chains | as the plan | all pass | `make check-floorplan` |
 
-Full-load power at SS is 26.1 mW of standard cells, with the SRAMs at
+Full-load power at SS is 26.3 mW of standard cells, with the SRAMs at
 3 mW each by the requirement. All timing and power that involve an SRAM rest
 on the kit's typical-only macro views (derated by 10% for timing), so those
-figures are estimates. The margins are thin: 17.8 ps of setup, 6.6 ps of
-hold and 0.3 mV of IR drop.
+figures are estimates. The margins are thin: 21.5 ps of setup, 11.0 ps of
+hold and 4.6 mV of IR drop (run release-3).
 
 Known weaknesses:
 
@@ -66,8 +66,8 @@ Known weaknesses:
 * The bench runs only the committed 14-entry table, because a sign-off bench
   may not override parameters. Other sizes were synthesized, not simulated
   (`runs/entries.rst`).
-* The block uses 2.95% of the 3% IR allowance from bumps placed straight on
-  its M9 straps, so the chip's own grid has almost no drop left
+* The block uses 2.27% of the 3% IR allowance from bumps placed straight on
+  its M9 straps, so the chip's own grid has only 0.73% (4.6 mV) left
   (`doc/integration.rst`).
 * The DRC deck ran on 54 of the die's 266 windows, as the sign-off command
   draws them.
