@@ -216,31 +216,45 @@ scan ports, in the scan shift mode     1.5 ns       1.5 ns
 Streams
 -------
 
+Handshake
+~~~~~~~~~
+
+The three streams and the descriptor port use the AXI4-Stream handshake. A
+transfer takes place in a cycle in which valid and ready are both high, and
+the sender holds valid and its data until then. The block raises
+``rx_tready``, ``rep_tready`` and ``desc_ready`` only after it has seen the
+valid, so ready rises two cycles after valid at the earliest. You must
+therefore raise valid without waiting for ready. ``out_tvalid`` does not
+depend on ``out_tready``.
+
 Received samples
 ~~~~~~~~~~~~~~~~
 
-A sample is taken in each cycle with ``rx_tvalid`` and ``rx_tready`` high.
 The nominal rate is one sample per 36 cycles, and faster bursts, up to
 one sample per cycle, are accepted while the framer's skid buffer has
-room. ``rx_tready`` falls when the skid buffer, at least 16 samples deep,
-is full. This happens when a window waits for its banks, for example under
-output backpressure, or when a burst outruns the FFT. The first sample
-after a core reset is sample 0.
+room. ``rx_tready`` falls when the 16-sample skid buffer fills. This
+happens when a window waits for its banks, for example under output
+backpressure, or when a burst outruns the FFT. The first sample after a
+core reset is sample 0.
 
 Replica segments
 ~~~~~~~~~~~~~~~~
 
-A beat is taken in each cycle with ``rep_tvalid`` and ``rep_tready`` high.
 A segment is the beats up to and including the beat with ``rep_tlast``.
 The block reads the entry number from ``rep_tuser`` with the first beat,
 and you hold ``rep_tuser`` constant over the segment.
 
-The block takes up to eight beats of a segment into its intake buffer
-ahead of the pass, and ``rep_tready`` then stays low until the pass
-starts. Once the pass has taken the first beat, ``rep_tready`` stays high up
-to TLAST and the block expects one beat per cycle. A cycle without a beat
-in that time is a pause. The beats of a dropped segment are taken as they
-come, up to TLAST.
+Beats enter an intake buffer of eight beats, in which at most four
+segments can wait for their pass. A segment whose
+pass has not started fills the buffer, and ``rep_tready`` then stays low
+until the pass starts. The pass uses one beat per cycle, and while you
+keep ``rep_tvalid`` high ``rep_tready`` stays high up to TLAST. A gap in
+the beats first empties the buffer, and each further cycle stalls the
+pass. With beats arriving every cycle before the gap, a gap of up to
+``PAUSE_LIMIT`` + 2 cycles costs only stall cycles, and a gap of
+``PAUSE_LIMIT`` + 3 cycles ends the segment as the specification, section
+Replica table and block closing, describes. The beats of a dropped
+segment are taken as they come, up to TLAST.
 
 Cleaned samples
 ~~~~~~~~~~~~~~~
@@ -251,15 +265,17 @@ a core reset is block 0, and the specification, section Windows and
 blocks, relates window samples to received samples. The stream follows AXI4-Stream, so ``out_tdata`` and
 ``out_tlast`` hold while ``out_tvalid`` is high and ``out_tready`` low.
 ``out_tvalid`` can fall between samples of a block. You can hold
-``out_tready`` low for any time, and no sample is lost or repeated.
+``out_tready`` low for any time, and no sample is lost or repeated. At
+most one sample leaves every two cycles.
 
 Descriptors
 -----------
 
-A descriptor is accepted in a cycle with ``desc_valid`` and ``desc_ready``
-high. It is accepted only when its entry is free. For a busy entry
+A descriptor is accepted only when its entry is free. For a busy entry
 ``desc_ready`` stays low until the entry frees, and descriptors are
-accepted one at a time in the order offered. A descriptor whose entry
+accepted one at a time in the order offered. ``desc_ready`` is high for
+one cycle for each descriptor and then low for at least three, so at most
+one descriptor is accepted every four cycles. A descriptor whose entry
 number is not below ``REPLICA_ENTRIES`` is accepted and discarded, and
 counted in ``DESC_REJECTED``.
 
@@ -276,9 +292,12 @@ Bits     Field        Format              Meaning
 95:88    ``delay``    signed 8 bits       t, in 1/128 sample
 =======  ===========  ==================  ===========================================
 
-An entry frees when the segment for its last block has been taken, used or
-dropped, or when it is retired. The STATUS register shows which entries are
-valid.
+An entry frees when the REP pass of the segment for its last block is
+granted, when that segment is dropped as late, or when the entry is
+retired. The grant comes as soon as the first beat of the segment is in the
+intake buffer, so the entry can take its next descriptor while the rest of
+that segment is still arriving. The STATUS register shows which entries
+are valid.
 
 Upstream rules
 --------------
@@ -291,9 +310,9 @@ therefore keep these rules:
 1. Send a packet's descriptor before its first segment, and send
    descriptors in order of first block.
 2. Have the descriptor accepted before the RX pass of its first block is
-   granted, or that block's segment is dropped as late. Acceptance before
-   window ``first`` is complete is enough (STATUS shows the window being
-   filled).
+   granted, or that block's segment is dropped as late. Acceptance no later
+   than the cycle in which the last sample of window ``first`` is taken is
+   enough. STATUS bits 11:0 give the block whose RX pass is granted next.
 3. Reuse an entry number only for a packet whose first block is at least
    three blocks after the previous packet's last block.
 4. Send segments in block-major order. All segments for block b come
@@ -321,9 +340,12 @@ The register port uses a four-phase handshake on ``cfg_clk``:
    ``cfg_ack`` has fallen.
 
 If ``cfg_req`` falls before the access has been performed, the access is
-dropped and not acknowledged. An access takes a few cycles of each clock
-for the crossing. A table write also waits for a cycle in which the
-datapath does not read that table, which can take up to one block period
+dropped and not acknowledged. For a register access, ``cfg_ack`` rises at
+the fourth rising edge of ``cfg_clk``, counting the edge that first samples
+``cfg_req`` high, and it falls at the fourth edge, counting the one that
+first samples ``cfg_req`` low. After a write, ``cfg_rdata`` reads 0. A
+table write also waits for a cycle in which the datapath does not read
+that table, which can take up to one block period
 (4,608 core cycles) at full load, and longer while a pause stalls the
 engine. It is acknowledged after the write.
 
@@ -369,52 +391,54 @@ before the first descriptor.
      - ``PAUSE_LIMIT``
      - read, write
      - 64
-     - Bits 15:0. Longest pause inside a segment, in core cycles.
+     - Bits 15:0. Longest run of cycles in which a REP pass waits for a
+       beat. The next cycle of that run ends the segment.
    * - 0x0003
      - ``STATUS``
      - read
      - 0
-     - Bits 11:0 hold the number of the window being filled, which is the
-       count of completed windows modulo 4,096. Bit 16 + e is set while
-       entry e is valid.
+     - Bits 11:0 hold the count of granted RX passes modulo 4,096, which is
+       the number of the block whose RX pass is granted next. Bit 16 + e is
+       set while entry e is valid.
    * - 0x0010
      - ``SEG_UNKNOWN``
-     - read, clear
+     - read, write clears
      - 0
      - Segments of a free or out-of-range entry.
    * - 0x0011
      - ``SEG_LATE``
-     - read, clear
+     - read, write clears
      - 0
      - Segments dropped because the entry was not in the block's set.
    * - 0x0012
      - ``RETIRED``
-     - read, clear
+     - read, write clears
      - 0
-     - Entries retired at a block close or after a pause.
+     - Entries retired at a block close, plus one for each pause that
+       ends a segment.
    * - 0x0013
      - ``SEG_LENGTH``
-     - read, clear
+     - read, write clears
      - 0
-     - Used segments of other than 256 beats.
+     - Used segments of other than 256 beats that no pause ended.
    * - 0x0014
      - ``PAUSES``
-     - read, clear
+     - read, write clears
      - 0
      - Pauses longer than ``PAUSE_LIMIT``.
    * - 0x0015
      - ``DESC_REJECTED``
-     - read, clear
+     - read, write clears
      - 0
      - Descriptors with an entry number not below ``REPLICA_ENTRIES``.
    * - 0x0016
      - ``BLOCKS_OUT``
-     - read, clear
+     - read, write clears
      - 0
      - Blocks whose last sample has left on ``out_``.
    * - 0x0017
      - ``BLOCK_TIMEOUTS``
-     - read, clear
+     - read, write clears
      - 0
      - Blocks closed by their timeout.
    * - 0x0100 to 0x01FF
@@ -479,10 +503,10 @@ outcomes named can occur.
      - ``desc_ready`` stays low until the entry frees, and descriptors
        behind it wait. The descriptor then enters the table.
    * - Descriptor accepted near the RX grant of its first block
-     - Accepted before the grant, the entry joins that block's set.
-       Accepted in the same cycle, the order is free, and the first
-       segment is used or dropped as late. Accepted after, the first
-       segment is dropped as late and the later blocks are used.
+     - A descriptor reaches its entry three cycles after it is accepted.
+       Accepted at least three cycles before the grant, the entry joins
+       that block's set. Accepted later, the first segment is dropped as
+       late and the later blocks are used.
    * - Two segments for one block, from different entries
      - They are accumulated in the order in which they arrive. The sum is
        the same in either order unless a 24-bit sum saturates, in which
@@ -502,7 +526,8 @@ outcomes named can occur.
        segments wait. Blocks leave complete and in order, without loss or
        repeat.
    * - Register access and core reset
-     - A request that the core has not seen when the reset is asserted is
+     - A request that the core has not performed when the reset is
+       asserted, a table write waiting for its table included, is
        performed after the reset. For an access that the core performed
        just before the reset the order is free: it is acknowledged before
        the reset, or performed again after it. It is acknowledged once. A
@@ -512,8 +537,12 @@ outcomes named can occur.
      - The order is free. The write is performed once or dropped, and it
        is not acknowledged after the reset.
    * - Counter event and a write that clears the counter in one cycle
-     - The order is free. The counter reads 0 or 1 afterwards.
+     - The order is free. The event is either cleared with the count or
+       counted after the clear.
    * - Write to ``BLOCK_TIMEOUT`` or ``PAUSE_LIMIT`` while a block is open
        or a segment is in progress
      - Which value applies to that block or segment is free. Later blocks
-       and segments use the new value.
+       and segments use the new value. A ``BLOCK_TIMEOUT`` below the cycles
+       that an open block has already spent is passed by that block's
+       16-bit timer, so the block then closes by timeout only 65,536 + the
+       new value cycles after its RX grant.

@@ -304,9 +304,10 @@ with τ = t/128 samples.
 
 For each component, the first REP pass of block b writes
 A\ :sub:`b`\ [k] = sext24(Y′[k]), and each later REP pass of block b
-writes sat24(A\ :sub:`b`\ [k] + Y′[k]). Each bank has an empty flag that is
-set when INV has read the bank, so the first REP pass into an empty bank
-writes without adding, and INV of a block without replicas reads zero.
+writes sat24(A\ :sub:`b`\ [k] + Y′[k]). The block's record notes whether
+it has had a REP pass, so the first REP pass writes without reading the
+bank, and INV of a block without REP passes reads zero in place of the
+bank.
 
 Inverse pass and kept samples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,11 +431,13 @@ The FFT runs one pass per frame of 256 engine cycles. At each frame start
 the scheduler grants one pass, with priority RX, then INV, then REP:
 
 * RX(b) needs window b complete and the banks of parity b free, which
-  means INV(b − 2) has read them.
-* INV(b) needs block b closed, R\ :sub:`b` stored, every REP(b)
-  accumulated, and the last cleaned sample of block b − 2 read out of the
-  received bank.
-* REP(b, e) needs RX(b) granted and the segment waiting on ``rep_``.
+  means INV(b − 2) has been granted.
+* INV(b) needs INV(b − 1) granted, block b closed, R\ :sub:`b` stored,
+  every REP(b) accumulated, and the last cleaned sample of block b − 2
+  read out of the received bank.
+* REP(b, e) needs RX(b) granted, block b open with e in its set, the
+  first beat of the segment in the intake buffer, and the previous
+  segment's beats used up.
 
 Output backpressure therefore reaches ``rx_tready`` and does not overwrite
 unsent samples. A replica segment must arrive without pauses. A pause
@@ -473,7 +476,7 @@ them. The testbench's workload run prints ``FIGURE block_interval_cycles
 N``, the mean interval between ``out_tlast`` beats over at least eight
 blocks in steady state, and N must not exceed 4,608.
 
-The framer's skid buffer holds at least 16 samples. At the nominal rate of
+The framer's skid buffer holds 16 samples. At the nominal rate of
 one sample per 36 cycles, that covers a pass in progress, the 256-cycle RX
 read and a pause of the default limit ((256 + 256 + 64) / 36 = 16).
 
@@ -529,7 +532,8 @@ bank 5 cycles before the INV frame starts, which holds for P + (added
 registers) up to about 240. The testbench's latency run prints
 ``FIGURE latency_cycles N`` and fails above 900. The output streams sample
 n as soon as samples 64 to n are stored, so ``out_tvalid`` can fall
-between samples of a block.
+between samples of a block. The output reads the received bank at most
+every second cycle, so at most one sample leaves every two cycles.
 
 Replica table and block closing
 -------------------------------
@@ -543,35 +547,42 @@ segment is for block first + (segments seen).
   section Descriptors, describes.
 * The replica set of block b is fixed when RX(b) is granted. It contains
   each valid entry that covers b.
-* A segment of a valid entry for block nb waits (``rep_tready`` low) until
-  RX(nb) has been granted. It is used in REP(nb, e) when the entry is in
-  the set of nb and nb is open. When the entry is not in the set, because
+* A segment of a valid entry for block nb waits until RX(nb) has been
+  granted. Its first beats fill the intake buffer, and ``rep_tready`` then
+  stays low. It is used in REP(nb, e) when the entry is in the set of nb
+  and nb is open. When the entry is not in the set, because
   its descriptor was accepted after RX(nb), the segment is dropped, and the
   entry still advances its count and phase.
-* An entry frees when the segment for its last block has been taken, used
-  or dropped, or when it is retired.
+* An entry frees when the REP pass of the segment for its last block is
+  granted, when that segment is dropped as late, or when the entry is
+  retired. The rest of that segment can still be arriving.
 
-Blocks close in block order. Block b closes when the block before it has
-closed and one of these holds:
+Block b closes when one of these holds:
 
-1. every entry of its set has delivered its segment for b,
+1. every entry of its set that is still valid has had its REP(b) pass
+   granted,
 2. the segment waiting on ``rep_`` belongs to a valid entry whose next
    block is later than b, after which block-major order allows no more
    segments for b,
 3. ``BLOCK_TIMEOUT`` core cycles have passed since RX(b) was granted.
 
-At the close, each entry of the set that has not delivered is retired and
-freed, so its later segments are dropped as unknown. No rule closes a
+The two open blocks close independently, and INV passes are still granted
+in block order. At the close, each entry of the set that has not delivered
+is retired and freed, so its later segments are dropped as unknown. No rule closes a
 block because later windows arrive. During a burst on ``rx_``, RX(b + 2)
 waits for INV(b) and ``rx_tready`` holds back further samples, so replicas
 that are on time are not retired. The reset value of ``BLOCK_TIMEOUT`` is
 two block periods.
 
-Once a REP pass has taken its first beat, a cycle without a beat stalls
-the engine. A pause longer than ``PAUSE_LIMIT`` cycles ends the segment.
-The pass completes with zeros in place of the missing samples and is
-accumulated, the rest of the segment up to TLAST is dropped, and the entry
-is retired.
+Once a REP pass has started, a cycle in which the intake buffer holds no
+beat of the segment stalls the engine. The consecutive stall cycles of one
+pause are counted, and the pause ends the segment in its
+(``PAUSE_LIMIT`` + 1)-th stall cycle. The interface, section Replica
+segments, gives the gap on ``rep_`` that this takes. The pass completes
+with zeros in place of the missing samples and is accumulated, and the
+rest of the segment up to TLAST is dropped. The entry is retired, unless
+the segment is for its last block, because the entry then freed at the
+grant.
 
 A segment is the beats up to and including TLAST. Beats 0 to 255 are used.
 A segment that ends early is completed with zeros, and beats after the
@@ -606,14 +617,16 @@ counter (the interface, section Registers).
      - Completed with zeros or cut.
      - ``SEG_LENGTH``
    * - Pause longer than ``PAUSE_LIMIT``
-     - Pass completed with zeros, rest dropped, entry retired.
-     - ``PAUSES`` and ``RETIRED``
+     - Pass completed with zeros, rest dropped, entry retired unless the
+       segment was for its last block.
+     - ``PAUSES`` and ``RETIRED``, one each in either case
    * - Descriptor with an entry number not below ``REPLICA_ENTRIES``
      - Accepted and discarded.
      - ``DESC_REJECTED``
 
 A dropped segment counts once, by the reason for the drop, and its length
-is not checked. ``BLOCKS_OUT`` counts blocks whose last sample has left.
+is not checked. Nor is the length of a segment that a pause ends.
+``BLOCKS_OUT`` counts blocks whose last sample has left.
 
 Clocks and resets
 -----------------

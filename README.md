@@ -71,6 +71,15 @@ Known weaknesses:
   (`doc/integration.rst`).
 * The DRC deck ran on 54 of the die's 266 windows, as the sign-off command
   draws them.
+* Some rules of `doc/interface.rst` are stated but not checked by any bench
+  run: the ready-after-valid handshake, one descriptor every 4 cycles, one
+  cleaned sample every 2 cycles, the exact pause and timeout boundaries,
+  the `cfg_ack` latency and the intake and skid depths.
+* Two behaviours of the frozen RTL found by reading it are weak, though
+  every block still closes: the block timeout compares its 16-bit timer for
+  equality, so lowering `BLOCK_TIMEOUT` while a block is open delays its
+  close by up to 65,536 cycles, and `RETIRED` counts a pause abort on an
+  entry's last segment, where nothing is retired.
 
 ## Using the repository
 
