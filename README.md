@@ -61,8 +61,9 @@ Known weaknesses:
 * Four mutants survive the bench (28 of 30 and 18 of 20 caught). Three
   change no port behaviour: a clock-gate enable held open, the FFT's pass
   tag taken at every frame position, and a received bank enabled while
-  idle. The fourth delays `cfg_ack` by one core cycle, which the
-  specification does not bound.
+  idle. The fourth delays `cfg_ack` by one core cycle. The
+  interface now states the `cfg_ack` latency, but no bench run checks it
+  yet, so this mutant still needs a better test.
 * The bench runs only the committed 14-entry table, because a sign-off bench
   may not override parameters. Other sizes were synthesized, not simulated
   (`runs/entries.rst`).
