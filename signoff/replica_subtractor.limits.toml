@@ -96,3 +96,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_block_interval_cycles"
 max = 4608
+
+# Outline, fixed at RTL freeze: die 184.248 x 132.840 um around a 179.928 x 128.520 um core (1.4:1, 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 24475.0
+max = 24476.0
