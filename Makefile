@@ -107,12 +107,16 @@ picture: $(FLOW_DIR)/3_3_place.odb
 check-floorplan: $(FLOW_DIR)/3_3_place.odb
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The floorplan check on a deliberately broken copy of the placed design, which must fail
+# The floorplan check on deliberately broken copies of the placed design, each of which must fail
 check-floorplan-case: $(FLOW_DIR)/3_3_place.odb
 	@if CHECK_CASE=tests/cases/floorplan_bad_macros.tcl openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/floorplan_case.log 2>&1; \
 		then echo "check floorplan case: the broken floorplan passed"; exit 1; fi
 	@grep "FAIL" $(FLOW_DIR)/floorplan_case.log
-	@echo "check floorplan case: the broken floorplan failed, as it must"
+	@if CHECK_CASE=tests/cases/floorplan_tall_outline.tcl openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/floorplan_outline_case.log 2>&1; \
+		then echo "check floorplan case: the taller outline passed"; exit 1; fi
+	@grep "FAIL" $(FLOW_DIR)/floorplan_outline_case.log
+	@grep -q "FAIL  die 184.248 x 133.110 um" $(FLOW_DIR)/floorplan_outline_case.log || { echo "check floorplan case: the taller outline failed for another reason"; exit 1; }
+	@echo "check floorplan case: both broken floorplans failed, as they must"
 
 # CI path: synthesis to placement, with its checks
 ci-flow: $(FLOW_DIR)/3_3_place.odb

@@ -705,10 +705,18 @@ come nearest 50,000 cells, as far as throughput allows.
 The core area is (5,884 + 7,000) / 0.54 = 23,860 um², which gives a core
 of about 182.8 × 130.5 um (483 rows of 0.27 um).
 
-The first synthesis of the full design measured 6,560 um² of standard
-cells in 46,350 cells with 8,750 flops. The outline follows from that
-figure: (5,884 + 6,560) / 0.54 = 23,044 um², a core of 179.9 × 128.5 um
-(476 rows), as the floorplan script computes it.
+The synthesis of the full design at RTL freeze measured 6,560 um² of
+standard cells in 46,350 cells with 8,750 flops. The outline follows from
+that figure: (5,884 + 6,560) / 0.54 = 23,044 um², so a core of 1.4:1 needs
+sqrt(23,044 / 1.4) = 128.3 um of height, which is 476 rows of 0.27 um
+(128.520 um), and 1.4 × 128.520 = 179.928 um of width, which is 3,332
+sites of 0.054 um. The die adds a margin of 2.16 um on every side for the
+pins, so it is 184.248 × 132.840 um (24,476 um²).
+
+These numbers are fixed in the floorplan script. A later change of the RTL
+or of synthesis leaves the outline where the chip floorplan expects it,
+and moves only the starting utilization, which the floorplan check reports
+for the netlist that it reads.
 
 Macro placement
 ~~~~~~~~~~~~~~~

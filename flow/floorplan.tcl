@@ -31,16 +31,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core at 54% utilization and 1.4 to 1, on whole rows and sites
+# Take the outline fixed at RTL freeze: 476 rows by 3,332 sites, a core of 179.928 x 128.520 um
+# The area above is reported only, so that a later netlist leaves the outline where the chip expects it.
 set row_height 0.270
-set site_width 0.054
-set utilization 0.54
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area / 1.4) / $row_height))}]
+set rows 476
+set sites 3332
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil(1.4 * $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$sites * 0.054}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Check that a bank column fits, with a band for the blockage between its banks
 set column_height [expr {84.0 + 42.0}]

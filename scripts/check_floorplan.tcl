@@ -37,11 +37,16 @@ set top [expr {[$die yMax] - $margin_y}]
 set core_width [expr {($right - $left) / $units}]
 set core_height [expr {($top - $bottom) / $units}]
 
-# Outline against the synthesized area
+# Outline fixed at RTL freeze, and the starting utilization of this netlist
+set die_width [expr {([$die xMax] - [$die xMin]) / $units}]
+set die_height [expr {([$die yMax] - [$die yMin]) / $units}]
+judge [expr {abs($core_width - 179.928) < 0.001 && abs($core_height - 128.520) < 0.001}] \
+    [format "core %.3f x %.3f um (179.928 x 128.520)" $core_width $core_height]
+judge [expr {abs($die_width - 184.248) < 0.001 && abs($die_height - 132.840) < 0.001}] \
+    [format "die %.3f x %.3f um (184.248 x 132.840)" $die_width $die_height]
 set synthesized [lindex [split [string trim [exec cat $build/1_synth/area.txt]]] end]
-set start [expr {$synthesized / ($core_width * $core_height)}]
-judge [expr {abs($core_width / $core_height - 1.4) < 0.02}] [format "aspect ratio %.3f (1.4)" [expr {$core_width / $core_height}]]
-judge [expr {abs($start - 0.54) < 0.01}] [format "starting utilization %.1f%% (54%%)" [expr {100 * $start}]]
+puts [format "check floorplan: note  starting utilization %.1f%% of this netlist, in the outline sized at 54%%" \
+    [expr {100 * $synthesized / ($core_width * $core_height)}]]
 
 # Collect macros and blockages
 set macros {}
