@@ -541,8 +541,7 @@ outcomes named can occur.
        counted after the clear.
    * - Write to ``BLOCK_TIMEOUT`` or ``PAUSE_LIMIT`` while a block is open
        or a segment is in progress
-     - Which value applies to that block or segment is free. Later blocks
-       and segments use the new value. A ``BLOCK_TIMEOUT`` below the cycles
-       that an open block has already spent is passed by that block's
-       16-bit timer, so the block then closes by timeout only 65,536 + the
-       new value cycles after its RX grant.
+     - Which ``PAUSE_LIMIT`` applies to that segment is free, and later
+       segments use the new value. An open block uses the new
+       ``BLOCK_TIMEOUT`` from the cycle after the write, so a block that
+       has already waited longer closes by its timeout in that cycle.

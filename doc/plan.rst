@@ -572,7 +572,9 @@ is retired and freed, so its later segments are dropped as unknown. No rule clos
 block because later windows arrive. During a burst on ``rx_``, RX(b + 2)
 waits for INV(b) and ``rx_tready`` holds back further samples, so replicas
 that are on time are not retired. The reset value of ``BLOCK_TIMEOUT`` is
-two block periods.
+two block periods. The timer of an open block is compared with the current
+``BLOCK_TIMEOUT``, so a block that has already waited longer when the value
+is lowered closes at once.
 
 Once a REP pass has started, a cycle in which the intake buffer holds no
 beat of the segment stalls the engine. The consecutive stall cycles of one

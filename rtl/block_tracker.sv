@@ -56,7 +56,7 @@ module block_tracker (
         waiting_granted[p][rep_entry] = 1'b0;
       end
       close_all_delivered[p] = state[p] == OPEN && (record_waiting[p] & valid_mask) == 16'd0;
-      close_timeout[p] = state[p] == OPEN && timer[p] == block_timeout;
+      close_timeout[p] = state[p] == OPEN && timer[p] >= block_timeout;
       close_now[p] = state[p] == OPEN && (close_all_delivered[p] || close_request[p] || close_timeout[p]);
     end
   end

@@ -1299,6 +1299,9 @@ module replica_subtractor_tb;
   task automatic test_pause();
     int id [2];
     int job;
+    int window;
+    int timeouts;
+    longint limit;
     queue_rx_random(samples_for(5), 2047);
     id[0] = queue_desc(random.descriptor(0, 1, 2), 1, -1, -1);
     id[1] = queue_desc(random.descriptor(1, 1, 3), 1, -1, -1);
@@ -1318,6 +1321,31 @@ module replica_subtractor_tb;
     window_wait_out[3] = 3;
     load_tables();
     tables_ready = 1'b1;
+    wait_drained();
+    check_counters();
+
+    // Lower BLOCK_TIMEOUT below the time that a block has been open
+    timeouts_allowed = 1'b1;
+    window = window_done.size();
+    queue_rx_random(128, 2047);
+    void'(queue_desc(random.descriptor(2, window, window), window, -1, -1));
+    while (window_done.size() <= window)
+      @(posedge clk);
+    while (cycle < window_done[window] + 5004)
+      @(posedge clk);
+    timeouts = status_count[BLOCK_TIMEOUTS];
+    $display("[%0.1f ns] lowering BLOCK_TIMEOUT to 4000 with block %0d open for 5000 cycles", $realtime, window);
+    write_block_timeout(4000);
+    cfg_expect(16'h0017, 32'(timeouts + 1), "BLOCK_TIMEOUTS just after the write");
+    limit = cycle + 1000;
+    while (out_blocks_started <= window && cycle < limit)
+      @(posedge clk);
+    if (out_blocks_started <= window)
+      fail($sformatf("block %0d did not leave within 1000 cycles of the lowered BLOCK_TIMEOUT", window));
+    wait_drained();
+    cfg_expect(16'h0017, 32'(timeouts + 1), "BLOCK_TIMEOUTS after the block left");
+    check_counters();
+    write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
   endtask
 
   task automatic test_tables();
