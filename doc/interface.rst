@@ -414,8 +414,8 @@ before the first descriptor.
      - ``RETIRED``
      - read, write clears
      - 0
-     - Entries retired at a block close, plus one for each pause that
-       ends a segment.
+     - Entries retired at a block close or by a pause that ends a
+       segment.
    * - 0x0013
      - ``SEG_LENGTH``
      - read, write clears

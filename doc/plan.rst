@@ -621,7 +621,7 @@ counter (the interface, section Registers).
    * - Pause longer than ``PAUSE_LIMIT``
      - Pass completed with zeros, rest dropped, entry retired unless the
        segment was for its last block.
-     - ``PAUSES`` and ``RETIRED``, one each in either case
+     - ``PAUSES``, and ``RETIRED`` for a retired entry
    * - Descriptor with an entry number not below ``REPLICA_ENTRIES``
      - Accepted and discarded.
      - ``DESC_REJECTED``

@@ -562,9 +562,12 @@ package replica_model;
     block_delivered[block][entry] = 1'b1;
     if (paused_after >= 0) begin
       count_event(PAUSES);
-      count_event(RETIRED);
-      if (entry_valid[entry] && entry_serial[entry] == serial)
+
+      // Retire nothing after the last segment, whose grant freed the entry
+      if (entry_valid[entry] && entry_serial[entry] == serial) begin
         entry_valid[entry] = 1'b0;
+        count_event(RETIRED);
+      end
     end
     check_delivered(block);
   endfunction

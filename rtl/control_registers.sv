@@ -22,6 +22,7 @@ module control_registers #(
   input  logic [4:0]  retire_count,
   input  logic        length_event,
   input  logic        pause_event,
+  input  logic        pause_retire,
   input  logic        rejected_event,
   input  logic        block_event,
   input  logic        timeout_event,
@@ -70,7 +71,7 @@ module control_registers #(
     end else begin
       event_capture[0] <= 5'(unknown_event);
       event_capture[1] <= 5'(late_event);
-      event_capture[2] <= retire_count + 5'(pause_event);
+      event_capture[2] <= retire_count + 5'(pause_retire);
       event_capture[3] <= 5'(length_event);
       event_capture[4] <= 5'(pause_event);
       event_capture[5] <= 5'(rejected_event);

@@ -606,6 +606,7 @@ module replica_subtractor #(
     .retire_count          (retire_count),
     .length_event          (length_event),
     .pause_event           (pause_event),
+    .pause_retire          (retire_request),
     .rejected_event        (rejected_event),
     .block_event           (block_event),
     .timeout_event         (timeout_event),

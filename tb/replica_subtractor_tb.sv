@@ -1301,6 +1301,7 @@ module replica_subtractor_tb;
     int job;
     int window;
     int timeouts;
+    int expected [COUNTERS];
     longint limit;
     queue_rx_random(samples_for(5), 2047);
     id[0] = queue_desc(random.descriptor(0, 1, 2), 1, -1, -1);
@@ -1346,6 +1347,27 @@ module replica_subtractor_tb;
     cfg_expect(16'h0017, 32'(timeouts + 1), "BLOCK_TIMEOUTS after the block left");
     check_counters();
     write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
+
+    // Pause beyond PAUSE_LIMIT in the last segment of an entry
+    // The entry frees at the grant of that segment and takes its next
+    // descriptor before the pause, which the pause must not retire.
+    window = window_done.size();
+    queue_rx_random(256, 2047);
+    id[0] = queue_desc(random.descriptor(3, window, window + 1), window, -1, -1);
+    void'(queue_segment(3, POINTS, id[0]));
+    job = queue_segment(3, POINTS, id[0]);
+    rep_jobs[job].pause_after = 120;
+    rep_jobs[job].pause_cycles = DEFAULT_PAUSE_LIMIT + 500;
+    void'(queue_desc(random.descriptor(3, window + 200, window + 200), -1, window + 1, -1));
+    for (int c = 0; c < COUNTERS; c++)
+      expected[c] = status_count[c];
+    wait_drained();
+    $display("[%0.1f ns] checking the counters after a pause in the last segment of entry 3", $realtime);
+    expected[PAUSES]++;
+    expected[BLOCKS_OUT] += 2;
+    for (int c = 0; c < COUNTERS; c++)
+      cfg_expect(16'h0010 + 16'(c), 32'(expected[c]), $sformatf("counter 0x%h after a pause in a last segment", 16'h0010 + 16'(c)));
+    check_counters();
   endtask
 
   task automatic test_tables();
