@@ -541,7 +541,8 @@ outcomes named can occur.
        counted after the clear.
    * - Write to ``BLOCK_TIMEOUT`` or ``PAUSE_LIMIT`` while a block is open
        or a segment is in progress
-     - Which ``PAUSE_LIMIT`` applies to that segment is free, and later
-       segments use the new value. An open block uses the new
-       ``BLOCK_TIMEOUT`` from the cycle after the write, so a block that
-       has already waited longer closes by its timeout in that cycle.
+     - Open blocks and a pause in progress use the new value from the
+       cycle after the write. A block that has already waited longer than
+       the new ``BLOCK_TIMEOUT`` closes by its timeout in that cycle, and a
+       pause that has already stalled the pass for longer than the new
+       ``PAUSE_LIMIT`` ends its segment in that cycle.

@@ -579,7 +579,8 @@ is lowered closes at once.
 Once a REP pass has started, a cycle in which the intake buffer holds no
 beat of the segment stalls the engine. The consecutive stall cycles of one
 pause are counted, and the pause ends the segment in its
-(``PAUSE_LIMIT`` + 1)-th stall cycle. The interface, section Replica
+(``PAUSE_LIMIT`` + 1)-th stall cycle, or in its next stall cycle when
+``PAUSE_LIMIT`` is lowered below the count. The interface, section Replica
 segments, gives the gap on ``rep_`` that this takes. The pass completes
 with zeros in place of the missing samples and is accumulated, and the
 rest of the segment up to TLAST is dropped. The entry is retired, unless

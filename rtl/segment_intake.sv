@@ -233,7 +233,7 @@ module segment_intake #(
   assign length_event = feed_beat && engine_step && (head_last ? feed_position != 8'd255 : feed_position == 8'd255);
 
   // Pause limit
-  assign abort = pause_stall && pause_count == pause_limit;
+  assign abort = pause_stall && pause_count >= pause_limit;
   assign pause_event = abort;
 
   // Free the entry only while it still holds this packet, because its last

@@ -34,6 +34,7 @@ module replica_subtractor_tb;
     int data_base;
     int pause_after;
     int pause_cycles;
+    int pause_ends;
     int after_desc;
   } rep_job_t;
 
@@ -285,6 +286,7 @@ module replica_subtractor_tb;
     job.data_base = rep_pool.size() - beats;
     job.pause_after = -1;
     job.pause_cycles = 0;
+    job.pause_ends = -1;
     job.after_desc = after_desc;
     rep_jobs.push_back(job);
     return job.id;
@@ -598,7 +600,7 @@ module replica_subtractor_tb;
         segment_block = next_block(segment_entry);
       else
         start_segment();
-    end else if (segment_gap > pause_limit_value / 2 && segment_gap <= pause_limit_value + 200)
+    end else if (job.pause_ends < 0 && segment_gap > pause_limit_value / 2 && segment_gap <= pause_limit_value + 200)
       fail($sformatf("stimulus pause of %0d cycles is too close to PAUSE_LIMIT", segment_gap));
     segment_gap = 0;
 
@@ -772,7 +774,9 @@ module replica_subtractor_tb;
       segment_gapped = 1'b1;
 
       // A pause beyond PAUSE_LIMIT completes the pass with zeros
-      if (segment_gap == pause_limit_value + 1 && !segment_delivered && !segment_pending) begin
+      // Where the run states that a pause ends the segment, hand it over at the first cycle of the pause.
+      if ((rep_jobs[rep_index].pause_ends < 0 ? segment_gap == pause_limit_value + 1 : rep_jobs[rep_index].pause_ends == 1)
+          && !segment_delivered && !segment_pending) begin
         segment_paused_after = segment_beats;
         deliver_segment(POINTS);
       end
@@ -1301,6 +1305,7 @@ module replica_subtractor_tb;
     int job;
     int window;
     int timeouts;
+    int pauses;
     int expected [COUNTERS];
     longint limit;
     queue_rx_random(samples_for(5), 2047);
@@ -1367,6 +1372,25 @@ module replica_subtractor_tb;
     expected[BLOCKS_OUT] += 2;
     for (int c = 0; c < COUNTERS; c++)
       cfg_expect(16'h0010 + 16'(c), 32'(expected[c]), $sformatf("counter 0x%h after a pause in a last segment", 16'h0010 + 16'(c)));
+    check_counters();
+
+    // Lower PAUSE_LIMIT below the length of a pause in progress
+    write_pause_limit(1000);
+    window = window_done.size();
+    queue_rx_random(128, 2047);
+    id[0] = queue_desc(random.descriptor(4, window, window), window, -1, -1);
+    job = queue_segment(4, POINTS, id[0]);
+    rep_jobs[job].pause_after = 100;
+    rep_jobs[job].pause_cycles = 3000;
+    rep_jobs[job].pause_ends = 1;
+    pauses = status_count[PAUSES];
+    while (segment_gap < 300)
+      @(posedge clk);
+    $display("[%0.1f ns] lowering PAUSE_LIMIT to 100 in a pause of 300 cycles", $realtime);
+    write_pause_limit(100);
+    cfg_expect(16'h0014, 32'(pauses + 1), "PAUSES just after the write");
+    wait_drained();
+    write_pause_limit(DEFAULT_PAUSE_LIMIT);
     check_counters();
   endtask
 
