@@ -163,9 +163,9 @@ BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('d
 BENCH_TOP ?= replica_subtractor_tb
 CELL_MODELS = $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(CHECKS_DIR)/sim/vt_cells.v
 
-# Run one layout check and keep its progress lines: $(call run_check,name,variables)
+# Run one check and keep its progress lines: $(call run_check,name,variables[,interpreter]); a layout session by default
 run_check = @mkdir -p $(CHECKS_DIR); echo "check: $(1)"; \
-	$(2) $(call layout_check,scripts/check_$(1).tcl) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	$(2) $(if $(3),$(3) scripts/check_$(1).tcl,$(call layout_check,scripts/check_$(1).tcl)) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
 	grep -E '^($(1): |CHECK )' $(CHECKS_DIR)/$(1).log; \
 	grep -q '^CHECK ' $(CHECKS_DIR)/$(1).log || echo "CHECK $(1) FAIL: the session ended without a verdict, see $(CHECKS_DIR)/$(1).log"; \
 	test $$status -eq 0
@@ -200,22 +200,24 @@ $(CHECKS_DIR)/sim/rtl.f: $(RTL_LIST)
 	cat $(RTL_LIST) sim/macros/files.f > $@
 	echo $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $@
 
-# Workload windows from the RTL, activity from the final netlist
+# Workload windows from the RTL
 $(CHECKS_DIR)/power/workload.log: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
 	@mkdir -p $(@D)
 	cp $< $(@D)/workload.f
 	printf '%s\n' $(BENCH_FILES) >> $(@D)/workload.f
 	$(call simulate,$(@D)/workload.f,$(BENCH_TOP),+test=workload) > $@ 2>&1 || { tail -5 $@; exit 1; }
-window = $$(awk '/^FIGURE $(1) /{printf "%d", $$3 * 1000}' $(CHECKS_DIR)/power/workload.log)
-$(CHECKS_DIR)/power/%.saif: $(CHECKS_DIR)/power/workload.log $(CHECKS_DIR)/sim/gates.f
-	@echo "power: $* window on the final netlist"
-	-$(call simulate_gates,$(CHECKS_DIR)/sim/gates.f,$(BENCH_TOP),+test=workload \
-		$(call activity_window,$(BENCH_TOP).dut,$(call window,$*_start_ns),$(call window,$*_end_ns),$@)) > $(CHECKS_DIR)/power/$*.log 2>&1
-	@test -s $@ || { tail -5 $(CHECKS_DIR)/power/$*.log; exit 1; }
-check-power: $(FINAL_DEF) $(FINAL_SPEF) $(CHECKS_DIR)/power/full.saif $(CHECKS_DIR)/power/idle.saif
-	$(call run_check,power,CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(FUNC_SDC) \
-		CHECK_WORKLOAD_LOG=$(CHECKS_DIR)/power/workload.log CHECK_FULL_ACTIVITY=$(CHECKS_DIR)/power/full.saif \
-		CHECK_IDLE_ACTIVITY=$(CHECKS_DIR)/power/idle.saif CHECK_ACTIVITY_SCOPE=$(BENCH_TOP)/dut)
+
+# Power of both windows from the sign-off command, the full load from its whole run when there is one
+# The idle window is a variant of the configuration, run after every new full-load report.
+SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
+IDLE_REPORT := build/signoff/$(DESIGN)-idle/report.json
+$(SIGNOFF_REPORT):
+	signoff run $(SIGNOFF) --only power
+$(IDLE_REPORT): $(SIGNOFF_REPORT)
+	signoff run $(SIGNOFF) -D window=idle --only power --out $(@D)
+check-power: $(FINAL_DEF) $(CHECKS_DIR)/power/workload.log $(SIGNOFF_REPORT) $(IDLE_REPORT)
+	$(call run_check,power,CHECK_DEF=$(FINAL_DEF) CHECK_WORKLOAD_LOG=$(CHECKS_DIR)/power/workload.log \
+		CHECK_FULL_REPORT=$(SIGNOFF_REPORT) CHECK_IDLE_REPORT=$(IDLE_REPORT),tclsh)
 
 # Scan shift through every chain of the final netlist
 check-scan: $(FINAL_NETLIST) $(CHECKS_DIR)/sim/vt_cells.v
@@ -254,12 +256,9 @@ check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
 	@$(call case_layout,clock_tree_long,clock_tree_case)
 	$(call expect_failure,CHECK_DEF=$(CASES)/clock_tree_long.def CHECK_SPEF=$(CASES)/clock_tree_long.spef CHECK_SDC=tests/cases/clock_tree_long.sdc CHECK_CLOCKS=clk \
 		$(call layout_check,scripts/check_clock_tree.tcl),$(CASES)/clock_tree.log,insertion .* above 350 ps)
-	@CASE_NETLIST=tests/cases/power_idle_busy/power_case.v CASE_TOP=power_case CASE_OUTPUT=$(CASES)/power_idle_busy \
-		$(call layout_check,tests/cases/case_layout.tcl) > $(CASES)/power_idle_busy.layout.log 2>&1
-	$(call expect_failure,CHECK_DEF=$(CASES)/power_idle_busy.def CHECK_SPEF=$(CASES)/power_idle_busy.spef \
-		CHECK_SDC=tests/cases/power_idle_busy/power_case.sdc CHECK_WORKLOAD_LOG=tests/cases/power_idle_busy/workload.log \
-		CHECK_FULL_ACTIVITY=tests/cases/power_idle_busy/full.saif CHECK_IDLE_ACTIVITY=tests/cases/power_idle_busy/idle.saif \
-		CHECK_ACTIVITY_SCOPE=power_case_tb/dut $(call layout_check,scripts/check_power.tcl),$(CASES)/power.log,above 15%)
+	$(call expect_failure,CHECK_DEF=tests/cases/power_idle_busy/power_case.def CHECK_WORKLOAD_LOG=tests/cases/power_idle_busy/workload.log \
+		CHECK_FULL_REPORT=tests/cases/power_idle_busy/full.json CHECK_IDLE_REPORT=tests/cases/power_idle_busy/idle.json \
+		tclsh scripts/check_power.tcl,$(CASES)/power.log,above 15%)
 	$(call expect_failure,python3 scripts/scan_chains.py tests/cases/scan_broken_link.v $(CASES)/scan_broken_link.svh,$(CASES)/scan_chains.log,chain 3 is broken)
 	@python3 scripts/scan_chains.py tests/cases/scan_enable_cut.v $(CASES)/scan_enable_cut/scan_chains.svh > /dev/null
 	@printf '%s\n' +incdir+$(CASES)/scan_enable_cut tests/scan/scan_shift_tb.sv tests/cases/scan_enable_cut.v $(CELL_MODELS) > $(CASES)/scan_enable_cut.f
