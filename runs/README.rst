@@ -24,6 +24,9 @@ release-1  d3bfa8e   sign-off     +17.8   0       +6.6    0          0         S
 release-2  8f9d65d   sign-off     +17.8   0       +6.6    0          0         SIGNOFF PASS, 51,283 cells
 signoff-e  87ff157*  sign-off     +21.5   0       +11.0   0          0         IR 2.27%, slew 20.7 ps
 release-3  87ff157   sign-off     +21.5   0       +11.0   0          0         SIGNOFF PASS, 51,429 cells
+base       5a3e68d   sign-off     +21.5   0       +11.0   0          0         lock failed, 96.3 mW
+power-full e488034*  power                                                    96.3 mW, full load
+power-idle e488034*  power                                                    32.2 mW, idle
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
@@ -41,6 +44,8 @@ Records:
   synthesis showed.
 * ``signoff.rst``: the whole sign-off runs, the clock slew, IR drop and
   hold fixes between them, and the own checks.
+* ``power_basis.rst``: why the sign-off's 96.3 mW and the own check's
+  26.3 mW differed, and idle power measured by the sign-off command.
 
 ``layout.png`` is made by ``make picture`` and reduced to 480 pixels with
 ImageMagick (``convert layout.png -resize 480x -colors 64``); the run that
