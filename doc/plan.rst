@@ -856,8 +856,8 @@ rail, measured from M9 bumps on a staggered grid of 40 um with VDD and VSS
 alternating. Each bump is a 16 um pad that feeds every strap of its net
 under it. The ten macros draw 3 mW each by the requirement, 30 mW in all.
 The standard cells were estimated at 13 mW at full load and measured at
-26.3 mW (run release-3): 12.0 mW in the flops, 9.5 mW in the logic and
-4.7 mW in the clock tree, with 0.4 mW of leakage.
+26.2 mW by the sign-off command (run power-full): 12.0 mW in the flops,
+9.5 mW in the logic and 4.6 mW in the clock tree, with 0.4 mW of leakage.
 
 A first grid with M5 and M6 every 5.4 um, M7 every 10.8 um and 1.6 um
 straps on M8 and M9 every 20 um dropped 18 mV in the open rows and 63 mV
@@ -868,8 +868,10 @@ VSS in run release-2, which left 0.3 mV of margin. Halving the M6 pitch as well 
 drop to 14.3 mV (2.27%) on VSS and 12.9 mV (2.05%) on VDD in run
 release-3, 4.6 mV inside the limit. The worst point is at the supply pins of
 the 32-deep FFT delay macro on the north edge. The analysis charges each
-of the three register files 6.1 mW, 3 mW on each of its two clock pins,
-so it is pessimistic against the requirement's 3 mW by 9 mW in all.
+SRAM the kit's Liberty power and the requirement's 3 mW on top of it:
+6.1 mW for each single-port SRAM and 9.1 mW for each of the three register
+files, whose two clock pins draw 3 mW each. It is therefore pessimistic
+against the requirement's 30 mW by 40 mW in all.
 
 Scan
 ----
