@@ -63,6 +63,7 @@
     "files": [
       "model/replica_model.sv",
       "tb/random_source.sv",
+      "tb/port_monitors.sv",
       "tb/replica_subtractor_tb.sv"
     ],
     "inc": [],

@@ -221,11 +221,14 @@ Handshake
 
 The three streams and the descriptor port use the AXI4-Stream handshake. A
 transfer takes place in a cycle in which valid and ready are both high, and
-the sender holds valid and its data until then. The block raises
-``rx_tready``, ``rep_tready`` and ``desc_ready`` only after it has seen the
-valid, so ready rises two cycles after valid at the earliest. You must
-therefore raise valid without waiting for ready. ``out_tvalid`` does not
-depend on ``out_tready``.
+the sender holds valid and its data until then. The block registers the
+valid before it answers, so ``rx_tready``, ``rep_tready`` and
+``desc_ready`` are high in a cycle only if their valid was high two cycles
+before. A ready therefore rises two cycles after valid at the earliest, and
+it can stay high for two cycles after valid falls, so a valid that you
+raise again at once can be taken in its first cycle. You must raise valid
+without waiting for ready. ``out_tvalid`` does not depend on
+``out_tready``.
 
 Received samples
 ~~~~~~~~~~~~~~~~
@@ -234,8 +237,11 @@ The nominal rate is one sample per 36 cycles, and faster bursts, up to
 one sample per cycle, are accepted while the framer's skid buffer has
 room. ``rx_tready`` falls when the 16-sample skid buffer fills. This
 happens when a window waits for its banks, for example under output
-backpressure, or when a burst outruns the FFT. The first sample after a
-core reset is sample 0.
+backpressure, or when a burst outruns the FFT. While window b is complete
+and its RX pass has not read it, the overlap RAM holds window b, so the
+block takes samples up to 128b + 271 and then no more until that read.
+Until the pass is granted, STATUS bits 11:0 read b. The first sample
+after a core reset is sample 0.
 
 Replica segments
 ~~~~~~~~~~~~~~~~
@@ -265,8 +271,11 @@ a core reset is block 0, and the specification, section Windows and
 blocks, relates window samples to received samples. The stream follows AXI4-Stream, so ``out_tdata`` and
 ``out_tlast`` hold while ``out_tvalid`` is high and ``out_tready`` low.
 ``out_tvalid`` can fall between samples of a block. You can hold
-``out_tready`` low for any time, and no sample is lost or repeated. At
-most one sample leaves every two cycles.
+``out_tready`` low for any time, and no sample is lost or repeated.
+Samples leave at most every second cycle, except that two can leave in
+consecutive cycles right after a cycle in which ``out_tvalid`` is high and
+``out_tready`` low, because the output register and the sample behind it
+are both full then.
 
 Descriptors
 -----------
@@ -343,7 +352,9 @@ If ``cfg_req`` falls before the access has been performed, the access is
 dropped and not acknowledged. For a register access, ``cfg_ack`` rises at
 the fourth rising edge of ``cfg_clk``, counting the edge that first samples
 ``cfg_req`` high, and it falls at the fourth edge, counting the one that
-first samples ``cfg_req`` low. After a write, ``cfg_rdata`` reads 0. A
+first samples ``cfg_req`` low. The configuration side takes ``cfg_req``
+from the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, so no
+earlier edge counts. After a write, ``cfg_rdata`` reads 0. A
 table write also waits for a cycle in which the datapath does not read
 that table, which can take up to one block period
 (4,608 core cycles) at full load, and longer while a pause stalls the
@@ -352,7 +363,12 @@ engine. It is acknowledged after the write.
 Reset rules:
 
 * While the core is in reset, a request waits unacknowledged, and it is
-  performed once the core has left reset.
+  performed once the core has left reset. For a register access requested
+  while ``rst_n`` is low, ``cfg_ack`` rises at the third rising edge of
+  ``cfg_clk`` after the sixth rising edge of ``clk`` after ``rst_n``
+  rises. The acknowledge crosses between the two clocks there, so where
+  a ``cfg_clk`` edge comes within a few tens of picoseconds after that
+  ``clk`` edge, it can rise one edge later.
 * A configuration reset drives ``cfg_ack`` low and leaves the core
   running. After it, raise no request until you see ``cfg_ack`` low.
 

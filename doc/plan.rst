@@ -533,7 +533,8 @@ registers) up to about 240. The testbench's latency run prints
 ``FIGURE latency_cycles N`` and fails above 900. The output streams sample
 n as soon as samples 64 to n are stored, so ``out_tvalid`` can fall
 between samples of a block. The output reads the received bank at most
-every second cycle, so at most one sample leaves every two cycles.
+every second cycle, so samples leave at most every second cycle, apart
+from two in consecutive cycles after ``out_tready`` has held one back.
 
 Replica table and block closing
 -------------------------------

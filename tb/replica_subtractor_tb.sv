@@ -103,6 +103,27 @@ module replica_subtractor_tb;
     .scan_out   (scan_out)
   );
 
+  port_monitors monitors (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .rx_tvalid  (rx_tvalid),
+    .rx_tready  (rx_tready),
+    .rep_tvalid (rep_tvalid),
+    .rep_tready (rep_tready),
+    .rep_tlast  (rep_tlast),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .out_tvalid (out_tvalid),
+    .out_tready (out_tready),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata)
+  );
+
   // Run state
   string test_name;
   int unsigned seed;
@@ -229,6 +250,7 @@ module replica_subtractor_tb;
   int cfg_acks_this_request;
   logic cfg_req_at_edge;
   logic cfg_ack_prev;
+  realtime cfg_rise_time;
 
   // Reporting
 
@@ -435,6 +457,14 @@ module replica_subtractor_tb;
     return 1'b1;
   endfunction
 
+  // Release rst_n where a cfg_clk edge falls midway between the sixth and seventh clk edges after it, so
+  // that one clk cycle more before the acknowledge of an access waiting through the reset moves cfg_ack.
+  function automatic bit reset_release_due();
+    realtime lead;
+    lead = cfg_rise_time + cfg_period_ns - $realtime;
+    return lead > 5.6 * period_ns && lead < 6.4 * period_ns;
+  endfunction
+
   task automatic drive_core();
     rep_job_t job;
 
@@ -446,7 +476,7 @@ module replica_subtractor_tb;
         clear_core_state();
       end
       reset_cycles_left--;
-    end else if (in_core_reset) begin
+    end else if (in_core_reset && reset_release_due()) begin
       rst_n = 1'b1;
       in_core_reset = 1'b0;
     end
@@ -964,6 +994,7 @@ module replica_subtractor_tb;
   task automatic finish_run();
     wait_drained();
     check_counters();
+    error_count += monitors.failures;
     $display("[%0.1f ns] %0d blocks checked, %0d mismatching samples, %0d errors", $realtime, out_blocks_done,
              out_mismatches, error_count);
     if (error_count == 0)
@@ -1188,6 +1219,7 @@ module replica_subtractor_tb;
 
   task automatic test_banks();
     int ids [4];
+    logic [31:0] status;
     queue_rx_random(samples_for(12), 2047);
     ids[0] = queue_desc(random.descriptor(0, 2, 2), 2, -1, -1);
     ids[1] = queue_desc(random.descriptor(1, 6, 9), 6, -1, -1);
@@ -1210,7 +1242,11 @@ module replica_subtractor_tb;
     $display("[%0.1f ns] holding out_tready low", $realtime);
     out_hold = 1'b1;
     rx_stall_longest = 0;
-    wait_cycles(6000);
+    wait_cycles(3000);
+
+    // Read STATUS while the received side waits for its banks
+    cfg_read(16'h0003, status);
+    wait_cycles(3000);
     out_hold = 1'b0;
     $display("[%0.1f ns] out_tready released, longest rx_ stall %0d cycles", $realtime, rx_stall_longest);
     if (rx_stall_longest < 1000)
@@ -1592,6 +1628,7 @@ module replica_subtractor_tb;
 
   task automatic test_burst();
     int id [MAX_ENTRIES];
+    logic [31:0] status;
     int reused;
     int order [MAX_ENTRIES];
     queue_rx_random(samples_for(8), 2047);
@@ -1620,7 +1657,11 @@ module replica_subtractor_tb;
     rx_stall_longest = 0;
     load_tables();
     tables_ready = 1'b1;
-    wait_cycles(3000);
+    wait_cycles(2000);
+
+    // Read STATUS while the received side waits for its banks
+    cfg_read(16'h0003, status);
+    wait_cycles(1000);
     if (rx_stall_longest < 1000)
       fail("rx_tready showed no backpressure while out_ was held");
     out_hold = 1'b0;
@@ -1837,8 +1878,10 @@ module replica_subtractor_tb;
   end
 
   // Register port monitor
-  always @(posedge cfg_clk)
+  always @(posedge cfg_clk) begin
     cfg_req_at_edge <= cfg_req;
+    cfg_rise_time = $realtime;
+  end
 
   initial begin
     wait (started);
