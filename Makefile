@@ -174,9 +174,9 @@ run_check = @mkdir -p $(CHECKS_DIR); echo "check: $(1)"; \
 expect_failure = @mkdir -p $(CHECKS_DIR)/cases; if $(1) > $(2) 2>&1; then echo "cases: passed on a bad input, see $(2)"; exit 1; fi; \
 	grep '^CHECK ' $(2) | tail -1; grep -q '$(3)' $(2) || { echo "cases: unexpected failure, see $(2)"; exit 1; }
 
-.PHONY: checks check-fanout check-vt-mix check-gating check-clock-tree check-power check-scan check-xcheck check-latency check-cases
+.PHONY: checks check-fanout check-vt-mix check-gating check-clock-tree check-power check-scan check-xcheck check-latency check-idle check-cases
 
-checks: check-fanout check-vt-mix check-gating check-clock-tree check-power check-scan check-xcheck check-latency
+checks: check-fanout check-vt-mix check-gating check-clock-tree check-power check-scan check-xcheck check-latency check-idle
 
 # Layout checks
 check-fanout: $(FINAL_DEF)
@@ -236,6 +236,21 @@ check-xcheck: $(CHECKS_DIR)/sim/rtl.f
 	-$(call simulate,$(CHECKS_DIR)/xcheck/xcheck.f,xcheck_tb,) > $(CHECKS_DIR)/xcheck/xcheck.log 2>&1
 	python3 scripts/check_sim_log.py xcheck $(CHECKS_DIR)/xcheck/xcheck.log
 
+# Workload run on the RTL and the activity of its idle window: $(call idle_activity,file list,folder)
+figure_ps = $$(awk '/^FIGURE $(1) /{printf "%d", $$3 * 1000}' $(2))
+idle_activity = $(call simulate,$(1),$(BENCH_TOP),+test=workload) > $(2)/workload.log 2>&1; \
+	$(call simulate,$(1),$(BENCH_TOP),+test=workload $(call activity_window,$(BENCH_TOP).dut,$(call figure_ps,idle_start_ns,$(2)/workload.log),$(call figure_ps,idle_end_ns,$(2)/workload.log),$(2)/idle.saif)) > $(2)/idle.log 2>&1; \
+	test -s $(2)/idle.saif || { tail -5 $(2)/idle.log; exit 1; }
+check_idle = python3 scripts/check_idle.py $(1)/workload.log $(1)/idle.saif --scope $(BENCH_TOP)/dut
+
+# Clock and macro enables in the idle window, on the RTL
+check-idle: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
+	@mkdir -p $(CHECKS_DIR)/idle
+	cp $< $(CHECKS_DIR)/idle/workload.f
+	printf '%s\n' $(BENCH_FILES) >> $(CHECKS_DIR)/idle/workload.f
+	$(call idle_activity,$(CHECKS_DIR)/idle/workload.f,$(CHECKS_DIR)/idle)
+	$(call check_idle,$(CHECKS_DIR)/idle)
+
 # Latency run on the final netlist
 check-latency: $(CHECKS_DIR)/sim/gates.f
 	@mkdir -p $(CHECKS_DIR)/latency
@@ -245,6 +260,12 @@ check-latency: $(CHECKS_DIR)/sim/gates.f
 # Deliberate bad inputs, each of which must fail its check
 CASES := $(CHECKS_DIR)/cases
 case_layout = CASE_NETLIST=tests/cases/$(1).v CASE_TOP=$(2) CASE_OUTPUT=$(CASES)/$(1) $(call layout_check,tests/cases/case_layout.tcl) > $(CASES)/$(1).layout.log 2>&1
+# Patch a copy of the RTL and record its idle window: $(call idle_case,patch name)
+idle_case = rm -rf $(CASES)/$(1); mkdir -p $(CASES)/$(1); cp -r rtl $(CASES)/$(1)/; \
+	patch -s -p1 -d $(CASES)/$(1) < tests/cases/$(1).patch; \
+	sed 's|^rtl/|$(CASES)/$(1)/rtl/|' $(CHECKS_DIR)/sim/rtl.f > $(CASES)/$(1)/workload.f; \
+	printf '%s\n' $(BENCH_FILES) >> $(CASES)/$(1)/workload.f; \
+	$(call idle_activity,$(CASES)/$(1)/workload.f,$(CASES)/$(1))
 check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
 	@mkdir -p $(CASES)
 	@$(call case_layout,fanout_40_loads,fanout_case)
@@ -269,6 +290,10 @@ check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
 	@-$(call simulate,$(CASES)/reset_sync_unknown.f,xcheck_tb,) > $(CASES)/reset_sync_unknown.sim.log 2>&1
 	$(call expect_failure,python3 scripts/check_sim_log.py xcheck $(CASES)/reset_sync_unknown.sim.log,$(CASES)/xcheck.log,X or Z after reset)
 	$(call expect_failure,python3 scripts/check_latency.py tests/cases/latency_over.log,$(CASES)/latency.log,948 cycles)
+	@$(call idle_case,idle_control_clock_open)
+	$(call expect_failure,$(call check_idle,$(CASES)/idle_control_clock_open),$(CASES)/idle_control_clock_open.log,table and scheduler clock (control_gate/enable) high)
+	@$(call idle_case,idle_received_bank_enabled)
+	$(call expect_failure,$(call check_idle,$(CASES)/idle_received_bank_enabled),$(CASES)/idle_received_bank_enabled.log,received bank A (store/received_bank_a/ram/ce_in) high)
 	@echo "cases: every bad input failed its check"
 
 clean-flow:
@@ -285,6 +310,7 @@ ci:
 		"$(MAKE) --no-print-directory equiv" \
 		"$(MAKE) --no-print-directory signoff-early" \
 		"$(MAKE) --no-print-directory check-floorplan-case" \
+		"$(MAKE) --no-print-directory check-idle" \
 		"$(MAKE) --no-print-directory check-cases"
 
 # Timing report of one stage: make report-timing REPORT_STAGE=3_3_place

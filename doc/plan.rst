@@ -825,6 +825,55 @@ timing depends on where the clock arrives at them. Gate enables are
 computed from registered state only, and each gate takes ``scan_en`` on
 its test enable.
 
+Idle enables
+~~~~~~~~~~~~
+
+The idle-power target makes the clock-gate and SRAM enables part of the
+function. With no input and an empty table, once the last block has left
+and the engine has drained, the enables below are low in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Enable
+     - Drives
+     - Idle
+   * - framer gate
+     - input framer behind its port watch
+     - low
+   * - control gate
+     - replica table, segment intake, block tracker and scheduler
+     - low
+   * - engine gate
+     - rotator, FFT, delay ramp, accumulate and subtract pipelines
+     - low
+   * - store gate
+     - received store
+     - low
+   * - output gate
+     - output stream
+     - low
+   * - register gate
+     - control and status registers
+     - low
+   * - chip enables of the overlap RAM, the quarter-wave and delay tables
+       and the four banks
+     - seven single-port macros
+     - low
+   * - read and write enables of the three FFT delay macros
+     - FFT feedback delays
+     - high
+
+The FFT delay macros shift one word at every engine step, so their enables
+are tied high, and their clock pins, which hang on the engine clock, stay
+still instead. The port watch registers of ``rx_``, ``rep_`` and
+``desc_``, the event capture of the status counters, the core side of the
+register port and the reset synchronizers run on the ungated clock and have
+no enable. ``make check-idle`` runs the testbench's workload run on the RTL
+and fails when one of the low enables is high, or one of the FFT delay
+clock pins toggles, anywhere in its idle window of 2,500 cycles.
+
 The skew target is 30 ps and the insertion delay must stay under 350 ps,
 which needs LVT clock buffers (an RVT tree was estimated at about 380 ps).
 ``cfg_clk`` has a separate small tree.
