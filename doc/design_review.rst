@@ -177,3 +177,58 @@ One risk was raised without a failing case. At the 35% SLVT ceiling,
 leakage at SS and 100 C would approach the idle power allowance, so the
 idle limit rather than the SLVT ceiling bounds SLVT use. The idle power
 figure from the workload run's idle window checks it.
+
+Mutants without a failing run
+-----------------------------
+
+The sign-off's mutant check draws single changes to the RTL and expects a
+testbench run to fail on each. Four changes survived the testbench of run
+release-3. Three of them now have a check that fails on them, and the
+fourth cannot change any output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Change
+     - Check or reason
+   * - Table and scheduler clock enable held high
+       (``pass_scheduler``)
+     - ``make check-idle``, which fails when a clock or macro enable that
+       the specification lists as idle is high in the workload run's idle
+       window. The patch ``tests/cases/idle_control_clock_open.patch``
+       makes it fail in ``make check-cases``.
+   * - Received banks enabled in every cycle (``spectrum_store``)
+     - ``make check-idle``, with the patch
+       ``tests/cases/idle_received_bank_enabled.patch``.
+   * - Register port acknowledge one core cycle late
+       (``register_port``)
+     - The core_reset run. A register access that waits through a core
+       reset is acknowledged at a stated ``cfg_clk`` edge after the sixth
+       ``clk`` edge after ``rst_n`` rises, and the run releases the reset
+       so that one core cycle more moves the acknowledge by one edge. An
+       access outside a reset cannot show the change, because the core
+       answers about 5.4 ns after the request is taken, far from the next
+       ``cfg_clk`` edge 10 ns later.
+   * - FFT pass tag taken at every frame position (``fft256``)
+     - No output can change, as shown below.
+
+The FFT takes the pass tag of its input at frame position 0 and keeps it
+for the frame. The changed RTL takes the tag at every engine step. The
+scheduler writes the tag only on the engine step at which its schedule
+position is ``LEAD`` − 1, and the FFT's frame counter advances on the same
+engine steps and equals the schedule position minus ``LEAD``, which the
+scheduler asserts. The tag at the FFT input therefore changes only on the
+step into frame position 0. On that step both versions take the new tag.
+On every other step the tag at the input equals the tag already taken, so
+the changed register loads the value it holds. Both registers reset to
+zero in the same cycle, so by induction they are equal in every cycle, and
+so is everything downstream.
+
+``fft256`` asserts the invariant that this rests on: at every frame
+position other than 0, the tag at the input equals the tag taken. Every
+testbench run checks it. A scheduler that writes the tag one step later
+fails the assertion in the latency run within the first pass, and the
+changed FFT passes all twelve runs. An equivalence proof of the FFT alone
+against the changed one cannot hold, because its tag input is free there,
+and the invariant comes from the scheduler.
