@@ -283,7 +283,7 @@ module fft256_tb;
     $finish;
   end
 
-  // Drive the input, garbage outside passes
+  // Drive the input, garbage outside passes, with the tag changing only at frame position 0 as the scheduler does
   always @(negedge clk) begin
     int pass;
     if (rst_n) begin
@@ -301,7 +301,8 @@ module fft256_tb;
       end else begin
         in_valid <= 1'b0;
         in_data <= $urandom;
-        in_tag <= TAG_WIDTH'($urandom);
+        if (frame_position == 8'd0)
+          in_tag <= TAG_WIDTH'($urandom);
       end
     end
   end
