@@ -254,13 +254,39 @@ Beats enter an intake buffer of eight beats, in which at most four
 segments can wait for their pass. A segment whose
 pass has not started fills the buffer, and ``rep_tready`` then stays low
 until the pass starts. The pass uses one beat per cycle, and while you
-keep ``rep_tvalid`` high ``rep_tready`` stays high up to TLAST. A gap in
-the beats first empties the buffer, and each further cycle stalls the
-pass. With beats arriving every cycle before the gap, a gap of up to
-``PAUSE_LIMIT`` + 2 cycles costs only stall cycles, and a gap of
-``PAUSE_LIMIT`` + 3 cycles ends the segment as the specification, section
-Replica table and block closing, describes. The beats of a dropped
-segment are taken as they come, up to TLAST.
+keep ``rep_tvalid`` high ``rep_tready`` stays high up to TLAST. The beats
+of a dropped segment are taken as they come, up to TLAST.
+
+A gap in the beats first empties the buffer, and each further cycle stalls
+the pass. A gap of G cycles stalls the pass for G + 3 − B cycles, if that
+is more than zero, where B is the number of beats that the buffer holds for
+the pass when the gap starts. With ``rep_tvalid`` high from the first beat
+on, B is the number of cycles from the cycle in which the first beat is
+taken to the REP grant (section Pass grants), but at most 5. A gap that
+stalls the pass leaves B at 1 for the rest of the segment. The pause ends
+the segment in its (``PAUSE_LIMIT`` + 1)-th stall cycle, as the
+specification, section Replica table and block closing, describes, so the
+shortest gap that ends a segment is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10 30
+
+   * - Segment
+     - B
+     - Shortest gap that ends it
+   * - Waited for its pass
+     - 5
+     - ``PAUSE_LIMIT`` + 3
+   * - Pass started with the FFT idle, after a segment of another entry
+     - 4
+     - ``PAUSE_LIMIT`` + 2
+   * - Pass started with the FFT idle, after a segment of the same entry
+     - 3
+     - ``PAUSE_LIMIT`` + 1
+   * - After an earlier gap that stalled the pass
+     - 1
+     - ``PAUSE_LIMIT`` − 1
 
 Cleaned samples
 ~~~~~~~~~~~~~~~
@@ -276,6 +302,20 @@ Samples leave at most every second cycle, except that two can leave in
 consecutive cycles right after a cycle in which ``out_tvalid`` is high and
 ``out_tready`` low, because the output register and the sample behind it
 are both full then.
+
+Pass grants
+~~~~~~~~~~~
+
+The FFT is granted one pass per frame of 256 cycles, as the specification,
+section Schedule, describes. The grants are not seen at the ports, but the
+block timeout counts from the RX grant of a block, and a segment is used
+only if its REP pass is granted while its block is open. With the FFT
+idle, the RX pass of a window is granted five cycles after the cycle in
+which its last sample is taken, and the REP pass of a segment four cycles
+after the cycle in which its first beat is taken, or three cycles when the
+segment before it was of the same entry (entry 0 after a core reset). The
+FFT falls idle at the end of the second frame after the frame of its last
+pass, unless more work waits.
 
 Descriptors
 -----------
@@ -401,8 +441,8 @@ before the first descriptor.
      - ``BLOCK_TIMEOUT``
      - read, write
      - 9,216
-     - Bits 15:0. Core cycles from the RX grant of a block to its forced
-       close.
+     - Bits 15:0. A block closes by its timeout once its RX grant is
+       more than this many core cycles ago.
    * - 0x0002
      - ``PAUSE_LIMIT``
      - read, write
@@ -531,6 +571,9 @@ outcomes named can occur.
      - An entry has one segment per block. The block takes a repeated
        segment as the entry's segment for its next block, and the
        waiting segment closes the open block.
+   * - REP grant in the cycle in which the block closes by its timeout
+     - The segment is used, and its entry is not retired. The block counts
+       in ``BLOCK_TIMEOUTS``.
    * - Segment for a block that has closed
      - If the entry was in the block's set, it was retired at the close,
        so the segment is dropped and counted in ``SEG_UNKNOWN``. If the

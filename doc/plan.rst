@@ -565,7 +565,7 @@ Block b closes when one of these holds:
 2. the segment waiting on ``rep_`` belongs to a valid entry whose next
    block is later than b, after which block-major order allows no more
    segments for b,
-3. ``BLOCK_TIMEOUT`` core cycles have passed since RX(b) was granted.
+3. RX(b) was granted more than ``BLOCK_TIMEOUT`` core cycles ago.
 
 The two open blocks close independently, and INV passes are still granted
 in block order. At the close, each entry of the set that has not delivered

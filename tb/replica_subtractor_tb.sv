@@ -1336,13 +1336,27 @@ module replica_subtractor_tb;
     end
   endtask
 
+  // Read every counter against the values that a directed part expects
+  task automatic expect_counters(input int expected [COUNTERS], input string what);
+    string names [COUNTERS];
+    names = '{"SEG_UNKNOWN", "SEG_LATE", "RETIRED", "SEG_LENGTH", "PAUSES", "DESC_REJECTED", "BLOCKS_OUT",
+              "BLOCK_TIMEOUTS"};
+    for (int c = 0; c < COUNTERS; c++)
+      cfg_expect(16'h0010 + 16'(c), 32'(expected[c]), $sformatf("%s %s", names[c], what));
+  endtask
+
   task automatic test_pause();
     int id [2];
     int job;
+    int jobs [4];
     int window;
     int timeouts;
     int pauses;
     int expected [COUNTERS];
+    int rx_grant_delay;
+    int rep_grant_delay;
+    int timeout;
+    longint target;
     longint limit;
     queue_rx_random(samples_for(5), 2047);
     id[0] = queue_desc(random.descriptor(0, 1, 2), 1, -1, -1);
@@ -1406,8 +1420,7 @@ module replica_subtractor_tb;
     $display("[%0.1f ns] checking the counters after a pause in the last segment of entry 3", $realtime);
     expected[PAUSES]++;
     expected[BLOCKS_OUT] += 2;
-    for (int c = 0; c < COUNTERS; c++)
-      cfg_expect(16'h0010 + 16'(c), 32'(expected[c]), $sformatf("counter 0x%h after a pause in a last segment", 16'h0010 + 16'(c)));
+    expect_counters(expected, "after a pause in a last segment");
     check_counters();
 
     // Lower PAUSE_LIMIT below the length of a pause in progress
@@ -1428,6 +1441,130 @@ module replica_subtractor_tb;
     wait_drained();
     write_pause_limit(DEFAULT_PAUSE_LIMIT);
     check_counters();
+
+    // Pause at the limit, in segments that waited for their pass
+    // The first two have five beats in the intake buffer when the gap starts,
+    // the last two one beat at their second gap, after a first gap has stalled the pass.
+    $display("[%0.1f ns] pauses at PAUSE_LIMIT in segments that waited for their pass", $realtime);
+    window = window_done.size();
+    queue_rx_random(128, 2047);
+    for (int e = 5; e <= 8; e++) begin
+      id[0] = queue_desc(random.descriptor(e, window, window), window, -1, -1);
+      jobs[e - 5] = queue_segment(e, POINTS, id[0]);
+      rep_jobs[jobs[e - 5]].pause_after = 100;
+      rep_jobs[jobs[e - 5]].pause_ends = 0;
+    end
+    rep_jobs[jobs[0]].pause_cycles = DEFAULT_PAUSE_LIMIT + 2;
+    rep_jobs[jobs[1]].pause_cycles = DEFAULT_PAUSE_LIMIT + 3;
+    rep_jobs[jobs[1]].pause_ends = 1;
+    rep_jobs[jobs[2]].pause_cycles = 20;
+    rep_jobs[jobs[3]].pause_cycles = 20;
+    for (int c = 0; c < COUNTERS; c++)
+      expected[c] = status_count[c];
+    for (int i = 2; i <= 3; i++) begin
+      while (rep_index < jobs[i] || rep_beat < 150)
+        @(posedge clk);
+      rep_pause_left = DEFAULT_PAUSE_LIMIT - 4 + i;
+      rep_jobs[jobs[i]].pause_ends = i - 2;
+    end
+    wait_drained();
+    expected[PAUSES] += 2;
+    expected[BLOCKS_OUT]++;
+    expect_counters(expected, "after pauses at PAUSE_LIMIT");
+    check_counters();
+
+    // Pause at the limit, in segments whose pass starts with the FFT idle
+    // Such a pass starts four cycles after the first beat, or three for the entry of the segment
+    // before, and that many beats wait when the gap starts. Entry 9 covers three blocks, so
+    // its segments for the last two start after three cycles.
+    $display("[%0.1f ns] pauses at PAUSE_LIMIT in segments that start with the FFT idle", $realtime);
+    window = window_done.size();
+    queue_rx_random(3 * 128, 2047);
+    rx_allowed = 128 * window + 383;
+    id[0] = queue_desc(random.descriptor(10, window, window), window, -1, -1);
+    id[1] = queue_desc(random.descriptor(9, window, window + 2), window, -1, -1);
+    jobs[0] = queue_segment(10, POINTS, id[0]);
+    for (int i = 1; i <= 3; i++)
+      jobs[i] = queue_segment(9, POINTS, id[1]);
+    for (int i = 0; i <= 3; i++) begin
+      rep_jobs[jobs[i]].pause_after = 100;
+      rep_jobs[jobs[i]].pause_ends = (i == 0 || i == 3) ? 1 : 0;
+    end
+    rep_jobs[jobs[0]].pause_cycles = DEFAULT_PAUSE_LIMIT + 2;
+    rep_jobs[jobs[1]].pause_cycles = DEFAULT_PAUSE_LIMIT + 1;
+    rep_jobs[jobs[2]].pause_cycles = DEFAULT_PAUSE_LIMIT;
+    rep_jobs[jobs[3]].pause_cycles = DEFAULT_PAUSE_LIMIT + 1;
+    for (int c = 0; c < COUNTERS; c++)
+      expected[c] = status_count[c];
+    for (int i = 0; i <= 3; i++) begin
+      rep_limit = jobs[i];
+      if (i >= 2) begin
+        wait_blocks_done(window + i - 1);
+        rx_allowed = 128 * (window + i - 1) + 383;
+      end
+      while (window_done.size() <= window + ((i > 0) ? i - 1 : 0) || (i > 0 && !rep_job_done.exists(jobs[i - 1])))
+        @(posedge clk);
+      wait_cycles(1500);
+      rep_limit = jobs[i] + 1;
+    end
+    rep_limit = 1 << 30;
+    rx_allowed = 1 << 30;
+    wait_drained();
+    expected[PAUSES] += 2;
+    expected[BLOCKS_OUT] += 3;
+    expect_counters(expected, "after pauses at PAUSE_LIMIT with the FFT idle");
+    check_counters();
+
+    // Deliver the last segment of a block at the timeout and one and two cycles later
+    // With the FFT idle, the RX pass is granted five cycles after the last sample of the window, and
+    // the REP pass four cycles after the first beat of the segment, or three for the entry of the
+    // segment before. Entry 12 covers the last two blocks, so both delays are used.
+    rx_grant_delay = 5;
+    timeout = 1000;
+    write_block_timeout(timeout);
+    for (int k = 0; k <= 2; k++) begin
+      window = window_done.size();
+      queue_rx_random(128, 2047);
+      rx_allowed = 128 * window + 255;
+      if (k < 2)
+        id[0] = queue_desc(random.descriptor(11 + k, window, window + k), window, -1, -1);
+      job = queue_segment(11 + (k + 1) / 2, POINTS, id[0]);
+      rep_grant_delay = (k == 2) ? 3 : 4;
+      rep_limit = job;
+      for (int c = 0; c < COUNTERS; c++)
+        expected[c] = status_count[c];
+      wait_cycles(1000);
+      rx_allowed = 1 << 30;
+      while (window_done.size() <= window)
+        @(posedge clk);
+      target = window_done[window] - 1 + rx_grant_delay + timeout + k - rep_grant_delay;
+      $display("[%0.1f ns] REP grant %0d cycles after the RX grant of block %0d, BLOCK_TIMEOUT %0d", $realtime,
+               timeout + k, window, timeout);
+
+      // Release the segment three cycles ahead, since its first beat is offered at the next
+      // falling edge and ready follows valid two cycles later
+      while (cycle < target - 3)
+        @(posedge clk);
+
+      // Tell the model what the interface gives for this case
+      if (k == 1)
+        count_event(BLOCK_TIMEOUTS);
+      if (k == 2)
+        schedule_timeout(window);
+      rep_limit = 1 << 30;
+      while (segment_beats == 0)
+        @(posedge clk);
+      if (cycle != target)
+        fail($sformatf("first beat taken in cycle %0d, the case needs cycle %0d", cycle, target));
+      wait_drained();
+      expected[BLOCK_TIMEOUTS] += (k > 0) ? 1 : 0;
+      expected[RETIRED] += (k > 1) ? 1 : 0;
+      expected[SEG_UNKNOWN] += (k > 1) ? 1 : 0;
+      expected[BLOCKS_OUT]++;
+      expect_counters(expected, $sformatf("with the REP grant %0d cycles after the RX grant", timeout + k));
+      check_counters();
+    end
+    write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
   endtask
 
   task automatic test_tables();
