@@ -320,14 +320,30 @@ report-timing:
 	@grep -v '^\[' $(FLOW_DIR)/report_$(REPORT_STAGE).log | sed -n '/worst slack/,$$p'
 
 # Hand-off views for chip integration
+# HANDOFF_COMMIT and HANDOFF_RUN name the database in the manifest, when it was built from another checkout.
 HANDOFF := build/handoff
+HANDOFF_COMMIT ?= $(shell git describe --always --dirty)
+HANDOFF_RUN ?= $(HANDOFF_COMMIT)
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+handoff_sdc = @echo "handoff: $(1) constraints at the $(2) corner"; \
+	VIEW_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC=constraints/$(DESIGN).$(1).sdc HANDOFF_OUTPUT=$(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc \
+	HANDOFF_COMMIT=$(HANDOFF_COMMIT) openroad -exit -no_init -threads 4 flow/handoff_sdc.tcl > $(FLOW_DIR)/handoff_$(1)_$(2).log 2>&1 \
+	|| { tail -5 $(FLOW_DIR)/handoff_$(1)_$(2).log; exit 1; }
 handoff: views
-	@mkdir -p $(HANDOFF)
+	@test -f $(SIGNOFF_REPORT) || { echo "handoff: $(SIGNOFF_REPORT) is missing, run make signoff first"; exit 1; }
+	@test -f $(CHECKS_DIR)/power.log || $(MAKE) --no-print-directory check-power
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_DIR)/6_final.odb $(HANDOFF)/$(DESIGN).odb
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(FLOW_DIR)/6_final.def $(HANDOFF)/$(DESIGN).def
 	cp $(FLOW_DIR)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/views/$(DESIGN)_slow.lib $(FLOW_DIR)/views/$(DESIGN)_fast.lib $(HANDOFF)/
 	cp $(FLOW_DIR)/6_final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
-	cp $(FLOW_DIR)/views/* $(HANDOFF)/
-	@test -f $(CHECKS_DIR)/power.log || $(MAKE) --no-print-directory check-power
-	grep '^power: ' $(CHECKS_DIR)/power.log > $(HANDOFF)/power.txt
-	@ls $(HANDOFF)
+	cp $(FLOW_DIR)/6_final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	$(call handoff_sdc,func,slow)
+	$(call handoff_sdc,func,fast)
+	$(call handoff_sdc,shift,slow)
+	$(call handoff_sdc,shift,fast)
+	python3 scripts/handoff_power.py $(CHECKS_DIR)/power.log $(SIGNOFF_REPORT) $(HANDOFF)/power.txt --commit $(HANDOFF_COMMIT)
+	python3 scripts/handoff_manifest.py $(HANDOFF) --commit $(HANDOFF_COMMIT) --run $(HANDOFF_RUN)
