@@ -16,7 +16,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth floorplan place cts route final eco views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff report-timing check-floorplan-case
+.PHONY: all synth floorplan place cts route final eco views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -294,6 +294,9 @@ check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
 	$(call expect_failure,$(call check_idle,$(CASES)/idle_control_clock_open),$(CASES)/idle_control_clock_open.log,table and scheduler clock (control_gate/enable) high)
 	@$(call idle_case,idle_received_bank_enabled)
 	$(call expect_failure,$(call check_idle,$(CASES)/idle_received_bank_enabled),$(CASES)/idle_received_bank_enabled.log,received bank A (store/received_bank_a/ram/ce_in) high)
+	$(call expect_failure,python3 scripts/compare_views.py slack tests/cases/views_without_wires --tolerance $(VIEWS_TOLERANCE),$(CASES)/views_slack.log,ps apart)
+	$(call expect_failure,python3 scripts/compare_views.py abstract tests/cases/views_no_ground/views_no_ground.lef \
+		tests/cases/views_no_ground/views_no_ground.v,$(CASES)/views_abstract.log,no VSS pin)
 	@echo "cases: every bad input failed its check"
 
 clean-flow:
@@ -347,3 +350,18 @@ handoff: views
 	$(call handoff_sdc,shift,fast)
 	python3 scripts/handoff_power.py $(CHECKS_DIR)/power.log $(SIGNOFF_REPORT) $(HANDOFF)/power.txt --commit $(HANDOFF_COMMIT)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --commit $(HANDOFF_COMMIT) --run $(HANDOFF_RUN)
+
+# Views read back into a one-instance top and timed against the flat block, one corner a session
+VIEWS_CHECK := $(FLOW_DIR)/views_check
+VIEWS_TOLERANCE := 2
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	@for run in func:flat func:handoff func:views shift:flat shift:handoff; do for corner in slow fast; do \
+		mode=$${run%:*}; source=$${run#*:}; log=$(VIEWS_CHECK)/$${mode}_$${source}_$$corner.log; \
+		echo "views-check: $$source in the $$mode mode at the $$corner corner"; \
+		VIEW_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SOURCE=$$source VIEWS_DIR=$(HANDOFF) \
+			openroad -exit -no_init -threads 4 flow/views_check.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	done; done
+	python3 scripts/compare_views.py abstract $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v
+	python3 scripts/compare_views.py slack $(VIEWS_CHECK) --tolerance $(VIEWS_TOLERANCE) \
+		--signoff build/signoff/$(DESIGN)/timing/func --table $(VIEWS_CHECK)/table.rst
