@@ -11,29 +11,48 @@ ports is in the interface document, and the design in the specification.
 Views
 -----
 
-``make final views`` builds every view from a clean checkout, and
-``make handoff`` collects them in ``build/handoff/``. None of them is
-committed.
+``make handoff``, run after ``make signoff``, writes the views below into
+``build/handoff/``. None of them is committed. ``MANIFEST.txt`` names the
+commit and run that they come from, with a checksum and the purpose of
+each file.
 
-===========================  ==============================================
-File                         Contents
-===========================  ==============================================
-``replica_subtractor.gds``   Layout, with the kit's cells and the macros' GDS
-``replica_subtractor.lef``   Abstract: outline, pins, obstructions to M9
-``*_slow.lib``               Timing model at SS, 0.63 V, 100 C
-``*_fast.lib``               Timing model at FF, for hold
-``*_slow.sdc``, ``*_fast.sdc``  The constraints that the models were written with
-``replica_subtractor.v``     Routed netlist, with scan stitched
-``*_slow.spef``              Parasitics of the routed block
-``replica_subtractor.def``   Routed database as DEF
-``power.txt``                Full-load and idle power of the block
-===========================  ==============================================
+=======================================  ==================================================
+File                                     Contents
+=======================================  ==================================================
+``replica_subtractor.odb``               Routed database of the layout tool
+``replica_subtractor.gds``               Layout, with the kit's cells and the SRAMs merged
+``replica_subtractor.def``               Routed layout
+``replica_subtractor.v``                 Final netlist with the scan chains, without fill
+                                         and tap cells
+``replica_subtractor.lef``               Abstract: outline, signal pins, VDD and VSS as
+                                         pins on the M9 straps, M1 to M9 obstructed
+``replica_subtractor_slow.lib``          Timing view at SS (0.63 V, 100 C)
+``replica_subtractor_fast.lib``          Timing view at FF (0.77 V, 0 C)
+``replica_subtractor_slow.spef``,        Parasitics for each corner (equal, because the kit
+``replica_subtractor_fast.spef``         has one set of extraction rules)
+``replica_subtractor_func_slow.sdc``,    Functional constraints, port budgets resolved at
+``replica_subtractor_func_fast.sdc``     each corner
+``replica_subtractor_shift_slow.sdc``,   Scan shift constraints, port budgets resolved at
+``replica_subtractor_shift_fast.sdc``    each corner
+``power.txt``                            Full-load and idle power, with their basis
+``MANIFEST.txt``                         Commit, run, checksums and purposes
+=======================================  ==================================================
 
-Each timing model was written in a session with its own corner loaded, from
-constraints without ``set_driving_cell``, so the fast model carries the fast
-clock-to-output delays. Every path that starts or ends at an SRAM rests on
-the kit's typical-only macro views with a 10% derate, so the models are
-estimates at the SRAM pins.
+Each timing view was written in a session with only its own corner loaded,
+on the routed parasitics and from constraints without ``set_driving_cell``,
+so the fast view carries the fast clock-to-output delays. The views cover
+the functional mode. Their delay arcs carry no derate, so apply the 5% OCV
+of the constraints at the top, while their setup and hold checks already
+hold it. The setup checks of ``rst_n`` and ``cfg_rst_n`` hold the block's
+``set_max_delay -ignore_clock_latency`` bound, so keep that bound at the
+top. The constraint files need no installed script: every port delay is a
+number, counted from the clock's edge at the block's clock pin, that
+holds the budget below and the latency of the clock's reference register
+at that corner. ``make views-check`` reads the abstract and both timing
+views back into a one-instance top and times its ports against the flat
+block (run base-5a3e68d, ``runs/handoff_views.rst``). Every path that starts
+or ends at an SRAM rests on the kit's typical-only macro views with a 10%
+derate, so the views are estimates at the SRAM pins.
 
 Outline and pins
 ----------------

@@ -46,6 +46,8 @@ Records:
   hold fixes between them, and the own checks.
 * ``power_basis.rst``: why the sign-off's 96.3 mW and the own check's
   26.3 mW differed, and idle power measured by the sign-off command.
+* ``handoff_views.rst``: the hand-off views read back into a one-instance
+  top and timed against the flat block, and the fix of the view stage.
 
 ``layout.png`` is made by ``make picture`` and reduced to 480 pixels with
 ImageMagick (``convert layout.png -resize 480x -colors 64``); the run that

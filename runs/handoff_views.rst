@@ -1,0 +1,136 @@
+Hand-off views read back
+========================
+
+Run base-5a3e68d: the routed database was built by ``make signoff`` in a
+clean clone of commit 5a3e68d. ``make handoff HANDOFF_COMMIT=5a3e68d
+HANDOFF_RUN=base-5a3e68d`` then wrote the views from that database with
+the view scripts of this record's commit, and ``make views-check`` read
+them back. The sign-off of that clone gave +21.5 ps of setup at SS and
++11.0 ps of hold at FF, and failed only its lock check, because the locked
+limits file changed after that commit::
+
+    PASS  slack        36 of 36 items passed, 323 s
+    SIGNOFF FAIL replica_subtractor (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views-check`` reads the abstract and one timing view into a
+top with a single instance of the block, with the hand-off constraints of
+the functional mode, in one OpenROAD session for each corner. It reports
+the worst slack of each interface group, from its inputs to the registers
+and from the registers to its outputs, and compares it with flat timing of
+the hand-off netlist and SPEF under the project's constraints. It also
+times the flat block with the hand-off constraints of both modes.
+
+Views without wires
+-------------------
+
+The first readback missed the flat slack in every group, by up to 77 ps
+on inputs and 241 ps on outputs. The view sessions had extracted the
+parasitics, which reach only ``write_spef``::
+
+    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction; -for_timing brings it at once.
+
+So both timing models were written without wires, with too little clock
+latency and too short a path to each output. Each view session now reads
+its corner's SPEF before the constraints (``flow/final.tcl``).
+
+The reset inputs then still read 171 ps better from the view than flat at
+SS. The flat constraints bound them by ``set_max_delay 904
+-ignore_clock_latency``, but the model writes them as plain setup checks,
+which credit the clock latency of the first synchronizer stage, the more
+the slower the clock edge at the block's pin. The view session now gives
+every row of their tables the row of an ideal clock edge plus that
+latency::
+
+    views: rst_n setup checks shifted by 160.65 ps
+    views: cfg_rst_n setup checks shifted by 38.48 ps
+
+The views carry no derate on their delay arcs, while their checks already
+hold it. The hand-off constraints apply the 5% derate of the block, so
+the top reads them as they stand.
+
+=======================================  ============  =============
+Largest difference, view against flat    First views   Now
+=======================================  ============  =============
+Inputs, setup at SS                      −73.0 ps      −1.1 ps
+Outputs, setup at SS                     +240.7 ps     −1.1 ps
+Inputs, hold at FF                       +44.6 ps      −0.6 ps
+Outputs, hold at FF                      −99.3 ps      +0.5 ps
+Resets, setup at SS                      +116.3 ps     −0.1 ps
+=======================================  ============  =============
+
+Readback
+--------
+
+Slack in ps. Sign-off is the sign-off command's own timing of the same
+database, which extracts its parasitics afresh. Flat is OpenSTA on the
+hand-off netlist and SPEF with the project's constraints, and Views is the
+one-instance top. The difference is Views less Flat.
+
+========  ============  =====  ========  ========  ========  ==========
+Check     Group         Ports  Sign-off  Flat      Views     Difference
+========  ============  =====  ========  ========  ========  ==========
+setup SS  rx            in     +319.0    +317.8    +318.0    +0.2
+setup SS  rx            out    +200.2    +197.3    +196.4    -0.9
+setup SS  replica       in     +202.0    +201.9    +202.0    +0.1
+setup SS  replica       out    +121.3    +118.4    +117.3    -1.1
+setup SS  output        in     +156.7    +155.4    +155.9    +0.5
+setup SS  output        out    +257.8    +254.9    +254.2    -0.7
+setup SS  config        in     +5852.9   +5852.3   +5852.2   -0.1
+setup SS  config        out    +5783.5   +5781.4   +5781.0   -0.4
+setup SS  scan          in     +220.8    +222.1    +221.0    -1.1
+setup SS  scan          out    +156.5    +149.8    +149.6    -0.2
+setup SS  reset         in     +131.9    +131.5    +131.4    -0.1
+setup SS  config reset  in     +323.0    +322.6    +322.5    -0.1
+hold FF   rx            in     +11.0     +11.4     +10.8     -0.6
+hold FF   rx            out    +101.8    +102.5    +102.7    +0.2
+hold FF   replica       in     +11.3     +11.7     +11.4     -0.3
+hold FF   replica       out    +136.9    +138.4    +138.9    +0.5
+hold FF   output        in     +21.2     +21.7     +21.2     -0.5
+hold FF   output        out    +55.5     +56.0     +56.3     +0.3
+hold FF   config        in     +13.3     +13.1     +13.2     +0.1
+hold FF   config        out    +54.8     +55.1     +55.1     +0.0
+hold FF   scan          in     +14.3     +13.8     +13.6     -0.2
+hold FF   scan          out    +53.5     +54.0     +54.0     +0.0
+========  ============  =====  ========  ========  ========  ==========
+
+Hold at SS and setup at FF agree as closely, at most 1.3 ps apart. The
+hand-off constraints give the flat slack of every group in both modes at
+both corners to 0.1 ps. Flat and sign-off differ by up to 6.7 ps (scan
+outputs at SS), because the sign-off extracts its own parasitics. That is
+a difference of the SPEF, not of the views.
+
+The accepted difference is 2 ps, and ``make views-check`` fails beyond it.
+What is left comes from the model's tables, which interpolate in the input
+slew and the slew at the clock pin and stand a pin capacitance in for the
+wire behind each pin. It came to at most 1.3 ps. Each fault of the view
+stage seen here or in the sign-off notes moved a group by 25 ps or more
+(no wires, a second corner loaded, a port driver counted into the arcs),
+and 2 ps is less than a fifth of the 11 ps hold margin at FF. The hand-off
+constraints are held to 0.2 ps, the rounding of the report.
+
+The abstract is 184.248 × 132.84 um. ``write_abstract_lef`` already gives
+VDD and VSS as pins, 25 straps each on M9, 2 um wide and running 128.5 to
+129.0 um of the block's height, so no fix was needed. Its 310 signal pins
+match the netlist's ports: 171 on the west edge and 35 on the east edge on
+M6, and 104 on the south edge on M5. The fast view's clock-to-output delays
+are 83 to 282 ps at the smallest load, against 159 to 514 ps in the slow
+view, so it does not carry the slow corner.
+
+``make handoff`` took 4 minutes and ``make views-check`` 8 on a shared
+machine.
+
+Not checked
+-----------
+
+* The views cover the functional mode only. The scan shift constraints
+  were compared only flat. In that mode OpenSTA leaves the registers behind
+  clock gates held open by ``scan_en`` untimed (the ``out_`` group), which
+  the sign-off command times.
+* No top placed or routed the abstract, so the obstructions and the pin
+  access were not tried, and the M9 straps were not joined to bumps.
+* The routed database is in the layout tool's format, which OpenROAD does
+  not read. Neither it, the GDS nor the DEF was read back here.
+* The power basis is not settled. ``power.txt`` takes the standard-cell
+  figures of the project's power check and the sign-off command's whole
+  block figure, in which the SRAMs count by their Liberty views.
+* Every figure at an SRAM pin rests on the kit's typical-only views.
