@@ -25,8 +25,8 @@ release-2  8f9d65d   sign-off     +17.8   0       +6.6    0          0         S
 signoff-e  87ff157*  sign-off     +21.5   0       +11.0   0          0         IR 2.27%, slew 20.7 ps
 release-3  87ff157   sign-off     +21.5   0       +11.0   0          0         SIGNOFF PASS, 51,429 cells
 base       5a3e68d   sign-off     +21.5   0       +11.0   0          0         lock failed, 96.3 mW
-power-full e488034*  power                                                    96.3 mW, full load
-power-idle e488034*  power                                                    32.2 mW, idle
+power-full f00c601*  power                                                    96.3 mW, full load
+power-idle f00c601*  power                                                    32.2 mW, idle
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the

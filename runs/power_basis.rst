@@ -77,7 +77,7 @@ Runs
 ``signoff run signoff/replica_subtractor.toml --only power -j 4`` on the
 release-3 layout, with ``--out build/signoff/power-full`` (run power-full)
 and with ``-D window=idle --out build/signoff/power-idle`` (run
-power-idle), from commit e488034. The idle run and then ``make
+power-idle), from commit f00c601. The idle run and then ``make
 check-power`` on both reports gave::
 
     PASS  power        4 of 4 items passed, 669 s
