@@ -327,7 +327,6 @@ report-timing:
 HANDOFF := build/handoff
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty)
 HANDOFF_RUN ?= $(HANDOFF_COMMIT)
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 handoff_sdc = @echo "handoff: $(1) constraints at the $(2) corner"; \
 	VIEW_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC=constraints/$(DESIGN).$(1).sdc HANDOFF_OUTPUT=$(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc \
 	HANDOFF_COMMIT=$(HANDOFF_COMMIT) openroad -exit -no_init -threads 4 flow/handoff_sdc.tcl > $(FLOW_DIR)/handoff_$(1)_$(2).log 2>&1 \
@@ -348,7 +347,7 @@ handoff: views
 	$(call handoff_sdc,func,fast)
 	$(call handoff_sdc,shift,slow)
 	$(call handoff_sdc,shift,fast)
-	python3 scripts/handoff_power.py $(CHECKS_DIR)/power.log $(SIGNOFF_REPORT) $(HANDOFF)/power.txt --commit $(HANDOFF_COMMIT)
+	python3 scripts/handoff_power.py $(CHECKS_DIR)/power.log $(SIGNOFF_REPORT) $(IDLE_REPORT) $(HANDOFF)/power.txt --commit $(HANDOFF_COMMIT)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --commit $(HANDOFF_COMMIT) --run $(HANDOFF_RUN)
 
 # Views read back into a one-instance top and timed against the flat block, one corner a session

@@ -6,23 +6,9 @@ set mode $::env(HANDOFF_MODE)
 set design $::env(DESIGN_TOP)
 set source_sdc $::env(HANDOFF_SDC)
 set output $::env(HANDOFF_OUTPUT)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
 puts "handoff sdc: $mode mode at the $corner corner from $source_sdc"
 
-# Read the kit's cells and the macros at the one corner
-suppress_message STA 1212
-set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-}
-foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+source flow/corner_libraries.tcl
 
 # Read the routed block, its parasitics and the mode's constraints
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -5,24 +5,10 @@ set source $::env(VIEWS_SOURCE)
 set mode $::env(VIEWS_MODE)
 set design $::env(DESIGN_TOP)
 set views $::env(VIEWS_DIR)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
 puts "ports: $source in the $mode mode at the $corner corner"
 
-# Read the kit's cells and the macros at the one corner
-suppress_message STA 1212
+source flow/corner_libraries.tcl
 suppress_message STA 1010
-set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-}
-foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
 
 # Read the routed block with its parasitics, and either the project's constraints or the hand-off SDC of the mode
 if {$source in {flat handoff}} {

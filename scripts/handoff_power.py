@@ -13,56 +13,59 @@ def fail(text):
     sys.exit(1)
 
 
-def own_check(path):
-    """Standard-cell power at full load and idle, and the windows, from the project's power check"""
-    text = Path(path).read_text() if Path(path).is_file() else fail(f"{path} is missing")
-    if "CHECK power PASS" not in text:
-        fail(f"{path} holds no passing power check")
-    total = re.search(r"^power: full load ([\d.]+) mW, idle ([\d.]+) mW, (\d+) macros at ([\d.]+) mW each", text, re.M)
-    windows = dict(re.findall(r"^power: (full|idle) window (\d+) ns", text, re.M))
-    if not total or set(windows) != {"full", "idle"}:
-        fail(f"{path} has no full-load and idle figures")
-    return float(total.group(1)), float(total.group(2)), int(total.group(3)), float(total.group(4)), windows
-
-
-def signoff_report(path):
-    """Whole-block power at full load and the macros' share, from the sign-off report"""
+def figures(path):
+    """Power groups of one sign-off run, in mW"""
     report = json.loads(Path(path).read_text()) if Path(path).is_file() else fail(f"{path} is missing")
-    figures = report.get("figures", {})
-    if "power_mw" not in figures:
-        fail(f"{path} has no power_mw")
-    return figures["power_mw"], figures.get("macro_power_mw")
+    found = report.get("figures", {})
+    names = ["power_mw", "sequential_power_mw", "combinational_power_mw", "clock_power_mw", "macro_power_mw"]
+    missing = [name for name in names if name not in found]
+    if missing:
+        fail(f"{path} has no {', '.join(missing)}")
+    return {name: float(found[name]) for name in names}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("power_log", help="log of the project's power check")
-    parser.add_argument("signoff_report", help="report.json of the sign-off run")
+    parser.add_argument("full_report", help="report.json of the sign-off run on the full-load window")
+    parser.add_argument("idle_report", help="report.json of the sign-off power run on the idle window")
     parser.add_argument("output")
     parser.add_argument("--commit", required=True)
     arguments = parser.parse_args()
 
-    full, idle, macros, macro_mw, windows = own_check(arguments.power_log)
-    whole, macro_liberty = signoff_report(arguments.signoff_report)
-    print(f"handoff power: standard cells {full:.2f} mW full load, {idle:.2f} mW idle, sign-off {whole:.2f} mW")
+    # Take the figures only after a passing power check on the same reports
+    log = Path(arguments.power_log)
+    text = log.read_text() if log.is_file() else fail(f"{log} is missing")
+    if "CHECK power PASS" not in text:
+        fail(f"{log} holds no passing power check")
+    windows = dict(re.findall(r"^power: (full|idle) window (\d+ to \d+ ns)", text, re.M))
+    if set(windows) != {"full", "idle"}:
+        fail(f"{log} names no full-load and idle windows")
+
+    full = figures(arguments.full_report)
+    idle = figures(arguments.idle_report)
+    cells = {}
+    for name, run in (("full", full), ("idle", idle)):
+        cells[name] = run["sequential_power_mw"] + run["combinational_power_mw"] + run["clock_power_mw"]
+    print(f"handoff power: {full['power_mw']:.2f} mW full load, {idle['power_mw']:.2f} mW idle, "
+          f"standard cells {cells['full']:.2f} and {cells['idle']:.2f} mW")
 
     # Write the figures with their basis
     lines = [
         f"Power of replica_subtractor at SS (0.63 V, 100 C), routed block of commit {arguments.commit}",
         "",
-        f"{'Figure':46}{'Full load':>12}{'Idle':>12}",
-        f"{'Standard cells (mW)':46}{full:12.2f}{idle:12.2f}",
-        f"{'Idle as a share of full load':46}{'':12}{100 * idle / full:11.1f}%",
-        f"{f'SRAMs, {macros} at {macro_mw:g} mW each by the requirement (mW)':46}{macros * macro_mw:12.1f}",
-        f"{'Whole block by the sign-off command (mW)':46}{whole:12.2f}",
+        f"{'Figure':52}{'Full load':>12}{'Idle':>12}",
+        f"{'Whole block (mW)':52}{full['power_mw']:12.2f}{idle['power_mw']:12.2f}",
+        f"{'Standard cells (mW)':52}{cells['full']:12.2f}{cells['idle']:12.2f}",
+        f"{'SRAMs, Liberty views plus 3 mW each (mW)':52}{full['macro_power_mw']:12.2f}{idle['macro_power_mw']:12.2f}",
+        f"{'Idle standard cells as a share of full load':52}{'':12}{100 * cells['idle'] / cells['full']:11.1f}%",
         "",
-        f"Full load is the testbench's workload run over {windows['full']} ns, with every replica",
-        f"entry on every block and the inputs at full rate. Idle is {windows['idle']} ns of the same run",
-        "after the packets end, with no input and an empty table. The standard-cell figures",
-        "come from the project's power check on the routed netlist with its parasitics.",
-        "The sign-off figure covers the full-load window and counts each SRAM by its",
-        f"Liberty view ({macro_liberty:.1f} mW in all), so every SRAM figure is an estimate."
-        if macro_liberty is not None else "The sign-off figure covers the full-load window.",
+        "Both columns are the sign-off command's power on the routed netlist with extracted",
+        f"parasitics. Full load is the testbench's workload run over {windows['full']}, with every",
+        f"replica entry on every block and the inputs at full rate. Idle is the same run over",
+        f"{windows['idle']}, after the packets end, with no input and an empty table.",
+        "The SRAM row adds the requirement's 3 mW for each macro to the power of the kit's",
+        "typical-only views, so it counts the SRAMs twice and every SRAM figure is an estimate.",
     ]
     Path(arguments.output).write_text("\n".join(lines) + "\n")
     print(f"handoff power: wrote {arguments.output}")
