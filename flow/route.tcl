@@ -29,15 +29,31 @@ foreach inst [$block getInsts] {
 # Route globally and stop on overflow, since detailed routing can't mend it
 global_route -guide_file $build/5_1_route.guide -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Choose the port budgets' reference register again, on global-route estimates
+# The constraints pick the register nearest the mean clock arrival when they are read. Picked from the
+# tree's own estimates, it made two scan inputs look 2.7 ps better in hold repair than at sign-off.
+read_sdc $::env(FUNC_SDC)
+free_scan_enable
+
+# Pad the hold of the core clock's inputs by 5 ps in repair only
+# The sign-off picks its reference register on extracted parasitics, and may pick another one, which
+# left a scan input 4 ps short of the repair margin. The budgets themselves stay as the constraints give them.
+set_input_delay {*}[at_mean_arrival clk] -min -5 [get_ports {rx_tdata[*] rx_tvalid rep_tdata[*] rep_tuser[*] rep_tlast rep_tvalid desc_data[*] desc_valid out_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # Repair timing on global routes
 repair_timing -setup -setup_margin 0
-# Hold is repaired to 12 ps, because a margin of 5 ps left only 6.6 ps at sign-off, where the
-# typical-only SRAM views make every macro path an estimate.
-repair_timing -hold -hold_margin 12
+
+# Repair slew again, with a margin
+# Setup repair buffers long nets on global routes, and one scan enable branch came out 4 ps over the 320 ps
+# limit once extracted, so the design rules are mended again with 10% to spare before hold repair.
+repair_design -slew_margin 10 -cap_margin 10
+# Hold is repaired to 14 ps, because the typical-only SRAM views make every macro path an estimate,
+# and extraction reads the shortest port paths about 3 ps worse than global-route estimates.
+repair_timing -hold -hold_margin 14
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
