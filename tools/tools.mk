@@ -26,5 +26,8 @@ equivalence = tools/hooks/equivalence.sh $(1) $(2) $(3) $(4) $(5) $(THREADS)
 # Simulate a netlist with the kit's cell models and no delays: $(call simulate_gates,file list,top,arguments)
 simulate_gates = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify $(3)
 
+# Write the activity of one window, in ps: $(call activity_window,scope,from,to,output)
+activity_window = --activity $(4) --activity-scope $(1) --activity-from $(2) -timeout $(3)
+
 # Run a check script in a layout session: $(call layout_check,script)
 layout_check = $(LAYOUT_TOOL) -exit -no_init -threads 4 $(1)
