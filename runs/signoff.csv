@@ -5,16 +5,16 @@ replica_subtractor,bench_full_start_ns,58747
 replica_subtractor,bench_idle_end_ns,98540
 replica_subtractor,bench_idle_start_ns,96280
 replica_subtractor,bench_latency_cycles,807
-replica_subtractor,cell_area_um2,7648.03
+replica_subtractor,cell_area_um2,7733.14
 replica_subtractor,core_area_um2,20716.1
 replica_subtractor,die_area_um2,24475.5
 replica_subtractor,excepted_endpoints,340
 replica_subtractor,exceptions,14
-replica_subtractor,hold_slack_ns,0.010986
+replica_subtractor,hold_slack_ns,0.010504
 replica_subtractor,max_delays_ns,5.904
 replica_subtractor,period_ns,0.904
-replica_subtractor,power_mw,96.2744
-replica_subtractor,setup_slack_ns,0.021537
-replica_subtractor,synth_cells,46340
+replica_subtractor,power_mw,96.3284
+replica_subtractor,setup_slack_ns,0.027715
+replica_subtractor,synth_cells,46539
 replica_subtractor,timed_endpoints,36338
-replica_subtractor,wire_length_um,255079
+replica_subtractor,wire_length_um,258816
