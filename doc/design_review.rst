@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began,
 by reviewers who had no part in writing it. They worked concrete cases
 through it and reported each fault with a case that fails. Rows R1 to R14
 are those findings. Rows S1 to S3 are later cases on block closing, entry
-reuse and the NCO phase, settled in the specification.
+reuse and the NCO phase, settled in the specification. Rows S4 to S8 were
+found by reading the RTL, the interface and the sign-off records after the
+first release, and each was fixed with a run that failed before the fix.
 
 Testbench runs are named by their ``+test=`` plusarg. "Covered by" means
 that the named test or run checks the case in full.
@@ -172,6 +174,49 @@ that the named test or run checks the case in full.
        phase0 + (b − first) · 128 · D.
      - Covered by the span run, which checks the residual against an
        independently generated signal as well as bit-exactness.
+   * - S4
+     - Lowering ``BLOCK_TIMEOUT`` or ``PAUSE_LIMIT`` below the count of an
+       open block or a running pause delayed the close or the abort by up
+       to 65,536 cycles, because both compared for equality.
+     - medium
+     - Both compare for greater or equal, so the close or the abort comes
+       within a few cycles of the write.
+     - Covered by the pause run, which writes 4,000 to ``BLOCK_TIMEOUT``
+       after 5,000 cycles of an open block, and 100 to ``PAUSE_LIMIT``
+       after 300 cycles of a gap.
+   * - S5
+     - ``RETIRED`` counted a pause abort in an entry's last segment, where
+       nothing is retired.
+     - low
+     - Only a pause that retires its entry counts in ``RETIRED``.
+     - Covered by the pause run, which reads all eight counters after
+       such a pause.
+   * - S6
+     - The interface stated rules that the RTL does not follow: a ready
+       that falls with valid, one cleaned sample in two cycles without
+       exception, the ``cfg_ack`` edge after a configuration reset, and
+       one pause boundary for every gap.
+     - medium
+     - The interface states what the RTL does, in each case the more exact
+       rule, and the timing of the pass grants at the ports.
+     - The port monitors check every stated port rule in every run, and
+       the pause run checks each pause and timeout boundary one cycle
+       either side.
+   * - S7
+     - The sign-off's full-load power of 96.3 mW and the project's 56.3 mW
+       disagreed, and the idle share rested on the smaller one.
+     - medium
+     - The 40 mW are SRAM clock power from the kit's views, which the
+       sign-off counts on top of the 3 mW per SRAM. Both windows are now
+       measured by the sign-off command.
+     - ``make check-power`` on runs power-full and power-idle, and on
+       release-4.
+   * - S8
+     - The floorplan sized the core from whatever netlist it read, so any
+       change after the freeze moved the outline.
+     - medium
+     - The outline is fixed at 476 rows by 3,332 sites.
+     - ``make check-floorplan`` and its taller-outline case.
 
 One risk was raised without a failing case. At the 35% SLVT ceiling,
 leakage at SS and 100 C would approach the idle power allowance, so the
