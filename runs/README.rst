@@ -27,10 +27,19 @@ release-3  87ff157   sign-off     +21.5   0       +11.0   0          0         S
 base       5a3e68d   sign-off     +21.5   0       +11.0   0          0         lock failed, 96.3 mW
 power-full f00c601*  power                                                    96.3 mW, full load
 power-idle f00c601*  power                                                    32.2 mW, idle
+dev-1      c9ea0fd   sign-off     +28.3   0       +9.7    0          0         slew 3.8 ps over
+dev-2      c9ea0fd*  sign-off     +28.3   0       +10.2                        slew mended
+dev-3      c9ea0fd*  sign-off     +27.8   0       +9.5                         hold margin 14 ps
+dev-4      c9ea0fd*  sign-off     +27.9   0       +9.7                         reference read again
+dev-5      c9ea0fd*  sign-off     +27.7   0       +10.5                        inputs padded 5 ps
+release-4  32e887d   sign-off     +27.7   0       +10.5   0          0         SIGNOFF PASS, 52,385 cells
+rel-1.0    53aa648  release      +27.7   0       +10.5   0          0         SIGNOFF PASS, nothing open
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
-commit named. Sign-off rows give the sign-off command's slack on extracted
+commit named, or, for dev-2 to dev-5, whose route stage was committed in
+32e887d. Rows dev-2 to dev-5 ran only the electrical and slack checks of
+the sign-off command. Sign-off rows give the sign-off command's slack on extracted
 parasitics; the others give the flow's own estimate at that stage.
 
 Records:
@@ -46,6 +55,8 @@ Records:
   hold fixes between them, and the own checks.
 * ``power_basis.rst``: why the sign-off's 96.3 mW and the own check's
   26.3 mW differed, and idle power measured by the sign-off command.
+* ``release_4.rst``: the whole run after the closure, the layout fixes
+  between its trial runs, and the release bars on the same build.
 * ``handoff_views.rst``: the hand-off views read back into a one-instance
   top and timed against the flat block, and the fix of the view stage.
 

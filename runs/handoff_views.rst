@@ -25,11 +25,8 @@ Views without wires
 
 The first readback missed the flat slack in every group, by up to 77 ps
 on inputs and 241 ps on outputs. The view sessions had extracted the
-parasitics, which reach only ``write_spef``::
-
-    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction; -for_timing brings it at once.
-
-So both timing models were written without wires, with too little clock
+parasitics, but in the router's session an extraction reaches timing only
+through a written and read SPEF, as its log said. So both timing models were written without wires, with too little clock
 latency and too short a path to each output. Each view session now reads
 its corner's SPEF before the constraints (``flow/final.tcl``).
 
@@ -119,6 +116,48 @@ view, so it does not carry the slow corner.
 ``make handoff`` took 4 minutes and ``make views-check`` 8 on a shared
 machine.
 
+Release-1.0
+-----------
+
+``make handoff HANDOFF_RUN=release-1.0`` and ``make views-check`` ran again
+in the clone of run release-4, after the release bars had passed on its
+build (commit 53aa648, database of 32e887d). Every group agreed within
+1.0 ps, and the check passed::
+
+    CHECK views PASS
+
+========  ============  =====  ========  ========  ========  ==========
+Check     Group         Ports  Sign-off  Flat      Views     Difference
+========  ============  =====  ========  ========  ========  ==========
+setup SS  rx            in     +283.2    +282.8    +282.6    -0.2
+setup SS  rx            out    +158.9    +155.8    +155.5    -0.3
+setup SS  replica       in     +162.2    +161.5    +161.0    -0.5
+setup SS  replica       out    +190.2    +183.4    +182.8    -0.6
+setup SS  output        in     +120.2    +118.4    +118.4    +0.0
+setup SS  output        out    +254.4    +249.9    +249.7    -0.2
+setup SS  config        in     +5847.1   +5846.4   +5846.3   -0.1
+setup SS  config        out    +5772.6   +5771.1   +5770.8   -0.3
+setup SS  scan          in     +211.3    +210.4    +210.2    -0.2
+setup SS  scan          out    +92.1     +92.3     +92.3     +0.0
+setup SS  reset         in     +122.5    +121.1    +121.0    -0.1
+setup SS  config reset  in     +323.1    +322.5    +322.5    +0.0
+hold FF   rx            in     +28.4     +29.0     +28.7     -0.3
+hold FF   rx            out    +117.5    +118.3    +118.4    +0.1
+hold FF   replica       in     +20.8     +21.5     +21.8     +0.3
+hold FF   replica       out    +93.2     +95.8     +95.8     +0.0
+hold FF   output        in     +16.8     +18.1     +18.1     +0.0
+hold FF   output        out    +66.3     +66.8     +66.8     +0.0
+hold FF   config        in     +13.8     +13.5     +13.6     +0.1
+hold FF   config        out    +56.7     +57.1     +57.1     +0.0
+hold FF   scan          in     +20.6     +18.3     +19.3     +1.0
+hold FF   scan          out    +57.9     +58.2     +58.2     +0.0
+========  ============  =====  ========  ========  ========  ==========
+
+The largest difference, +1.0 ps on the scan inputs' hold at FF, is inside
+the 2 ps accepted above. The shortest port path in hold is 13.8 ps on the
+``cfg_`` inputs. ``power.txt`` now takes both windows from the sign-off
+command's power runs.
+
 Not checked
 -----------
 
@@ -130,7 +169,7 @@ Not checked
   access were not tried, and the M9 straps were not joined to bumps.
 * The routed database is in the layout tool's format, which OpenROAD does
   not read. Neither it, the GDS nor the DEF was read back here.
-* The power basis is not settled. ``power.txt`` takes the standard-cell
-  figures of the project's power check and the sign-off command's whole
-  block figure, in which the SRAMs count by their Liberty views.
+* In base-5a3e68d the power basis was not settled, and ``power.txt`` took
+  the standard-cell figures of the project's earlier power check. In
+  release-1.0 both windows come from the sign-off command.
 * Every figure at an SRAM pin rests on the kit's typical-only views.
