@@ -50,7 +50,7 @@ number, counted from the clock's edge at the block's clock pin, that
 holds the budget below and the latency of the clock's reference register
 at that corner. ``make views-check`` reads the abstract and both timing
 views back into a one-instance top and times its ports against the flat
-block (run base-5a3e68d, ``runs/handoff_views.rst``). Every path that starts
+block (runs base-5a3e68d and release-1.0, ``runs/handoff_views.rst``). Every path that starts
 or ends at an SRAM rests on the kit's typical-only macro views with a 10%
 derate, so the views are estimates at the SRAM pins.
 
@@ -85,34 +85,62 @@ every 5.4 um, M6 and M5 straps every 2.7 um, and M1 and M2 rails. M5
 straps cover each SRAM and join its M4 supply pins.
 
 The static drop of the block alone is 2.27% on VSS (14.3 mV of 630 mV)
-and 2.05% on VDD at full load (run release-3), taking each SRAM at 3 mW,
-with the supply fed at M9 bumps on a staggered 40 um grid (16 um pads, VDD
-and VSS alternating). Only 0.73% (4.6 mV) of the 3% allowance is left for
-the chip, so it must bring its bumps straight onto these M9 straps at that
-pitch or closer. Any drop in the
-chip's own grid adds to the block's and is not covered by this figure.
+and 2.05% on VDD at full load (run release-4), at the 32-deep FFT delay
+macro. The supply was fed at M9 bumps on a staggered 40 um grid (16 um
+pads, VDD and VSS alternating), each pad feeding the straps of its net
+under it. Only 0.73% (4.6 mV) of the 3% allowance is left for the chip, so
+it must bring its bumps straight onto these M9 straps at that pitch or
+closer. Any drop in the chip's own grid adds to the block's and is not
+covered by this figure. The analysis charges each SRAM the power of the
+kit's view plus the requirement's 3 mW, 70.1 mW for the ten against the
+requirement's 30 mW, so the figure is pessimistic.
 
-=======================================  ============  ============
-Figure at SS, 0.63 V, 100 C              Full load     Idle
-=======================================  ============  ============
-Standard cells (mW)                      26.3          0.92
-Idle as a share of full load                           3.5%
-SRAMs (mW, 3 mW each by the requirement)  30.0
-=======================================  ============  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
 
-Full load is the testbench's workload run (every one of 14 entries on every
-block, inputs at full rate); idle is the same run after the packets end,
-with no input and an empty table.
+   * - Figure at SS, 0.63 V, 100 C (mW)
+     - Full load
+     - Idle
+   * - Whole block
+     - 96.3
+     - 32.2
+   * - Standard cells
+     - 26.2
+     - 0.95
+   * - SRAMs by the kit's views
+     - 40.1
+     - 1.3
+   * - SRAMs by the requirement, 3 mW each
+     - 30.0
+     - 30.0
+   * - Idle standard cells as a share of full load
+     -
+     - 3.6%
+
+Both columns are the sign-off command's power at SS on the routed netlist
+with extracted parasitics (run release-4). Full load is the workload run's
+window, with every one of the 14 entries on every block and the inputs at
+full rate. Idle is the same run after the packets end, with no input and an
+empty table. The kit's views charge about 3 mW for each SRAM clock pin
+while the clock runs, and the sign-off command adds the requirement's
+3 mW per SRAM on top, so the two SRAM rows count the same macros twice.
+Use the whole-block figure for supply sizing and the standard-cell figures
+for the idle ratio. ``build/handoff/power.txt`` holds the same figures.
 
 Clocks and resets
 -----------------
 
 ``clk`` (904 ps) and ``cfg_clk`` (10 ns) are asynchronous to each other and
-enter on the south edge. The insertion delay of ``clk`` to the block's
-registers is 218 to 236 ps at SS, 159 to 171 ps at TT and 125 to 136 ps
-at FF, and that of ``cfg_clk`` is 68 ps at SS, 48 ps at TT and 37 ps at FF
-(run release-3). Balance the chip's clock to the block's
-clock pin so that the port budgets below hold. In the scan shift mode both
+enter on the south edge. The insertion delay from the ``clk`` pin to the
+block's registers is 231 to 246 ps at SS, with a mean of 230.7 ps at SS,
+168.9 ps at TT and 135.3 ps at FF. The SRAM clock pins sit at 246 to
+265 ps at SS. The mean insertion of ``cfg_clk`` is 65.1 ps at SS, 45.4 ps
+at TT and 35.0 ps at FF (run release-4). The port budgets below count from
+that mean arrival, so balance the chip's clock so that it reaches the
+block's ``clk`` pin one mean insertion delay ahead of the chip registers
+that talk to the block. The hand-off constraints give the same budgets
+counted from the clock pin at each corner. In the scan shift mode both
 clocks run at 5 ns with ``scan_en`` high.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and each passes
@@ -152,11 +180,46 @@ test enable.
 Performance
 -----------
 
-=====================================  ==================  ====================
-Figure                                 Measured            Requirement
-=====================================  ==================  ====================
-Block interval at full input rate      4,096 cycles        4,608 cycles or less
-Latency, last replica beat to the      807 cycles (RTL     900 cycles or less
-first cleaned sample                   and routed netlist)
-Replica table entries                  14                  10 to 16
-=====================================  ==================  ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Measured
+     - Requirement
+   * - Block interval at full input rate
+     - 4,096 cycles
+     - 4,608 cycles or less
+   * - Latency, last replica beat to the first cleaned sample
+     - 807 cycles (RTL and routed netlist)
+     - 900 cycles or less
+   * - Replica table entries
+     - 14
+     - 10 to 16
+
+Both figures come from the testbench's workload and latency runs, and the
+latency was measured again on the routed netlist of run release-4.
+
+Upstream contract
+-----------------
+
+The remodulator that drives ``rep_`` and ``desc_`` must keep the five rules
+in the Upstream rules section of the interface document: descriptors ahead
+of their first segment and in order of first block, each accepted before
+the RX grant of its first block, an entry reused only three blocks after
+its last one, segments in block-major order, and each segment sent as 256
+beats without a pause. The block does not hang when a rule is broken. It
+drops or retires what it cannot place and counts each event in a register,
+so watch those counters during bring-up.
+The handshake, rate and timeout rules of each port are in the Ports and
+Streams sections of the same document.
+
+Estimates and unchecked items
+-----------------------------
+
+Every timing path and power figure that touches an SRAM rests on the kit's
+typical-only macro views, so it is an estimate. The static IR drop charges
+each SRAM its view's power plus 3 mW. The DRC deck ran on 54 of the die's
+266 windows. The timing views cover the functional mode only, and no chip
+top has placed or routed the LEF abstract, so pin access at the top is
+unchecked.

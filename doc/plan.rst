@@ -886,10 +886,10 @@ Afterwards each SRAM gets a BUFx12f of its own on the parent net of its
 nearest leaf. Its clock pins are about 25 fF each, and hung straight on a
 leaf with 30 flops they took that leaf's slew to 160 ps.
 
-In run release-3 the registers of ``clk`` see 218.1 to 236.4 ps of
-insertion at SS (18.3 ps of skew), the SRAM clock pins 232.7 to 253.0 ps,
-and the registers of ``cfg_clk`` 67.6 to 68.7 ps. The largest register
-clock slew at TT is 20.7 ps against the 60 ps limit.
+In run release-4 the registers of ``clk`` see 231.4 to 246.4 ps of
+insertion at SS (15.0 ps of skew), the SRAM clock pins 245.8 to 265.1 ps,
+and the registers of ``cfg_clk`` 67.2 to 68.6 ps. The largest register
+clock slew at TT is 20.9 ps against the 60 ps limit.
 
 Power grid
 ----------
@@ -915,8 +915,8 @@ beside the FFT delay macros, against 18.9 mV. The denser M5 straps shorten
 the thin M2 rails between vias, and the wide top straps spread the bump
 current. That grid, with M6 still every 5.4 um, gave 18.6 mV (2.95%) on
 VSS in run release-2, which left 0.3 mV of margin. Halving the M6 pitch as well brought the
-drop to 14.3 mV (2.27%) on VSS and 12.9 mV (2.05%) on VDD in run
-release-3, 4.6 mV inside the limit. The worst point is at the supply pins of
+drop to 14.3 mV (2.27%) on VSS and 12.9 mV (2.05%) on VDD in runs
+release-3 and release-4, 4.6 mV inside the limit. The worst point is at the supply pins of
 the 32-deep FFT delay macro on the north edge. The analysis charges each
 SRAM the kit's Liberty power and the requirement's 3 mW on top of it:
 6.1 mW for each single-port SRAM and 9.1 mW for each of the three register

@@ -10,87 +10,107 @@ flat on ASAP7 at 1,105.92 MHz (904 ps) with ten SRAM macros.
 
 ![Layout](runs/layout.png)
 
-The picture shows the routed block without its wires (run release-3): the quarter-wave table in
-the north-west corner, the three FFT delays along the north edge, the overlap
-RAM and the delay table on the south edge, and the replica and received banks
-in two columns at the east.
+The picture shows the routed block without its wires (run release-4): the
+quarter-wave table in the north-west corner, the three FFT delays along the
+north edge, the overlap RAM and the delay table on the south edge, and the
+replica and received banks in two columns at the east.
 
 ## Status
 
-**Signed off.** A whole run of `make signoff` from a clean checkout of
-commit 87ff157 (run release-3) rebuilt the block from RTL to GDS and ended
-in `SIGNOFF PASS`, and every one of the project's own checks passed after
-it. `runs/signoff.rst` has the report lines and `runs/signoff.csv` the
-recorded figures. No item is pending.
+**Release 1.0, signed off.** A whole run of `make signoff` from a clean
+checkout of commit 32e887d (run release-4) rebuilt the block from RTL to
+GDS and ended in `SIGNOFF PASS`, and every one of the project's own checks
+passed after it. The sign-off command with `--release` then passed on the
+same build at commit 53aa648 (run release-1.0), with nothing pending.
+Every figure below comes from that build. `runs/release_4.rst` has the
+report lines, `runs/signoff.csv` the recorded figures and
+`runs/handoff_views.rst` the read-back of the hand-off views.
 
-RTL freeze: the RTL is frozen at commit 7fb8916. The outline is fixed at a
-die of 184.248 × 132.840 um (24,476 um²) and a core of 179.928 × 128.520 um,
-sized from the synthesized area at 54% starting utilization and 1.4:1.
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test.
+The closure before this release fixed two RTL faults found by reading the
+frozen RTL (a timeout and a pause limit that compared for equality, and a
+`RETIRED` count of pause aborts that retire nothing), stated and checked
+every port rule of the interface, measured full-load and idle power on the
+sign-off command's basis, and fixed the outline. What is still open is
+listed under the targets.
+
+The outline is fixed at a die of 184.248 × 132.840 um (24,476 um²) and a
+core of 179.928 × 128.520 um, derived in the specification from the
+synthesized area at RTL freeze (54% starting utilization, 1.4:1). The RTL
+was frozen at commit 7fb8916 and changed after it only for the faults above
+(commits fbf971d, 0dcda0c and c9ea0fd, each with the directed test that
+failed before it) and for one assertion in the FFT. An RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +21.5 ps | release-3 |
-| Hold at FF (and at SS, TT), both modes | slack ≥ 0 | +11.0 ps | release-3 |
-| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,178 ps | release-3 |
-| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | release-3 |
-| Throughput | one block every 4,608 cycles or less | 4,096 cycles | bench `workload` |
-| Latency, last replica sample to first cleaned sample | 900 cycles or less | 807 cycles, RTL and routed netlist | bench `latency`, `make check-latency` |
-| Size | about 50,000 placed cells (estimate) | 46,340 standard cells synthesized, 51,429 placed and routed | release-3 |
-| Outline | 1.4:1 at 54% starting utilization | 179.9 × 128.5 um core, 53.2% at the floorplan | release-3 |
-| Static IR drop, 3 mW per SRAM | 3% per rail | 2.27% VSS, 2.05% VDD | release-3 |
-| Idle standard-cell power | 15% of full load | 3.5% (0.92 mW of 26.3 mW at SS) | `make check-power`, release-3 |
-| Flops behind clock gates | 90% or more | 97.4% of 8,750 | `make check-gating`, release-3 |
-| SLVT share | 35% of cells or less | 7.7% | `make check-vt-mix`, release-3 |
-| Register fanout, routed | 32 loads or less | 26 | `make check-fanout`, release-3 |
-| Clock slew at registers, TT | 60 ps | 20.7 ps | release-3 |
-| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 18.3 ps, 218 to 236 ps | `make check-clock-tree`, release-3 |
-| Pins, layers, macro rules, scan chains | as the plan | all pass | `make check-floorplan` |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +27.7 ps | release-4 |
+| Hold at FF (and at SS, TT), both modes | slack ≥ 0 | +10.5 ps | release-4 |
+| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,093 ps | release-4 |
+| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | release-4 |
+| Throughput | one block every 4,608 cycles or less | 4,096 cycles | release-4, bench `workload` |
+| Latency, last replica sample to first cleaned sample | 900 cycles or less | 807 cycles, RTL and routed netlist | release-4, bench `latency`, `make check-latency` |
+| Size | about 50,000 placed cells (estimate) | 46,539 standard cells synthesized, 52,385 placed and routed | release-4 |
+| Outline | 1.4:1 at 54% starting utilization, fixed at RTL freeze | 179.928 × 128.520 um core, 24,476 um² die | release-4, `make check-floorplan` |
+| Static IR drop | 3% per rail | 2.27% VSS, 2.05% VDD | release-4 |
+| Idle standard-cell power | 15% of full load | 3.6% (0.95 mW of 26.2 mW at SS) | release-4, sign-off power on both windows, `make check-power` |
+| Flops behind clock gates | 90% or more | 97.4% of 8,750 | release-4, `make check-gating` |
+| SLVT share | 35% of cells or less | 5.9% | release-4, `make check-vt-mix` |
+| Register fanout, routed | 32 loads or less | 24 | release-4, `make check-fanout` |
+| Clock slew at registers, TT | 60 ps | 20.9 ps | release-4 |
+| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 15.0 ps, 231 to 246 ps | release-4, `make check-clock-tree` |
+| Pins, layers, macro rules, scan chains | as the plan | all pass | release-4, `make check-floorplan` |
 
-Full-load power at SS is 26.3 mW of standard cells, with the SRAMs at
-3 mW each by the requirement. All timing and power that involve an SRAM rest
-on the kit's typical-only macro views (derated by 10% for timing), so those
-figures are estimates. The margins are thin: 21.5 ps of setup, 11.0 ps of
-hold and 4.6 mV of IR drop (run release-3).
+Full-load power at SS is 96.3 mW by the sign-off command (run release-4):
+26.2 mW of standard cells and 70.1 mW of SRAMs, which is 40.1 mW from the
+kit's views plus the requirement's 3 mW for each SRAM, counted on top.
+Idle, the block draws 32.2 mW, of which 0.95 mW is standard cells. All
+timing and power that involve an SRAM rest on the kit's typical-only macro
+views (derated by 10% for timing), so those figures are estimates. The
+margins are thin: 27.7 ps of setup, 10.5 ps of hold and 4.6 mV of IR drop.
+
+Hold is 0.5 ps below release-3's 11.0 ps. The worst hold path runs
+between two registers of the second twiddle multiplier, which the route
+stage repairs to 14 ps on global-route estimates and the extracted
+parasitics read at 10.5 ps (`runs/release_4.rst`).
 
 Known weaknesses:
 
-* Four mutants survive the bench (28 of 30 and 18 of 20 caught). Three
-  change no port behaviour: a clock-gate enable held open, the FFT's pass
-  tag taken at every frame position, and a received bank enabled while
-  idle. The fourth delays `cfg_ack` by one core cycle. The
-  interface now states the `cfg_ack` latency, but no bench run checks it
-  yet, so this mutant still needs a better test.
+* Three mutants survive the bench (28 of 30 and 19 of 20 caught). Two hold
+  a clock-gate enable and the received banks' enable open while idle.
+  The bench can't see enables, and `make check-idle` catches both on the
+  RTL's idle window. The third, the FFT's pass tag taken at every frame
+  position, can't change any output, as `doc/design_review.rst` shows,
+  and `fft256` asserts the invariant it rests on.
+* The limit of four waiting segments is stated in `doc/interface.rst` but
+  exercised by no run, and the skid depth is checked only where a run
+  reads STATUS in a long stall (banks and burst runs).
+* If a block times out during a pause and that pause then ends its
+  segment, the entry can be counted twice in `RETIRED`, where the model
+  counts it once. This was found by reading and is not tested.
 * The bench runs only the committed 14-entry table, because a sign-off bench
   may not override parameters. Other sizes were synthesized, not simulated
   (`runs/entries.rst`).
 * The block uses 2.27% of the 3% IR allowance from bumps placed straight on
   its M9 straps, so the chip's own grid has only 0.73% (4.6 mV) left
-  (`doc/integration.rst`).
+  (`doc/integration.rst`). The analysis charges the SRAMs 70 mW, 40 mW
+  more than the requirement's 3 mW each, so the drop is pessimistic.
 * The DRC deck ran on 54 of the die's 266 windows, as the sign-off command
   draws them.
-* Some rules of `doc/interface.rst` are stated but not checked by any bench
-  run: the ready-after-valid handshake, one descriptor every 4 cycles, one
-  cleaned sample every 2 cycles, the exact pause and timeout boundaries,
-  the `cfg_ack` latency and the intake and skid depths.
-* Two behaviours of the frozen RTL found by reading it are weak, though
-  every block still closes: the block timeout compares its 16-bit timer for
-  equality, so lowering `BLOCK_TIMEOUT` while a block is open delays its
-  close by up to 65,536 cycles, and `RETIRED` counts a pause abort on an
-  entry's last segment, where nothing is retired.
+* The hand-off timing views cover the functional mode only, and no chip
+  top has placed or routed the LEF abstract.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design. |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `views`, `picture` | One stage each. A stage restarts from the database of the one before and is redone only when its inputs' content changes. |
 | `make signoff` | Rebuilds to GDS and runs the whole sign-off with the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). |
-| `make handoff` | Collects GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the power figures in `build/handoff/` for chip integration (`doc/integration.rst`). |
-| `make checks`, `make check-cases` | The project's own checks on the routed design, and each of them on a deliberate bad input, which must fail. |
+| `make handoff` | After `make signoff`, writes into `build/handoff/` the routed database, GDS, DEF, final netlist, LEF abstract, Liberty views at SS and FF, SPEF at both corners, standalone SDC for both modes at both corners, the power figures and a manifest with checksums (`doc/integration.rst`). |
+| `make views-check` | Reads the LEF and both Liberty views back into a one-instance top and times its ports against the flat block at each corner (`runs/handoff_views.rst`). |
+| `make checks`, `make check-cases` | The project's own checks on the routed design (with `make check-idle`, the idle enables of the RTL's workload run), and each of them on a deliberate bad input, which must fail. |
 | `make report-timing REPORT_STAGE=4_cts` | The worst paths of one stage. |
 
 Build output goes to `build/`, which is never committed. Make it a link to a
