@@ -14,7 +14,7 @@ trial-1    9767f08   floorplan    stopped                                      n
 trial-1a   9767f08   clock tree   +16.7   0       +5.7                         59% (26 um channel)
 trial-2    d8c28a1   placement    +32.8   0       −4.8                         13,375 um² (58%)
 trial-2    d8c28a1   clock tree   +21.5   0       +5.5                         13,583 um² (59%)
-trial-2    d8c28a1   route        not read                0          242       fill stopped
+trial-2    d8c28a1   route        unread                  0          242       fill stopped
 trial-3a   823aeee*  final        +8.8    0       +4.5    0          0         13,630 um² (59%)
 trial-3b   823aeee*  route        +9.5    0       −1.8    0          0         13,633 um² (59%)
 trial-3b   823aeee*  final        +10.3   0       +5.7                         13,633 um² (59%)
@@ -25,15 +25,15 @@ release-2  8f9d65d   sign-off     +17.8   0       +6.6    0          0         S
 signoff-e  87ff157*  sign-off     +21.5   0       +11.0   0          0         IR 2.27%, slew 20.7 ps
 release-3  87ff157   sign-off     +21.5   0       +11.0   0          0         SIGNOFF PASS, 51,429 cells
 base       5a3e68d   sign-off     +21.5   0       +11.0   0          0         lock failed, 96.3 mW
-power-full f00c601*  power                                                    96.3 mW, full load
-power-idle f00c601*  power                                                    32.2 mW, idle
+power-full f00c601*  power                                                       96.3 mW, full load
+power-idle f00c601*  power                                                       32.2 mW, idle
 dev-1      c9ea0fd   sign-off     +28.3   0       +9.7    0          0         slew 3.8 ps over
 dev-2      c9ea0fd*  sign-off     +28.3   0       +10.2                        slew mended
 dev-3      c9ea0fd*  sign-off     +27.8   0       +9.5                         hold margin 14 ps
 dev-4      c9ea0fd*  sign-off     +27.9   0       +9.7                         reference read again
 dev-5      c9ea0fd*  sign-off     +27.7   0       +10.5                        inputs padded 5 ps
 release-4  32e887d   sign-off     +27.7   0       +10.5   0          0         SIGNOFF PASS, 52,385 cells
-rel-1.0    53aa648  release      +27.7   0       +10.5   0          0         SIGNOFF PASS, nothing open
+rel-1.0    53aa648   release      +27.7   0       +10.5   0          0         SIGNOFF PASS, nothing open
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
