@@ -10,7 +10,7 @@ flat on ASAP7 at 1,105.92 MHz (904 ps) with ten SRAM macros.
 
 ![Layout](runs/layout.png)
 
-The picture shows the routed block without its wires (run release-4): the
+The picture shows the routed block without its wires (run release-1.0): the
 quarter-wave table in the north-west corner, the three FFT delays along the
 north edge, the overlap RAM and the delay table on the south edge, and the
 replica and received banks in two columns at the east.
@@ -19,17 +19,19 @@ replica and received banks in two columns at the east.
 
 **Release 1.0, signed off.** A whole run of `make signoff` from a clean
 checkout of commit 32e887d (run release-4) rebuilt the block from RTL to
-GDS and ended in `SIGNOFF PASS`, and every one of the project's own checks
-passed after it. The sign-off command with `--release` then passed on the
-same build at commit 53aa648 (run release-1.0), with nothing pending.
-Every figure below comes from that build. `runs/release_4.rst` has the
-report lines, `runs/signoff.csv` the recorded figures and
-`runs/handoff_views.rst` the read-back of the hand-off views.
+GDS and ended in `SIGNOFF PASS`. The sign-off command with `--release`
+then passed on the same build at commit 53aa648, with nothing pending, and
+`make handoff` wrote the views from it. Run release-1.0 names that build
+with its release bars, and every figure below comes from it. The project's
+own checks passed on it, `make check-idle` only after the simulator's
+activity call, dropped from `tools/` by mistake, was restored (3c5f91d).
+`runs/release_4.rst` has the report lines, `runs/signoff.csv` the recorded
+figures and `runs/handoff_views.rst` the read-back of the hand-off views.
 
 The closure before this release fixed two RTL faults found by reading the
 frozen RTL (a timeout and a pause limit that compared for equality, and a
-`RETIRED` count of pause aborts that retire nothing), stated and checked
-every port rule of the interface, measured full-load and idle power on the
+`RETIRED` count of pause aborts that retire nothing), stated the port
+rules of the interface exactly and checked all but one in every bench run, measured full-load and idle power on the
 sign-off command's basis, and fixed the outline. What is still open is
 listed under the targets.
 
@@ -45,24 +47,24 @@ reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +27.7 ps | release-4 |
-| Hold at FF (and at SS, TT), both modes | slack ≥ 0 | +10.5 ps | release-4 |
-| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,093 ps | release-4 |
-| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | release-4 |
-| Throughput | one block every 4,608 cycles or less | 4,096 cycles | release-4, bench `workload` |
-| Latency, last replica sample to first cleaned sample | 900 cycles or less | 807 cycles, RTL and routed netlist | release-4, bench `latency`, `make check-latency` |
-| Size | about 50,000 placed cells (estimate) | 46,539 standard cells synthesized, 52,385 placed and routed | release-4 |
-| Outline | 1.4:1 at 54% starting utilization, fixed at RTL freeze | 179.928 × 128.520 um core, 24,476 um² die | release-4, `make check-floorplan` |
-| Static IR drop | 3% per rail | 2.27% VSS, 2.05% VDD | release-4 |
-| Idle standard-cell power | 15% of full load | 3.6% (0.95 mW of 26.2 mW at SS) | release-4, sign-off power on both windows, `make check-power` |
-| Flops behind clock gates | 90% or more | 97.4% of 8,750 | release-4, `make check-gating` |
-| SLVT share | 35% of cells or less | 5.9% | release-4, `make check-vt-mix` |
-| Register fanout, routed | 32 loads or less | 24 | release-4, `make check-fanout` |
-| Clock slew at registers, TT | 60 ps | 20.9 ps | release-4 |
-| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 15.0 ps, 231 to 246 ps | release-4, `make check-clock-tree` |
-| Pins, layers, macro rules, scan chains | as the plan | all pass | release-4, `make check-floorplan` |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +27.7 ps | release-1.0 |
+| Hold at FF (and at SS, TT), both modes | slack ≥ 0 | +10.5 ps | release-1.0 |
+| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,093 ps | release-1.0 |
+| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | release-1.0 |
+| Throughput | one block every 4,608 cycles or less | 4,096 cycles | release-1.0, bench `workload` |
+| Latency, last replica sample to first cleaned sample | 900 cycles or less | 807 cycles, RTL and routed netlist | release-1.0, bench `latency`, `make check-latency` |
+| Size | about 50,000 placed cells (estimate) | 46,539 standard cells synthesized, 52,385 placed and routed | release-1.0 |
+| Outline | 1.4:1 at 54% starting utilization, fixed at RTL freeze | 179.928 × 128.520 um core, 24,476 um² die | release-1.0, `make check-floorplan` |
+| Static IR drop | 3% per rail | 2.27% VSS, 2.05% VDD | release-1.0 |
+| Idle standard-cell power | 15% of full load | 3.6% (0.95 mW of 26.2 mW at SS) | release-1.0, sign-off power on both windows, `make check-power` |
+| Flops behind clock gates | 90% or more | 97.4% of 8,750 | release-1.0, `make check-gating` |
+| SLVT share | 35% of cells or less | 5.9% | release-1.0, `make check-vt-mix` |
+| Register fanout, routed | 32 loads or less | 24 | release-1.0, `make check-fanout` |
+| Clock slew at registers, TT | 60 ps | 20.9 ps | release-1.0 |
+| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 15.0 ps, 231 to 246 ps | release-1.0, `make check-clock-tree` |
+| Pins, layers, macro rules, scan chains | as the plan | all pass | release-1.0, `make check-floorplan` |
 
-Full-load power at SS is 96.3 mW by the sign-off command (run release-4):
+Full-load power at SS is 96.3 mW by the sign-off command (run release-1.0):
 26.2 mW of standard cells and 70.1 mW of SRAMs, which is 40.1 mW from the
 kit's views plus the requirement's 3 mW for each SRAM, counted on top.
 Idle, the block draws 32.2 mW, of which 0.95 mW is standard cells. All
