@@ -122,6 +122,9 @@ module port_monitors (
   int skid_cycles;
   int skid_taken;
   logic [11:0] skid_next_block;
+  int rx_valid_run;
+  bit rx_stall_judged;
+  int short_stalls;
 
   // Start with a segment of full length ahead, as after a reset
   initial begin
@@ -131,6 +134,9 @@ module port_monitors (
     segment_beats = 0;
     previous_beats = INTAKE_BEATS;
     skid_pending = 1'b0;
+    rx_valid_run = 0;
+    rx_stall_judged = 1'b0;
+    short_stalls = 0;
   end
 
   always @(posedge clk) begin
@@ -138,16 +144,35 @@ module port_monitors (
     if (rst_n !== 1'b1) begin
       rx_taken = 0;
       rx_stall = 0;
+      rx_valid_run = 0;
+      rx_stall_judged = 1'b0;
       rep_stall = 0;
       segment_beats = 0;
       previous_beats = INTAKE_BEATS;
       skid_pending = 1'b0;
     end else begin
 
+      // Check the samples taken when the skid buffer fills
+      // Only a stall with rx_tvalid high for three cycles before is judged, because a ready
+      // answers the valid of two cycles before.
+      if (rx_tvalid === 1'b1 && rx_tready !== 1'b1 && rx_stall == 0) begin
+        rx_stall_judged = rx_valid_run >= 3;
+        if (rx_stall_judged && (rx_taken < 2 * 128 + SKID_SAMPLES || rx_taken % 128 != SKID_SAMPLES))
+          fail($sformatf("rx_tready fell after %0d samples, expected 128b + %0d with window b waiting", rx_taken,
+                         2 * 128 + SKID_SAMPLES));
+      end
+      if (rx_stall > 0 && rx_tready === 1'b1 && rx_stall_judged) begin
+        if (verbose)
+          $display("[%0.1f ns] rx_ stalled for %0d cycles after %0d samples", $realtime, rx_stall, rx_taken);
+        if (rx_stall < LONG_STALL)
+          short_stalls++;
+      end
+
       // Count received samples and stall cycles
       if (rx_tvalid === 1'b1 && rx_tready === 1'b1)
         rx_taken++;
       rx_stall = rx_tvalid === 1'b1 && rx_tready !== 1'b1 ? rx_stall + 1 : 0;
+      rx_valid_run = rx_tvalid === 1'b1 ? rx_valid_run + 1 : 0;
 
       // Check the samples held while a window waits, once a stall has gone on long after a STATUS read
       // A shorter stall can end with the read of a window whose RX pass was granted just before the read.

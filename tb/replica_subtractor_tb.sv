@@ -1062,6 +1062,9 @@ module replica_subtractor_tb;
   task automatic test_latency();
     int first;
     int id;
+    int job;
+    int window;
+    int short_stalls;
     rx_mode = RATE_NOMINAL;
     queue_rx_random(samples_for(16), 2047);
     load_tables();
@@ -1077,6 +1080,27 @@ module replica_subtractor_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > 900)
       fail($sformatf("latency of %0d cycles is above 900", latency_max));
+
+    // Fill the skid buffer in a short stall
+    // A burst at full rate follows the last sample of a window, so the skid buffer fills while the RX
+    // pass reads that window. The port monitors judge the samples taken when rx_tready falls.
+    window = window_done.size();
+    rx_allowed = 128 * window + 255;
+    id = queue_desc(random.descriptor(1, window, window + 1), window, -1, -1);
+    job = queue_segment(1, POINTS, id);
+    void'(queue_segment(1, POINTS, id));
+    rep_limit = job;
+    while (rx_next < rx_allowed || desc_jobs.size() > 0)
+      @(posedge clk);
+    wait_cycles(1000);
+    short_stalls = monitors.short_stalls;
+    $display("[%0.1f ns] burst after the last sample of window %0d", $realtime, window);
+    rx_mode = RATE_FULL;
+    rep_limit = 1 << 30;
+    rx_allowed = 128 * window + 511;
+    wait_blocks_done(window + 2);
+    if (monitors.short_stalls == short_stalls)
+      fail("the burst ended without a short stall of rx_ in which the skid buffer filled");
   endtask
 
   task automatic push_reset_traffic(int windows, int entry, int first);
