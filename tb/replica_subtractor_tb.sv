@@ -13,6 +13,7 @@ module replica_subtractor_tb;
   localparam int DESC_MARGIN = 16;
   localparam int REP_AFTER_DESC = 1;
   localparam int INTAKE_AHEAD = 16;
+  localparam int INTAKE_SEGMENTS = 4;
   localparam int WAIT_LIMIT = 200000;
   localparam int CFG_WAIT_LIMIT = 4000;
   localparam int DEFAULT_BLOCK_TIMEOUT = 9216;
@@ -178,6 +179,7 @@ module replica_subtractor_tb;
   rep_job_t rep_jobs [$];
   word_t rep_pool [$];
   bit rep_job_done [int];
+  longint rep_done_cycle [int];
   int rep_index;
   int rep_limit;
   int rep_beat;
@@ -361,6 +363,7 @@ module replica_subtractor_tb;
     rep_jobs.delete();
     rep_pool.delete();
     rep_job_done.delete();
+    rep_done_cycle.delete();
     rep_index = 0;
     rep_limit = 1 << 30;
     rep_beat = 0;
@@ -667,6 +670,7 @@ module replica_subtractor_tb;
                        segment_resumes, segment_entry, segment_block));
       previous_regular = segment_beats == POINTS && !segment_gapped;
       rep_job_done[job.id] = 1'b1;
+      rep_done_cycle[job.id] = cycle;
       rep_index++;
       rep_beat = 0;
       if (segment_pending)
@@ -1358,6 +1362,62 @@ module replica_subtractor_tb;
       cfg_write(16'h0010 + 16'(c), 32'h0);
       status_count[c] = 0;
     end
+    intake_segment_limit();
+  endtask
+
+  // Send one segment more of a block than the intake buffer can hold waiting for their pass
+  // Segments of one beat follow each other. The first starts its pass with the FFT idle, the next ones
+  // wait, and the last must not be taken before the second starts its pass a frame later.
+  task automatic intake_segment_limit();
+    int window;
+    int id [INTAKE_SEGMENTS + 2];
+    int jobs [INTAKE_SEGMENTS + 2];
+    int expected [COUNTERS];
+    longint granted;
+    longint taken;
+    write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
+    window = window_done.size();
+    queue_rx_random(128, 2047);
+    for (int e = 0; e < INTAKE_SEGMENTS + 2; e++)
+      id[e] = queue_desc(random.descriptor(e, window, window), window, -1, -1);
+    for (int e = 0; e < INTAKE_SEGMENTS + 2; e++)
+      jobs[e] = queue_segment(e, 1, id[e]);
+    rep_limit = jobs[0];
+    while (window_done.size() <= window)
+      @(posedge clk);
+    wait_cycles(1000);
+    for (int c = 0; c < COUNTERS; c++)
+      expected[c] = status_count[c];
+    $display("[%0.1f ns] %0d segments of one beat for block %0d", $realtime, INTAKE_SEGMENTS + 2, window);
+
+    // Time the grant of the first segment from its beat
+    rep_limit = 1 << 30;
+    while (!rep_job_done.exists(jobs[0]))
+      @(posedge clk);
+    granted = rep_done_cycle[jobs[0]] + ((rep_jobs[jobs[0] - 1].entry == 0) ? 3 : 4);
+
+    // Check that the segments enter up to the limit, and the next waits a frame
+    while (!rep_job_done.exists(jobs[INTAKE_SEGMENTS + 1])) begin
+      @(posedge clk);
+      if (cycle > granted + 4 * POINTS)
+        break;
+    end
+    for (int e = 1; e <= INTAKE_SEGMENTS + 1; e++) begin
+      taken = rep_job_done.exists(jobs[e]) ? rep_done_cycle[jobs[e]] : -1;
+      if (verbose)
+        $display("[%0.1f ns] segment %0d taken %0d cycles after the first REP grant", $realtime, e, taken - granted);
+      if (e <= INTAKE_SEGMENTS && (taken < 0 || taken >= granted + POINTS))
+        fail($sformatf("segment %0d of %0d was taken in cycle %0d, not before the next pass in cycle %0d",
+                       e, INTAKE_SEGMENTS + 1, taken, granted + POINTS));
+      if (e == INTAKE_SEGMENTS + 1 && (taken <= granted + POINTS || taken > granted + POINTS + 8))
+        fail($sformatf("segment %0d was taken in cycle %0d, expected within 8 cycles after the pass start in cycle %0d",
+                       e, taken, granted + POINTS));
+    end
+    wait_drained();
+    expected[SEG_LENGTH] += INTAKE_SEGMENTS + 2;
+    expected[BLOCKS_OUT]++;
+    expect_counters(expected, "after the segments behind a full intake buffer");
+    check_counters();
   endtask
 
   // Read every counter against the values that a directed part expects
