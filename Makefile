@@ -16,7 +16,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth floorplan place cts route final eco views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
+.PHONY: all synth floorplan place cts route final eco eco-copy eco-synth eco-final eco-checks views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -90,6 +90,57 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/eco.sum
 	$(call layout,flow/eco.tcl,$(FLOW_DIR)/7_eco.log)
 eco: $(FLOW_DIR)/7_eco.odb
 
+# ECO 1 on release 1.0's routed database
+# The patches in eco/ are applied to a copy of the RTL and bench, which is synthesized with the released
+# script for the ECO's sign-off. The ECO stages edit the routed database and write it as the ECO's final one.
+ECO := build/eco
+ECO_FLOW := $(ECO)/flow
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SIGNOFF := signoff/$(DESIGN)_eco1.toml
+ECO_NAME := $(DESIGN)-eco1
+ECO_RTL_LIST := $(ECO)/rtl/files.f
+
+$(ECO)/copy.sum: FORCE
+	$(call stamp,$(ECO_PATCHES) design.json $(RTL_LIST) $(RTL_SOURCES) $(wildcard tb/*.sv))
+$(ECO)/design.json: $(ECO)/copy.sum
+	@echo "eco: patching a copy of the RTL and bench"
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	cp -r rtl tb $(ECO)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
+	sed 's|^rtl/|$(ECO)/rtl/|' $(RTL_LIST) > $(ECO_RTL_LIST)
+	sed -e 's|"rtl/|"$(ECO)/rtl/|' -e 's|"tb/|"$(ECO)/tb/|' design.json > $@
+eco-copy: $(ECO)/design.json
+
+$(ECO_FLOW)/synth.sum: $(ECO)/design.json FORCE
+	$(call stamp,tools/synth.tcl $(FUNC_SDC) $(ECO_RTL_LIST) $(wildcard $(ECO)/rtl/*.sv))
+$(ECO_FLOW)/1_synth/synth.v: $(ECO_FLOW)/synth.sum
+	@mkdir -p $(ECO_FLOW)/1_synth
+	@echo "eco: synthesis of the patched RTL"
+	$(call synthesize,$(DESIGN),$(ECO_RTL_LIST),$(FUNC_SDC),$(ECO_FLOW)/1_synth)
+	@grep -h "^cells\|^area\|^worst" $(ECO_FLOW)/1_synth/results.txt
+eco-synth: $(ECO_FLOW)/1_synth/synth.v
+
+$(ECO_FLOW)/eco.sum: $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,$(FLOW_DIR)/final.sum flow/eco_common.tcl flow/eco_retire.tcl flow/eco_repair.tcl flow/stream_gds.py)
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/eco.sum
+	@echo "eco: logic change, placement and routing on the routed database"
+	ECO_DIR=$(ECO_FLOW) $(call layout,flow/eco_retire.tcl,$(ECO_FLOW)/7_1_edit.log)
+	@grep -h "^eco:" $(ECO_FLOW)/7_1_edit.log
+	@echo "eco: timing repair on extracted parasitics"
+	ECO_DIR=$(ECO_FLOW) $(call layout,flow/eco_repair.tcl,$(ECO_FLOW)/7_2_repair.log)
+	@grep -h "^eco:\|^worst slack\|^tns" $(ECO_FLOW)/7_2_repair.log
+	@echo "eco: GDS"
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(ECO_FLOW)/6_final.def -rd gds_file=$(ECO_FLOW)/6_final.gds > $(ECO_FLOW)/6_gds.log 2>&1
+eco-final: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/1_synth/synth.v
+
+# Own checks on the ECO's routed database and patched RTL
+ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO)/design.json'))['bench']['files']))")
+eco-checks: eco-final
+	$(MAKE) --no-print-directory checks CHECKS_DIR=$(ECO_FLOW)/checks FINAL_DEF=$(ECO_FLOW)/6_final.def \
+		FINAL_NETLIST=$(ECO_FLOW)/6_final.v FINAL_SPEF=$(ECO_FLOW)/6_final_slow.spef RTL_LIST=$(ECO_RTL_LIST) \
+		BENCH_FILES="$(ECO_BENCH_FILES)" SIGNOFF=$(ECO_SIGNOFF) \
+		SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json IDLE_REPORT=build/signoff/$(ECO_NAME)-idle/report.json
+
 # Abstract and timing views, one session a corner
 views: $(FLOW_DIR)/6_final.odb
 	@echo "views: slow corner"
@@ -138,10 +189,11 @@ equiv: $(FLOW_DIR)/3_3_place.odb
 # Full sign-off from a clean build
 # Full sign-off from a clean build, then the project's own checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: final views
+signoff: final views eco-final
 	scripts/ci_steps.sh \
 		"signoff run $(SIGNOFF) $(SIGNOFF_ARGS)" \
-		"$(MAKE) --no-print-directory checks"
+		"signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS)" \
+		"$(MAKE) --no-print-directory eco-checks"
 
 # Own checks on the routed block
 CHECKS_DIR := $(FLOW_DIR)/checks
