@@ -141,12 +141,16 @@ eco-checks: eco-final
 		BENCH_FILES="$(ECO_BENCH_FILES)" SIGNOFF=$(ECO_SIGNOFF) \
 		SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json IDLE_REPORT=build/signoff/$(ECO_NAME)-idle/report.json
 
-# Abstract and timing views, one session a corner
-views: $(FLOW_DIR)/6_final.odb
-	@echo "views: slow corner"
-	VIEW_CORNER=slow $(call layout,flow/final.tcl,$(FLOW_DIR)/6_views_slow.log)
-	@echo "views: fast corner"
-	VIEW_CORNER=fast $(call layout,flow/final.tcl,$(FLOW_DIR)/6_views_fast.log)
+# Abstract and timing views of a finished database folder, one session a corner
+# The folder is only read, never rebuilt, because the ECO's database has no rule of its own here.
+HANDOFF_FLOW ?= build/eco/flow
+HANDOFF_INPUTS := 6_final.odb 6_final.def 6_final.v 6_final.gds 6_final_slow.spef 6_final_fast.spef
+views:
+	@for file in $(HANDOFF_INPUTS); do test -f $(HANDOFF_FLOW)/$$file || { echo "views: $(HANDOFF_FLOW)/$$file is missing"; exit 1; }; done
+	@echo "views: $(HANDOFF_FLOW) at the slow corner"
+	VIEW_CORNER=slow FLOW_DIR=$(HANDOFF_FLOW) $(call layout,flow/final.tcl,$(HANDOFF_FLOW)/6_views_slow.log)
+	@echo "views: $(HANDOFF_FLOW) at the fast corner"
+	VIEW_CORNER=fast FLOW_DIR=$(HANDOFF_FLOW) $(call layout,flow/final.tcl,$(HANDOFF_FLOW)/6_views_fast.log)
 
 # Layout picture
 picture: $(FLOW_DIR)/3_3_place.odb
@@ -189,7 +193,7 @@ equiv: $(FLOW_DIR)/3_3_place.odb
 # Full sign-off from a clean build
 # Full sign-off from a clean build, then the project's own checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: final views eco-final
+signoff: final eco-final
 	scripts/ci_steps.sh \
 		"signoff run $(SIGNOFF) $(SIGNOFF_ARGS)" \
 		"signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS)" \
@@ -376,34 +380,39 @@ report-timing:
 
 # Hand-off views for chip integration
 # HANDOFF_COMMIT and HANDOFF_RUN name the database in the manifest, when it was built from another checkout.
+# HANDOFF_SIGNOFF is the sign-off output of that database, and the idle run lies beside it with -idle appended.
 HANDOFF := build/handoff
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty)
 HANDOFF_RUN ?= $(HANDOFF_COMMIT)
+HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)-eco1
+HANDOFF_REPORT ?= $(HANDOFF_SIGNOFF)/report.json
+HANDOFF_IDLE_REPORT ?= $(HANDOFF_SIGNOFF)-idle/report.json
+HANDOFF_POWER_LOG ?= $(HANDOFF_FLOW)/checks/power.log
 handoff_sdc = @echo "handoff: $(1) constraints at the $(2) corner"; \
 	VIEW_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC=constraints/$(DESIGN).$(1).sdc HANDOFF_OUTPUT=$(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc \
-	HANDOFF_COMMIT=$(HANDOFF_COMMIT) openroad -exit -no_init -threads 4 flow/handoff_sdc.tcl > $(FLOW_DIR)/handoff_$(1)_$(2).log 2>&1 \
-	|| { tail -5 $(FLOW_DIR)/handoff_$(1)_$(2).log; exit 1; }
+	HANDOFF_COMMIT=$(HANDOFF_COMMIT) FLOW_DIR=$(HANDOFF_FLOW) openroad -exit -no_init -threads 4 flow/handoff_sdc.tcl \
+	> $(HANDOFF_FLOW)/handoff_$(1)_$(2).log 2>&1 || { tail -5 $(HANDOFF_FLOW)/handoff_$(1)_$(2).log; exit 1; }
 handoff: views
-	@test -f $(SIGNOFF_REPORT) || { echo "handoff: $(SIGNOFF_REPORT) is missing, run make signoff first"; exit 1; }
-	@test -f $(CHECKS_DIR)/power.log || $(MAKE) --no-print-directory check-power
+	@for file in $(HANDOFF_REPORT) $(HANDOFF_IDLE_REPORT) $(HANDOFF_POWER_LOG); do \
+		test -f $$file || { echo "handoff: $$file is missing, run the sign-off power runs and the power check of $(HANDOFF_FLOW) first"; exit 1; }; done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(FLOW_DIR)/6_final.odb $(HANDOFF)/$(DESIGN).odb
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(FLOW_DIR)/6_final.def $(HANDOFF)/$(DESIGN).def
-	cp $(FLOW_DIR)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/views/$(DESIGN)_slow.lib $(FLOW_DIR)/views/$(DESIGN)_fast.lib $(HANDOFF)/
-	cp $(FLOW_DIR)/6_final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
-	cp $(FLOW_DIR)/6_final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	cp $(HANDOFF_FLOW)/6_final.odb $(HANDOFF)/$(DESIGN).odb
+	cp $(HANDOFF_FLOW)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(HANDOFF_FLOW)/6_final.def $(HANDOFF)/$(DESIGN).def
+	cp $(HANDOFF_FLOW)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(HANDOFF_FLOW)/views/$(DESIGN).lef $(HANDOFF_FLOW)/views/$(DESIGN)_slow.lib $(HANDOFF_FLOW)/views/$(DESIGN)_fast.lib $(HANDOFF)/
+	cp $(HANDOFF_FLOW)/6_final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(HANDOFF_FLOW)/6_final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
 	$(call handoff_sdc,func,slow)
 	$(call handoff_sdc,func,fast)
 	$(call handoff_sdc,shift,slow)
 	$(call handoff_sdc,shift,fast)
-	python3 scripts/handoff_power.py $(CHECKS_DIR)/power.log $(SIGNOFF_REPORT) $(IDLE_REPORT) $(HANDOFF)/power.txt --commit $(HANDOFF_COMMIT)
+	python3 scripts/handoff_power.py $(HANDOFF_POWER_LOG) $(HANDOFF_REPORT) $(HANDOFF_IDLE_REPORT) $(HANDOFF)/power.txt --commit $(HANDOFF_COMMIT)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --commit $(HANDOFF_COMMIT) --run $(HANDOFF_RUN)
 
 # Views read back into a one-instance top and timed against the flat block, one corner a session
-VIEWS_CHECK := $(FLOW_DIR)/views_check
+VIEWS_CHECK := $(HANDOFF_FLOW)/views_check
 VIEWS_TOLERANCE := 2
 views-check:
 	@mkdir -p $(VIEWS_CHECK)
@@ -415,4 +424,4 @@ views-check:
 	done; done
 	python3 scripts/compare_views.py abstract $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v
 	python3 scripts/compare_views.py slack $(VIEWS_CHECK) --tolerance $(VIEWS_TOLERANCE) \
-		--signoff build/signoff/$(DESIGN)/timing/func --table $(VIEWS_CHECK)/table.rst
+		--signoff $(HANDOFF_SIGNOFF)/timing/func --table $(VIEWS_CHECK)/table.rst

@@ -38,9 +38,16 @@ def main():
     text = log.read_text() if log.is_file() else fail(f"{log} is missing")
     if "CHECK power PASS" not in text:
         fail(f"{log} holds no passing power check")
-    windows = dict(re.findall(r"^power: (full|idle) window (\d+ to \d+ ns)", text, re.M))
+    found = re.findall(r"^power: (full|idle) window (\d+ to \d+ ns), from (\S+)$", text, re.M)
+    windows = {window: span for window, span, _ in found}
     if set(windows) != {"full", "idle"}:
         fail(f"{log} names no full-load and idle windows")
+
+    # Refuse a power check that read other reports, such as those of another database
+    for window, _, report in found:
+        given = arguments.full_report if window == "full" else arguments.idle_report
+        if Path(report).resolve() != Path(given).resolve():
+            fail(f"{log} judged the {window} window from {report}, not from {given}")
 
     full = figures(arguments.full_report)
     idle = figures(arguments.idle_report)
