@@ -145,12 +145,14 @@ eco-checks: eco-final
 # The folder is only read, never rebuilt, because the ECO's database has no rule of its own here.
 HANDOFF_FLOW ?= build/eco/flow
 HANDOFF_INPUTS := 6_final.odb 6_final.def 6_final.v 6_final.gds 6_final_slow.spef 6_final_fast.spef
+view_session = @echo "views: $(1) mode of $(HANDOFF_FLOW) at the $(2) corner"; \
+	VIEW_CORNER=$(2) FLOW_DIR=$(HANDOFF_FLOW) SHIFT_SDC=$(SHIFT_SDC) $(call layout,$(3),$(HANDOFF_FLOW)/6_views_$(1)_$(2).log)
 views:
 	@for file in $(HANDOFF_INPUTS); do test -f $(HANDOFF_FLOW)/$$file || { echo "views: $(HANDOFF_FLOW)/$$file is missing"; exit 1; }; done
-	@echo "views: $(HANDOFF_FLOW) at the slow corner"
-	VIEW_CORNER=slow FLOW_DIR=$(HANDOFF_FLOW) $(call layout,flow/final.tcl,$(HANDOFF_FLOW)/6_views_slow.log)
-	@echo "views: $(HANDOFF_FLOW) at the fast corner"
-	VIEW_CORNER=fast FLOW_DIR=$(HANDOFF_FLOW) $(call layout,flow/final.tcl,$(HANDOFF_FLOW)/6_views_fast.log)
+	$(call view_session,func,slow,flow/final.tcl)
+	$(call view_session,func,fast,flow/final.tcl)
+	$(call view_session,shift,slow,flow/shift_views.tcl)
+	$(call view_session,shift,fast,flow/shift_views.tcl)
 
 # Layout picture
 picture: $(FLOW_DIR)/3_3_place.odb
@@ -401,7 +403,7 @@ handoff: views
 	cp $(HANDOFF_FLOW)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(HANDOFF_FLOW)/6_final.def $(HANDOFF)/$(DESIGN).def
 	cp $(HANDOFF_FLOW)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(HANDOFF_FLOW)/views/$(DESIGN).lef $(HANDOFF_FLOW)/views/$(DESIGN)_slow.lib $(HANDOFF_FLOW)/views/$(DESIGN)_fast.lib $(HANDOFF)/
+	cp $(HANDOFF_FLOW)/views/$(DESIGN).lef $(foreach mode,$(DESIGN) $(DESIGN)_shift,$(foreach corner,slow fast,$(HANDOFF_FLOW)/views/$(mode)_$(corner).lib)) $(HANDOFF)/
 	cp $(HANDOFF_FLOW)/6_final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
 	cp $(HANDOFF_FLOW)/6_final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
 	$(call handoff_sdc,func,slow)

@@ -15,6 +15,8 @@ PURPOSES = (
     (".lef", "Abstract: outline, signal pins, VDD and VSS on the M9 straps, M1 to M9 obstructed"),
     ("_slow.lib", "Timing view at SS (0.63 V, 100 C), functional mode, without derates on its delay arcs"),
     ("_fast.lib", "Timing view at FF (0.77 V, 0 C), functional mode, without derates on its delay arcs"),
+    ("_shift_slow.lib", "Timing view at SS (0.63 V, 100 C), scan shift mode, without derates on its delay arcs"),
+    ("_shift_fast.lib", "Timing view at FF (0.77 V, 0 C), scan shift mode, without derates on its delay arcs"),
     ("_slow.spef", "Parasitics of the routed block for SS"),
     ("_fast.spef", "Parasitics of the routed block for FF, equal to SS because the kit has one set of rules"),
     ("_func_slow.sdc", "Functional mode constraints, port budgets resolved at SS"),
