@@ -353,6 +353,7 @@ check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
 	@$(call idle_case,idle_received_bank_enabled)
 	$(call expect_failure,$(call check_idle,$(CASES)/idle_received_bank_enabled),$(CASES)/idle_received_bank_enabled.log,received bank A (store/received_bank_a/ram/ce_in) high)
 	$(call expect_failure,python3 scripts/compare_views.py slack tests/cases/views_without_wires --tolerance $(VIEWS_TOLERANCE),$(CASES)/views_slack.log,ps apart)
+	$(call expect_failure,python3 scripts/compare_views.py slack tests/cases/views_shift_reset --tolerance $(VIEWS_TOLERANCE),$(CASES)/views_shift_slack.log,shift slow setup reset in: views)
 	$(call expect_failure,python3 scripts/compare_views.py abstract tests/cases/views_no_ground/views_no_ground.lef \
 		tests/cases/views_no_ground/views_no_ground.v,$(CASES)/views_abstract.log,no VSS pin)
 	@echo "cases: every bad input failed its check"
@@ -418,7 +419,7 @@ VIEWS_CHECK := $(HANDOFF_FLOW)/views_check
 VIEWS_TOLERANCE := 2
 views-check:
 	@mkdir -p $(VIEWS_CHECK)
-	@for run in func:flat func:handoff func:views shift:flat shift:handoff; do for corner in slow fast; do \
+	@for run in func:flat func:handoff func:views shift:flat shift:handoff shift:views; do for corner in slow fast; do \
 		mode=$${run%:*}; source=$${run#*:}; log=$(VIEWS_CHECK)/$${mode}_$${source}_$$corner.log; \
 		echo "views-check: $$source in the $$mode mode at the $$corner corner"; \
 		VIEW_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SOURCE=$$source VIEWS_DIR=$(HANDOFF) \
@@ -426,4 +427,4 @@ views-check:
 	done; done
 	python3 scripts/compare_views.py abstract $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v
 	python3 scripts/compare_views.py slack $(VIEWS_CHECK) --tolerance $(VIEWS_TOLERANCE) \
-		--signoff $(HANDOFF_SIGNOFF)/timing/func --table $(VIEWS_CHECK)/table.rst
+		--signoff $(HANDOFF_SIGNOFF)/timing --table $(VIEWS_CHECK)/table.rst

@@ -20,15 +20,25 @@ if {$source in {flat handoff}} {
     read_spef $views/${design}_$corner.spef
     set ::clock_tree_built 1
     read_sdc [expr {$source eq "flat" ? "constraints/$design.$mode.sdc" : "$views/${design}_${mode}_$corner.sdc"}]
+
+    # Hold the clock gates' test enables low in the shift mode
+    # OpenSTA passes no clock edge through the kit's clock gate while its test enable is held high, which
+    # would leave every register behind a gate untimed. The gate's delay from its clock pin is the same with
+    # the enable low, and the views time those registers.
+    if {$mode eq "shift"} {
+        set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+        set_case_analysis 0 [get_pins [lmap gate $gates { string cat [get_full_name $gate] /SE }]]
+        puts "ports: test enables of [llength $gates] clock gates held low"
+    }
 }
 
-# Read the abstract and the corner's timing view into the one-instance top
+# Read the abstract and the timing view of the mode and corner into the one-instance top
 # The hand-off SDC is read as it stands. Its derates apply to the view's delay arcs, which the model writes
 # without them, and not to its checks, which hold them already.
 if {$source eq "views"} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $views/$design.lef
-    read_liberty $views/${design}_$corner.lib
+    read_liberty $views/$design[dict get {func {} shift _shift} $mode]_$corner.lib
     read_verilog flow/views_top.v
     link_design ${design}_top
     read_sdc $views/${design}_${mode}_$corner.sdc

@@ -8,8 +8,8 @@ from pathlib import Path
 
 CORNERS = ("slow", "fast")
 
-# Sessions of each mode; the views are written for the functional mode only
-SESSIONS = (("func", "flat"), ("func", "handoff"), ("func", "views"), ("shift", "flat"), ("shift", "handoff"))
+MODES = ("func", "shift")
+SOURCES = ("flat", "handoff", "views")
 
 # The hand-off SDC holds the flat constraints as numbers, so it must agree to the report's rounding.
 HANDOFF_TOLERANCE_PS = 0.2
@@ -63,23 +63,24 @@ def read_groups(path):
 
 
 def read_signoff(folder, groups):
-    """Worst port slack per group from the sign-off's per-endpoint slack list"""
+    """Worst port slack per mode and group from the sign-off's per-endpoint slack lists"""
     figures = {}
-    for corner, tag in (("slow", "SS"), ("fast", "FF")):
-        path = Path(folder) / tag / "sta.tsv"
-        if not path.is_file():
-            report(f"{path} is missing, so the table has no sign-off figures")
-            return {}
-        for line in path.read_text().splitlines():
-            fields = line.split("\t")
-            if fields[0] != "slack" or len(fields) < 7:
-                continue
-            check = fields[2].split()[-1]
-            start, end = (re.sub(r"\[\d+\]$", "", name) for name in (fields[6], fields[5]))
-            for port, direction in ((start, "in"), (end, "out")):
-                if port in groups and groups[port][1] == direction:
-                    key = (corner, check, groups[port][0], direction)
-                    figures[key] = min(figures.get(key, float("inf")), 1000 * float(fields[4]))
+    for mode in MODES:
+        for corner, tag in (("slow", "SS"), ("fast", "FF")):
+            path = Path(folder) / mode / tag / "sta.tsv"
+            if not path.is_file():
+                report(f"{path} is missing, so the table has no sign-off figures")
+                return {}
+            for line in path.read_text().splitlines():
+                fields = line.split("\t")
+                if fields[0] != "slack" or len(fields) < 7:
+                    continue
+                check = fields[2].split()[-1]
+                start, end = (re.sub(r"\[\d+\]$", "", name) for name in (fields[6], fields[5]))
+                for port, direction in ((start, "in"), (end, "out")):
+                    if port in groups and groups[port][1] == direction:
+                        key = (mode, corner, check, groups[port][0], direction)
+                        figures[key] = min(figures.get(key, float("inf")), 1000 * float(fields[4]))
     return figures
 
 
@@ -87,10 +88,11 @@ def compare_slack(arguments):
     failures = []
     figures = {}
     try:
-        for mode, source in SESSIONS:
-            for corner in CORNERS:
-                for key, value in read_ports(Path(arguments.logs) / f"{mode}_{source}_{corner}.log").items():
-                    figures[(mode, source) + key] = value
+        for mode in MODES:
+            for source in SOURCES:
+                for corner in CORNERS:
+                    for key, value in read_ports(Path(arguments.logs) / f"{mode}_{source}_{corner}.log").items():
+                        figures[(mode, source) + key] = value
     except ValueError as error:
         return verdict([str(error)])
     groups = read_groups(Path(arguments.logs) / "func_flat_slow.log")
@@ -99,12 +101,11 @@ def compare_slack(arguments):
 
     # Compare each session with the flat one of its mode
     rows = []
+    largest = {}
     for mode, key in [(key[0], key[2:]) for key in figures if key[1] == "flat"]:
         flat = figures[(mode, "flat") + key]
         label = " ".join((mode,) + key)
         for source, tolerance in (("handoff", HANDOFF_TOLERANCE_PS), ("views", arguments.tolerance)):
-            if (mode, source) not in SESSIONS:
-                continue
             other = figures.get((mode, source) + key, "missing")
             if other == "missing":
                 failures.append(f"{label}: no {source} figure")
@@ -113,21 +114,33 @@ def compare_slack(arguments):
             elif flat is not None and abs(other - flat) > tolerance:
                 failures.append(f"{label}: {source} {other:.1f} ps against flat {flat:.1f} ps, "
                                 f"{abs(other - flat):.1f} ps apart (tolerance {tolerance:g})")
-        if mode == "func" and flat is not None and key[:2] in (("slow", "setup"), ("fast", "hold")):
-            rows.append((key, signoff.get(key), flat, figures.get((mode, "views") + key)))
+        view = figures.get((mode, "views") + key)
+        if isinstance(view, float) and flat is not None:
+            side = (mode,) + key[:2]
+            if abs(view - flat) >= abs(largest.get(side, (0.0, ""))[0]):
+                largest[side] = (view - flat, " ".join(key[2:]).replace("_", " "))
+        if flat is not None and key[:2] in (("slow", "setup"), ("fast", "hold")):
+            rows.append(((mode,) + key, signoff.get((mode,) + key), flat, view))
     report(f"{len(rows)} port groups judged at SS setup and FF hold, every group at both corners compared")
 
-    # Write the table of setup at SS and hold at FF
+    # Write the table of setup at SS and hold at FF, and the largest difference at each corner
     def cell(value):
         return "" if value is None or value == "missing" else f"{value:+.1f}"
-    lines = ["========  ============  =====  ========  ========  ========  ==========",
-             "Check     Group         Ports  Sign-off  Flat      Views     Difference",
-             "========  ============  =====  ========  ========  ========  =========="]
-    for (corner, check, group, direction), signed, flat, view in rows:
+    lines = ["=====  ========  ============  =====  ========  ========  ========  ==========",
+             "Mode   Check     Group         Ports  Sign-off  Flat      Views     Difference",
+             "=====  ========  ============  =====  ========  ========  ========  =========="]
+    for (mode, corner, check, group, direction), signed, flat, view in rows:
         difference = view - flat if isinstance(view, float) else None
-        lines.append(f"{check + (' SS' if corner == 'slow' else ' FF'):8}  {group.replace('_', ' '):12}  {direction:5}  "
-                     f"{cell(signed):8}  {cell(flat):8}  {cell(view):8}  {cell(difference)}".rstrip())
+        lines.append(f"{mode:5}  {check + (' SS' if corner == 'slow' else ' FF'):8}  {group.replace('_', ' '):12}  "
+                     f"{direction:5}  {cell(signed):8}  {cell(flat):8}  {cell(view):8}  {cell(difference)}".rstrip())
     lines.append(lines[0])
+    rule = "=====  ========  ==========  ================"
+    lines += ["", rule, "Mode   Check     Largest     Group", rule]
+    for mode, corner, check in [(mode, corner, check) for mode in MODES for corner in CORNERS for check in ("setup", "hold")]:
+        if (mode, corner, check) in largest:
+            difference, group = largest[(mode, corner, check)]
+            lines.append(f"{mode:5}  {check + (' SS' if corner == 'slow' else ' FF'):8}  {difference:+10.1f}  {group}")
+    lines.append(rule)
     table = "\n".join(lines) + "\n"
     print(table, end="")
     if arguments.table:
@@ -220,8 +233,8 @@ def main():
     slack = commands.add_parser("slack", help="port slack of the views and the hand-off SDC against flat timing")
     slack.add_argument("logs", help="folder of the port timing logs")
     slack.add_argument("--tolerance", type=float, required=True, help="accepted difference of the views in ps")
-    slack.add_argument("--signoff", help="the sign-off's timing folder of the functional mode, for the table")
-    slack.add_argument("--table", help="file for the table of setup at SS and hold at FF")
+    slack.add_argument("--signoff", help="the sign-off's timing folder, holding one folder a mode, for the table")
+    slack.add_argument("--table", help="file for the tables of setup at SS, hold at FF and the largest differences")
     abstract = commands.add_parser("abstract", help="supply and signal pins of the LEF abstract")
     abstract.add_argument("lef")
     abstract.add_argument("netlist")
