@@ -11,10 +11,11 @@ ports is in the interface document, and the design in the specification.
 Views
 -----
 
-``make handoff``, run after ``make signoff``, writes the views below into
-``build/handoff/``. None of them is committed. ``MANIFEST.txt`` names the
-commit and run that they come from, with a checksum and the purpose of
-each file.
+``make handoff`` writes the views below into ``build/handoff/``, from the
+database folder that ``HANDOFF_FLOW`` names (the ECO's, ``build/eco/flow``,
+by default) and after that database's sign-off power runs and power check.
+None of them is committed. ``MANIFEST.txt`` names the commit and run that
+they come from, with a checksum and the purpose of each file.
 
 =======================================  ==================================================
 File                                     Contents
@@ -26,8 +27,10 @@ File                                     Contents
                                          and tap cells
 ``replica_subtractor.lef``               Abstract: outline, signal pins, VDD and VSS as
                                          pins on the M9 straps, M1 to M9 obstructed
-``replica_subtractor_slow.lib``          Timing view at SS (0.63 V, 100 C)
-``replica_subtractor_fast.lib``          Timing view at FF (0.77 V, 0 C)
+``replica_subtractor_slow.lib``          Functional timing view at SS (0.63 V, 100 C)
+``replica_subtractor_fast.lib``          Functional timing view at FF (0.77 V, 0 C)
+``replica_subtractor_shift_slow.lib``    Scan shift timing view at SS
+``replica_subtractor_shift_fast.lib``    Scan shift timing view at FF
 ``replica_subtractor_slow.spef``,        Parasitics for each corner (equal, because the kit
 ``replica_subtractor_fast.spef``         has one set of extraction rules)
 ``replica_subtractor_func_slow.sdc``,    Functional constraints, port budgets resolved at
@@ -40,17 +43,22 @@ File                                     Contents
 
 Each timing view was written in a session with only its own corner loaded,
 on the routed parasitics and from constraints without ``set_driving_cell``,
-so the fast view carries the fast clock-to-output delays. The views cover
-the functional mode. Their delay arcs carry no derate, so apply the 5% OCV
-of the constraints at the top, while their setup and hold checks already
-hold it. The setup checks of ``rst_n`` and ``cfg_rst_n`` hold the block's
-``set_max_delay -ignore_clock_latency`` bound, so keep that bound at the
-top. The constraint files need no installed script: every port delay is a
+so the fast view carries the fast clock-to-output delays. Each mode has its
+own pair, written from that mode's constraints, so load the shift views
+with the shift constraints. The delay arcs of the views carry no derate,
+so apply the 5% OCV of the constraints at the top, while their setup and
+hold checks already hold it. The setup checks of ``rst_n`` and
+``cfg_rst_n`` hold the block's ``set_max_delay -ignore_clock_latency``
+bound, so keep that bound at the top. If you time the netlist flat in the
+shift mode with OpenSTA, hold the test enables (``SE``) of the six clock
+gates low, because OpenSTA passes no clock through a gate whose test enable
+is held high. The constraint files need no installed script: every port delay is a
 number, counted from the clock's edge at the block's clock pin, that
 holds the budget below and the latency of the clock's reference register
-at that corner. ``make views-check`` reads the abstract and both timing
-views back into a one-instance top and times its ports against the flat
-block (runs base-5a3e68d and release-1.0, ``runs/handoff_views.rst``). Every path that starts
+at that corner. ``make views-check`` reads the abstract and the timing
+views of both modes back into a one-instance top and times its ports
+against the flat block (runs base-5a3e68d, release-1.0 and shift-views,
+``runs/handoff_views.rst``). Every path that starts
 or ends at an SRAM rests on the kit's typical-only macro views with a 10%
 derate, so the views are estimates at the SRAM pins.
 
@@ -220,6 +228,5 @@ Estimates and unchecked items
 Every timing path and power figure that touches an SRAM rests on the kit's
 typical-only macro views, so it is an estimate. The static IR drop charges
 each SRAM its view's power plus 3 mW. The DRC deck ran on 54 of the die's
-266 windows. The timing views cover the functional mode only, and no chip
-top has placed or routed the LEF abstract, so pin access at the top is
-unchecked.
+266 windows. No chip top has placed or routed the LEF abstract, so pin
+access at the top is unchecked.

@@ -57,8 +57,9 @@ Records:
   26.3 mW differed, and idle power measured by the sign-off command.
 * ``release_4.rst``: the whole run after the closure, the layout fixes
   between its trial runs, and the release bars on the same build.
-* ``handoff_views.rst``: the hand-off views read back into a one-instance
-  top and timed against the flat block, and the fix of the view stage.
+* ``handoff_views.rst``: the hand-off views of both modes read back into a
+  one-instance top and timed against the flat block, and the fixes of the
+  view stage and of flat shift timing.
 
 ``layout.png`` is made by ``make picture`` and reduced to 480 pixels with
 ImageMagick (``convert layout.png -resize 480x -colors 64``); the run that

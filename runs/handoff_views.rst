@@ -158,13 +158,67 @@ the 2 ps accepted above. The shortest port path in hold is 13.8 ps on the
 ``cfg_`` inputs. ``power.txt`` now takes both windows from the sign-off
 command's power runs.
 
+Scan shift views
+----------------
+
+Run shift-views rebuilt release 1.0's database with ``make final`` from
+commit b780be9 and ran the sign-off command's power checks on it, with the
+full window at 96.3 mW and the idle window at 32.2 mW, as in release-4.
+``make handoff HANDOFF_FLOW=build/flow
+HANDOFF_SIGNOFF=build/signoff/replica_subtractor HANDOFF_COMMIT=b780be9
+HANDOFF_RUN=shift-views`` then wrote the views with the shift views added,
+in 5 minutes, and ``make views-check`` with the same folder variables read
+them back in 11.
+
+The first readback of the shift views failed by up to 218 ps. Every
+difference made the view worse than flat, and the ``out_`` group was timed
+from the view but untimed flat::
+
+    views: FAIL shift slow setup scan out: views 3090.1 ps against flat 3308.4 ps, 218.3 ps apart (tolerance 2)
+    views: FAIL shift slow setup output out: views 3247.6 against flat untimed
+
+The view was right. OpenSTA passes no clock edge through the kit's clock
+gate while its test enable is held high, and the shift constraints hold
+``scan_en`` high, so flat timing had lost every register behind the six
+clock gates. The view session times them. The flat and hand-off sessions
+of the shift mode now hold the gates' test enables low, which leaves the
+delay of the gated clock as it is. Every group of both modes then agreed
+within 1.1 ps at both corners::
+
+    CHECK views PASS
+
+========================  ==========  ==========
+Largest difference        Functional  Scan shift
+========================  ==========  ==========
+Setup at SS               −0.6 ps     −0.6 ps
+Hold at SS                +1.0 ps     +1.1 ps
+Setup at FF               −0.4 ps     −0.4 ps
+Hold at FF                +1.0 ps     +1.1 ps
+========================  ==========  ==========
+
+The functional table above is unchanged. In the shift mode the slack at
+SS is over 3 ns in setup, and hold at FF is 13.5 ps at the least (the
+``cfg_`` inputs), as in the functional mode. The shift views differ from
+the functional ones only in the clock pins' tables, by under 0.1 ps,
+because the model holds the same register arcs in both modes.
+
+A shift view written without the reset correction of the view session
+read ``rst_n`` 198.1 ps better than flat at SS. Its logs are the case
+``views_shift_reset``, which ``make check-cases`` expects to fail there.
+
 Not checked
 -----------
 
-* The views cover the functional mode only. The scan shift constraints
-  were compared only flat. In that mode OpenSTA leaves the registers behind
-  clock gates held open by ``scan_en`` untimed (the ``out_`` group), which
-  the sign-off command times.
+* Run shift-views has no sign-off timing, so its table has no sign-off
+  column. The flat shift timing of OpenSTA with the gates' test enables
+  held low was not compared with the sign-off command's shift timing.
+* In the shift mode OpenSTA picks another reference register for the port
+  budgets of ``clk``, 247.3 ps late at SS against 250.5 ps in the
+  functional mode, most likely because the registers behind the gates have
+  no clock when the constraints are read. The shift hand-off SDC holds that
+  figure, and it was not compared with the sign-off command's.
+* Of ``make check-cases``, only the three cases of the views ran in run
+  shift-views. Each failed as expected.
 * No top placed or routed the abstract, so the obstructions and the pin
   access were not tried, and the M9 straps were not joined to bumps.
 * The routed database is in the layout tool's format, which OpenROAD does

@@ -100,8 +100,7 @@ Known weaknesses:
   more than the requirement's 3 mW each, so the drop is pessimistic.
 * The DRC deck ran on 54 of the die's 266 windows, as the sign-off command
   draws them.
-* The hand-off timing views cover the functional mode only, and no chip
-  top has placed or routed the LEF abstract.
+* No chip top has placed or routed the LEF abstract.
 
 ## Using the repository
 
@@ -110,8 +109,8 @@ Known weaknesses:
 | `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `views`, `picture` | One stage each. A stage restarts from the database of the one before and is redone only when its inputs' content changes. |
 | `make signoff` | Rebuilds to GDS and runs the whole sign-off with the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). |
-| `make handoff` | After `make signoff`, writes into `build/handoff/` the routed database, GDS, DEF, final netlist, LEF abstract, Liberty views at SS and FF, SPEF at both corners, standalone SDC for both modes at both corners, the power figures and a manifest with checksums (`doc/integration.rst`). |
-| `make views-check` | Reads the LEF and both Liberty views back into a one-instance top and times its ports against the flat block at each corner (`runs/handoff_views.rst`). |
+| `make handoff` | Writes into `build/handoff/`, from the finished database folder that `HANDOFF_FLOW` names (the ECO's `build/eco/flow` by default) and after its sign-off power runs and power check, the routed database, GDS, DEF, final netlist, LEF abstract, Liberty views of both modes at SS and FF, SPEF at both corners, standalone SDC for both modes at both corners, the power figures and a manifest with checksums (`doc/integration.rst`). |
+| `make views-check` | Reads the LEF and the Liberty views of both modes back into a one-instance top and times its ports against the flat block at each corner (`runs/handoff_views.rst`). |
 | `make checks`, `make check-cases` | The project's own checks on the routed design (with `make check-idle`, the idle enables of the RTL's workload run), and each of them on a deliberate bad input, which must fail. |
 | `make report-timing REPORT_STAGE=4_cts` | The worst paths of one stage. |
 
