@@ -192,8 +192,8 @@ signoff-early: $(FLOW_DIR)/3_3_place.odb
 equiv: $(FLOW_DIR)/3_3_place.odb
 	$(call equivalence,$(DESIGN),$(RTL_LIST),$(FLOW_DIR)/3_3_place.v,$(SYNTH_DIR),$(FLOW_DIR)/equiv)
 
-# Full sign-off from a clean build
-# Full sign-off from a clean build, then the project's own checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
+# Full sign-off of release 1.0 and of the ECO from a clean build, then the own checks on the ECO
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff: final eco-final
 	scripts/ci_steps.sh \
@@ -368,6 +368,7 @@ CI_SIGNOFF_OUT := build/signoff/ci
 ci:
 	scripts/ci_steps.sh \
 		"signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)" \
+		"$(MAKE) --no-print-directory eco-copy && signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage --out $(CI_SIGNOFF_OUT)-eco1" \
 		"$(MAKE) --no-print-directory ci-flow" \
 		"$(MAKE) --no-print-directory equiv" \
 		"$(MAKE) --no-print-directory signoff-early" \
