@@ -8,6 +8,8 @@ are those findings. Rows S1 to S3 are later cases on block closing, entry
 reuse and the NCO phase, settled in the specification. Rows S4 to S8 were
 found by reading the RTL, the interface and the sign-off records after the
 first release, and each was fixed with a run that failed before the fix.
+Rows S9 to S11 came after release 1.0. S9 is fixed by ECO 1 in release
+1.1, and S10 and S11 are checks that release 1.0 passes.
 
 Testbench runs are named by their ``+test=`` plusarg. "Covered by" means
 that the named test or run checks the case in full.
@@ -217,6 +219,39 @@ that the named test or run checks the case in full.
      - medium
      - The outline is fixed at 476 rows by 3,332 sites.
      - ``make check-floorplan`` and its taller-outline case.
+   * - S9
+     - A block times out while a pause holds the segment of one of its
+       entries for the block before, and the pause then ends that segment.
+       Release 1.0 retires the entry at the timeout and again at the end of
+       the pause, so ``RETIRED`` counts it twice. When a new descriptor
+       takes the entry between the two, the second retire frees the new
+       packet's entry and its segments are dropped. A close and a pause
+       that retire one entry in the same cycle count it twice as well.
+     - high
+     - ECO 1 (release 1.1). The pass is released once its entry is free
+       for a cycle, a pause retires only a valid entry of an unreleased
+       pass, and the close count leaves out the entry that the pause
+       retires in the same cycle. The model already counted and freed per
+       packet.
+     - The pause run, with the timeout 300 cycles and 1 cycle before the
+       end of the pause, in the same cycle, and with a new descriptor
+       between the two (patch ``eco/retire_once_tests.patch``, which
+       release 1.0 fails).
+   * - S10
+     - No run filled the intake's four waiting segments, so a fifth
+       segment was never seen to wait.
+     - low
+     - None needed: release 1.0 holds the fifth segment until the pass of
+       the second one starts, as ``doc/interface.rst`` states.
+     - The ordering run, six one-beat segments for one block.
+   * - S11
+     - The skid depth of ``rx_`` was checked only where a run reads STATUS
+       in a long stall.
+     - low
+     - None needed: release 1.0 stops ``rx_`` at exactly 128b + 272
+       samples.
+     - The port monitors check the depth at the start of every ``rx_``
+       stall, and the latency run ends with a short one.
 
 One risk was raised without a failing case. At the 35% SLVT ceiling,
 leakage at SS and 100 C would approach the idle power allowance, so the

@@ -239,7 +239,8 @@ room. ``rx_tready`` falls when the 16-sample skid buffer fills. This
 happens when a window waits for its banks, for example under output
 backpressure, or when a burst outruns the FFT. While window b is complete
 and its RX pass has not read it, the overlap RAM holds window b, so the
-block takes samples up to 128b + 271 and then no more until that read.
+block takes samples up to 128b + 271 and then no more until that pass has
+read the whole window.
 Until the pass is granted, STATUS bits 11:0 read b. The first sample
 after a core reset is sample 0.
 
@@ -471,7 +472,7 @@ before the first descriptor.
      - read, write clears
      - 0
      - Entries retired at a block close or by a pause that ends a
-       segment.
+       segment. An entry retired by both in one cycle counts once.
    * - 0x0013
      - ``SEG_LENGTH``
      - read, write clears

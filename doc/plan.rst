@@ -586,7 +586,11 @@ segments, gives the gap on ``rep_`` that this takes. The pass completes
 with zeros in place of the missing samples and is accumulated, and the
 rest of the segment up to TLAST is dropped. The entry is retired, unless
 the segment is for its last block, because the entry then freed at the
-grant.
+grant, or unless a block close has already retired it during the pass. A
+new descriptor may hold the entry by then, and it keeps it. An entry that a
+close and a pause retire in the same cycle is retired and counted once.
+Release 1.0 retired and counted such an entry again at the end of the pause,
+which ECO 1 corrects in release 1.1.
 
 A segment is the beats up to and including TLAST. Beats 0 to 255 are used.
 A segment that ends early is completed with zeros, and beats after the
