@@ -16,7 +16,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth floorplan place cts route final eco eco-copy eco-synth eco-final eco-checks views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
+.PHONY: all synth floorplan place cts route final eco eco-copy eco-synth eco-final eco-checks eco-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -155,10 +155,13 @@ views:
 	$(call view_session,shift,fast,flow/shift_views.tcl)
 
 # Layout picture
+draw_layout = @echo "picture: $(1)/layout.png"; \
+	DEF=$$(ls -t $(1)/6_final.def $(1)/3_3_place.def 2>/dev/null | head -1) PICTURE=$(1)/layout.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(1)/picture.log 2>&1
 picture: $(FLOW_DIR)/3_3_place.odb
-	@echo "picture: $(FLOW_DIR)/layout.png"
-	DEF=$$(ls -t $(FLOW_DIR)/6_final.def $(FLOW_DIR)/3_3_place.def 2>/dev/null | head -1) PICTURE=$(FLOW_DIR)/layout.png \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	$(call draw_layout,$(FLOW_DIR))
+eco-picture: $(ECO_FLOW)/6_final.odb
+	$(call draw_layout,$(ECO_FLOW))
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/3_3_place.odb
