@@ -8,6 +8,24 @@ delivering cleaned samples on its east side. This note gives what you need
 to place, connect and time a copy at the chip level. The behaviour at the
 ports is in the interface document, and the design in the specification.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which corrects the retire
+accounting of the segment intake (design review row S9). A block close and
+a pause can no longer retire one entry twice, ``RETIRED`` counts each
+retired entry once, and a descriptor that takes an entry during a paused
+pass keeps it. Nothing else changes at the ports.
+
+The ECO was made on release 1.0's routed database. Ports, pins, pin order,
+outline, clock tree and the place of every released cell are unchanged,
+so the LEF abstract, the pin plan and the power grid of release 1.0 still
+hold. The ECO added 50 cells (42 for the logic and 8 buffers on scan
+inputs for hold), moved 22 cells on the late count paths to the fastest
+threshold voltage in place, and rerouted 95 nets. Read the timing views,
+netlist, SPEF and GDS of release 1.1 again. They now include Liberty views
+of the scan shift mode.
+
 Views
 -----
 

@@ -34,11 +34,15 @@ dev-4      c9ea0fd*  sign-off     +27.9   0       +9.7                         r
 dev-5      c9ea0fd*  sign-off     +27.7   0       +10.5                        inputs padded 5 ps
 release-4  32e887d   sign-off     +27.7   0       +10.5   0          0         SIGNOFF PASS, 52,385 cells
 rel-1.0    53aa648   release      +27.7   0       +10.5   0          0         SIGNOFF PASS, nothing open
+release-5  53afc35   sign-off     +27.7   0       +10.5   0          0         SIGNOFF PASS, release 1.0
+release-5  53afc35   ECO 1        +27.7   0       +12.6   0          0         SIGNOFF PASS, 52,435 cells
+rel-1.1    b87a14d   release      +27.7   0       +10.5   0          0         SIGNOFF PASS, release 1.0
+rel-1.1    b87a14d   ECO 1 rel.   +27.7   0       +12.6   0          0         SIGNOFF PASS, nothing open
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
 commit named, or, for dev-2 to dev-5, whose route stage was committed in
-32e887d. Rows dev-2 to dev-5 ran only the electrical and slack checks of
+32e887d. The ECO 1 rows give the ECO's own sign-off of its database. Rows dev-2 to dev-5 ran only the electrical and slack checks of
 the sign-off command. Sign-off rows give the sign-off command's slack on extracted
 parasitics; the others give the flow's own estimate at that stage.
 
@@ -57,10 +61,14 @@ Records:
   26.3 mW differed, and idle power measured by the sign-off command.
 * ``release_4.rst``: the whole run after the closure, the layout fixes
   between its trial runs, and the release bars on the same build.
+* ``eco_1.rst``: ECO 1 on release 1.0's routed database, its trials and
+  bounds, the whole run of both databases, and the release bars of release
+  1.1.
 * ``handoff_views.rst``: the hand-off views of both modes read back into a
   one-instance top and timed against the flat block, and the fixes of the
   view stage and of flat shift timing.
 
-``layout.png`` is made by ``make picture`` and reduced to 480 pixels with
+``layout.png`` is made by ``make picture`` (``make eco-picture`` for the
+ECO's database) and reduced to 480 pixels with
 ImageMagick (``convert layout.png -resize 480x -colors 64``); the run that
 drew it is named in the README.

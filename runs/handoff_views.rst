@@ -206,6 +206,79 @@ A shift view written without the reset correction of the view session
 read ``rst_n`` 198.1 ps better than flat at SS. Its logs are the case
 ``views_shift_reset``, which ``make check-cases`` expects to fail there.
 
+Release 1.1
+-----------
+
+Run release-1.1 wrote the views of the ECO's database with ``make handoff
+HANDOFF_COMMIT=b87a14d HANDOFF_RUN=release-1.1``, after the ECO's release
+bars and its power checks in the same clone, and ``make views-check`` read
+them back. The sign-off column comes from the ECO's own sign-off run. Every
+group of both modes agreed with flat timing within 1.1 ps (slack in ps)::
+
+    =====  ========  ============  =====  ========  ========  ========  ==========
+    Mode   Check     Group         Ports  Sign-off  Flat      Views     Difference
+    =====  ========  ============  =====  ========  ========  ========  ==========
+    func   setup SS  rx            in     +282.8    +282.4    +282.2    -0.2
+    func   setup SS  rx            out    +159.1    +156.1    +155.8    -0.3
+    func   setup SS  replica       in     +161.8    +161.1    +160.5    -0.6
+    func   setup SS  replica       out    +190.5    +183.6    +183.0    -0.6
+    func   setup SS  output        in     +119.8    +118.0    +118.0    +0.0
+    func   setup SS  output        out    +254.8    +250.4    +250.1    -0.3
+    func   setup SS  config        in     +5847.1   +5846.4   +5846.3   -0.1
+    func   setup SS  config        out    +5772.6   +5771.1   +5770.8   -0.3
+    func   setup SS  scan          in     +210.9    +210.0    +209.7    -0.3
+    func   setup SS  scan          out    +92.5     +92.8     +92.7     -0.1
+    func   setup SS  reset         in     +122.1    +120.7    +120.6    -0.1
+    func   setup SS  config reset  in     +323.1    +322.5    +322.5    +0.0
+    func   hold FF   rx            in     +28.4     +28.9     +28.7     -0.2
+    func   hold FF   rx            out    +117.6    +118.4    +118.5    +0.1
+    func   hold FF   replica       in     +20.7     +21.4     +21.7     +0.3
+    func   hold FF   replica       out    +93.4     +95.9     +95.9     +0.0
+    func   hold FF   output        in     +16.7     +18.1     +18.1     +0.0
+    func   hold FF   output        out    +66.4     +66.8     +66.8     +0.0
+    func   hold FF   config        in     +13.8     +13.5     +13.6     +0.1
+    func   hold FF   config        out    +56.7     +57.1     +57.1     +0.0
+    func   hold FF   scan          in     +20.5     +18.2     +19.3     +1.1
+    func   hold FF   scan          out    +57.9     +58.2     +58.2     +0.0
+    shift  setup SS  rx            in     +3238.8   +3241.9   +3241.7   -0.2
+    shift  setup SS  rx            out    +3160.1   +3153.6   +3153.3   -0.3
+    shift  setup SS  replica       in     +3207.8   +3210.6   +3210.0   -0.6
+    shift  setup SS  replica       out    +3191.5   +3181.1   +3180.5   -0.6
+    shift  setup SS  output        in     +3165.8   +3167.5   +3167.5   +0.0
+    shift  setup SS  output        out    +3255.8   +3247.9   +3247.6   -0.3
+    shift  setup SS  config        in     +3347.1   +3346.4   +3346.3   -0.1
+    shift  setup SS  config        out    +3272.6   +3271.1   +3270.8   -0.3
+    shift  setup SS  scan          in     +3256.9   +3259.5   +3259.3   -0.2
+    shift  setup SS  scan          out    +3093.5   +3090.2   +3090.2   +0.0
+    shift  setup SS  reset         in     +3168.1   +3170.2   +3170.1   -0.1
+    shift  setup SS  config reset  in     +3369.1   +3368.5   +3368.5   +0.0
+    shift  hold FF   rx            in     +28.4     +27.8     +27.6     -0.2
+    shift  hold FF   rx            out    +117.6    +119.5    +119.6    +0.1
+    shift  hold FF   replica       in     +20.7     +20.3     +20.6     +0.3
+    shift  hold FF   replica       out    +93.4     +97.0     +97.0     +0.0
+    shift  hold FF   output        in     +16.7     +17.0     +17.0     +0.0
+    shift  hold FF   output        out    +66.4     +67.9     +67.9     +0.0
+    shift  hold FF   config        in     +13.8     +13.5     +13.6     +0.1
+    shift  hold FF   config        out    +56.7     +57.1     +57.1     +0.0
+    shift  hold FF   scan          in     +20.5     +17.1     +18.2     +1.1
+    shift  hold FF   scan          out    +57.9     +58.2     +58.2     +0.0
+    =====  ========  ============  =====  ========  ========  ========  ==========
+
+    =====  ========  ==========  ================
+    Mode   Check     Largest     Group
+    =====  ========  ==========  ================
+    func   setup SS        -0.6  replica out
+    func   hold SS         +1.0  scan in
+    func   setup FF        -0.3  replica out
+    func   hold FF         +1.1  scan in
+    shift  setup SS        -0.6  replica out
+    shift  hold SS         +1.0  scan in
+    shift  setup FF        -0.4  replica out
+    shift  hold FF         +1.1  scan in
+    =====  ========  ==========  ================
+
+    CHECK views PASS
+
 Not checked
 -----------
 

@@ -10,87 +10,98 @@ flat on ASAP7 at 1,105.92 MHz (904 ps) with ten SRAM macros.
 
 ![Layout](runs/layout.png)
 
-The picture shows the routed block without its wires (run release-1.0): the
-quarter-wave table in the north-west corner, the three FFT delays along the
-north edge, the overlap RAM and the delay table on the south edge, and the
-replica and received banks in two columns at the east.
+The picture shows release 1.1's routed block without its wires, drawn by
+`make eco-picture` from the database of run release-5: the quarter-wave
+table in the north-west corner, the three FFT delays along the north edge,
+the overlap RAM and the delay table on the south edge, and the replica and
+received banks in two columns at the east.
 
 ## Status
 
-**Release 1.0, signed off.** A whole run of `make signoff` from a clean
-checkout of commit 32e887d (run release-4) rebuilt the block from RTL to
-GDS and ended in `SIGNOFF PASS`. The sign-off command with `--release`
-then passed on the same build at commit 53aa648, with nothing pending, and
-`make handoff` wrote the views from it. Run release-1.0 names that build
-with its release bars, and every figure below comes from it. The project's
-own checks passed on it, `make check-idle` only after the simulator's
-activity call, dropped from `tools/` by mistake, was restored (3c5f91d).
-`runs/release_4.rst` has the report lines, `runs/signoff.csv` the recorded
-figures and `runs/handoff_views.rst` the read-back of the hand-off views.
+**Release 1.1, signed off.** Release 1.1 is release 1.0 with ECO 1, which
+corrects the retire accounting of the segment intake: when a block timed
+out while a pause held a segment of one of its entries, release 1.0 retired
+and counted that entry twice, and could free the entry of a new packet
+(`doc/design_review.rst`, row S9). The ECO's patches in `eco/` (the RTL fix
+and the pause-run cases that release 1.0 fails) are applied by make to a
+copy of the RTL and bench. The scripted ECO stages (`flow/eco_retire.tcl`,
+`flow/eco_repair.tcl`) then change release 1.0's routed database: 42 cells
+for the logic and 8 hold buffers on scan inputs added in the gaps next to
+the cells they connect to, 22 cells on the late count paths moved to the
+fastest threshold voltage in place, 95 nets rerouted, and no released cell
+moved or removed.
 
-The closure before this release fixed two RTL faults found by reading the
-frozen RTL (a timeout and a pause limit that compared for equality, and a
-`RETIRED` count of pause aborts that retire nothing), stated the port
-rules of the interface exactly and checked all but one in every bench run, measured full-load and idle power on the
-sign-off command's basis, and fixed the outline. What is still open is
-listed under the targets.
+`make signoff` from a clean checkout rebuilds release 1.0's database,
+which `rtl/` and the released scripts still produce exactly, then the ECO,
+and signs off both with their own configurations
+(`signoff/replica_subtractor.toml` and
+`signoff/replica_subtractor_eco1.toml`). A whole run from a clean
+checkout of commit 53afc35 (run release-5) ended in `SIGNOFF PASS` for both
+and passed every own check on the ECO. The sign-off command with
+`--release` then passed on the same build at commit b87a14d for both
+configurations, with nothing pending (run release-1.1), and `make handoff`
+wrote the views of release 1.1 from it. The ECO kept setup at SS at
++27.7 ps, raised hold at FF from +10.5 ps to +12.6 ps, and left IR drop and
+power as they were. `runs/eco_1.rst` has the trials, the report lines and
+a before-and-after table, and `runs/signoff.csv` the recorded figures of
+both configurations. What is still open is listed under the targets.
 
-The outline is fixed at a die of 184.248 × 132.840 um (24,476 um²) and a
-core of 179.928 × 128.520 um, derived in the specification from the
-synthesized area at RTL freeze (54% starting utilization, 1.4:1). The RTL
-was frozen at commit 7fb8916 and changed after it only for the faults above
-(commits fbf971d, 0dcda0c and c9ea0fd, each with the directed test that
-failed before it) and for one assertion in the FFT. An RTL change needs a
-reason from a report, a review or a failing test.
+Release 1.0 (commit 53aa648, run release-1.0) is frozen, and its RTL is
+compared with a locked copy in every sign-off run. The outline is fixed at
+a die of 184.248 × 132.840 um (24,476 um²) and a core of 179.928 ×
+128.520 um, derived in the specification from the synthesized area at RTL
+freeze (54% starting utilization, 1.4:1).
 
 ## Targets
 
+Measured figures are those of release 1.1, the ECO's database, in run
+release-5 (the whole `make signoff` from a clean checkout) unless the run
+is named otherwise. Release 1.0's figures, on the same run, are in
+`runs/eco_1.rst`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +27.7 ps | release-1.0 |
-| Hold at FF (and at SS, TT), both modes | slack ≥ 0 | +10.5 ps | release-1.0 |
-| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,093 ps | release-1.0 |
-| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | release-1.0 |
-| Throughput | one block every 4,608 cycles or less | 4,096 cycles | release-1.0, bench `workload` |
-| Latency, last replica sample to first cleaned sample | 900 cycles or less | 807 cycles, RTL and routed netlist | release-1.0, bench `latency`, `make check-latency` |
-| Size | about 50,000 placed cells (estimate) | 46,539 standard cells synthesized, 52,385 placed and routed | release-1.0 |
-| Outline | 1.4:1 at 54% starting utilization, fixed at RTL freeze | 179.928 × 128.520 um core, 24,476 um² die | release-1.0, `make check-floorplan` |
-| Static IR drop | 3% per rail | 2.27% VSS, 2.05% VDD | release-1.0 |
-| Idle standard-cell power | 15% of full load | 3.6% (0.95 mW of 26.2 mW at SS) | release-1.0, sign-off power on both windows, `make check-power` |
-| Flops behind clock gates | 90% or more | 97.4% of 8,750 | release-1.0, `make check-gating` |
-| SLVT share | 35% of cells or less | 5.9% | release-1.0, `make check-vt-mix` |
-| Register fanout, routed | 32 loads or less | 24 | release-1.0, `make check-fanout` |
-| Clock slew at registers, TT | 60 ps | 20.9 ps | release-1.0 |
-| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 15.0 ps, 231 to 246 ps | release-1.0, `make check-clock-tree` |
-| Pins, layers, macro rules, scan chains | as the plan | all pass | release-1.0, `make check-floorplan` |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +27.7 ps (release 1.0: +27.7) | release-5 |
+| Hold at FF (and at SS, TT), both modes | slack ≥ 0 | +12.6 ps (release 1.0: +10.5) | release-5 |
+| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,094 ps | release-5 |
+| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | release-5 |
+| Throughput | one block every 4,608 cycles or less | 4,096 cycles | release-5, bench `workload` |
+| Latency, last replica sample to first cleaned sample | 900 cycles or less | 807 cycles, patched RTL and ECO netlist | release-5, bench `latency`, `make check-latency` |
+| Size | about 50,000 placed cells (estimate) | 46,519 standard cells synthesized from the patched RTL, 52,435 placed and routed | release-5 |
+| Outline | 1.4:1 at 54% starting utilization, fixed at RTL freeze | 179.928 × 128.520 um core, 24,476 um² die | release-5 |
+| Static IR drop | 3% per rail | 2.27% VSS, 2.05% VDD | release-5 |
+| Idle standard-cell power | 15% of full load | 3.6% (0.955 mW of 26.2 mW at SS) | release-5, sign-off power on both windows, `make check-power` |
+| Flops behind clock gates | 90% or more | 97.4% of 8,750 | release-5, `make check-gating` |
+| SLVT share | 35% of cells or less | 6.0% (release 1.0: 5.9%, run release-4) | release-5, `make check-vt-mix` |
+| Register fanout, routed | 32 loads or less | 24 | release-5, `make check-fanout` |
+| Clock slew at registers, TT | 60 ps | 20.9 ps | release-5 |
+| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 15.0 ps, 231 to 246 ps | release-5, `make check-clock-tree` |
+| Pins, layers, macro rules, scan chains | as the plan | unchanged from release 1.0, scan shift through all eight chains of the ECO netlist | release-4, `make check-floorplan`; release-5, `make check-scan` |
 
-Full-load power at SS is 96.3 mW by the sign-off command (run release-1.0):
+Full-load power at SS is 96.3 mW by the sign-off command (run release-5):
 26.2 mW of standard cells and 70.1 mW of SRAMs, which is 40.1 mW from the
 kit's views plus the requirement's 3 mW for each SRAM, counted on top.
-Idle, the block draws 32.2 mW, of which 0.95 mW is standard cells. All
-timing and power that involve an SRAM rest on the kit's typical-only macro
-views (derated by 10% for timing), so those figures are estimates. The
-margins are thin: 27.7 ps of setup, 10.5 ps of hold and 4.6 mV of IR drop.
-
-Hold is 0.5 ps below release-3's 11.0 ps. The worst hold path runs
-between two registers of the second twiddle multiplier, which the route
-stage repairs to 14 ps on global-route estimates and the extracted
-parasitics read at 10.5 ps (`runs/release_4.rst`).
+Idle, the block draws 32.2 mW, of which 0.96 mW is standard cells. The ECO
+added 0.006 mW. All timing and power that
+involve an SRAM rest on the kit's typical-only macro views (derated by 10%
+for timing), so those figures are estimates. The margins are thin: 27.7 ps
+of setup, 12.6 ps of hold and 4.6 mV of IR drop.
 
 Known weaknesses:
 
-* Three mutants survive the bench (28 of 30 and 19 of 20 caught). Two hold
-  a clock-gate enable and the received banks' enable open while idle.
-  The bench can't see enables, and `make check-idle` catches both on the
-  RTL's idle window. The third, the FFT's pass tag taken at every frame
-  position, can't change any output, as `doc/design_review.rst` shows,
-  and `fft256` asserts the invariant it rests on.
-* The limit of four waiting segments is stated in `doc/interface.rst` but
-  exercised by no run, and the skid depth is checked only where a run
-  reads STATUS in a long stall (banks and burst runs).
-* If a block times out during a pause and that pause then ends its
-  segment, the entry can be counted twice in `RETIRED`, where the model
-  counts it once. This was found by reading and is not tested.
+* Three mutants survive the bench (28 of 30 and 19 of 20 caught on the
+  patched RTL). Two hold a clock-gate enable and the received banks'
+  enable open while idle. The bench can't see enables, and
+  `make check-idle` catches both on the RTL's idle window. The third, the
+  FFT's pass tag taken at every frame position, can't change any output,
+  as `doc/design_review.rst` shows, and `fft256` asserts the invariant it
+  rests on.
+* The model closes a block only when every entry of its set has delivered,
+  also one that a pause has retired, where the specification and the RTL
+  close it once every valid entry has delivered. The pause-run cases of
+  ECO 1 avoid that order, and the model is unchanged in this release.
+* The bench's twelve runs take about 27 s of the sign-off command's 40 s
+  on a quiet machine, and one run under heavy load took 42 s.
 * The bench runs only the committed 14-entry table, because a sign-off bench
   may not override parameters. Other sizes were synthesized, not simulated
   (`runs/entries.rst`).
@@ -98,6 +109,10 @@ Known weaknesses:
   its M9 straps, so the chip's own grid has only 0.73% (4.6 mV) left
   (`doc/integration.rst`). The analysis charges the SRAMs 70 mW, 40 mW
   more than the requirement's 3 mW each, so the drop is pessimistic.
+* Flat timing of the shift mode, against which `make views-check` judges
+  the shift views, holds the clock gates' test enables low, because the
+  timer passes no clock through a gate whose test enable is high. It was
+  not compared with the sign-off command's own shift timing.
 * The DRC deck ran on 54 of the die's 266 windows, as the sign-off command
   draws them.
 * No chip top has placed or routed the LEF abstract.
@@ -106,9 +121,10 @@ Known weaknesses:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input. |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, and of the ECO's patched bench and its coverage; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `views`, `picture` | One stage each. A stage restarts from the database of the one before and is redone only when its inputs' content changes. |
-| `make signoff` | Rebuilds to GDS and runs the whole sign-off with the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). |
+| `make eco-copy`, `eco-synth`, `eco-final`, `eco-picture` | ECO 1: the patched copy of the RTL and bench in `build/eco/`, its synthesis, the two ECO stages on release 1.0's routed database with the GDS, and the layout picture. |
+| `make signoff` | Rebuilds release 1.0 to GDS, then the ECO, runs the sign-off of both configurations, and the project's own checks on the ECO's database (`make eco-checks`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `make handoff` | Writes into `build/handoff/`, from the finished database folder that `HANDOFF_FLOW` names (the ECO's `build/eco/flow` by default) and after its sign-off power runs and power check, the routed database, GDS, DEF, final netlist, LEF abstract, Liberty views of both modes at SS and FF, SPEF at both corners, standalone SDC for both modes at both corners, the power figures and a manifest with checksums (`doc/integration.rst`). |
 | `make views-check` | Reads the LEF and the Liberty views of both modes back into a one-instance top and times its ports against the flat block at each corner (`runs/handoff_views.rst`). |
 | `make checks`, `make check-cases` | The project's own checks on the routed design (with `make check-idle`, the idle enables of the RTL's workload run), and each of them on a deliberate bad input, which must fail. |
@@ -141,5 +157,6 @@ simulator.
 | `constraints/` | Constraints for the functional and scan-shift modes |
 | `flow/` | The layout stages |
 | `scripts/` | The project's own checks |
-| `signoff/` | The sign-off configuration, the locked limits and the pending list |
+| `signoff/` | The sign-off configurations of release 1.0 and of ECO 1, their shared part and the locked limits |
+| `eco/` | The patches of ECO 1 to the RTL and the bench |
 | `runs/` | The table of runs and a record of each run that decided something |
