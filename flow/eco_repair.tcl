@@ -40,6 +40,19 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "eco: [llength [lsort -unique $swapped]] cells moved to the fastest threshold voltage"
 
+# Repair slew and capacitance on the extracted wires
+# Every released cell is held as it is, so only the new cells and buffers on their nets may change.
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach inst [$block getInsts] {
+    if {![string match eco_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+repair_design
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+
 # Keep the global routes of what the padding leaves alone
 global_route -start_incremental
 
