@@ -36,8 +36,8 @@ release-4  32e887d   sign-off     +27.7   0       +10.5   0          0         S
 rel-1.0    53aa648   release      +27.7   0       +10.5   0          0         SIGNOFF PASS, nothing open
 release-5  53afc35   sign-off     +27.7   0       +10.5   0          0         SIGNOFF PASS, release 1.0
 release-5  53afc35   ECO 1        +27.7   0       +12.6   0          0         SIGNOFF PASS, 52,435 cells
-rel-1.1    b87a14d   release      +27.7   0       +10.5   0          0         SIGNOFF PASS, release 1.0
-rel-1.1    b87a14d   ECO 1 rel.   +27.7   0       +12.6   0          0         SIGNOFF PASS, nothing open
+rel-1.1    d6d4211   release      +27.7   0       +10.5   0          0         SIGNOFF PASS, release 1.0
+rel-1.1    d6d4211   ECO 1 rel.   +27.7   0       +12.6   0          0         SIGNOFF PASS, nothing open
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the

@@ -179,29 +179,36 @@ twiddle multiplier to a scan input of the replica table at 12.6 ps.
 Release 1.1
 -----------
 
-The recorded figures were committed (b87a14d), the clone was pulled to
-that commit, whose other new commit changes only the picture target of the
-Makefile, and the release bars ran on the same build, both configurations
-at once (29 and 30 minutes)::
+The recorded figures were committed (b87a14d), and the release bars first
+ran on the same build at that commit, both configurations at once (29 and
+30 minutes), and passed. The repair stage then gained the slew and
+capacitance repair (d6d4211). It found no violation, and the rebuilt ECO's
+DEF, netlist and SPEF equal release-5's byte for byte, so the release bars
+ran again on the clone pulled to d6d4211, whose other new commits change
+only documents and the picture target. The first try ran the two
+configurations beside a CI run, and the ECO's was killed by the kernel for
+want of memory. Run alone, it passed in 21 minutes, and the release's
+passed in 26::
 
     signoff run signoff/replica_subtractor.toml --release
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS replica_subtractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
     signoff run signoff/replica_subtractor_eco1.toml --release
-    PASS  frozen       6 of 6 items passed, 568 s
+    PASS  frozen       6 of 6 items passed, 365 s
     PASS  goals        8 of 8 items passed, 0 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS replica_subtractor-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Release 1.1 is commit b87a14d with the ECO's database of that build, named
+Release 1.1 is commit d6d4211 with the ECO's database of that build, named
 run release-1.1. Not applicable in both: antenna (the kit has no antenna
 rules), rebuilt (no committed view is listed), levels (no hardened block)
 and faults (no planted fault is listed).
 
-``make handoff HANDOFF_COMMIT=b87a14d HANDOFF_RUN=release-1.1`` then
-wrote the views of the ECO's database in the same clone (4 minutes), and
-``make views-check`` read them back (7 minutes). Every interface group of
+``make handoff HANDOFF_COMMIT=d6d4211 HANDOFF_RUN=release-1.1`` then
+wrote the views of the ECO's database in the same clone (5 minutes), and
+``make views-check`` read them back (10 minutes), with the same table as
+at b87a14d. Every interface group of
 both modes agreed with flat timing within 1.1 ps at both corners
 (``runs/handoff_views.rst``)::
 

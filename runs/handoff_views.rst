@@ -210,7 +210,7 @@ Release 1.1
 -----------
 
 Run release-1.1 wrote the views of the ECO's database with ``make handoff
-HANDOFF_COMMIT=b87a14d HANDOFF_RUN=release-1.1``, after the ECO's release
+HANDOFF_COMMIT=d6d4211 HANDOFF_RUN=release-1.1``, after the ECO's release
 bars and its power checks in the same clone, and ``make views-check`` read
 them back. The sign-off column comes from the ECO's own sign-off run. Every
 group of both modes agreed with flat timing within 1.1 ps (slack in ps)::

@@ -38,7 +38,7 @@ and signs off both with their own configurations
 `signoff/replica_subtractor_eco1.toml`). A whole run from a clean
 checkout of commit 53afc35 (run release-5) ended in `SIGNOFF PASS` for both
 and passed every own check on the ECO. The sign-off command with
-`--release` then passed on the same build at commit b87a14d for both
+`--release` then passed on the same build at commit d6d4211 for both
 configurations, with nothing pending (run release-1.1), and `make handoff`
 wrote the views of release 1.1 from it. The ECO kept setup at SS at
 +27.7 ps, raised hold at FF from +10.5 ps to +12.6 ps, and left IR drop and
