@@ -1,5 +1,5 @@
 diff --git a/tb/replica_subtractor_tb.sv b/tb/replica_subtractor_tb.sv
-index 4693410..babf3e4 100644
+index 4693410..17189b4 100644
 --- a/tb/replica_subtractor_tb.sv
 +++ b/tb/replica_subtractor_tb.sv
 @@ -18,6 +18,9 @@ module replica_subtractor_tb;
@@ -12,7 +12,7 @@ index 4693410..babf3e4 100644
    localparam real PI = 3.14159265358979323846;
  
    typedef struct {
-@@ -1429,6 +1432,104 @@ module replica_subtractor_tb;
+@@ -1429,6 +1432,109 @@ module replica_subtractor_tb;
        cfg_expect(16'h0010 + 16'(c), 32'(expected[c]), $sformatf("%s %s", names[c], what));
    endtask
  
@@ -78,10 +78,15 @@ index 4693410..babf3e4 100644
 +      fail($sformatf("segment of entry %0d is not in its pass at the gap, %0d beats taken", entry, segment_beats));
 +    rep_pause_left = limit + 400;
 +
-+    // Tell the model of the timeout, then check the entry retired once
++    // Tell the model of the timeout at the gap
++    // The model takes the end of the pause when the gap passes PAUSE_LIMIT, a few cycles before the block
++    // ends the segment, which with a lead of 1 or 0 is before the timeout. Nothing else reaches the model
++    // in between, and it must see the timeout first.
++    schedule_timeout(window + 1);
++
++    // Check the entry retired once
 +    while (cycle < closes + 2)
 +      @(posedge clk);
-+    schedule_timeout(window + 1);
 +    if (lead > 100) begin
 +      cfg_read(16'h0003, status);
 +      if (status[16 + entry] !== 1'b0)
@@ -117,7 +122,7 @@ index 4693410..babf3e4 100644
    task automatic test_pause();
      int id [2];
      int job;
-@@ -1648,7 +1749,14 @@ module replica_subtractor_tb;
+@@ -1648,7 +1754,14 @@ module replica_subtractor_tb;
        expect_counters(expected, $sformatf("with the REP grant %0d cycles after the RX grant", timeout + k));
        check_counters();
      end

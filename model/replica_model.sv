@@ -450,18 +450,44 @@ package replica_model;
     return block < blocks_granted && !block_closed[block];
   endfunction
 
+  // Set entry that still holds the packet for which the set was fixed
+  function automatic bit member_holds(int block, int entry);
+    return block_member[block][entry] >= 0 && entry_valid[entry] && entry_serial[entry] == block_member[block][entry];
+  endfunction
+
   function automatic void close_block(int block, bit timed_out);
     block_closed[block] = 1'b1;
     if (timed_out)
       count_event(BLOCK_TIMEOUTS);
     for (int e = 0; e < schedule_entries; e++)
-      if (block_member[block][e] >= 0 && !block_delivered[block][e] && entry_valid[e]
-          && entry_serial[e] == block_member[block][e]) begin
+      if (member_holds(block, e) && !block_delivered[block][e]) begin
         entry_valid[e] = 1'b0;
         count_event(RETIRED);
       end
     while (oldest_open < blocks_granted && block_closed[oldest_open])
       oldest_open++;
+  endfunction
+
+  // Close every open block whose valid entries have all had their pass granted
+  // A retire can leave another open block with nothing to wait for, so the scan repeats after each close.
+  function automatic void close_delivered();
+    bit closed;
+    bit waiting;
+    do begin
+      closed = 1'b0;
+      for (int b = oldest_open; b < blocks_granted; b++) begin
+        if (block_closed[b])
+          continue;
+        waiting = 1'b0;
+        for (int e = 0; e < schedule_entries; e++)
+          if (member_holds(b, e) && !block_delivered[b][e])
+            waiting = 1'b1;
+        if (!waiting) begin
+          close_block(b, 1'b0);
+          closed = 1'b1;
+        end
+      end
+    end while (closed);
   endfunction
 
   // Close every open block before the next block of the waiting entry
@@ -473,15 +499,7 @@ package replica_model;
     for (int b = oldest_open; b < blocks_granted && b < wanted; b++)
       if (!block_closed[b])
         close_block(b, 1'b0);
-  endfunction
-
-  function automatic void check_delivered(int block);
-    if (block_closed[block])
-      return;
-    for (int e = 0; e < schedule_entries; e++)
-      if (block_member[block][e] >= 0 && !block_delivered[block][e])
-        return;
-    close_block(block, 1'b0);
+    close_delivered();
   endfunction
 
   // Descriptor taken on desc_; returns 0 when discarded
@@ -514,7 +532,7 @@ package replica_model;
       if (e < schedule_entries && entry_valid[e] && covers(entry_desc[e], block))
         block_member[block][e] = entry_serial[e];
     end
-    check_delivered(block);
+    close_delivered();
     check_waiting();
   endfunction
 
@@ -525,6 +543,7 @@ package replica_model;
   endfunction
 
   // Segment decided when its first beat is taken and its received pass is granted
+  // The model takes the REP grant to fall here, so the entry counts as delivered for its block from now on.
   function automatic int schedule_segment_start(input int entry, output int block, output int serial);
     int fate;
     waiting_entry = -1;
@@ -539,9 +558,10 @@ package replica_model;
     entry_seen[entry]++;
     if (block >= blocks_granted)
       return FATE_EARLY;
-    if (block_member[block][entry] == serial && !block_closed[block])
+    if (block_member[block][entry] == serial && !block_closed[block]) begin
       fate = FATE_USED;
-    else begin
+      block_delivered[block][entry] = 1'b1;
+    end else begin
       count_event(SEG_LATE);
       fate = FATE_LATE;
     end
@@ -549,6 +569,7 @@ package replica_model;
     // Free the entry once the segment for its last block is taken
     if (block == final_block(entry))
       entry_valid[entry] = 1'b0;
+    close_delivered();
     return fate;
   endfunction
 
@@ -559,7 +580,6 @@ package replica_model;
       return;
     if (beats != POINTS)
       count_event(SEG_LENGTH);
-    block_delivered[block][entry] = 1'b1;
     if (paused_after >= 0) begin
       count_event(PAUSES);
 
@@ -569,12 +589,13 @@ package replica_model;
         count_event(RETIRED);
       end
     end
-    check_delivered(block);
+    close_delivered();
   endfunction
 
   function automatic void schedule_timeout(int block);
     if (block_is_open(block))
       close_block(block, 1'b1);
+    close_delivered();
   endfunction
 
   function automatic void schedule_block_out();
