@@ -1,5 +1,5 @@
 diff --git a/tb/replica_subtractor_tb.sv b/tb/replica_subtractor_tb.sv
-index 4693410..17189b4 100644
+index 072b248..9ce7ad6 100644
 --- a/tb/replica_subtractor_tb.sv
 +++ b/tb/replica_subtractor_tb.sv
 @@ -18,6 +18,9 @@ module replica_subtractor_tb;
@@ -134,6 +134,6 @@ index 4693410..17189b4 100644
 +    pause_across_timeout(4, 0, 1'b0);
      write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
 +    write_pause_limit(DEFAULT_PAUSE_LIMIT);
-   endtask
  
-   task automatic test_tables();
+     // Time out a block during a pass, and retire the only entry of the next block at a timeout
+     timeout_in_pass(13, 12);

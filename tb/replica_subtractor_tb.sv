@@ -1649,6 +1649,122 @@ module replica_subtractor_tb;
       check_counters();
     end
     write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
+
+    // Time out a block during a pass, and retire the only entry of the next block at a timeout
+    timeout_in_pass(13, 12);
+    timeout_retires_member(11);
+  endtask
+
+  // Read STATUS and check the valid bits of two entries against the model and the expected values
+  task automatic expect_valid(int entry, bit entry_valid_now, int other, bit other_valid_now, string what);
+    logic [31:0] status;
+    cfg_read(16'h0003, status);
+    if (status[16 + entry] !== entry_valid_now || (other >= 0 && status[16 + other] !== other_valid_now))
+      fail($sformatf("STATUS reads %h %s, expected entry %0d %s", status, what, entry,
+                     entry_valid_now ? "valid" : "free"));
+    if (status[31:16] !== schedule_valid_mask())
+      fail($sformatf("STATUS reads %h %s, the model's entry mask is %h", status, what, schedule_valid_mask()));
+  endtask
+
+  // Time out a block while one of its entries is in its pass
+  // Entry E covers blocks b and b + 1, and entry F covers b and sends nothing. E's segment for b starts its
+  // pass 150 cycles before block b times out, so the close retires F alone and E's next segment is used.
+  task automatic timeout_in_pass(int entry, int missing);
+    int window;
+    int id [2];
+    int job;
+    int expected [COUNTERS];
+    longint closes;
+    write_block_timeout(1000);
+    window = window_done.size();
+    $display("[%0.1f ns] block %0d times out during the pass of entry %0d, entry %0d sends nothing", $realtime,
+             window, entry, missing);
+    queue_rx_random(2 * 128, 2047);
+    rx_allowed = 128 * window + 255;
+    id[0] = queue_desc(random.descriptor(entry, window, window + 1), window, -1, -1);
+    id[1] = queue_desc(random.descriptor(missing, window, window), window, -1, -1);
+    job = queue_segment(entry, POINTS, id[0]);
+    void'(queue_segment(entry, POINTS, id[0]));
+    rep_limit = job;
+    while (desc_jobs.size() > 0)
+      @(posedge clk);
+    for (int c = 0; c < COUNTERS; c++)
+      expected[c] = status_count[c];
+
+    // Complete window b with the FFT idle, so that RX(b) is granted five cycles after its last sample
+    rx_allowed = 128 * window + 256;
+    while (window_done.size() <= window)
+      @(posedge clk);
+    closes = window_done[window] + 4 + block_timeout_value + 1;
+    while (cycle < closes - 150)
+      @(posedge clk);
+    rep_limit = job + 1;
+
+    // Tell the model of the timeout with the pass still running
+    while (cycle < closes + 2)
+      @(posedge clk);
+    if (rep_index != job || segment_beats < 20 || segment_beats > 230)
+      fail($sformatf("segment of entry %0d is not in its pass at the timeout, %0d beats taken", entry, segment_beats));
+    schedule_timeout(window);
+    expect_valid(entry, 1'b1, missing, 1'b0, "after the timeout");
+    cfg_expect(16'h0012, 32'(expected[RETIRED] + 1), "RETIRED after the timeout");
+    cfg_expect(16'h0017, 32'(expected[BLOCK_TIMEOUTS] + 1), "BLOCK_TIMEOUTS after the timeout");
+
+    rep_limit = 1 << 30;
+    rx_allowed = 1 << 30;
+    wait_drained();
+    expected[RETIRED]++;
+    expected[BLOCK_TIMEOUTS]++;
+    expected[BLOCKS_OUT] += 2;
+    expect_counters(expected, "after a timeout during a pass");
+    check_counters();
+    write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
+  endtask
+
+  // Close the next block at once when a timeout retires its only entry
+  // Entry E covers blocks b and b + 1 and sends nothing. RX(b + 1) is granted before block b times out, so
+  // E is in both sets, and the timeout of b must close b + 1 too, long before its own timeout.
+  task automatic timeout_retires_member(int entry);
+    int window;
+    int id;
+    int expected [COUNTERS];
+    longint limit;
+    write_block_timeout(3000);
+    window = window_done.size();
+    $display("[%0.1f ns] entry %0d for blocks %0d and %0d sends nothing, block %0d times out", $realtime, entry,
+             window, window + 1, window);
+    queue_rx_random(2 * 128, 2047);
+    rx_allowed = 128 * window + 256;
+    id = queue_desc(random.descriptor(entry, window, window + 1), window, -1, -1);
+    while (desc_jobs.size() > 0)
+      @(posedge clk);
+    for (int c = 0; c < COUNTERS; c++)
+      expected[c] = status_count[c];
+
+    // Complete window b + 1 well before block b times out
+    while (window_done.size() <= window)
+      @(posedge clk);
+    while (cycle < window_done[window] + 2000)
+      @(posedge clk);
+    rx_allowed = 128 * window + 384;
+    while (window_done.size() <= window + 1)
+      @(posedge clk);
+
+    // Check that block b + 1 leaves before its own timeout could close it
+    limit = window_done[window + 1] + block_timeout_value;
+    while (out_blocks_started <= window + 1 && cycle < limit)
+      @(posedge clk);
+    if (out_blocks_started <= window + 1)
+      fail($sformatf("block %0d did not leave before its timeout with its only entry %0d retired", window + 1, entry));
+    rx_allowed = 1 << 30;
+    wait_drained();
+    expect_valid(entry, 1'b0, -1, 1'b0, "after the timeout");
+    expected[RETIRED]++;
+    expected[BLOCK_TIMEOUTS]++;
+    expected[BLOCKS_OUT] += 2;
+    expect_counters(expected, "after a timeout that retired the only entry of the next block");
+    check_counters();
+    write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
   endtask
 
   task automatic test_tables();
