@@ -1653,6 +1653,10 @@ module replica_subtractor_tb;
     // Time out a block during a pass, and retire the only entry of the next block at a timeout
     timeout_in_pass(13, 12);
     timeout_retires_member(11);
+
+    // Retire an entry of the next block by a pause, with another entry and alone
+    pause_retires_member(5, 6, 1'b0);
+    pause_retires_member(7, 0, 1'b1);
   endtask
 
   // Read STATUS and check the valid bits of two entries against the model and the expected values
@@ -1765,6 +1769,90 @@ module replica_subtractor_tb;
     expect_counters(expected, "after a timeout that retired the only entry of the next block");
     check_counters();
     write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
+  endtask
+
+  // Close the next block once a pause has retired one of its entries
+  // Entry E covers blocks b and b + 1, and unless E stands alone so does entry F. RX(b + 1) fixes both sets
+  // before E's segment for b starts its pass, and a pause beyond PAUSE_LIMIT then ends that segment and
+  // retires E. Block b + 1 must leave once F has had its pass, or at once without F, while E's next segment
+  // is held back, so that neither a waiting segment nor the timeout can close it. A new descriptor then
+  // takes E, and its segment must be used.
+  task automatic pause_retires_member(int entry, int other, bit alone);
+    int window;
+    int id [2];
+    int fresh;
+    int first_job;
+    int paused_job;
+    int other_job;
+    int stale_job;
+    int expected [COUNTERS];
+    longint limit;
+    window = window_done.size();
+    if (alone)
+      $display("[%0.1f ns] entry %0d alone for blocks %0d and %0d, a pause ends its segment for block %0d",
+               $realtime, entry, window, window + 1, window);
+    else
+      $display("[%0.1f ns] entries %0d and %0d for blocks %0d and %0d, a pause ends the segment of entry %0d for block %0d",
+               $realtime, entry, other, window, window + 1, entry, window);
+
+    // Queue both packets, E's stale segment for b + 1 and the new packet of E
+    queue_rx_random(5 * 128, 2047);
+    rx_allowed = 128 * window + 255;
+    id[0] = queue_desc(random.descriptor(entry, window, window + 1), window, -1, -1);
+    if (!alone)
+      id[1] = queue_desc(random.descriptor(other, window, window + 1), window, -1, -1);
+    first_job = rep_jobs.size();
+    if (!alone)
+      void'(queue_segment(other, POINTS, id[1]));
+    paused_job = queue_segment(entry, POINTS, id[0]);
+    rep_jobs[paused_job].pause_after = 100;
+    rep_jobs[paused_job].pause_cycles = pause_limit_value + 500;
+    other_job = alone ? -1 : queue_segment(other, POINTS, id[1]);
+    stale_job = queue_segment(entry, POINTS, id[0]);
+    fresh = queue_desc(random.descriptor(entry, window + 4, window + 4), window + 4, -1, stale_job);
+    void'(queue_segment(entry, POINTS, fresh));
+    rep_limit = first_job;
+    while (desc_jobs.size() > 1)
+      @(posedge clk);
+    for (int c = 0; c < COUNTERS; c++)
+      expected[c] = status_count[c];
+
+    // Complete both windows, so that the segments for b start their passes after RX(b + 1)
+    rx_allowed = 128 * window + 384;
+    while (window_done.size() <= window + 1)
+      @(posedge clk);
+    wait_cycles(20);
+    rep_limit = alone ? stale_job : other_job;
+    while (!rep_job_done.exists(paused_job))
+      @(posedge clk);
+    if (segment_paused_after < 0)
+      fail($sformatf("the pause has not ended the segment of entry %0d", entry));
+    expect_valid(entry, 1'b0, alone ? -1 : other, 1'b1, "after the pause");
+    cfg_expect(16'h0012, 32'(expected[RETIRED] + 1), "RETIRED after the pause");
+    cfg_expect(16'h0017, 32'(expected[BLOCK_TIMEOUTS]), "BLOCK_TIMEOUTS after the pause");
+
+    // Let F deliver for b + 1 and hold E's stale segment
+    rep_limit = stale_job;
+    limit = window_done[window + 1] + block_timeout_value;
+    while (out_blocks_started <= window + 1 && cycle < limit)
+      @(posedge clk);
+    if (out_blocks_started <= window + 1)
+      fail($sformatf("block %0d did not leave before its timeout with entry %0d retired", window + 1, entry));
+
+    // Send the stale segment, then the new descriptor of E
+    rep_limit = stale_job + 1;
+    while (!desc_taken_at.exists(fresh))
+      @(posedge clk);
+    expect_valid(entry, 1'b1, -1, 1'b0, "after the new descriptor");
+    rep_limit = 1 << 30;
+    rx_allowed = 1 << 30;
+    wait_drained();
+    expected[PAUSES]++;
+    expected[RETIRED]++;
+    expected[SEG_UNKNOWN]++;
+    expected[BLOCKS_OUT] += 5;
+    expect_counters(expected, "after a pause that retired an entry of the next block");
+    check_counters();
   endtask
 
   task automatic test_tables();
