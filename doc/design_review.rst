@@ -8,8 +8,9 @@ are those findings. Rows S1 to S3 are later cases on block closing, entry
 reuse and the NCO phase, settled in the specification. Rows S4 to S8 were
 found by reading the RTL, the interface and the sign-off records after the
 first release, and each was fixed with a run that failed before the fix.
-Rows S9 to S11 came after release 1.0. S9 is fixed by ECO 1 in release
-1.1, and S10 and S11 are checks that release 1.0 passes.
+Rows S9 to S12 came after release 1.0. S9 is fixed by ECO 1 in release
+1.1, S10 and S11 are checks that release 1.0 passes, and S12 corrects the
+model against the specification.
 
 Testbench runs are named by their ``+test=`` plusarg. "Covered by" means
 that the named test or run checks the case in full.
@@ -252,6 +253,25 @@ that the named test or run checks the case in full.
        samples.
      - The port monitors check the depth at the start of every ``rx_``
        stall, and the latency run ends with a short one.
+   * - S12
+     - The model, which is the testbench's reference, closed a block only
+       when every entry of its set had delivered, an entry that a pause
+       retired after the set was fixed included. Such a block waited for
+       its timeout in the model and closed at once in the RTL. The model
+       also took an entry as delivered at the end of its segment rather
+       than at its REP grant, so a timeout during the pass retired it, and
+       it did not close another open block that a retire had left with
+       nothing to wait for.
+     - medium
+     - The model closes a block once every entry of its set that still
+       holds its packet has had its pass granted, and looks at every open
+       block again after each retire. Release 1.0 and release 1.1 already
+       close, retire and count as the specification states.
+     - The pause run: a pause that retires an entry of the next block,
+       beside another entry and alone, with a new descriptor for the
+       entry afterwards, a timeout during a pass, and a timeout that
+       retires the only entry of the next block. The previous model fails
+       each of them.
 
 One risk was raised without a failing case. At the 35% SLVT ceiling,
 leakage at SS and 100 C would approach the idle power allowance, so the
