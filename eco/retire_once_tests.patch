@@ -1,5 +1,5 @@
 diff --git a/tb/replica_subtractor_tb.sv b/tb/replica_subtractor_tb.sv
-index 0fe4480..43a8fe7 100644
+index 5f04042..f088140 100644
 --- a/tb/replica_subtractor_tb.sv
 +++ b/tb/replica_subtractor_tb.sv
 @@ -18,6 +18,9 @@ module replica_subtractor_tb;

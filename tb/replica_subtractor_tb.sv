@@ -1663,9 +1663,12 @@ module replica_subtractor_tb;
   task automatic expect_valid(int entry, bit entry_valid_now, int other, bit other_valid_now, string what);
     logic [31:0] status;
     cfg_read(16'h0003, status);
-    if (status[16 + entry] !== entry_valid_now || (other >= 0 && status[16 + other] !== other_valid_now))
+    if (status[16 + entry] !== entry_valid_now)
       fail($sformatf("STATUS reads %h %s, expected entry %0d %s", status, what, entry,
                      entry_valid_now ? "valid" : "free"));
+    if (other >= 0 && status[16 + other] !== other_valid_now)
+      fail($sformatf("STATUS reads %h %s, expected entry %0d %s", status, what, other,
+                     other_valid_now ? "valid" : "free"));
     if (status[31:16] !== schedule_valid_mask())
       fail($sformatf("STATUS reads %h %s, the model's entry mask is %h", status, what, schedule_valid_mask()));
   endtask
@@ -1714,6 +1717,7 @@ module replica_subtractor_tb;
     cfg_expect(16'h0012, 32'(expected[RETIRED] + 1), "RETIRED after the timeout");
     cfg_expect(16'h0017, 32'(expected[BLOCK_TIMEOUTS] + 1), "BLOCK_TIMEOUTS after the timeout");
 
+    // Let the segment for b + 1 run
     rep_limit = 1 << 30;
     rx_allowed = 1 << 30;
     wait_drained();
@@ -1806,7 +1810,7 @@ module replica_subtractor_tb;
       void'(queue_segment(other, POINTS, id[1]));
     paused_job = queue_segment(entry, POINTS, id[0]);
     rep_jobs[paused_job].pause_after = 100;
-    rep_jobs[paused_job].pause_cycles = pause_limit_value + 500;
+    rep_jobs[paused_job].pause_cycles = pause_limit_value + 300;
     other_job = alone ? -1 : queue_segment(other, POINTS, id[1]);
     stale_job = queue_segment(entry, POINTS, id[0]);
     fresh = queue_desc(random.descriptor(entry, window + 4, window + 4), window + 4, -1, stale_job);
