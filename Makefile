@@ -361,6 +361,43 @@ check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
 		tests/cases/views_no_ground/views_no_ground.v,$(CASES)/views_abstract.log,no VSS pin)
 	@echo "cases: every bad input failed its check"
 
+# Activity and cycle counts of a finished database folder
+# The folder is only read. A workload run on the RTL gives the full-load window, then one run of the folder's
+# netlist writes the window's activity and the counts of the cycle monitor, which is bound into the bench.
+POWER_DB ?= build/eco/flow
+POWER_DIR ?= $(POWER_DB)/power
+POWER_MONITOR := $(POWER_DIR)/monitor
+
+.PHONY: power-activity
+power-activity: $(POWER_DIR)/macro_access.tsv
+
+$(POWER_DIR)/window.log: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
+	@mkdir -p $(@D)
+	cp $< $(@D)/window.f
+	printf '%s\n' $(BENCH_FILES) >> $(@D)/window.f
+	$(call simulate,$(@D)/window.f,$(BENCH_TOP),+test=workload) > $@ 2>&1 || { tail -5 $@; exit 1; }
+	@grep '^FIGURE full_' $@
+
+$(POWER_MONITOR)/power_monitor.sv: $(POWER_DB)/6_final.v scripts/power_monitor.py
+	@mkdir -p $(@D)
+	python3 scripts/power_monitor.py generate $< $(@D) --liberty $(CHECK_LIBS) --bench-top $(BENCH_TOP)
+
+$(POWER_DIR)/full.saif: $(POWER_DIR)/window.log $(POWER_MONITOR)/power_monitor.sv $(CHECKS_DIR)/sim/vt_cells.v
+	printf '%s\n' $(BENCH_FILES) $(POWER_DB)/6_final.v $(CELL_MODELS) > $(POWER_DIR)/gates.f
+	cat sim/macros/files.f >> $(POWER_DIR)/gates.f
+	echo $(POWER_MONITOR)/power_monitor.sv >> $(POWER_DIR)/gates.f
+	rm -f $@
+	from=$(call figure_ps,full_start_ns,$<); to=$(call figure_ps,full_end_ns,$<); \
+	test -n "$$from" -a -n "$$to" || { echo "power: no full-load window in $<"; exit 1; }; \
+	echo "power: gate-level workload run of $(POWER_DB), activity from $$from to $$to ps"; \
+	$(call simulate_gates,$(POWER_DIR)/gates.f,$(BENCH_TOP),+test=workload +power_from_ps=$$from +power_to_ps=$$to \
+		$(call activity_window,$(BENCH_TOP).dut,$$from,$$to,$@)) > $(POWER_DIR)/workload.log 2>&1; \
+	grep '^power monitor:' $(POWER_DIR)/workload.log; \
+	test -s $@ || { tail -5 $(POWER_DIR)/workload.log; echo "power: no activity written"; exit 1; }
+
+$(POWER_DIR)/macro_access.tsv: $(POWER_DIR)/full.saif
+	python3 scripts/power_monitor.py tables $(POWER_MONITOR)/power_monitor.json $(POWER_DIR)/workload.log $(POWER_DIR)
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
