@@ -904,6 +904,23 @@ def tables(args):
         for bit_index, count in net_counts.items():
             item = tree["nets"][bit_index]
             top.append((count, item["net"], item["cell"], item["type"], label, unused_cycles))
+    # Sum the layers of each tree
+    totals = {}
+    for row in rows:
+        total = totals.setdefault(row[0], [row[0], "all", "-", "-", "-", 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0])
+        for column in (5, 6, 9, 10, 14, 15):
+            total[column] += row[column]
+        for column in (7, 8):
+            total[column] = max(total[column], row[column])
+    for total in totals.values():
+        net_cycles_used = sum(row[6] * row[7] for row in rows if row[0] == total[0])
+        net_cycles_unused = sum(row[6] * row[8] for row in rows if row[0] == total[0])
+        total[11] = f"{total[9] / max(net_cycles_used, 1):.4f}"
+        total[12] = f"{total[10] / max(net_cycles_unused, 1):.4f}"
+        total[13] = share(total[10], total[9] + total[10])
+        rows.append(total)
+        if total[14] or total[15]:
+            progress(f"{total[0]}: X in {total[14]} bit samples of used cycles and {total[15]} of unused ones")
     write_table(Path(args.output) / "idle_switching.tsv",
                 ["tree", "layer", "operands", "qualifier", "lead", "cells", "nets", "used_cycles", "unused_cycles",
                  "used_toggles", "unused_toggles", "used_rate", "unused_rate", "unused_toggle_share",
@@ -937,5 +954,4 @@ if __name__ == "__main__":
             tables(arguments)
     except Failure as failure:
         print(f"power monitor: FAIL: {failure}", file=sys.stderr)
-        print(f"power monitor: FAIL: {failure}")
         sys.exit(1)
