@@ -351,6 +351,8 @@ check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
 	@-$(call simulate,$(CASES)/reset_sync_unknown.f,xcheck_tb,) > $(CASES)/reset_sync_unknown.sim.log 2>&1
 	$(call expect_failure,python3 scripts/check_sim_log.py xcheck $(CASES)/reset_sync_unknown.sim.log,$(CASES)/xcheck.log,X or Z after reset)
 	$(call expect_failure,python3 scripts/check_latency.py tests/cases/latency_over.log,$(CASES)/latency.log,948 cycles)
+	$(call expect_failure,python3 scripts/power_monitor.py generate tests/cases/power_monitor_no_gates.v $(CASES)/power_monitor \
+		--liberty $(CHECK_LIBS),$(CASES)/power_monitor.log,has no clock gate)
 	@$(call idle_case,idle_control_clock_open)
 	$(call expect_failure,$(call check_idle,$(CASES)/idle_control_clock_open),$(CASES)/idle_control_clock_open.log,table and scheduler clock (control_gate/enable) high)
 	@$(call idle_case,idle_received_bank_enabled)
