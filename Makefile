@@ -382,7 +382,8 @@ $(POWER_DIR)/window.log: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
 
 $(POWER_MONITOR)/power_monitor.sv: $(POWER_DB)/6_final.v scripts/power_monitor.py
 	@mkdir -p $(@D)
-	python3 scripts/power_monitor.py generate $< $(@D) --liberty $(CHECK_LIBS) --bench-top $(BENCH_TOP)
+	@echo "power: cycle monitor of $<"
+	@python3 scripts/power_monitor.py generate $< $(@D) --liberty $(CHECK_LIBS) --bench-top $(BENCH_TOP)
 
 $(POWER_DIR)/full.saif: $(POWER_DIR)/window.log $(POWER_MONITOR)/power_monitor.sv $(CHECKS_DIR)/sim/vt_cells.v
 	printf '%s\n' $(BENCH_FILES) $(POWER_DB)/6_final.v $(CELL_MODELS) > $(POWER_DIR)/gates.f

@@ -164,10 +164,9 @@ def read_liberty(paths):
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBhHdDoO][\w]+|\d+|[()\[\]{},.:;#=]")
 
 
+# Escaped net names keep their backslash, so that they never meet a bit of a bus
 def net_name(tokens, position):
     name = tokens[position]
-    if name.startswith("\\"):
-        name = name[1:]
     position += 1
     if position < len(tokens) and tokens[position] == "[":
         if tokens[position + 2] != "]":
@@ -206,7 +205,15 @@ def read_netlist(path):
     design = {"top": None, "ports": {}, "instances": {}}
     statements = text.split(";")
     for number, statement in enumerate(statements):
-        tokens = TOKEN.findall(statement)
+        tokens = []
+        end = 0
+        for match in TOKEN.finditer(statement):
+            if statement[end:match.start()].strip():
+                raise Failure(f"{path}: unparsed text {statement[end:match.start()].strip()[:40]!r} in statement {number}")
+            tokens.append(match.group())
+            end = match.end()
+        if statement[end:].strip():
+            raise Failure(f"{path}: unparsed text {statement[end:].strip()[:40]!r} in statement {number}")
         if not tokens:
             continue
         keyword = tokens[0]
@@ -274,10 +281,9 @@ def unit_of(instance):
 
 
 def sv_net(scope, net):
-    match = re.match(r"^([A-Za-z_][\w$]*)(\[\d+\])?$", net)
-    if match:
-        return f"{scope}.{net}"
-    return f"{scope}.\\{net} "
+    if net.startswith("\\"):
+        return f"{scope}.{net} "
+    return f"{scope}.{net}"
 
 
 class Design:
@@ -815,7 +821,7 @@ def tables(args):
         except (ValueError, IndexError):
             raise Failure(f"{log_path}: unparsed monitor line: {line}")
     if not counts["clock"]:
-        raise Failure(f"{log_path} holds no monitor counts; did the run end before its final block?")
+        raise Failure(f"{log_path} holds no monitor counts, so the run ended before the window closed")
 
     # Cycles and control nets
     for port, cycles in counts["clock"].items():
