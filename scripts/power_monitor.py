@@ -691,6 +691,7 @@ def write_monitor(layout, path, bench_top, dut):
                 add(f"        if ({read} === 1'b1 || {write} === 1'b1) macro_{index}_accesses++;")
             add("      end")
         # Trees: toggles between samples, classified by the qualifier `lead` samples later
+        # A net that glitches within a cycle and settles back counts no toggle.
         for index, tree in port_trees:
             prefix = f"tree_{index}"
             lead = max(0, tree["lead"])
