@@ -396,6 +396,8 @@ $(POWER_DIR)/full.saif: $(POWER_DIR)/window.log $(POWER_MONITOR)/power_monitor.s
 	$(call simulate_gates,$(POWER_DIR)/gates.f,$(BENCH_TOP),+test=workload +power_from_ps=$$from +power_to_ps=$$to \
 		$(call activity_window,$(BENCH_TOP).dut,$$from,$$to,$@)) > $(POWER_DIR)/workload.log 2>&1; \
 	grep '^power monitor:' $(POWER_DIR)/workload.log; \
+	grep -q '^power monitor: window closed' $(POWER_DIR)/workload.log || { tail -5 $(POWER_DIR)/workload.log; echo "power: the run ended before the window closed"; exit 1; }; \
+	! grep -i 'BENCH FAIL\|error' $(POWER_DIR)/workload.log || { echo "power: the workload run reported an error"; exit 1; }; \
 	test -s $@ || { tail -5 $(POWER_DIR)/workload.log; echo "power: no activity written"; exit 1; }
 
 $(POWER_DIR)/macro_access.tsv: $(POWER_DIR)/full.saif
