@@ -38,11 +38,14 @@ release-5  53afc35   sign-off     +27.7   0       +10.5   0          0         S
 release-5  53afc35   ECO 1        +27.7   0       +12.6   0          0         SIGNOFF PASS, 52,435 cells
 rel-1.1    d6d4211   release      +27.7   0       +10.5   0          0         SIGNOFF PASS, release 1.0
 rel-1.1    d6d4211   ECO 1 rel.   +27.7   0       +12.6   0          0         SIGNOFF PASS, nothing open
+fn-base    f73a43f   function                                                  5 passed, release 1.0
+fn-eco1    f73a43f   function                                                  5 passed, ECO 1
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
 commit named, or, for dev-2 to dev-5, whose route stage was committed in
-32e887d. The ECO 1 rows give the ECO's own sign-off of its database. Rows dev-2 to dev-5 ran only the electrical and slack checks of
+32e887d. The ECO 1 rows give the ECO's own sign-off of its database. The function rows ran only the
+design, bench, gate simulation, coverage and mutant checks. Rows dev-2 to dev-5 ran only the electrical and slack checks of
 the sign-off command. Sign-off rows give the sign-off command's slack on extracted
 parasitics; the others give the flow's own estimate at that stage.
 
@@ -67,6 +70,10 @@ Records:
 * ``handoff_views.rst``: the hand-off views of both modes read back into a
   one-instance top and timed against the flat block, and the fixes of the
   view stage and of flat shift timing.
+* ``model_close.rst``: the model's close rule corrected to the
+  specification, the pause-run cases that show it, and the function checks
+  of both configurations with the corrected model and bench (runs fn-base
+  and fn-eco1).
 
 ``layout.png`` is made by ``make picture`` (``make eco-picture`` for the
 ECO's database) and reduced to 480 pixels with

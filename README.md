@@ -46,6 +46,15 @@ power as they were. `runs/eco_1.rst` has the trials, the report lines and
 a before-and-after table, and `runs/signoff.csv` the recorded figures of
 both configurations. What is still open is listed under the targets.
 
+The reference model and the bench changed after release 1.1, at commit
+f73a43f: the model now closes a block as the specification does, once
+every entry of its set that is still valid has had its pass granted, and
+the pause run has four more cases on that rule (`doc/design_review.rst`,
+row S12). The RTL and the databases did not change. The function checks of
+both configurations (bench on the RTL and on both netlists, coverage and
+mutants) passed again with the corrected model and bench at that commit,
+in runs fn-base and fn-eco1 (`runs/model_close.rst`).
+
 Release 1.0 (commit 53aa648, run release-1.0) is frozen, and its RTL is
 compared with a locked copy in every sign-off run. The outline is fixed at
 a die of 184.248 × 132.840 um (24,476 um²) and a core of 179.928 ×
@@ -96,12 +105,13 @@ Known weaknesses:
   FFT's pass tag taken at every frame position, can't change any output,
   as `doc/design_review.rst` shows, and `fft256` asserts the invariant it
   rests on.
-* The model closes a block only when every entry of its set has delivered,
-  also one that a pause has retired, where the specification and the RTL
-  close it once every valid entry has delivered. The pause-run cases of
-  ECO 1 avoid that order, and the model is unchanged in this release.
-* The bench's twelve runs take about 27 s of the sign-off command's 40 s
-  on a quiet machine, and one run under heavy load took 42 s.
+* The bench's twelve runs took 24.8 s (release 1.0's bench) and 29.1 s
+  (the ECO's patched bench) of the sign-off command's 40 s in runs fn-base
+  and fn-eco1, with other work on the machine. One earlier run under heavy
+  load took 42 s.
+* The model has no timer of its own. The bench tells it of each block
+  timeout, and it takes a pause's end a few cycles before the RTL does, so
+  a case near those boundaries must order its calls by hand.
 * The bench runs only the committed 14-entry table, because a sign-off bench
   may not override parameters. Other sizes were synthesized, not simulated
   (`runs/entries.rst`).
