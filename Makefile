@@ -361,6 +361,21 @@ check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
 		tests/cases/views_no_ground/views_no_ground.v,$(CASES)/views_abstract.log,no VSS pin)
 	@echo "cases: every bad input failed its check"
 
+# Power by instance, unit, macro and clock branch of a finished database folder
+# The folder is only read, as for the hand-off views. The activity file comes from the gate-level workload run.
+POWER_DB ?= build/eco/flow
+POWER_DIR ?= $(POWER_DB)/power
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)-eco1/report.json
+.PHONY: power-analysis
+power-analysis: $(POWER_DIR)/full.saif
+	@for file in 6_final.def 6_final_slow.spef; do test -f $(POWER_DB)/$$file || { echo "power: $(POWER_DB)/$$file is missing"; exit 1; }; done
+	@echo "power: instances of $(POWER_DB) at SS"
+	@CHECK_DEF=$(POWER_DB)/6_final.def CHECK_SPEF=$(POWER_DB)/6_final_slow.spef CHECK_SDC=$(FUNC_SDC) POWER_SAIF=$< POWER_DIR=$(POWER_DIR) \
+		$(call layout_check,scripts/power_report.tcl) > $(POWER_DIR)/power_report.log 2>&1; status=$$?; \
+		grep -E '^(power_report: |CHECK )' $(POWER_DIR)/power_report.log; test $$status -eq 0
+	python3 scripts/power_units.py $(POWER_DIR)
+	python3 scripts/power_tables.py $(POWER_DIR) $(if $(wildcard $(POWER_SIGNOFF)),--signoff $(POWER_SIGNOFF))
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
