@@ -403,6 +403,20 @@ $(POWER_DIR)/full.saif: $(POWER_DIR)/window.log $(POWER_MONITOR)/power_monitor.s
 $(POWER_DIR)/macro_access.tsv: $(POWER_DIR)/full.saif
 	python3 scripts/power_monitor.py tables $(POWER_MONITOR)/power_monitor.json $(POWER_DIR)/workload.log $(POWER_DIR)
 
+# Power by instance, unit, macro and clock branch of the same folder, and the timing at its SRAM pins
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)-eco1/report.json
+.PHONY: power-analysis
+power-analysis: $(POWER_DIR)/full.saif $(POWER_DIR)/macro_access.tsv
+	@for file in 6_final.def 6_final_slow.spef; do test -f $(POWER_DB)/$$file || { echo "power: $(POWER_DB)/$$file is missing"; exit 1; }; done
+	@echo "power: instances of $(POWER_DB) at SS"
+	@CHECK_DEF=$(POWER_DB)/6_final.def CHECK_SPEF=$(POWER_DB)/6_final_slow.spef CHECK_SDC=$(FUNC_SDC) POWER_SAIF=$< POWER_DIR=$(POWER_DIR) \
+		$(call layout_check,scripts/power_report.tcl) > $(POWER_DIR)/power_report.log 2>&1; status=$$?; \
+		grep -E '^(power_report: |CHECK )' $(POWER_DIR)/power_report.log; test $$status -eq 0
+	@echo "power: timing at the SRAM pins of $(POWER_DB)"
+	@POWER_DB=$(POWER_DB) POWER_DIR=$(POWER_DIR) $(call layout,scripts/macro_timing.tcl,$(POWER_DIR)/macro_timing.log)
+	python3 scripts/power_units.py $(POWER_DIR)
+	python3 scripts/power_tables.py $(POWER_DIR) $(if $(wildcard $(POWER_SIGNOFF)),--signoff $(POWER_SIGNOFF))
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
