@@ -932,6 +932,9 @@ def tables(args):
                 ["tree", "layer", "operands", "qualifier", "lead", "cells", "nets", "used_cycles", "unused_cycles",
                  "used_toggles", "unused_toggles", "used_rate", "unused_rate", "unused_toggle_share",
                  "used_x_bit_samples", "unused_x_bit_samples"], rows)
+    write_table(Path(args.output) / "tree_cells.tsv", ["tree", "layer", "instance", "cell"],
+                [[tree["tree"], tree["layer"], entry["cell"], entry["type"]]
+                 for tree in layout["trees"] for entry in tree["nets"]])
     top.sort(key=lambda item: (-item[0], item[1]))
     write_table(Path(args.output) / "idle_top_nets.tsv",
                 ["rank", "net", "driver", "cell", "tree", "unused_toggles", "unused_cycles", "unused_rate"],

@@ -10,7 +10,6 @@ import sys
 
 NAME = "power_tables"
 CLOCK_KINDS = ("clock_buffer", "clock_gate")
-ACTIVITY_TABLES = ("macro_access.tsv", "register_groups.tsv", "idle_switching.tsv")
 
 
 def fail(reason):
@@ -248,14 +247,97 @@ def main():
             for name, entry in sorted(by_unit.items(), key=lambda item: -item[1]["tree"] - item[1]["register_power"])]
     output.append(table("Clock tree by unit, mW", ["Unit", "Cells", "Tree", "Flop clock pins", "Macro clock pins"], rows))
 
-    # Activity tables of the same simulation, when present
-    for file_name in ACTIVITY_TABLES:
-        path = folder / file_name
-        if not path.exists():
-            output.append(f"{file_name}: not present in {folder}, so not shown.\n\n")
+    # Activity of the same simulation
+    _, access = read_table(folder / "macro_access.tsv", ["macro", "pin", "window_cycles", "clock_edges", "access_cycles",
+                                                         "access_share", "idle_edges"])
+    _, loads = read_table(folder / "register_groups.tsv", ["level", "group", "part", "flops", "window_cycles",
+                                                           "load_cycles", "load_share", "unchanged_loads",
+                                                           "unchanged_share"])
+    _, trees = read_table(folder / "idle_switching.tsv", ["tree", "layer", "cells", "used_toggles", "unused_toggles",
+                                                          "unused_toggle_share"])
+    _, tree_cells = read_table(folder / "tree_cells.tsv", ["tree", "instance"])
+    waste = []
+
+    # Macro clock edges without a read or a write
+    rows = []
+    for row in access:
+        macro_pins = pin_power.get(row["macro"])
+        if not macro_pins or row["pin"] not in macro_pins:
+            fail(f"macro_access.tsv names {row['macro']} {row['pin']}, which has no clock pin power")
+        edges = number(row, "clock_edges", folder / "macro_access.tsv")
+        idle = number(row, "idle_edges", folder / "macro_access.tsv")
+        idle_power = macro_pins[row["pin"]] * idle / edges if edges else 0.0
+        rows.append([row["macro"], row["pin"], f"{number(row, 'access_share', folder / 'macro_access.tsv'):.3f}",
+                     int(idle), milliwatts(macro_pins[row["pin"]]), milliwatts(idle_power)])
+        waste.append(["macro clock edges without access", f"{row['macro']} {row['pin']}", idle_power])
+    output.append(table("Macro clock pins, full-load window", ["Macro", "Pin", "Access share", "Idle edges", "Pin mW",
+                                                              "Idle mW"], rows,
+                        "Idle mW is the pin's power in its clock edges without a read or a write. It rests on the "
+                        "kit's typical-only SRAM views, so it is an estimate."))
+
+    # Register clock pins in cycles that load an unchanged value
+    def register_of(instance):
+        name = instance.split("$")[0]
+        return name[:name.rindex("[")] if name.endswith("]") else name
+
+    flop_power = collections.defaultdict(float)
+    for row in clock_pins:
+        if row["kind"] == "register":
+            flop_power[register_of(row["instance"])] += number(row, "internal_w", folder / "clock_branches.tsv")
+    rows = []
+    for row in loads:
+        if row["level"] != "register":
             continue
-        header, rows = read_table(path)
-        output.append(table(f"{file_name}", header, [[row[column] for column in header] for row in rows]))
+        if row["part"] not in flop_power:
+            fail(f"register_groups.tsv names {row['part']}, which has no flop in clock_branches.tsv")
+        share = number(row, "unchanged_share", folder / "register_groups.tsv")
+        power = flop_power[row["part"]]
+        rows.append([row["part"], row["group"], int(number(row, "flops", folder / "register_groups.tsv")),
+                     f"{number(row, 'load_share', folder / 'register_groups.tsv'):.3f}", f"{share:.3f}",
+                     milliwatts(power), milliwatts(power * share)])
+        waste.append(["flop clock pins on unchanged loads", row["part"], power * share])
+    rows.sort(key=lambda fields: -float(fields[-1]))
+    output.append(table("Registers that load without new data, the 30 with most clock power in such loads",
+                        ["Register", "Clock", "Flops", "Load share", "Unchanged share", "Clock pins mW", "Unchanged mW"],
+                        rows[:30],
+                        "Unchanged mW is the flops' clock-pin power times the share of cycles in which the register "
+                        "loads and no bit of it changes. The clock tree above the flops is not included."))
+    gate_rows = [[row["group"], row["part"], row["flops"], f"{float(row['load_share']):.3f}",
+                  f"{float(row['unchanged_share']):.3f}"] for row in loads if row["level"] in ("gate", "unit")]
+    output.append(table("Register groups by clock gate and unit", ["Clock", "Part", "Flops", "Load share",
+                                                                   "Unchanged share"], gate_rows))
+
+    # Trees that switch on inputs that no later stage uses
+    cell_power = {row["instance"]: row for row in instances}
+    members = collections.defaultdict(set)
+    for row in tree_cells:
+        if row["instance"] not in cell_power:
+            fail(f"tree_cells.tsv names {row['instance']}, which this database lacks")
+        members[row["tree"]].add(row["instance"])
+    rows = []
+    for row in trees:
+        if row["layer"] != "all":
+            continue
+        if row["tree"] not in members:
+            fail(f"idle_switching.tsv names {row['tree']}, which tree_cells.tsv lacks")
+        power = sum(cell_power[name]["internal_w"] + cell_power[name]["switching_w"] for name in members[row["tree"]])
+        share = number(row, "unused_toggle_share", folder / "idle_switching.tsv")
+        rows.append([row["tree"], len(members[row["tree"]]), row["used_toggles"], row["unused_toggles"], f"{share:.4f}",
+                     milliwatts(power), milliwatts(power * share)])
+        waste.append(["switching on unused inputs", row["tree"], power * share])
+    output.append(table("Trees and their switching on unused inputs", ["Tree", "Cells", "Used toggles", "Unused toggles",
+                                                                       "Unused share", "Dynamic mW", "Unused mW"], rows,
+                        "Unused mW is the tree's internal and switching power times its share of toggles in cycles "
+                        "whose result no later stage uses. Toggles are counted between samples, so glitches are left out."))
+
+    # Power that serves no function
+    by_kind = collections.defaultdict(float)
+    for kind_name, _, value in waste:
+        by_kind[kind_name] += value
+    rows = [[name, milliwatts(value)] for name, value in sorted(by_kind.items(), key=lambda item: -item[1])]
+    rows.append(["sum", milliwatts(sum(by_kind.values()))])
+    output.append(table("Power that serves no function, mW", ["Kind", "mW"], rows,
+                        "The macro part rests on the kit's typical-only SRAM views, so it is an estimate."))
 
     summary = folder / "summary.txt"
     summary.write_text("".join(output))
