@@ -40,12 +40,14 @@ rel-1.1    d6d4211   release      +27.7   0       +10.5   0          0         S
 rel-1.1    d6d4211   ECO 1 rel.   +27.7   0       +12.6   0          0         SIGNOFF PASS, nothing open
 fn-base    f73a43f   function                                                  5 passed, release 1.0
 fn-eco1    f73a43f   function                                                  5 passed, ECO 1
+power-1    6384d03   power                                                     66.3 mW, ECO 1
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
 commit named, or, for dev-2 to dev-5, whose route stage was committed in
 32e887d. The ECO 1 rows give the ECO's own sign-off of its database. The function rows ran only the
-design, bench, gate simulation, coverage and mutant checks. Rows dev-2 to dev-5 ran only the electrical and slack checks of
+design, bench, gate simulation, coverage and mutant checks. The power row is ``make power-analysis``
+on the ECO's database, whose figure leaves out the limits' fixed 30 mW. Rows dev-2 to dev-5 ran only the electrical and slack checks of
 the sign-off command. Sign-off rows give the sign-off command's slack on extracted
 parasitics; the others give the flow's own estimate at that stage.
 
@@ -74,6 +76,9 @@ Records:
   specification, the pause-run cases that show it, and the function checks
   of both configurations with the corrected model and bench (runs fn-base
   and fn-eco1).
+* ``power_analysis.rst``: where release 1.1's full-load power goes, by
+  unit, macro, register group and clock branch, and the power that serves
+  no function (run power-1).
 
 ``layout.png`` is made by ``make picture`` (``make eco-picture`` for the
 ECO's database) and reduced to 480 pixels with

@@ -55,6 +55,14 @@ both configurations (bench on the RTL and on both netlists, coverage and
 mutants) passed again with the corrected model and bench at that commit,
 in runs fn-base and fn-eco1 (`runs/model_close.rst`).
 
+Run power-1 measured where release 1.1's full-load power goes
+(`runs/power_analysis.rst`): of the 66.3 mW that the design can change
+(the 96.3 mW less the limits' fixed 3 mW for each SRAM), 17.2 mW serves no
+function, 12.2 mW of it in SRAM clock edges without an access (an
+estimate on the kit's typical-only views). The specification's section
+Release 2.0 power plan derives from it a full-load target of 54 mW for
+release 2.0 on the same basis, which no release has yet reached.
+
 Release 1.0 (commit 53aa648, run release-1.0) is frozen, and its RTL is
 compared with a locked copy in every sign-off run. The outline is fixed at
 a die of 184.248 × 132.840 um (24,476 um²) and a core of 179.928 ×
@@ -139,6 +147,7 @@ Known weaknesses:
 | `make views-check` | Reads the LEF and the Liberty views of both modes back into a one-instance top and times its ports against the flat block at each corner (`runs/handoff_views.rst`). |
 | `make checks`, `make check-cases` | The project's own checks on the routed design (with `make check-idle`, the idle enables of the RTL's workload run), and each of them on a deliberate bad input, which must fail. |
 | `make report-timing REPORT_STAGE=4_cts` | The worst paths of one stage. |
+| `make power-analysis` | Measures the full-load power of the finished database folder that `POWER_DB` names (`build/eco/flow` by default) at SS, on the workload's full-load window: a gate-level workload run with a cycle monitor, then power by unit, macro, register group and clock branch, the macro accesses, the loads without new data, the switching on unused inputs and the timing at the SRAM pins, in `$(POWER_DB)/power/summary.txt` (`runs/power_analysis.rst`). `POWER_SIGNOFF` names a sign-off report to compare the totals with. |
 
 Build output goes to `build/`, which is never committed. Make it a link to a
 cache folder if you want results to outlive the checkout.
@@ -155,7 +164,7 @@ simulator.
 
 | Path | Contents |
 |---|---|
-| `doc/plan.rst` | The specification: units, formats, schedule, budgets, floorplan, clocking, power grid and scan |
+| `doc/plan.rst` | The specification: units, formats, schedule, budgets, floorplan, clocking, power grid and scan, and the power plan of release 2.0 |
 | `doc/interface.rst` | Ports, registers, the register-port handshake and the upstream contract |
 | `doc/design_review.rst` | Faults found in the plan and the test or run that covers each |
 | `doc/integration.rst` | Views, outline, pins, power, clocks and budgets for chip integration |
@@ -166,7 +175,7 @@ simulator.
 | `tests/` | Unit benches, scan and four-state benches, and deliberate bad inputs for the own checks |
 | `constraints/` | Constraints for the functional and scan-shift modes |
 | `flow/` | The layout stages |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks and the power analysis |
 | `signoff/` | The sign-off configurations of release 1.0 and of ECO 1, their shared part and the locked limits |
 | `eco/` | The patches of ECO 1 to the RTL and the bench |
 | `runs/` | The table of runs and a record of each run that decided something |
