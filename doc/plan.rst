@@ -958,3 +958,200 @@ load at SS and 100 C, where leakage is highest. At the 35% SLVT ceiling,
 leakage alone is estimated at 1.4 mW against an idle allowance near 2 mW,
 so the idle limit, not the SLVT ceiling, bounds SLVT use. SLVT cells are
 swapped back where slack allows after closure.
+
+Release 2.0 power plan
+----------------------
+
+Release 2.0 lowers the full-load power and changes nothing else that you
+can see at the ports. The clock, latency, throughput, idle ratio, gating
+share, SLVT share, fanout, IR drop and outline targets of this
+specification stay as they are, and the bench and the model stay as they
+are.
+
+Basis
+~~~~~
+
+Run power-1 (``make power-analysis`` on release 1.1's routed database,
+``runs/power_analysis.rst``) measured 66.3 mW at SS in the workload's
+full-load window: 26.3 mW of standard cells and 40.0 mW of the kit's SRAM
+views, within 0.2% of the sign-off power of the same window. The limits'
+fixed charge of 3 mW for each SRAM (30 mW) is left out of the base,
+because no change of the design moves it. Of the 66.3 mW, 17.2 mW serves no
+function:
+
+* 12.2 mW in macro clock edges without a read or a write. The kit's views
+  charge 1.345 pJ for each edge on every SRAM clock pin, whatever the
+  enables do, and the seven single-port SRAMs are clocked in every cycle
+  while they are used in 7% (received banks) to 87.5% (tables) of them.
+  The three FFT delay macros use every edge at full load.
+* 4.4 mW in the clock pins of flops that load a value they already hold,
+  1.9 mW of it in the replica table, whose descriptors change once per
+  packet and whose phase and next block change once per pass, and which
+  is clocked in every cycle.
+* 0.6 mW in the FFT butterflies, whose sums are dropped in the half of each
+  stage's frame in which the stage passes its feedback.
+
+The rotator and the ramp hold their inputs outside their passes and draw
+nothing there, and the twiddle multipliers work in every cycle of the
+window.
+
+Measures
+~~~~~~~~
+
+Savings are at SS in the full-load window, from run power-1's activity.
+Costs count cells of synthesis, before the flow's repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 42
+
+   * - Measure
+     - Saving (mW)
+     - Of it, SRAM views
+     - Cost in cells
+   * - M1. Per-access clock gates on the seven single-port SRAMs
+     - 12.15
+     - all
+     - 7 clock gates, and up to about 40 hold buffers at SRAM inputs
+   * - M2. Clock gates on registers that load without new data
+     - 3.77
+     - none
+     - 38 clock gates and about 60 cells of enable logic, against up to
+       about 2,600 hold multiplexers that the gates replace
+   * - M3. Operand isolation in the butterflies of FFT stages 1 to 4
+     - 0.24
+     - none
+     - 256 AND gates
+   * - Sum
+     - 16.16
+     - 12.15
+     - about 2,200 cells fewer (estimate)
+
+**M1, SRAM clock gates.** Each single-port wrapper (``sram_1rw_*``) gets a
+``clock_gate`` between its clock input and the macro's clock pin, with the
+wrapper's ``enable`` on the gate's enable and a new ``test_enable`` input,
+tied to ``scan_en`` as at every other gate, on its test enable. The macro
+then sees an edge only in the cycles in which it is read or written. Its
+read data is still used only in the cycle after a read, and it holds
+between accesses, so the function does not change. The saving is the
+clock-edge charge of each pin times its share of cycles without an access
+(overlap RAM 2.69 mW, received banks 2.77 and 2.72, replica banks 1.75 and
+1.51, tables 0.37 each), less about 3 uW for each gate. All of it rests on
+the kit's typical-only SRAM views, so it is an estimate.
+
+The enable that reaches the macro's chip enable today reaches the gate,
+whose clock arrives where the macro's does now (258 to 266 ps at SS), so
+the enable keeps about the setup slack it has at the macro today (122 to
+287 ps at SS, less the difference of the two setup times). The gate's
+delay, about 22 ps at SS and 10 ps at FF, moves the macro's clock later.
+Setup into the macros gains that much, read paths lose it out of 249 to
+576 ps of slack, and hold into the macros falls from 22.4 to 36.8 ps at FF
+to about 12 to 27 ps, thinnest at the replica banks. The flow's hold
+repair covers that with a few buffers. All macro timing rests on the
+typical-only views with their 10% derate, so these figures are estimates.
+Each gate sits next to its macro's clock pin in place of the buffer that
+every SRAM gets after the tree today.
+
+The FFT delay macros keep their clocks. They shift one word at every
+engine step, so a per-access gate would save nothing at full load, and the
+engine gate already stops them when the engine is idle. A gate there would
+also delay their clock by about 22 ps at SS, which sets their read timing
+(557 to 566 ps of slack) and takes about 10 ps from their input hold (22.3
+to 31.7 ps at FF). Their clock pins stay on the FFT's register tree.
+
+**M2, register clock gates.** Each group below gets a ``clock_gate`` whose
+enable is the group's existing load condition, computed from registered
+state, so its flops see an edge only when they load. The saving is the
+flops' clock-pin power (about 1.0 uW each) in their unchanged loads, plus
+an estimated 70% of the clock tree below the new gate, less about 3 uW for
+each gate.
+
+=====================================================  =====  =====  ==========
+Registers                                              Flops  Gates  Saving (mW)
+=====================================================  =====  =====  ==========
+replica table fields, one gate an entry, and the       1,822  15     2.31
+descriptor register
+framer skid buffer, one gate for the buffer            525    1      0.73
+intake beat slots, one gate a slot                     264    8      0.26
+accumulator pair registers, on ``pair_valid``          192    1      0.12
+13 registers of 24 flops or more with at least 90%     392    13     0.35
+unchanged loads (``store.engine_hold``,
+``subtractor.feed_data``, ``scheduler.rx_feed`` and
+others)
+=====================================================  =====  =====  ==========
+
+The entry gates load on ``load_select`` for every field, and also on the
+entry's pass for its phase and next block. A gate sits above the leaf
+buffers of its flops, so its clock arrives about 60 to 80 ps ahead of
+theirs. Its enable path has that much less time than the flop inputs it
+replaces, which is ample for a decode of registered state at 904 ps. The
+flops' hold multiplexers go, which shortens their data paths. The port
+watch registers, the event capture and the reset synchronizers (225
+flops, 0.18 mW) stay ungated, as the idle enables require.
+
+**M3, operand isolation.** In the butterflies of stages 1 to 4, whose
+select bit holds for 128, 64, 32 and 16 cycles, both adder operands are
+ANDed with the select bit, so the adders hold at zero while the stage
+passes its feedback. This removes about 95% of those stages' switching on
+unused inputs (0.28 mW), less about 0.03 mW in the AND gates themselves.
+Stages 5 to 8 switch their select every 8, 4, 2 and 1 cycles, where
+isolation would switch about as often as it saves, so they stay as they
+are. The AND gate adds about 10 ps at SS to the butterfly paths, which had
+61 to 107 ps of setup slack in stages 1 to 4 on the flow's parasitics.
+
+Effects
+~~~~~~~
+
+* Timing. M1 moves the single-port SRAMs' clocks about 22 ps later at SS,
+  M2 adds clock-gate enable paths of ample slack, and M3 adds one gate to
+  paths with at least 61 ps of slack. The setup target at SS (release 1.1
+  at +27.7 ps) and the hold target at FF (+12.6 ps) must hold as before.
+* Latency and throughput. No measure adds a register stage, so the latency
+  stays at 807 cycles (limit 900) and the block interval at 4,096 cycles.
+* Scan and the shift mode. Every new gate takes ``scan_en`` on its test
+  enable, so in shift mode every flop and every SRAM sees the shift clock
+  as today. No flop is added or removed, so the eight chains keep their
+  1,237 and 1,238 flops. 45 more test-enable pins join the ``scan_en``
+  tree.
+* Idle. Every new gate sits below a unit gate that is off when idle, so the
+  idle standard-cell power stays at about 0.96 mW, and its share of full
+  load rises from 3.6% to about 4.3% (limit 15%). The new gate enables join
+  the idle enables table, low when idle, and ``make check-idle`` checks
+  them.
+* Gating share and SLVT. Every flop behind a gate today stays behind one,
+  so the share stays at 97.4% of 8,750 flops. The new cells are LVT or RVT
+  unless timing needs SLVT, so the SLVT share stays near 6%.
+* Fanout. Each entry and slot enable drives one gate instead of up to 130
+  multiplexer selects, so the register fanout (24) does not grow.
+* IR drop. The analysis charges each SRAM its Liberty power plus 3 mW, so
+  M1 lowers the drawn power by 12 mW. The worst point is at the supply
+  pins of the 32-deep FFT delay macro, whose power does not change, so the
+  drop there is expected to stay at about 2.27% (limit 3%). This is an
+  estimate until the release's sign-off measures it.
+* Outline and size. The outline is fixed. About 2,200 fewer cells
+  (estimate) leave more room in the same core.
+
+Target
+~~~~~~
+
+From the base of 66.3 mW, the measures save an estimated 16.2 mW, which
+gives 50.2 mW: 22.3 mW of standard cells and 27.9 mW of SRAM views.
+Release 2.0's full-load target, at SS on the workload's full-load window
+and without the limits' fixed 30 mW, is:
+
+=================  =========  ========  ======
+Part               Estimate   Target    Margin
+=================  =========  ========  ======
+Standard cells     22.3 mW    24.0 mW   1.7 mW
+SRAMs, kit views   27.9 mW    30.0 mW   2.1 mW
+Total              50.2 mW    54.0 mW   3.8 mW
+=================  =========  ========  ======
+
+The margin, about a quarter of the estimated saving, covers the clock tree that the
+flow builds below the new gates (70% of it is assumed to stop), hold
+buffers at the SRAM inputs, the flow's timing repair and glitch power,
+which the zero-delay activity leaves out. The SRAM part of the target
+rests on the kit's typical-only views, so it is an estimate. With the
+limits' 30 mW on top, the sign-off command's power figure would be at most
+84 mW. ``make power-analysis`` on release 2.0's routed database judges
+the release on the same basis as run power-1.

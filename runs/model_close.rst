@@ -37,20 +37,33 @@ Each case is in the pause run and checks the cleaned output bit-exact
 against the model, ``RETIRED``, ``BLOCK_TIMEOUTS`` and the STATUS entry
 mask as the specification states them.
 
-============================================  ===========  ===========  ===============================================
-Case                                          Release 1.0  Release 1.1  Previous model on release 1.0
-============================================  ===========  ===========  ===============================================
-A block times out during entry 13's pass,     pass         pass         ``STATUS reads 20080011 after the timeout, the
-entry 12 sends nothing                                                  model's entry mask is 0008``, then 128
-                                                                        mismatching samples in block 17
-A timeout retires the only entry of the       pass         pass         ``out_ started block 17 before every segment of
-next block                                                              its replica set was taken``
-A pause retires entry 5 of blocks b and       pass         pass         the same message, entry 5
-b + 1 beside entry 6, then a new descriptor
-takes entry 5 at b + 4
-The same order with entry 7 the only entry    pass         pass         the same message, entry 7
-of block b + 1
-============================================  ===========  ===========  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Case
+     - Release 1.0
+     - Release 1.1
+     - Previous model on release 1.0
+   * - A block times out during entry 13's pass, entry 12 sends nothing
+     - pass
+     - pass
+     - ``STATUS reads 20080011 after the timeout, the model's entry mask
+       is 0008``, then 128 mismatching samples in block 17
+   * - A timeout retires the only entry of the next block
+     - pass
+     - pass
+     - ``out_ started block 17 before every segment of its replica set was
+       taken``
+   * - A pause retires entry 5 of blocks b and b + 1 beside entry 6, then
+       a new descriptor takes entry 5 at b + 4
+     - pass
+     - pass
+     - the same message, entry 5
+   * - The same order with entry 7 the only entry of block b + 1
+     - pass
+     - pass
+     - the same message, entry 7
 
 After the pause, ``RETIRED`` and ``PAUSES`` each rise by one,
 ``BLOCK_TIMEOUTS`` is unchanged, entry E's STATUS bit is clear while the
@@ -108,14 +121,15 @@ ECO configuration::
 Figure                             Release configuration  ECO configuration
 =================================  =====================  =====================
 Bench runs, RTL simulation time    24.8 s of 40 s         29.1 s of 40 s
-Gate simulation                    12 runs on both netlists, from three random starts and all ones
+Gate simulation, both netlists     24 of 24 passed        24 of 24 passed
 Lines covered                      99.844% (1,283/1,285)  99.845% (1,287/1,289)
 Branches covered                   99.863% (727/728)      99.863% (730/731)
 Mutants caught, all                28 of 30               28 of 30
 Mutants caught, control            19 of 20               19 of 20
 =================================  =====================  =====================
 
-The survivors are those of run release-5: 6 (the scheduler's clock enable
+Each gate simulation item is one run on one netlist from three random
+starts and from all ones. The survivors are those of run release-5: 6 (the scheduler's clock enable
 held open), 19 or 20 (the FFT's pass tag taken at every frame position) and
 103 (the received banks' enable held open). The simulation times were taken
 with both runs and other work on the machine (load 8 to 10).
