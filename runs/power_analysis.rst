@@ -38,7 +38,9 @@ with the sign-off report of run release-1.1 given for comparison::
 
     make power-analysis THREADS=4 POWER_SIGNOFF=<run release-1.1>/replica_subtractor-eco1/report.json
 
-It took 11.5 minutes, of which the gate-level run was about 11. The
+It took 11.5 minutes, of which the gate-level run was about 11. A second
+run of the committed scripts, with a CI run beside it (14 minutes), wrote
+the same summary to the letter. The
 activity covers 213,734 of 214,031 pins (99.86%) over 33,326 ns, which is
 36,865 cycles of ``clk``. Both clocks toggle at their constrained periods
 (904.0 ps and 10,000.0 ps).
