@@ -936,6 +936,10 @@ def tables(args):
                 [[tree["tree"], tree["layer"], entry["cell"], entry["type"]]
                  for tree in layout["trees"] for entry in tree["nets"]])
     top.sort(key=lambda item: (-item[0], item[1]))
+    write_table(Path(args.output) / "idle_nets.tsv",
+                ["net", "driver", "cell", "tree", "unused_toggles", "unused_cycles", "unused_rate"],
+                [[net, cell, kind, label, count, cycles, share(count, cycles)]
+                 for count, net, cell, kind, label, cycles in top if count])
     write_table(Path(args.output) / "idle_top_nets.tsv",
                 ["rank", "net", "driver", "cell", "tree", "unused_toggles", "unused_cycles", "unused_rate"],
                 [[rank, net, cell, kind, label, count, cycles, share(count, cycles)]

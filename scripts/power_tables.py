@@ -330,6 +330,25 @@ def main():
                         "Unused mW is the tree's internal and switching power times its share of toggles in cycles "
                         "whose result no later stage uses. Toggles are counted between samples, so glitches are left out."))
 
+    # Nets that switch most on unused inputs, three of each tree
+    _, idle_nets = read_table(folder / "idle_nets.tsv", ["net", "driver", "cell", "tree", "unused_toggles",
+                                                         "unused_cycles", "unused_rate"])
+    by_tree = collections.defaultdict(list)
+    for row in idle_nets:
+        by_tree[row["tree"].split(" layer ")[0]].append(row)
+    rows = []
+    for name, items in sorted(by_tree.items(), key=lambda item: -sum(int(row["unused_toggles"]) for row in item[1])):
+        items.sort(key=lambda row: (-int(row["unused_toggles"]), row["net"]))
+        for row in items[:3]:
+            driver = cell_power.get(row["driver"])
+            if driver is None:
+                fail(f"idle_nets.tsv names the driver {row['driver']}, which this database lacks")
+            rows.append([name, row["net"], row["driver"], row["cell"], row["unused_toggles"], row["unused_rate"],
+                         f"{(driver['internal_w'] + driver['switching_w']) * 1e6:.2f}"])
+    output.append(table("Nets that switch most on unused inputs, three of each tree",
+                        ["Tree", "Net", "Driver", "Cell", "Unused toggles", "Per unused cycle", "Driver dynamic uW"], rows,
+                        "Driver dynamic uW is the driving cell's internal and switching power over the whole window."))
+
     # Power that serves no function
     by_kind = collections.defaultdict(float)
     for kind_name, _, value in waste:
