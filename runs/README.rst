@@ -40,7 +40,7 @@ rel-1.1    d6d4211   release      +27.7   0       +10.5   0          0         S
 rel-1.1    d6d4211   ECO 1 rel.   +27.7   0       +12.6   0          0         SIGNOFF PASS, nothing open
 fn-base    f73a43f   function                                                  5 passed, release 1.0
 fn-eco1    f73a43f   function                                                  5 passed, ECO 1
-power-1    6384d03   power                                                     66.3 mW, ECO 1
+power-1    451073c   power                                                     66.3 mW, ECO 1
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the

@@ -32,15 +32,15 @@ database) and only reads it. It takes three steps.
    branch, and ``scripts/power_tables.py`` writes
    ``$(POWER_DIR)/summary.txt`` with the tables below.
 
-Run power-1 ran the target at commit 6384d03 on release 1.1's database,
+Run power-1 ran the target at commit 451073c on release 1.1's database,
 rebuilt from the committed scripts (the same database as run release-5),
 with the sign-off report of run release-1.1 given for comparison::
 
     make power-analysis THREADS=4 POWER_SIGNOFF=<run release-1.1>/replica_subtractor-eco1/report.json
 
-It took 11.5 minutes, of which the gate-level run was about 11. A second
-run of the committed scripts, with a CI run beside it (14 minutes), wrote
-the same summary to the letter. The
+The gate-level run takes about 11 of its 12 minutes. Two earlier runs at
+commit 6384d03, which lacked only the table of nets, wrote the same
+figures to the letter, one of them with a CI run beside it. The
 activity covers 213,734 of 214,031 pins (99.86%) over 33,326 ns, which is
 36,865 cycles of ``clk``. Both clocks toggle at their constrained periods
 (904.0 ps and 10,000.0 ps).
@@ -189,9 +189,26 @@ subtractor                 307    155 (0.0005)            0.008         0
 A butterfly's adders work in every cycle, but in the half of each stage's
 frame in which its select bit is low, the stage passes the feedback and the
 sums are dropped. The twenty nets that toggle most while unused all lie in
-the stage-8 butterfly, whose select changes every cycle (four of them, an
-AND2 and three OA cells, toggle in every unused cycle). The rotator and the
-ramp hold their inputs outside their passes, so they draw nothing there.
+the stage-8 butterfly, whose select changes every cycle. The summary lists
+the three busiest nets of each tree, with their driving cells:
+
+=====================  ========  ===================  ==============  ================
+Tree                   Net       Driving cell         Unused toggles  Per unused cycle
+=====================  ========  ===================  ==============  ================
+stage-8 butterfly      _048490_  OA33x2 (_086435_)    18,432          1.00
+stage-8 butterfly      _049736_  OA21x2 (_087552_)    18,432          1.00
+stage-8 butterfly      _049745_  AND2x2 (_087561_)    18,432          1.00
+stage-1 butterfly      _049177_  OR2x2 (_087047_)     9,420           0.51
+stage-7 butterfly      _047235_  FAx1 (_085312_)      9,432           0.51
+accumulator adders     _037034_  OA332x1 (_076576_)   8,194           0.40
+ramp phase             net929    BUFx2 (rebuffer929)  4,607           1.00
+ramp multiplier        _009820_  INVx2 (_051673_)     2,352           0.51
+=====================  ========  ===================  ==============  ================
+
+Each of these cells draws under 5 uW over the whole window, so the waste is
+spread over the trees' cells rather than held in a few nets. The rotator
+and the ramp hold their inputs outside their passes, so they draw nothing
+there.
 
 Clock tree by branch
 --------------------
