@@ -1066,19 +1066,36 @@ flops' clock-pin power (about 1.0 uW each) in their unchanged loads, plus
 an estimated 70% of the clock tree below the new gate, less about 3 uW for
 each gate.
 
-=====================================================  =====  =====  ==========
-Registers                                              Flops  Gates  Saving (mW)
-=====================================================  =====  =====  ==========
-replica table fields, one gate an entry, and the       1,822  15     2.31
-descriptor register
-framer skid buffer, one gate for the buffer            525    1      0.73
-intake beat slots, one gate a slot                     264    8      0.26
-accumulator pair registers, on ``pair_valid``          192    1      0.12
-13 registers of 24 flops or more with at least 90%     392    13     0.35
-unchanged loads (``store.engine_hold``,
-``subtractor.feed_data``, ``scheduler.rx_feed`` and
-others)
-=====================================================  =====  =====  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 58 12 10 20
+
+   * - Registers
+     - Flops
+     - Gates
+     - Saving (mW)
+   * - replica table fields, one gate an entry, and the descriptor register
+     - 1,822
+     - 15
+     - 2.31
+   * - framer skid buffer, one gate for the buffer
+     - 525
+     - 1
+     - 0.73
+   * - intake beat slots, one gate a slot
+     - 264
+     - 8
+     - 0.26
+   * - accumulator pair registers, on ``pair_valid``
+     - 192
+     - 1
+     - 0.12
+   * - 13 registers of 24 flops or more with at least 90% unchanged loads
+       (``store.engine_hold``, ``subtractor.feed_data``,
+       ``scheduler.rx_feed`` and others)
+     - 392
+     - 13
+     - 0.35
 
 The entry gates load on ``load_select`` for every field, and also on the
 entry's pass for its phase and next block. A gate sits above the leaf
