@@ -41,6 +41,7 @@ rel-1.1    d6d4211   ECO 1 rel.   +27.7   0       +12.6   0          0         S
 fn-base    f73a43f   function                                                  5 passed, release 1.0
 fn-eco1    f73a43f   function                                                  5 passed, ECO 1
 power-1    451073c   power                                                     66.3 mW, ECO 1
+power-2    1391a4c   power                                                     66.3 mW, release 1.0
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
@@ -78,7 +79,8 @@ Records:
   and fn-eco1).
 * ``power_analysis.rst``: where release 1.1's full-load power goes, by
   unit, macro, register group and clock branch, and the power that serves
-  no function (run power-1).
+  no function (run power-1), and the same measurement of release 1.0
+  (run power-2).
 
 ``layout.png`` is made by ``make picture`` (``make eco-picture`` for the
 ECO's database) and reduced to 480 pixels with

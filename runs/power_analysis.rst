@@ -58,6 +58,13 @@ Macros by Liberty       40.037  40.089    −0.1%
 Cells and macros        66.327  66.334    0.0%
 ======================  ======  ========  ==========
 
+Run power-2 ran the same target on release 1.0's database at commit
+1391a4c (``POWER_DB=build/flow``, with run release-1.1's sign-off report of
+release 1.0). It gave 66.321 mW against the sign-off's 66.328 mW, 0.006 mW
+under release 1.1, as the sign-off figures of the two differ, and the same
+17.172 mW that serves no function. The target thus runs on another
+finished folder as it will on release 2.0's.
+
 The clock group differs as in the earlier comparison of the two
 (``power_basis.rst``), most likely because the flow's extraction is not the
 sign-off command's own. That was not traced.
