@@ -353,6 +353,7 @@ check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
 	$(call expect_failure,python3 scripts/check_latency.py tests/cases/latency_over.log,$(CASES)/latency.log,948 cycles)
 	$(call expect_failure,python3 scripts/power_monitor.py generate tests/cases/power_monitor_no_gates.v $(CASES)/power_monitor \
 		--liberty $(CHECK_LIBS),$(CASES)/power_monitor.log,has no clock gate)
+	$(call expect_failure,python3 scripts/power_tables.py tests/cases/power_tables_short_row,$(CASES)/power_tables.log,line 2 has 4 fields)
 	@$(call idle_case,idle_control_clock_open)
 	$(call expect_failure,$(call check_idle,$(CASES)/idle_control_clock_open),$(CASES)/idle_control_clock_open.log,table and scheduler clock (control_gate/enable) high)
 	@$(call idle_case,idle_received_bank_enabled)

@@ -281,8 +281,11 @@ clock gate``. An activity file whose scope is renamed gives ``CHECK
 power_report FAIL: read ..., scope replica_subtractor_tb/dut: STA-0169``,
 and one without the design's net entries gives ``CHECK power_report FAIL:
 only 33.75% of pins annotated ... below 95%``. A monitor log without counts
-and a table with a short row stop the table steps with a FAIL line. Only
-the first of these is in ``make check-cases``; the others were run by hand.
+and a table with a short row stop the table steps with a FAIL line
+(``tests/cases/power_tables_short_row`` gives ``power_tables: FAIL: ...
+line 2 has 4 fields, not 11``). The netlist without clock gates and the
+short row are in ``make check-cases``. The other two need a routed
+database and were run by hand.
 
 Not measured
 ------------
