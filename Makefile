@@ -16,7 +16,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth floorplan place cts route final eco eco-copy eco-synth eco-final eco-checks eco-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
+.PHONY: all synth floorplan place cts route final eco final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -90,60 +90,9 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/eco.sum
 	$(call layout,flow/eco.tcl,$(FLOW_DIR)/7_eco.log)
 eco: $(FLOW_DIR)/7_eco.odb
 
-# ECO 1 on release 1.0's routed database
-# The patches in eco/ are applied to a copy of the RTL and bench, which is synthesized with the released
-# script for the ECO's sign-off. The ECO stages edit the routed database and write it as the ECO's final one.
-ECO := build/eco
-ECO_FLOW := $(ECO)/flow
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SIGNOFF := signoff/$(DESIGN)_eco1.toml
-ECO_NAME := $(DESIGN)-eco1
-ECO_RTL_LIST := $(ECO)/rtl/files.f
-
-$(ECO)/copy.sum: FORCE
-	$(call stamp,$(ECO_PATCHES) design.json $(RTL_LIST) $(RTL_SOURCES) $(wildcard tb/*.sv))
-$(ECO)/design.json: $(ECO)/copy.sum
-	@echo "eco: patching a copy of the RTL and bench"
-	rm -rf $(ECO)/rtl $(ECO)/tb
-	cp -r rtl tb $(ECO)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
-	sed 's|^rtl/|$(ECO)/rtl/|' $(RTL_LIST) > $(ECO_RTL_LIST)
-	sed -e 's|"rtl/|"$(ECO)/rtl/|' -e 's|"tb/|"$(ECO)/tb/|' design.json > $@
-eco-copy: $(ECO)/design.json
-
-$(ECO_FLOW)/synth.sum: $(ECO)/design.json FORCE
-	$(call stamp,tools/synth.tcl $(FUNC_SDC) $(ECO_RTL_LIST) $(wildcard $(ECO)/rtl/*.sv))
-$(ECO_FLOW)/1_synth/synth.v: $(ECO_FLOW)/synth.sum
-	@mkdir -p $(ECO_FLOW)/1_synth
-	@echo "eco: synthesis of the patched RTL"
-	$(call synthesize,$(DESIGN),$(ECO_RTL_LIST),$(FUNC_SDC),$(ECO_FLOW)/1_synth)
-	@grep -h "^cells\|^area\|^worst" $(ECO_FLOW)/1_synth/results.txt
-eco-synth: $(ECO_FLOW)/1_synth/synth.v
-
-$(ECO_FLOW)/eco.sum: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$(FLOW_DIR)/final.sum flow/eco_common.tcl flow/eco_retire.tcl flow/eco_repair.tcl flow/stream_gds.py)
-$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/eco.sum
-	@echo "eco: logic change, placement and routing on the routed database"
-	ECO_DIR=$(ECO_FLOW) $(call layout,flow/eco_retire.tcl,$(ECO_FLOW)/7_1_edit.log)
-	@grep -h "^eco:" $(ECO_FLOW)/7_1_edit.log
-	@echo "eco: timing repair on extracted parasitics"
-	ECO_DIR=$(ECO_FLOW) $(call layout,flow/eco_repair.tcl,$(ECO_FLOW)/7_2_repair.log)
-	@grep -h "^eco:\|^worst slack\|^tns" $(ECO_FLOW)/7_2_repair.log
-	@echo "eco: GDS"
-	klayout -zz -r flow/stream_gds.py -rd def_file=$(ECO_FLOW)/6_final.def -rd gds_file=$(ECO_FLOW)/6_final.gds > $(ECO_FLOW)/6_gds.log 2>&1
-eco-final: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/1_synth/synth.v
-
-# Own checks on the ECO's routed database and patched RTL
-ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO)/design.json'))['bench']['files']))")
-eco-checks: eco-final
-	$(MAKE) --no-print-directory checks CHECKS_DIR=$(ECO_FLOW)/checks FINAL_DEF=$(ECO_FLOW)/6_final.def \
-		FINAL_NETLIST=$(ECO_FLOW)/6_final.v FINAL_SPEF=$(ECO_FLOW)/6_final_slow.spef RTL_LIST=$(ECO_RTL_LIST) \
-		BENCH_FILES="$(ECO_BENCH_FILES)" SIGNOFF=$(ECO_SIGNOFF) \
-		SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json IDLE_REPORT=build/signoff/$(ECO_NAME)-idle/report.json
-
 # Abstract and timing views of a finished database folder, one session a corner
-# The folder is only read, never rebuilt, because the ECO's database has no rule of its own here.
-HANDOFF_FLOW ?= build/eco/flow
+# The folder is only read, never rebuilt.
+HANDOFF_FLOW ?= $(FLOW_DIR)
 HANDOFF_INPUTS := 6_final.odb 6_final.def 6_final.v 6_final.gds 6_final_slow.spef 6_final_fast.spef
 view_session = @echo "views: $(1) mode of $(HANDOFF_FLOW) at the $(2) corner"; \
 	VIEW_CORNER=$(2) FLOW_DIR=$(HANDOFF_FLOW) SHIFT_SDC=$(SHIFT_SDC) $(call layout,$(3),$(HANDOFF_FLOW)/6_views_$(1)_$(2).log)
@@ -160,8 +109,8 @@ draw_layout = @echo "picture: $(1)/layout.png"; \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(1)/picture.log 2>&1
 picture: $(FLOW_DIR)/3_3_place.odb
 	$(call draw_layout,$(FLOW_DIR))
-eco-picture: $(ECO_FLOW)/6_final.odb
-	$(call draw_layout,$(ECO_FLOW))
+final-picture: $(FLOW_DIR)/6_final.odb
+	$(call draw_layout,$(FLOW_DIR))
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/3_3_place.odb
@@ -195,14 +144,13 @@ signoff-early: $(FLOW_DIR)/3_3_place.odb
 equiv: $(FLOW_DIR)/3_3_place.odb
 	$(call equivalence,$(DESIGN),$(RTL_LIST),$(FLOW_DIR)/3_3_place.v,$(SYNTH_DIR),$(FLOW_DIR)/equiv)
 
-# Full sign-off of release 1.0 and of the ECO from a clean build, then the own checks on the ECO
+# Full sign-off from a clean build, then the own checks on the routed database
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: final eco-final
+signoff: final
 	scripts/ci_steps.sh \
 		"signoff run $(SIGNOFF) $(SIGNOFF_ARGS)" \
-		"signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS)" \
-		"$(MAKE) --no-print-directory eco-checks"
+		"$(MAKE) --no-print-directory checks"
 
 # Own checks on the routed block
 CHECKS_DIR := $(FLOW_DIR)/checks
@@ -367,7 +315,7 @@ check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
 # Activity and cycle counts of a finished database folder
 # The folder is only read. A workload run on the RTL gives the full-load window, then one run of the folder's
 # netlist writes the window's activity and the counts of the cycle monitor, which is bound into the bench.
-POWER_DB ?= build/eco/flow
+POWER_DB ?= $(FLOW_DIR)
 POWER_DIR ?= $(POWER_DB)/power
 POWER_MONITOR := $(POWER_DIR)/monitor
 
@@ -405,7 +353,7 @@ $(POWER_DIR)/macro_access.tsv: $(POWER_DIR)/full.saif
 	python3 scripts/power_monitor.py tables $(POWER_MONITOR)/power_monitor.json $(POWER_DIR)/workload.log $(POWER_DIR)
 
 # Power by instance, unit, macro and clock branch of the same folder, and the timing at its SRAM pins
-POWER_SIGNOFF ?= build/signoff/$(DESIGN)-eco1/report.json
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
 .PHONY: power-analysis
 power-analysis: $(POWER_DIR)/full.saif $(POWER_DIR)/macro_access.tsv
 	@for file in 6_final.def 6_final_slow.spef; do test -f $(POWER_DB)/$$file || { echo "power: $(POWER_DB)/$$file is missing"; exit 1; }; done
@@ -428,7 +376,6 @@ CI_SIGNOFF_OUT := build/signoff/ci
 ci:
 	scripts/ci_steps.sh \
 		"signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)" \
-		"$(MAKE) --no-print-directory eco-copy && signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage --out $(CI_SIGNOFF_OUT)-eco1" \
 		"$(MAKE) --no-print-directory ci-flow" \
 		"$(MAKE) --no-print-directory equiv" \
 		"$(MAKE) --no-print-directory signoff-early" \
@@ -448,7 +395,7 @@ report-timing:
 HANDOFF := build/handoff
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty)
 HANDOFF_RUN ?= $(HANDOFF_COMMIT)
-HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)-eco1
+HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
 HANDOFF_REPORT ?= $(HANDOFF_SIGNOFF)/report.json
 HANDOFF_IDLE_REPORT ?= $(HANDOFF_SIGNOFF)-idle/report.json
 HANDOFF_POWER_LOG ?= $(HANDOFF_FLOW)/checks/power.log

@@ -15,6 +15,7 @@ module block_tracker (
   input  logic [1:0]       close_request,
   input  logic [15:0]      freed_mask,
   input  logic [15:0]      valid_mask,
+  input  logic [15:0]      pause_retire_mask,
   input  logic [1:0]       spectrum_stored,
   input  logic [1:0]       replica_accumulated,
   input  logic [15:0]      block_timeout,
@@ -91,10 +92,12 @@ module block_tracker (
     end
   end
 
+  // Count each retired entry once
+  // A pause can retire an entry in the cycle in which a close retires it too, and the pause counts it then.
   always_comb begin
     retire_count = 5'd0;
     for (int i = 0; i < 16; i++) begin
-      retire_count = retire_count + 5'(retire_mask[i]);
+      retire_count = retire_count + 5'(retire_mask[i] && !pause_retire_mask[i]);
     end
   end
 

@@ -31,6 +31,8 @@ module segment_intake #(
   input  logic [15:0] pause_limit,
   output logic        pause_stall,
 
+  input  logic [15:0] valid_mask,
+
   output logic        rotator_valid,
   output logic        rotator_first,
   output logic [31:0] rotator_data,
@@ -85,8 +87,9 @@ module segment_intake #(
   logic                    feed_end;
   logic                    drop_pop;
   logic [15:0]             pause_count;
-  logic                    pass_last;
+  logic                    pass_released;
   logic [3:0]              pass_entry;
+  logic                    pass_entry_valid;
   logic                    abort;
 
   // Port watch
@@ -236,10 +239,21 @@ module segment_intake #(
   assign abort = pause_stall && pause_count >= pause_limit;
   assign pause_event = abort;
 
-  // Free the entry only while it still holds this packet, because its last
-  // segment freed it at the grant and a new descriptor may have taken it.
-  assign retire_request = abort && !pass_last;
+  // Retire the entry only while it still holds this packet
+  // The last segment frees its entry at the grant, and a block close can retire the entry during the pass.
+  // Once the entry has been free for a cycle the pass is released for good, because a new descriptor can
+  // take the entry a few cycles later.
+  assign pass_entry_valid = valid_mask[pass_entry];
+  assign retire_request = abort && !pass_released && pass_entry_valid;
   assign retire_entry = pass_entry;
+
+  always_ff @(posedge intake_clock) begin
+    if (dispatch_use) begin
+      pass_released <= use_last;
+    end else if (!pass_entry_valid) begin
+      pass_released <= 1'b1;
+    end
+  end
 
   always_ff @(posedge intake_clock) begin
     if (!reset_n) begin
@@ -258,7 +272,6 @@ module segment_intake #(
       rotator_doppler <= use_doppler;
       rotator_gain_i <= use_gain_i;
       rotator_gain_q <= use_gain_q;
-      pass_last <= use_last;
       pass_entry <= front_entry;
     end
   end

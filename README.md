@@ -11,7 +11,8 @@ flat on ASAP7 at 1,105.92 MHz (904 ps) with ten SRAM macros.
 ![Layout](runs/layout.png)
 
 The picture shows release 1.1's routed block without its wires, drawn by
-`make eco-picture` from the database of run release-5: the quarter-wave
+the ECO's picture target of commit d6d4211 from the database of run
+release-5: the quarter-wave
 table in the north-west corner, the three FFT delays along the north edge,
 the overlap RAM and the delay table on the south edge, and the replica and
 received banks in two columns at the east.
@@ -22,29 +23,32 @@ received banks in two columns at the east.
 corrects the retire accounting of the segment intake: when a block timed
 out while a pause held a segment of one of its entries, release 1.0 retired
 and counted that entry twice, and could free the entry of a new packet
-(`doc/design_review.rst`, row S9). The ECO's patches in `eco/` (the RTL fix
-and the pause-run cases that release 1.0 fails) are applied by make to a
-copy of the RTL and bench. The scripted ECO stages (`flow/eco_retire.tcl`,
-`flow/eco_repair.tcl`) then change release 1.0's routed database: 42 cells
+(`doc/design_review.rst`, row S9). At commit d6d4211, the ECO's patches (the
+RTL fix and the pause-run cases that release 1.0 fails) are applied by make
+to a copy of the RTL and bench, and two scripted ECO stages then change
+release 1.0's routed database: 42 cells
 for the logic and 8 hold buffers on scan inputs added in the gaps next to
 the cells they connect to, 22 cells on the late count paths moved to the
 fastest threshold voltage in place, 95 nets rerouted, and no released cell
 moved or removed.
 
-`make signoff` from a clean checkout rebuilds release 1.0's database,
-which `rtl/` and the released scripts still produce exactly, then the ECO,
-and signs off both with their own configurations
-(`signoff/replica_subtractor.toml` and
-`signoff/replica_subtractor_eco1.toml`). A whole run from a clean
-checkout of commit 53afc35 (run release-5) ended in `SIGNOFF PASS` for both
-and passed every own check on the ECO. The sign-off command with
-`--release` then passed on the same build at commit d6d4211 for both
-configurations, with nothing pending (run release-1.1), and `make handoff`
-wrote the views of release 1.1 from it. The ECO kept setup at SS at
-+27.7 ps, raised hold at FF from +10.5 ps to +12.6 ps, and left IR drop and
-power as they were. `runs/eco_1.rst` has the trials, the report lines and
-a before-and-after table, and `runs/signoff.csv` the recorded figures of
-both configurations. What is still open is listed under the targets.
+Release 1.1 was signed off as release 1.0's routed database with two
+scripted ECO stages, under its own configuration. Since then `rtl/` holds
+release 1.1's function directly: the ECO's RTL change is merged into it,
+and the bench in `tb/`, the reference model and the macro models are
+release 1.1's, kept byte-equal to the locked copies that the sign-off
+command's lock check compares. The ECO's configuration, stages and
+patches have left this checkout, and `make signoff` now builds the block
+from `rtl/` through every stage and signs off one configuration,
+`signoff/replica_subtractor.toml`.
+
+Release 1.1 stays buildable from its release commit: `git checkout d6d4211`
+and `make signoff` there rebuild release 1.0's database, apply the ECO and
+sign off both configurations, as in run release-5. Its sign-off ran against
+the lock of its own time, which held release 1.0's RTL and not the bench;
+today's lock holds the bench and no RTL, so a run of that commit against
+today's lock fails the lock check. `runs/eco_1.rst` stays as the ECO's
+record.
 
 The reference model and the bench changed after release 1.1, at commit
 f73a43f: the model now closes a block as the specification does, once
@@ -139,15 +143,14 @@ Known weaknesses:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, and of the ECO's patched bench and its coverage; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input. |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `views`, `picture` | One stage each. A stage restarts from the database of the one before and is redone only when its inputs' content changes. |
-| `make eco-copy`, `eco-synth`, `eco-final`, `eco-picture` | ECO 1: the patched copy of the RTL and bench in `build/eco/`, its synthesis, the two ECO stages on release 1.0's routed database with the GDS, and the layout picture. |
-| `make signoff` | Rebuilds release 1.0 to GDS, then the ECO, runs the sign-off of both configurations, and the project's own checks on the ECO's database (`make eco-checks`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
-| `make handoff` | Writes into `build/handoff/`, from the finished database folder that `HANDOFF_FLOW` names (the ECO's `build/eco/flow` by default) and after its sign-off power runs and power check, the routed database, GDS, DEF, final netlist, LEF abstract, Liberty views of both modes at SS and FF, SPEF at both corners, standalone SDC for both modes at both corners, the power figures and a manifest with checksums (`doc/integration.rst`). |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input. |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `views`, `picture`, `final-picture` | One stage each. A stage restarts from the database of the one before and is redone only when its inputs' content changes. |
+| `make signoff` | Builds the block to GDS, runs the sign-off and then the project's own checks on the routed database (`make checks`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make handoff` | Writes into `build/handoff/`, from the finished database folder that `HANDOFF_FLOW` names (`build/flow` by default) and after its sign-off power runs and power check, the routed database, GDS, DEF, final netlist, LEF abstract, Liberty views of both modes at SS and FF, SPEF at both corners, standalone SDC for both modes at both corners, the power figures and a manifest with checksums (`doc/integration.rst`). |
 | `make views-check` | Reads the LEF and the Liberty views of both modes back into a one-instance top and times its ports against the flat block at each corner (`runs/handoff_views.rst`). |
 | `make checks`, `make check-cases` | The project's own checks on the routed design (with `make check-idle`, the idle enables of the RTL's workload run), and each of them on a deliberate bad input, which must fail. |
 | `make report-timing REPORT_STAGE=4_cts` | The worst paths of one stage. |
-| `make power-analysis` | Measures the full-load power of the finished database folder that `POWER_DB` names (`build/eco/flow` by default) at SS, on the workload's full-load window: a gate-level workload run with a cycle monitor, then power by unit, macro, register group and clock branch, the macro accesses, the loads without new data, the switching on unused inputs and the timing at the SRAM pins, in `$(POWER_DB)/power/summary.txt` (`runs/power_analysis.rst`). `POWER_SIGNOFF` names a sign-off report to compare the totals with. |
+| `make power-analysis` | Measures the full-load power of the finished database folder that `POWER_DB` names (`build/flow` by default) at SS, on the workload's full-load window: a gate-level workload run with a cycle monitor, then power by unit, macro, register group and clock branch, the macro accesses, the loads without new data, the switching on unused inputs and the timing at the SRAM pins, in `$(POWER_DB)/power/summary.txt` (`runs/power_analysis.rst`). `POWER_SIGNOFF` names a sign-off report to compare the totals with. |
 
 Build output goes to `build/`, which is never committed. Make it a link to a
 cache folder if you want results to outlive the checkout.
@@ -176,6 +179,5 @@ simulator.
 | `constraints/` | Constraints for the functional and scan-shift modes |
 | `flow/` | The layout stages |
 | `scripts/` | The project's own checks and the power analysis |
-| `signoff/` | The sign-off configurations of release 1.0 and of ECO 1, their shared part and the locked limits |
-| `eco/` | The patches of ECO 1 to the RTL and the bench |
+| `signoff/` | The sign-off configuration, its shared part and the locked limits |
 | `runs/` | The table of runs and a record of each run that decided something |
