@@ -10,7 +10,10 @@ found by reading the RTL, the interface and the sign-off records after the
 first release, and each was fixed with a run that failed before the fix.
 Rows S9 to S12 came after release 1.0. S9 is fixed by ECO 1 in release
 1.1, S10 and S11 are checks that release 1.0 passes, and S12 corrects the
-model against the specification.
+model against the specification. Rows S13 to S18 are faults in the
+specification's section Release 2.0 power plan, found by reading it
+against the requirements and the RTL before the RTL changed, and the
+section is corrected for each.
 
 Testbench runs are named by their ``+test=`` plusarg. "Covered by" means
 that the named test or run checks the case in full.
@@ -272,6 +275,84 @@ that the named test or run checks the case in full.
        entry afterwards, a timeout during a pass, and a timeout that
        retires the only entry of the next block. The previous model fails
        each of them.
+   * - S13
+     - M1 drove each single-port SRAM clock pin (about 27 fF with its wire)
+       straight from the x1 cell of ``clock_gate``, because the clock tree
+       stage joins a macro pin directly to a driver that is not a buffer.
+       At SS that gives about 190 ps and a transition near 385 ps, over the
+       sign-off slew limit of 320 ps and the macros' 227 ps, against the
+       22 ps planned. Hold into the macros at FF fell to about −41 to
+       −26 ps on some 480 input pins, and the received banks' read slack to
+       about 90 ps.
+     - high
+     - Each single-port wrapper has a gate wrapper of its own,
+       ``sram_clock_gate`` (ICGx8DC_ASAP7_75t_L), placed at the macro's
+       clock pin, with its clock pin a sink of the unit's register tree.
+       By the kit's Liberty it gives 32 to 36 ps and a 43 ps transition at
+       SS, so the macro clock arrives about 32 to 41 ps later than in
+       release 1.1 (17 to 21 ps at FF). Estimated hold at FF is 1.4 ps or
+       more and read slack at SS 208 ps or more, on the typical-only SRAM
+       views.
+     - The placed and routed timing of every SRAM clock pin and its input
+       and read paths at SS and FF, in release 2.0's record, and the
+       sign-off's slew and hold checks.
+   * - S14
+     - Once M1 stops the clock edges without a read, the macro models no
+       longer make their read data unknown in those cycles. A consumer
+       that takes ``rd_out`` a cycle late, after an engine stall between
+       read and use, then passes the testbench, although the claim that
+       the function is unchanged rests on that rule and M2 regates
+       ``store.engine_hold`` in the same release.
+     - high
+     - A checker beside the locked testbench, on the ungated core clock,
+       makes the read data of each single-port macro unknown on every edge
+       that does not directly follow a read, as the models did before M1.
+       It runs on the RTL and both netlists.
+     - Every testbench run on the RTL and both netlists, with the checker.
+       The sign-off configuration's fault
+       ``tests/cases/sram_stale_read.patch``, a consumer that uses stale
+       read data, fails the testbench.
+   * - S15
+     - ``subtractor.feed_data`` and ``scheduler.rx_feed`` load zero in every
+       engine cycle without data, so a gate on their load condition saves
+       nothing. A gate on ``operands_valid`` or ``rx_pending`` misses the
+       load that clears them, and the stale value is ORed into every later
+       FFT input sample.
+     - high
+     - Both stay ungated and out of M2's saving, which loses 0.06 mW.
+     - Covered by the workload and ordering runs, bit-exact.
+   * - S16
+     - The accumulator's pair registers load on ``bin_odd``, one cycle
+       before ``pair_valid``. Gated on ``pair_valid`` they capture a cycle
+       late, and ``write_sum`` is wrong from the first pair of the second
+       REP pass.
+     - high
+     - One gate on each actual load condition, ``bin_even`` for
+       ``lower_bin`` and ``bin_odd`` for the pair registers.
+     - Covered by the workload run, bit-exact.
+   * - S17
+     - An entry gate on ``load_select`` and the pass misses the retire
+       (``free_now``), the reset and the late-segment advance. After a
+       timeout retire ``entry_valid`` stays set, the entry never frees and
+       the descriptor port stalls. After a core reset in mid-traffic the
+       entry stays valid and the idle gate stays open. After a late drop
+       the phase is short by 128 D.
+     - high
+     - Each entry gate opens on every load of the entry
+       (``entry_written``: descriptor load, pass advance, late-segment
+       advance and retire) and while reset is asserted.
+     - Covered by the pause, ordering and core_reset runs and
+       ``make check-idle``.
+   * - S18
+     - The plan counted about 2,600 hold multiplexers that the M2 gates
+       replace. The one skid-buffer gate leaves the 512 write selects of
+       the buffer's words, and entry fields that load on fewer events than
+       their entry's gate keep theirs, so at most about 1,400 go, and the
+       hold buffers of S13 take part of the rest.
+     - low
+     - Recounted at about 700 to 1,050 cells fewer (estimate). Cells are a
+       figure of the release, not a target.
+     - The synthesis and placed cell counts in release 2.0's record.
 
 One risk was raised without a failing case. At the 35% SLVT ceiling,
 leakage at SS and 100 C would approach the idle power allowance, so the

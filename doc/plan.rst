@@ -965,19 +965,19 @@ Release 2.0 power plan
 Release 2.0 lowers the full-load power and changes nothing else that you
 can see at the ports. The clock, latency, throughput, idle ratio, gating
 share, SLVT share, fanout, IR drop and outline targets of this
-specification stay as they are, and the bench and the model stay as they
-are.
+specification stay as they are, and the testbench and the model stay as
+they are.
 
 Basis
 ~~~~~
 
 Run power-1 (``make power-analysis`` on release 1.1's routed database,
-``runs/power_analysis.rst``) measured 66.3 mW at SS in the workload's
-full-load window: 26.3 mW of standard cells and 40.0 mW of the kit's SRAM
-views, within 0.2% of the sign-off power of the same window. The limits'
-fixed charge of 3 mW for each SRAM (30 mW) is left out of the base,
-because no change of the design moves it. Of the 66.3 mW, 17.2 mW serves no
-function:
+recorded in Full-load power of release 1.1, by unit, macro, register and
+clock branch) measured 66.3 mW at SS in the workload's full-load window:
+26.3 mW of standard cells and 40.0 mW of the kit's SRAM views, within 0.2%
+of the sign-off power of the same window. The limits' fixed charge of 3 mW
+for each SRAM (30 mW) is left out of the base, because no change of the
+design moves it. Of the 66.3 mW, 17.2 mW serves no function:
 
 * 12.2 mW in macro clock edges without a read or a write. The kit's views
   charge 1.345 pJ for each edge on every SRAM clock pin, whatever the
@@ -999,7 +999,8 @@ Measures
 ~~~~~~~~
 
 Savings are at SS in the full-load window, from run power-1's activity.
-Costs count cells of synthesis, before the flow's repair.
+Costs count cells of synthesis and the hold buffers that the flow's repair
+is expected to add.
 
 .. list-table::
    :header-rows: 1
@@ -1010,61 +1011,117 @@ Costs count cells of synthesis, before the flow's repair.
      - Of it, SRAM views
      - Cost in cells
    * - M1. Per-access clock gates on the seven single-port SRAMs
-     - 12.15
-     - all
-     - 7 clock gates, and up to about 40 hold buffers at SRAM inputs
+     - 12.22
+     - 12.17
+     - 7 clock gates in place of 7 clock buffers, and up to about 340 hold
+       buffers at SRAM inputs
    * - M2. Clock gates on registers that load without new data
-     - 3.77
+     - 3.71
      - none
-     - 38 clock gates and about 60 cells of enable logic, against up to
-       about 2,600 hold multiplexers that the gates replace
+     - 37 clock gates and about 60 cells of enable logic, against at most
+       about 1,400 hold multiplexers that the gates replace
    * - M3. Operand isolation in the butterflies of FFT stages 1 to 4
      - 0.24
      - none
      - 256 AND gates
    * - Sum
-     - 16.16
-     - 12.15
-     - about 2,200 cells fewer (estimate)
+     - 16.17
+     - 12.17
+     - about 700 to 1,050 cells fewer (estimate)
 
 **M1, SRAM clock gates.** Each single-port wrapper (``sram_1rw_*``) gets a
-``clock_gate`` between its clock input and the macro's clock pin, with the
-wrapper's ``enable`` on the gate's enable and a new ``test_enable`` input,
-tied to ``scan_en`` as at every other gate, on its test enable. The macro
-then sees an edge only in the cycles in which it is read or written. Its
-read data is still used only in the cycle after a read, and it holds
-between accesses, so the function does not change. The saving is the
-clock-edge charge of each pin times its share of cycles without an access
-(overlap RAM 2.69 mW, received banks 2.77 and 2.72, replica banks 1.75 and
-1.51, tables 0.37 each), less about 3 uW for each gate. All of it rests on
-the kit's typical-only SRAM views, so it is an estimate.
+gate wrapper of its own, ``sram_clock_gate``, between its clock input and
+the macro's clock pin. It holds one ICGx8DC_ASAP7_75t_L, with the wrapper's
+``enable`` on its enable and a new ``test_enable`` input, tied to
+``scan_en`` as at every other gate, on its test enable. The macro then sees
+an edge only in the cycles in which it is read or written. The flow places
+each gate at its macro's clock pin, and the gate's clock pin (about 5.7 fF)
+is a sink of its unit's register tree, which is built to the gates. The
+clock buffer that each of these SRAMs gets after the tree today goes.
+``clock_gate`` keeps its x1 cell, which into a macro clock pin and its
+wire (about 27 fF) would give about 190 ps of delay and a 385 ps
+transition at SS, over the sign-off slew limit of 320 ps and the macros'
+227 ps.
 
-The enable that reaches the macro's chip enable today reaches the gate,
-whose clock arrives where the macro's does now (258 to 266 ps at SS), so
-the enable keeps about the setup slack it has at the macro today (122 to
-287 ps at SS, less the difference of the two setup times). The gate's
-delay, about 22 ps at SS and 10 ps at FF, moves the macro's clock later.
-Setup into the macros gains that much, read paths lose it out of 249 to
-576 ps of slack, and hold into the macros falls from 22.4 to 36.8 ps at FF
-to about 12 to 27 ps, thinnest at the replica banks. The flow's hold
-repair covers that with a few buffers. All macro timing rests on the
-typical-only views with their 10% derate, so these figures are estimates.
-Each gate sits next to its macro's clock pin in place of the buffer that
-every SRAM gets after the tree today.
+The saving is the clock-edge charge of each pin times its share of cycles
+without an access (overlap RAM 2.69 mW, received banks 2.77 and 2.72,
+replica banks 1.75 and 1.51, tables 0.37 each), 12.17 mW in all. It rests
+on the kit's typical-only SRAM views, so it is an estimate. From the kit's
+SS Liberty, each gate draws 3.7 to 7.1 uW of its own, which is its internal
+power at its macro's access rate, the charge of its clock pin on the tree
+in every cycle and its leakage. The seven gates draw 0.036 mW, and their
+output nets, which today's buffers drive in every cycle, switch at the
+access rate (0.035 mW). The seven buffers that go drew 0.121 mW in run
+power-1. M1 thus saves 12.17 mW of SRAM views and 0.05 mW of standard
+cells.
 
-The FFT delay macros keep their clocks. They shift one word at every
-engine step, so a per-access gate would save nothing at full load, and the
-engine gate already stops them when the engine is idle. A gate there would
-also delay their clock by about 22 ps at SS, which sets their read timing
-(557 to 566 ps of slack) and takes about 10 ps from their input hold (22.3
-to 31.7 ps at FF). Their clock pins stay on the FFT's register tree.
+The design reads a macro's data only in the cycle after a read, and the
+macro holds it between accesses, so the function does not change as long
+as every consumer keeps to that rule. The macro models make their read data
+unknown on each edge without a read, and that is how the testbench finds a
+consumer that takes the data late, for example after an engine stall
+between read and use. Once the gate stops those edges, the models can no
+longer do so, and M2 regates ``store.engine_hold``, which takes the
+received banks' read data, in the same release. A checker beside the
+locked testbench, on the ungated core clock, therefore makes the read data
+of each single-port macro unknown on every edge that does not directly
+follow a read, as the models did before M1. It runs on the RTL and on both
+netlists. The fault ``tests/cases/sram_stale_read.patch`` in the sign-off
+configuration, a consumer that uses stale read data, must fail the
+testbench, which shows that the checker catches such a consumer.
+
+In release 1.1 each SRAM's buffer took its input from the parent net of
+the nearest leaf buffer, so the macro's clock arrived about level with the
+registers of that leaf (258 to 266 ps at SS). The gate's clock pin is
+clocked where those registers are, and into about 27 fF at 10 to 30 ps of
+input slew the kit's Liberty gives the gate 32 to 36 ps of delay and a
+43 ps transition at SS, and 17 to 19 ps and a 20 ps transition at FF. With
+the 5% derate and the gate's own load on its leaf, the macro's clock
+arrives about 32 to 41 ps later at SS than in release 1.1 (about 290 to
+307 ps), and 17 to 21 ps later at FF.
+
+Setup into the macros from the address, data and write inputs gains at
+least 32 ps. The enable now ends at the gate, whose setup time at SS
+(about 80 ps) is about 30 ps longer than the macro's, so the enable keeps
+the slack it has at the macro today less about 30 ps, at least about
+90 ps. Hold into the macros loses the shift at FF and the read paths
+lose the shift at SS. With the larger shift at each corner on release
+1.1's figures from run power-1 (the flow's parasitics, the macros' 10%
+derate), the estimate is:
+
+=======================  ===============  ====================  =====================  ==========================
+Macros (ps)              Hold at FF, 1.1  Hold at FF, estimate  Read slack at SS, 1.1  Read slack at SS, estimate
+=======================  ===============  ====================  =====================  ==========================
+replica banks            22.4, 25.6       1.4, 4.6              434, 438               393, 396
+received banks           34.5, 36.8       13.5, 15.8            254, 249               212, 208
+overlap RAM              28.8             7.8                   506                    464
+rotator and ramp tables  25.2, 27.7       4.2, 6.7              572, 576               530, 535
+=======================  ===============  ====================  =====================  ==========================
+
+Hold stays positive at every macro, but the replica banks, the tables and
+the overlap RAM fall under the 12 ps margin to which the flow repairs hold.
+The repair is expected to buffer some of their 338 input pins that are not
+tied, up to about 340 cells drawing up to about 0.1 mW. Run power-1 reports
+only the worst pin of each macro, so that count is a bound. All macro
+timing rests on the typical-only views with their 10% derate, so these
+figures are estimates. The placed and routed timing of every SRAM clock pin
+and its paths at SS and FF, in release 2.0's record, replaces them.
+
+The FFT delay macros keep their clocks and their buffers. They shift one
+word at every engine step, so a per-access gate would save nothing at full
+load, and the engine gate already stops them when the engine is idle. A
+gate there would also delay their clock by about 35 ps at SS, which sets
+their read timing (557 to 566 ps of slack), and take about 20 ps from
+their input hold (22.3 to 31.7 ps at FF). Their clock pins stay on the
+FFT's register tree.
 
 **M2, register clock gates.** Each group below gets a ``clock_gate`` whose
-enable is the group's existing load condition, computed from registered
-state, so its flops see an edge only when they load. The saving is the
-flops' clock-pin power (about 1.0 uW each) in their unchanged loads, plus
-an estimated 70% of the clock tree below the new gate, less about 3 uW for
-each gate.
+enable covers every condition on which its flops load, computed from
+registered state, so its flops see an edge only in cycles in which one of
+them loads. The saving
+is the flops' clock-pin power (about 1.0 uW each) in their unchanged loads,
+plus an estimated 70% of the clock tree below the new gate, less about
+3 uW for each gate.
 
 .. list-table::
    :header-rows: 1
@@ -1086,25 +1143,49 @@ each gate.
      - 264
      - 8
      - 0.26
-   * - accumulator pair registers, on ``pair_valid``
+   * - accumulator lower bin on ``bin_even`` and pair registers on
+       ``bin_odd``
      - 192
-     - 1
+     - 2
      - 0.12
-   * - 13 registers of 24 flops or more with at least 90% unchanged loads
-       (``store.engine_hold``, ``subtractor.feed_data``,
-       ``scheduler.rx_feed`` and others)
-     - 392
-     - 13
-     - 0.35
+   * - 11 registers of 24 flops or more with at least 90% unchanged loads
+       (``store.engine_hold`` and others)
+     - 328
+     - 11
+     - 0.29
 
-The entry gates load on ``load_select`` for every field, and also on the
-entry's pass for its phase and next block. A gate sits above the leaf
-buffers of its flops, so its clock arrives about 60 to 80 ps ahead of
-theirs. Its enable path has that much less time than the flop inputs it
-replaces, which is ample for a decode of registered state at 904 ps. The
-flops' hold multiplexers go, which shortens their data paths. The port
-watch registers, the event capture and the reset synchronizers (225
-flops, 0.18 mW) stay ungated, as the idle enables require.
+Each replica-table entry gate opens on every load of its entry and while
+reset is asserted. The entry loads on a descriptor, on the advance of a
+pass or of a late segment, and on its retire at the last block or at a
+timeout, which together make ``entry_written``. A gate that missed the
+retire would leave ``entry_valid`` set, so that the entry never frees and
+the descriptor port stalls, one that missed the reset would leave the entry
+valid after a core reset in mid-traffic, and one that missed the late
+advance would leave the phase short by 128 D. At full load the entries are
+written in about 130 of the window's 36,864 cycles, so opening on every
+write costs under 1 uW.
+
+The accumulator's lower bin register (``lower_bin``) loads on ``bin_even``
+and its pair registers (``pair_lower``, ``pair_upper`` and ``pair_old``) on
+``bin_odd``, a cycle before ``pair_valid``, so each group has a gate on its
+own condition.
+
+``subtractor.feed_data`` and ``scheduler.rx_feed`` stay ungated and out of
+the saving (0.06 mW). They load zero in every engine cycle without data, so
+a gate on their load condition would save nothing, and a gate on
+``operands_valid`` or ``rx_pending`` would miss the load that clears them
+and OR the stale value into every later FFT input sample.
+
+A gate sits above the leaf buffers of its flops, so its clock arrives about
+60 to 80 ps ahead of theirs. Its enable path has that much less time than
+the flop inputs it replaces, which is ample for a decode of registered
+state at 904 ps. A flop loses its hold multiplexer only where its own load
+condition is its gate's enable. The skid buffer's word flops keep their 512
+write selects under the buffer's one gate, and entry fields that load on
+fewer events than their entry's gate keep theirs, so at most about 1,400 of
+the 2,600 hold multiplexers in these groups go. The port watch registers,
+the event capture and the reset synchronizers (225 flops, 0.18 mW) stay
+ungated, as the idle enables require.
 
 **M3, operand isolation.** In the butterflies of stages 1 to 4, whose
 select bit holds for 128, 64, 32 and 16 cycles, both adder operands are
@@ -1119,16 +1200,17 @@ are. The AND gate adds about 10 ps at SS to the butterfly paths, which had
 Effects
 ~~~~~~~
 
-* Timing. M1 moves the single-port SRAMs' clocks about 22 ps later at SS,
-  M2 adds clock-gate enable paths of ample slack, and M3 adds one gate to
-  paths with at least 61 ps of slack. The setup target at SS (release 1.1
-  at +27.7 ps) and the hold target at FF (+12.6 ps) must hold as before.
+* Timing. M1 moves the single-port SRAMs' clocks about 32 to 41 ps later
+  at SS and 17 to 21 ps later at FF, M2 adds clock-gate enable paths of
+  ample slack, and M3 adds one gate to paths with at least 61 ps of slack.
+  The setup target at SS (release 1.1 at +27.7 ps) and the hold target at
+  FF (release 1.1 at +12.6 ps) must hold as before.
 * Latency and throughput. No measure adds a register stage, so the latency
   stays at 807 cycles (limit 900) and the block interval at 4,096 cycles.
 * Scan and the shift mode. Every new gate takes ``scan_en`` on its test
   enable, so in shift mode every flop and every SRAM sees the shift clock
   as today. No flop is added or removed, so the eight chains keep their
-  1,237 and 1,238 flops. 45 more test-enable pins join the ``scan_en``
+  1,237 and 1,238 flops. 44 more test-enable pins join the ``scan_en``
   tree.
 * Idle. Every new gate sits below a unit gate that is off when idle, so the
   idle standard-cell power stays at about 0.96 mW, and its share of full
@@ -1138,21 +1220,23 @@ Effects
 * Gating share and SLVT. Every flop behind a gate today stays behind one,
   so the share stays at 97.4% of 8,750 flops. The new cells are LVT or RVT
   unless timing needs SLVT, so the SLVT share stays near 6%.
-* Fanout. Each entry and slot enable drives one gate instead of up to 130
-  multiplexer selects, so the register fanout (24) does not grow.
+* Fanout. The entry and slot enables keep the multiplexer selects they
+  drive today, less those that go, and each drives one gate more, so the
+  register fanout (24) is not expected to grow.
 * IR drop. The analysis charges each SRAM its Liberty power plus 3 mW, so
   M1 lowers the drawn power by 12 mW. The worst point is at the supply
   pins of the 32-deep FFT delay macro, whose power does not change, so the
   drop there is expected to stay at about 2.27% (limit 3%). This is an
   estimate until the release's sign-off measures it.
-* Outline and size. The outline is fixed. About 2,200 fewer cells
-  (estimate) leave more room in the same core.
+* Outline and size. The outline is fixed. About 700 to 1,050 fewer cells
+  (estimate) leave more room in the same core. Cells are a figure of the
+  release, not a target.
 
 Target
 ~~~~~~
 
 From the base of 66.3 mW, the measures save an estimated 16.2 mW, which
-gives 50.2 mW: 22.3 mW of standard cells and 27.9 mW of SRAM views.
+gives 50.2 mW, of which 22.3 mW are standard cells and 27.9 mW SRAM views.
 Release 2.0's full-load target, at SS on the workload's full-load window
 and without the limits' fixed 30 mW, is:
 
@@ -1164,11 +1248,12 @@ SRAMs, kit views   27.9 mW    30.0 mW   2.1 mW
 Total              50.2 mW    54.0 mW   3.8 mW
 =================  =========  ========  ======
 
-The margin, about a quarter of the estimated saving, covers the clock tree that the
-flow builds below the new gates (70% of it is assumed to stop), hold
-buffers at the SRAM inputs, the flow's timing repair and glitch power,
-which the zero-delay activity leaves out. The SRAM part of the target
-rests on the kit's typical-only views, so it is an estimate. With the
-limits' 30 mW on top, the sign-off command's power figure would be at most
-84 mW. ``make power-analysis`` on release 2.0's routed database judges
+The margin, about a quarter of the estimated saving, covers the clock tree
+that the flow builds below the new gates (70% of it is assumed to stop),
+the hold buffers at the SRAM inputs (up to about 0.1 mW), the flow's timing
+repair and glitch power, which the zero-delay activity leaves out. The SRAM
+part of the estimate and of the target, and with it 12.17 mW of M1's
+saving, rests on the kit's typical-only views, so it is an estimate. With
+the limits' 30 mW on top, the sign-off command's power figure would be at
+most 84 mW. ``make power-analysis`` on release 2.0's routed database judges
 the release on the same basis as run power-1.
