@@ -4,6 +4,7 @@
     "rtl/reset_sync.sv",
     "rtl/sync_cell.sv",
     "rtl/clock_gate.sv",
+    "rtl/sram_clock_gate.sv",
     "rtl/sram_1rw_256x32.sv",
     "rtl/sram_1rw_256x64.sv",
     "rtl/sram_1rw_256x128.sv",

@@ -3,6 +3,7 @@ module delay_ramp #(
   parameter int TAG_WIDTH = 16
 ) (
   input  logic                 clk,
+  input  logic                 test_enable,
   input  logic                 rst_n,
   input  logic                 in_valid,
   input  logic [31:0]          in_data,
@@ -55,6 +56,7 @@ module delay_ramp #(
 
   phasor_table lookup (
     .clk                 (clk),
+    .test_enable         (test_enable),
     .rst_n               (rst_n),
     .read_valid          (valid_pipe[0]),
     .read_index          (phasor_index),

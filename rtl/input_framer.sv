@@ -4,6 +4,7 @@ module input_framer #(
 ) (
   input  logic        clk,
   input  logic        framer_clock,
+  input  logic        test_enable,
   input  logic        reset_n,
 
   input  logic [31:0] rx_tdata,
@@ -123,7 +124,8 @@ module input_framer #(
   assign ram_address = read_enable ? read_address : write_address;
 
   sram_1rw_256x32 overlap_ram (
-    .clk        (framer_clock),
+    .clk         (framer_clock),
+    .test_enable (test_enable),
     .enable     (ram_enable),
     .write      (skid_pop),
     .address    (ram_address),

@@ -1,6 +1,7 @@
 // Quarter-wave phasor lookup
 module phasor_table (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        read_valid,
   input  logic [9:0]  read_index,
@@ -39,7 +40,8 @@ module phasor_table (
   end
 
   sram_1rw_256x32 memory (
-    .clk        (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .enable     (read_valid | write_now),
     .write      (write_now),
     .address    (write_now ? table_write_address : read_index[7:0]),

@@ -1,6 +1,7 @@
 // Replica gain and Doppler rotator
 module replica_rotator (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic        in_first,
@@ -72,6 +73,7 @@ module replica_rotator (
 
   phasor_table lookup (
     .clk                 (clk),
+    .test_enable         (test_enable),
     .rst_n               (rst_n),
     .read_valid          (sample_valid),
     .read_index          (phasor_index),

@@ -246,6 +246,7 @@ module replica_subtractor #(
   input_framer framer (
     .clk            (clk),
     .framer_clock   (framer_clock),
+    .test_enable    (scan_en),
     .reset_n        (core_reset_n),
     .rx_tdata       (rx_tdata),
     .rx_tvalid      (rx_tvalid),
@@ -431,6 +432,7 @@ module replica_subtractor #(
   // Engine
   replica_rotator rotator (
     .clk                 (engine_clock),
+    .test_enable         (scan_en),
     .rst_n               (core_reset_n),
     .in_valid            (rotator_valid),
     .in_first            (rotator_first),
@@ -469,6 +471,7 @@ module replica_subtractor #(
     .TAG_WIDTH (16)
   ) ramp (
     .clk                 (engine_clock),
+    .test_enable         (scan_en),
     .rst_n               (core_reset_n),
     .in_valid            (ramp_in_valid),
     .in_data             (fft_out_data),
@@ -487,6 +490,7 @@ module replica_subtractor #(
 
   spectrum_accumulator accumulator (
     .clk             (engine_clock),
+    .test_enable     (scan_en),
     .reset_n         (core_reset_n),
     .engine_step     (engine_step),
     .in_valid        (ramp_out_valid),
@@ -521,6 +525,7 @@ module replica_subtractor #(
   spectrum_store store (
     .engine_clock      (engine_clock),
     .store_clock       (store_clock),
+    .test_enable       (scan_en),
     .reset_n           (core_reset_n),
     .engine_step       (engine_step),
     .engine_awake      (engine_awake),

@@ -1,6 +1,7 @@
 // Replica spectrum accumulator
 module spectrum_accumulator (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         reset_n,
   input  logic         engine_step,
 
@@ -164,7 +165,8 @@ module spectrum_accumulator (
   end
 
   sram_1rw_256x128 replica_bank_a (
-    .clk        (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -173,7 +175,8 @@ module spectrum_accumulator (
   );
 
   sram_1rw_256x128 replica_bank_b (
-    .clk        (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),

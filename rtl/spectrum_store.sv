@@ -2,6 +2,7 @@
 module spectrum_store (
   input  logic            engine_clock,
   input  logic            store_clock,
+  input  logic            test_enable,
   input  logic            reset_n,
   input  logic            engine_step,
   input  logic            engine_awake,
@@ -152,7 +153,8 @@ module spectrum_store (
   assign output_granted = output_select != 2'b00;
 
   sram_1rw_256x64 received_bank_a (
-    .clk        (store_clock),
+    .clk         (store_clock),
+    .test_enable (test_enable),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -161,7 +163,8 @@ module spectrum_store (
   );
 
   sram_1rw_256x64 received_bank_b (
-    .clk        (store_clock),
+    .clk         (store_clock),
+    .test_enable (test_enable),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),

@@ -1,6 +1,7 @@
 // Single-port SRAM, 256 x 32
 module sram_1rw_256x32 (
   input  logic           clk,
+  input  logic           test_enable,
   input  logic           enable,
   input  logic           write,
   input  logic [7:0]     address,
@@ -8,8 +9,18 @@ module sram_1rw_256x32 (
   output logic [31:0]    read_data
 );
 
+  logic ram_clock;
+
+  // Clock the macro only in cycles that access it
+  sram_clock_gate ram_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clock (ram_clock)
+  );
+
   fakeram7_256x32 ram (
-    .clk     (clk),
+    .clk     (ram_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

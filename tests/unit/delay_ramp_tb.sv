@@ -39,6 +39,7 @@ module delay_ramp_tb;
     .TAG_WIDTH (TAG_WIDTH)
   ) dut (
     .clk                 (clk),
+    .test_enable         (1'b0),
     .rst_n               (rst_n),
     .in_valid            (in_valid),
     .in_data             (in_data),

@@ -1,4 +1,5 @@
 sim/macros/fakeram7_256x32.v
+rtl/sram_clock_gate.sv
 rtl/sram_1rw_256x32.sv
 rtl/complex_multiplier.sv
 rtl/phasor_table.sv

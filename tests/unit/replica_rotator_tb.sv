@@ -30,6 +30,7 @@ module replica_rotator_tb;
 
   replica_rotator dut (
     .clk                 (clk),
+    .test_enable         (1'b0),
     .rst_n               (rst_n),
     .in_valid            (in_valid),
     .in_first            (in_first),
