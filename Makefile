@@ -366,6 +366,16 @@ power-analysis: $(POWER_DIR)/full.saif $(POWER_DIR)/macro_access.tsv
 	python3 scripts/power_units.py $(POWER_DIR)
 	python3 scripts/power_tables.py $(POWER_DIR) $(if $(wildcard $(POWER_SIGNOFF)),--signoff $(POWER_SIGNOFF))
 
+# Early power folder of a stage: make stage-power STAGE=4_cts, then make power-analysis POWER_DB=build/flow/stage_4_cts
+STAGE ?= 4_cts
+STAGE_DIR := $(FLOW_DIR)/stage_$(STAGE)
+.PHONY: stage-power
+stage-power: $(FLOW_DIR)/$(STAGE).odb
+	@mkdir -p $(STAGE_DIR)
+	ln -sfn $(abspath $(FLOW_DIR)/$(STAGE).odb) $(STAGE_DIR)/6_final.odb
+	@for corner in slow fast; do echo "stage views: $(STAGE) at the $$corner corner"; \
+		VIEW_CORNER=$$corner STAGE=$(STAGE) STAGE_DIR=$(STAGE_DIR) $(call layout,flow/stage_views.tcl,$(STAGE_DIR)/stage_views_$$corner.log) || exit 1; done
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 

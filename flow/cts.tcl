@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 
 # Take the SRAM clock pins off their nets
 # The tree builder would give the macros a tree of their own, clocked well ahead of the registers, so they
-# join the register tree once it is built.
+# join the register tree once it is built. A single-port SRAM's pin hangs on its own clock gate, whose
+# clock input is a sink of the register tree, and joins that gate's net again.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -61,6 +62,7 @@ foreach entry $macro_clocks {
     dict lappend pins_by_macro [[$iterm getInst] getName] $entry
 }
 set index 0
+set joined 0
 dict for {macro entries} $pins_by_macro {
     lassign [lindex $entries 0] iterm root
     lassign [$iterm getAvgXY] found x y
@@ -82,6 +84,7 @@ dict for {macro entries} $pins_by_macro {
     if {$best eq "" || ![string match BUF* [[[$best getInst] getMaster] getName]]} {
         set net [expr {$best eq "" ? $root : [$best getNet]}]
         foreach entry $entries { [lindex $entry 0] connect $net }
+        incr joined
         continue
     }
 
@@ -98,7 +101,7 @@ dict for {macro entries} $pins_by_macro {
     incr index
 }
 global_connect
-puts "cts: [llength $macro_clocks] SRAM clock pins on $index buffers of their own"
+puts "cts: [llength $macro_clocks] SRAM clock pins, $index macros on buffers of their own and $joined on their own clock gates"
 
 # Read the constraints again now that the tree is built, so that port budgets follow its mean arrival
 set ::clock_tree_built 1

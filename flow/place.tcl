@@ -22,6 +22,37 @@ global_placement -incremental -timing_driven -density 0.62
 estimate_parasitics -placement
 repair_design
 
+# Move each SRAM clock gate to its macro's clock pin
+# The gate drives the pin alone, so a short wire keeps the macro's clock edge sharp. It goes just outside
+# the row cut on the pin side of the macro and is legalized with the rest.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set moved_gates 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set pin [$macro findITerm clk]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} continue
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [$macro getBBox]
+    set clearance [expr {int(2.2 * $units)}]
+    if {[$macro getOrient] eq "MY"} {
+        set gate_x [expr {[$box xMax] + $clearance}]
+    } else {
+        set gate_x [expr {[$box xMin] - $clearance - [[$gate getMaster] getWidth]}]
+    }
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
+    incr moved_gates
+}
+puts "place: $moved_gates SRAM clock gates moved to their macro clock pins"
+
 # Legalize
 detailed_placement
 improve_placement
