@@ -395,7 +395,7 @@ def build(args):
     if kinds["latch"]:
         raise Failure(f"{kinds['latch']} latches outside clock gates, which the monitor does not sample")
 
-    # Clock gates
+    # Clock gates, each on a clock port or below another gate
     gates = {}
     for name, instance in sorted(instances.items()):
         if instance["kind"] != "gate":
@@ -404,12 +404,27 @@ def build(args):
         if clock_pins != ["CLK"]:
             raise Failure(f"clock gate {name} has clock pins {clock_pins}, not CLK")
         root, inverted = design.clock_root(design.pin_net(name, "CLK"))
-        if root[0] != "port" or inverted:
-            raise Failure(f"clock gate {name} is clocked from {root[1]}, not straight from a clock port")
-        gates[name] = {"port": root[1], "enable": design.pin_net(name, "ENA"), "test": design.pin_net(name, "SE")}
+        if inverted:
+            raise Failure(f"clock gate {name} takes an inverted clock from {root[1]}")
+        gates[name] = {"port": root[1] if root[0] == "port" else None,
+                       "parent": root[1] if root[0] == "gate" else None,
+                       "enable": design.pin_net(name, "ENA"), "test": design.pin_net(name, "SE")}
     if not gates:
         raise Failure(f"{args.netlist} has no clock gate")
-    progress(f"{len(gates)} clock gates: {', '.join(gates)}")
+
+    # Find each gate's port and depth through the gates above it
+    for name, gate in gates.items():
+        above = gate
+        depth = 0
+        while above["parent"] is not None:
+            depth += 1
+            if depth > len(gates):
+                raise Failure(f"clock gate {name} sits in a loop of gates")
+            above = gates[above["parent"]]
+        gate["port"] = above["port"]
+        gate["depth"] = depth
+    nested = sum(1 for gate in gates.values() if gate["parent"] is not None)
+    progress(f"{len(gates)} clock gates, {nested} of them below another gate: {', '.join(gates)}")
 
     # Flops by clock root
     flops = []
@@ -438,10 +453,19 @@ def build(args):
     # Register groups, one per clock gate and one per unit on each free-running clock
     groups = []
     index = 0
+    # A gate that drives no flop must clock a macro or another gate
+    drives_other = {gate["parent"] for gate in gates.values()}
+    for name, instance in instances.items():
+        if instance["kind"] == "macro":
+            for clock in cells[instance["cell"]]["clocks"]:
+                root, inverted = design.clock_root(design.pin_net(name, clock))
+                drives_other.add(root[1])
     for root in sorted({flop["root"] for flop in flops} | {("gate", name) for name in gates}):
         members = [flop for flop in flops if flop["root"] == root]
+        if not members and root[1] in drives_other:
+            continue
         if not members:
-            raise Failure(f"clock gate {root[1]} drives no flop")
+            raise Failure(f"clock gate {root[1]} drives no flop, macro or gate")
         if root[0] == "gate":
             parts = [(root[1], members)]
         else:
@@ -590,7 +614,7 @@ def write_monitor(layout, path, bench_top, dut):
     add("  endfunction")
     add("")
 
-    gates = sorted(layout["gates"])
+    gates = sorted(layout["gates"], key=lambda name: (layout["gates"][name]["depth"], name))
     for port in ports:
         tag = re.sub(r"\W", "_", port)
         port_groups = [group for group in layout["groups"] if group["port"] == port]
@@ -646,7 +670,10 @@ def write_monitor(layout, path, bench_top, dut):
             gate = layout["gates"][name]
             add(f"      {tag}_enable_previous_{gate_index} = {tag}_enable_{gate_index};")
             add(f"      if ($isunknown({net(gate['enable'])} | {net(gate['test'])})) {tag}_enable_x_{gate_index}++;")
-            add(f"      {tag}_enable_{gate_index} = ({net(gate['enable'])} | {net(gate['test'])}) === 1'b1;")
+            opens = f"({net(gate['enable'])} | {net(gate['test'])}) === 1'b1"
+            if gate["parent"] is not None:
+                opens += f" && {tag}_enable_{port_gates.index(gate['parent'])}"
+            add(f"      {tag}_enable_{gate_index} = {opens};")
         # Register groups
         for group_index, group in enumerate(port_groups):
             prefix = f"{tag}_group_{group_index}"
