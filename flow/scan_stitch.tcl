@@ -90,7 +90,13 @@ foreach chain $chains {
         set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
     }
 
-    set previous [port_net scan_in\[$index\]]
+    # Buffer the scan input, which the port buffers passed by because it had no load then
+    set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$index]
+    set previous [odb::dbNet_create $block scan_in_buffered_$index]
+    [$input_buffer findITerm A] connect [port_net scan_in\[$index\]]
+    [$input_buffer findITerm Y] connect $previous
+    $input_buffer setLocation {*}[[lindex $members 0] getLocation]
+    $input_buffer setPlacementStatus PLACED
     foreach inst $members {
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]
