@@ -1,6 +1,7 @@
 // Block tracker
 module block_tracker (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             reset_n,
 
   input  logic             rx_grant,
@@ -48,6 +49,8 @@ module block_tracker (
   logic [1:0]       close_timeout;
   logic [1:0]       close_now;
   logic [15:0]      freed_earlier;
+  logic [1:0]       record_change;
+  logic [1:0]       record_clock;
 
   // Close conditions
   always_comb begin
@@ -106,28 +109,21 @@ module block_tracker (
     for (int p = 0; p < 2; p++) begin
       if (!reset_n) begin
         state[p] <= FREE;
-        record_waiting[p] <= 16'd0;
         replicas_granted[p] <= 5'd0;
         replicas_done[p] <= 5'd0;
         stored[p] <= 1'b0;
         timer[p] <= 16'd0;
       end else if (rx_grant && rx_block[0] == 1'(p)) begin
         state[p] <= OPEN;
-        record_block[p] <= rx_block;
-        record_waiting[p] <= cover_mask;
         replicas_granted[p] <= 5'd0;
         replicas_done[p] <= 5'd0;
         stored[p] <= 1'b0;
         timer[p] <= 16'd0;
       end else if (inv_grant && inv_parity == 1'(p)) begin
         state[p] <= FREE;
-        record_waiting[p] <= 16'd0;
       end else begin
         if (close_now[p]) begin
           state[p] <= CLOSED;
-          record_waiting[p] <= 16'd0;
-        end else begin
-          record_waiting[p] <= waiting_next[p];
         end
         if (state[p] == OPEN) begin
           timer[p] <= timer[p] + 16'd1;
@@ -143,6 +139,42 @@ module block_tracker (
         end
       end
     end
+  end
+
+  // Block number and waiting entries
+  // Their gate opens on every grant, close, reset and freed entry, the only cycles in which they can
+  // change.
+  for (genvar p = 0; p < 2; p++) begin : record
+    assign record_change[p] = !reset_n || (rx_grant && rx_block[0] == 1'(p)) || (inv_grant && inv_parity == 1'(p))
+                              || close_now[p] || (rep_grant && rep_parity == 1'(p)) || freed_earlier != 16'd0;
+
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (record_change[p]),
+      .test_enable (test_enable),
+      .gated_clock (record_clock[p])
+    );
+
+    logic [11:0] block;
+    logic [15:0] waiting;
+
+    always_ff @(posedge record_clock[p]) begin
+      if (!reset_n) begin
+        waiting <= 16'd0;
+      end else if (rx_grant && rx_block[0] == 1'(p)) begin
+        block <= rx_block;
+        waiting <= cover_mask;
+      end else if (inv_grant && inv_parity == 1'(p)) begin
+        waiting <= 16'd0;
+      end else if (close_now[p]) begin
+        waiting <= 16'd0;
+      end else begin
+        waiting <= waiting_next[p];
+      end
+    end
+
+    assign record_block[p] = block;
+    assign record_waiting[p] = waiting;
   end
 
   // Status

@@ -45,6 +45,10 @@ module input_framer #(
   logic [31:0]              ram_read_data;
   logic                     read_issued;
   logic [31:0]              read_hold;
+  logic                     sample_clock;
+  logic                     skid_clock;
+  logic [SKID_DEPTH-1:0]    slot_clock;
+  logic                     hold_clock;
 
   // Input watch
   // The ready rises only after a valid has been seen, so the sample register
@@ -66,19 +70,45 @@ module input_framer #(
   end
 
   // Capture sample
-  always_ff @(posedge framer_clock) begin
-    if (rx_tready) begin
-      sample <= rx_tdata;
-    end
+  clock_gate sample_gate (
+    .clk         (framer_clock),
+    .enable      (rx_tready),
+    .test_enable (test_enable),
+    .gated_clock (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
+    sample <= rx_tdata;
   end
 
   // Skid buffer
   assign skid_pop = skid_count != '0 && free_slots != 9'd0 && !read_window;
 
-  always_ff @(posedge framer_clock) begin
-    if (sample_taken) begin
-      skid[skid_tail] <= sample;
+  // Write the tail slot
+  // The slot gates hang below a gate that opens only for a taken sample, so they see few edges. Their
+  // enables repeat the taken sample anyway, to stay low while the framer is idle.
+  clock_gate skid_gate (
+    .clk         (framer_clock),
+    .enable      (sample_taken),
+    .test_enable (test_enable),
+    .gated_clock (skid_clock)
+  );
+
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : skid_slot
+    clock_gate gate (
+      .clk         (skid_clock),
+      .enable      (sample_taken && skid_tail == POINTER_WIDTH'(i)),
+      .test_enable (test_enable),
+      .gated_clock (slot_clock[i])
+    );
+
+    logic [31:0] word;
+
+    always_ff @(posedge slot_clock[i]) begin
+      word <= sample;
     end
+
+    assign skid[i] = word;
   end
 
   always_ff @(posedge framer_clock) begin
@@ -143,10 +173,15 @@ module input_framer #(
     end
   end
 
-  always_ff @(posedge framer_clock) begin
-    if (read_issued) begin
-      read_hold <= ram_read_data;
-    end
+  clock_gate hold_gate (
+    .clk         (framer_clock),
+    .enable      (read_issued),
+    .test_enable (test_enable),
+    .gated_clock (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    read_hold <= ram_read_data;
   end
 
   assign read_data = read_issued ? ram_read_data : read_hold;

@@ -3,6 +3,7 @@ module output_stream #(
   parameter int FIFO_DEPTH = 4
 ) (
   input  logic            clk,
+  input  logic            test_enable,
   input  logic            reset_n,
 
   input  logic [1:0]      kept_busy,
@@ -34,6 +35,7 @@ module output_stream #(
   logic                     read_last;
   logic                     fifo_room;
   logic [32:0]              fifo [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0]    slot_clock;
   logic [POINTER_WIDTH-1:0] fifo_head;
   logic [POINTER_WIDTH-1:0] fifo_tail;
   logic [COUNT_WIDTH-1:0]   fifo_count;
@@ -93,10 +95,21 @@ module output_stream #(
   assign output_load = !out_tvalid || out_tready;
   assign fifo_pop = !staged_valid && fifo_count != '0;
 
-  always_ff @(posedge clk) begin
-    if (read_data_valid) begin
-      fifo[fifo_tail] <= {read_last, read_data};
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : fifo_slot
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (read_data_valid && fifo_tail == POINTER_WIDTH'(i)),
+      .test_enable (test_enable),
+      .gated_clock (slot_clock[i])
+    );
+
+    logic [32:0] word;
+
+    always_ff @(posedge slot_clock[i]) begin
+      word <= {read_last, read_data};
     end
+
+    assign fifo[i] = word;
   end
 
   always_ff @(posedge clk) begin

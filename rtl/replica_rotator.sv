@@ -35,15 +35,24 @@ module replica_rotator (
   logic signed [15:0]      rotated_re;
   logic signed [15:0]      rotated_im;
   logic [VALID_STAGES-1:0] valid_pipe;
+  logic                    segment_clock;
 
   // Register the sample and its segment settings
   always_ff @(posedge clk) begin
     sample <= in_data;
-    if (in_valid && in_first) begin
-      phase_step <= {{6{doppler[17]}}, doppler};
-      gain_re <= gain_i;
-      gain_im <= gain_q;
-    end
+  end
+
+  clock_gate segment_gate (
+    .clk         (clk),
+    .enable      (in_valid && in_first),
+    .test_enable (test_enable),
+    .gated_clock (segment_clock)
+  );
+
+  always_ff @(posedge segment_clock) begin
+    phase_step <= {{6{doppler[17]}}, doppler};
+    gain_re <= gain_i;
+    gain_im <= gain_q;
   end
 
   // Step the oscillator

@@ -267,6 +267,7 @@ module replica_subtractor #(
   ) replicas (
     .clk                 (clk),
     .table_clock         (control_clock),
+    .test_enable         (scan_en),
     .reset_n             (core_reset_n),
     .desc_data           (desc_data),
     .desc_valid          (desc_valid),
@@ -295,6 +296,7 @@ module replica_subtractor #(
   segment_intake intake (
     .clk             (clk),
     .intake_clock    (control_clock),
+    .test_enable     (scan_en),
     .reset_n         (core_reset_n),
     .rep_tdata       (rep_tdata),
     .rep_tuser       (rep_tuser),
@@ -340,6 +342,7 @@ module replica_subtractor #(
   // Blocks and grants
   block_tracker tracker (
     .clk                 (control_clock),
+    .test_enable         (scan_en),
     .reset_n             (core_reset_n),
     .rx_grant            (rx_grant),
     .rx_block            (next_window),
@@ -506,6 +509,7 @@ module replica_subtractor #(
 
   spectrum_subtractor subtractor (
     .clk                (engine_clock),
+    .test_enable        (scan_en),
     .reset_n            (core_reset_n),
     .start              (inv_start),
     .start_parity       (inv_start_parity),
@@ -555,6 +559,7 @@ module replica_subtractor #(
 
   output_stream stream (
     .clk             (output_clock),
+    .test_enable     (scan_en),
     .reset_n         (core_reset_n),
     .kept_busy       (kept_busy),
     .inv_progress    (inv_progress),

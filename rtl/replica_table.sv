@@ -4,6 +4,7 @@ module replica_table #(
 ) (
   input  logic               clk,
   input  logic               table_clock,
+  input  logic               test_enable,
   input  logic               reset_n,
 
   input  logic [95:0]        desc_data,
@@ -59,6 +60,10 @@ module replica_table #(
   logic [ENTRIES-1:0]             entry_written;
   logic                           lookup_touched;
   logic [3:0]                     lookup_index;
+  logic                           descriptor_clock;
+  logic [ENTRIES-1:0]             entry_load_clock;
+  logic [ENTRIES-1:0]             entry_clock;
+  logic                           lookup_clock;
 
   // Descriptor watch
   // The ready is raised for one cycle, then held low for three, so that the
@@ -85,10 +90,15 @@ module replica_table #(
   end
 
   // Capture descriptor
-  always_ff @(posedge table_clock) begin
-    if (desc_ready) begin
-      descriptor <= desc_data;
-    end
+  clock_gate descriptor_gate (
+    .clk         (table_clock),
+    .enable      (desc_ready),
+    .test_enable (test_enable),
+    .gated_clock (descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock) begin
+    descriptor <= desc_data;
   end
 
   assign accepted = valid_seen && ready_seen;
@@ -117,35 +127,75 @@ module replica_table #(
     end
   end
 
-  always_ff @(posedge table_clock) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (!reset_n) begin
-        entry_valid[i] <= 1'b0;
-      end else if (load_select[i]) begin
-        entry_valid[i] <= 1'b1;
-      end else if (free_now[i]) begin
-        entry_valid[i] <= 1'b0;
-      end
-    end
-  end
+  // Clock each entry only when it changes
+  // The descriptor fields load only with a new descriptor. The valid bit, the phase and the next block
+  // also change at every advance, at a retire and at reset, and their gate opens on all of these.
+  for (genvar i = 0; i < ENTRIES; i++) begin : entry
+    logic        valid;
+    logic [11:0] first;
+    logic [11:0] span;
+    logic [11:0] next_block;
+    logic [11:0] last;
+    logic [23:0] phase;
+    logic [17:0] doppler;
+    logic [11:0] gain_i;
+    logic [11:0] gain_q;
+    logic [7:0]  delay;
 
-  always_ff @(posedge table_clock) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (load_select[i]) begin
-        entry_first[i] <= descriptor[15:4];
-        entry_last[i] <= descriptor[27:16];
-        entry_span[i] <= descriptor_span;
-        entry_next_block[i] <= descriptor[15:4];
-        entry_doppler[i] <= descriptor[45:28];
-        entry_phase[i] <= {descriptor[63:46], 6'd0};
-        entry_gain_i[i] <= descriptor[75:64];
-        entry_gain_q[i] <= descriptor[87:76];
-        entry_delay[i] <= descriptor[95:88];
-      end else if (advance_select[i]) begin
-        entry_next_block[i] <= entry_next_block[i] + 12'd1;
-        entry_phase[i] <= entry_phase[i] + {entry_doppler[i][16:0], 7'd0};
+    clock_gate load_gate (
+      .clk         (table_clock),
+      .enable      (load_select[i]),
+      .test_enable (test_enable),
+      .gated_clock (entry_load_clock[i])
+    );
+
+    clock_gate update_gate (
+      .clk         (table_clock),
+      .enable      (entry_written[i] || !reset_n),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock[i])
+    );
+
+    always_ff @(posedge entry_load_clock[i]) begin
+      first <= descriptor[15:4];
+      last <= descriptor[27:16];
+      span <= descriptor_span;
+      doppler <= descriptor[45:28];
+      gain_i <= descriptor[75:64];
+      gain_q <= descriptor[87:76];
+      delay <= descriptor[95:88];
+    end
+
+    always_ff @(posedge entry_clock[i]) begin
+      if (!reset_n) begin
+        valid <= 1'b0;
+      end else if (load_select[i]) begin
+        valid <= 1'b1;
+      end else if (free_now[i]) begin
+        valid <= 1'b0;
       end
     end
+
+    always_ff @(posedge entry_clock[i]) begin
+      if (load_select[i]) begin
+        next_block <= descriptor[15:4];
+        phase <= {descriptor[63:46], 6'd0};
+      end else if (advance_select[i]) begin
+        next_block <= next_block + 12'd1;
+        phase <= phase + {doppler[16:0], 7'd0};
+      end
+    end
+
+    assign entry_valid[i] = valid;
+    assign entry_first[i] = first;
+    assign entry_span[i] = span;
+    assign entry_next_block[i] = next_block;
+    assign entry_last[i] = last;
+    assign entry_phase[i] = phase;
+    assign entry_doppler[i] = doppler;
+    assign entry_gain_i[i] = gain_i;
+    assign entry_gain_q[i] = gain_q;
+    assign entry_delay[i] = delay;
   end
 
   // Look up the front segment's entry
@@ -153,6 +203,18 @@ module replica_table #(
   // unchanged and the entry was not written in the cycle before.
   always_ff @(posedge table_clock) begin
     lookup_index <= lookup_entry;
+  end
+
+  // Reload the fields only when they are not fresh
+  // A fresh lookup would load the value that it already holds.
+  clock_gate lookup_gate (
+    .clk         (table_clock),
+    .enable      (!lookup_fresh),
+    .test_enable (test_enable),
+    .gated_clock (lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
     lookup_valid <= 1'b0;
     lookup_last <= 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin

@@ -5,6 +5,7 @@ module segment_intake #(
 ) (
   input  logic        clk,
   input  logic        intake_clock,
+  input  logic        test_enable,
   input  logic        reset_n,
 
   input  logic [31:0] rep_tdata,
@@ -63,6 +64,7 @@ module segment_intake #(
   logic                    head_room;
 
   logic [32:0]             beats [BEAT_DEPTH];
+  logic [BEAT_DEPTH-1:0]   beat_clock;
   logic [BEAT_POINTER-1:0] beat_head;
   logic [BEAT_POINTER-1:0] beat_tail;
   logic [BEAT_COUNT-1:0]   beat_count;
@@ -91,6 +93,7 @@ module segment_intake #(
   logic [3:0]              pass_entry;
   logic                    pass_entry_valid;
   logic                    abort;
+  logic                    pass_clock;
 
   // Port watch
   assign beat_taken = valid_seen && ready_seen;
@@ -125,10 +128,22 @@ module segment_intake #(
   assign head_data = beats[beat_head][31:0];
   assign head_last = beats[beat_head][32];
 
-  always_ff @(posedge intake_clock) begin
-    if (beat_taken) begin
-      beats[beat_tail] <= {beat_last, beat_data};
+  // Write each slot through a gate of its own
+  for (genvar i = 0; i < BEAT_DEPTH; i++) begin : beat_slot
+    clock_gate gate (
+      .clk         (intake_clock),
+      .enable      (beat_taken && beat_tail == BEAT_POINTER'(i)),
+      .test_enable (test_enable),
+      .gated_clock (beat_clock[i])
+    );
+
+    logic [32:0] beat;
+
+    always_ff @(posedge beat_clock[i]) begin
+      beat <= {beat_last, beat_data};
     end
+
+    assign beats[i] = beat;
   end
 
   always_ff @(posedge intake_clock) begin
@@ -266,14 +281,19 @@ module segment_intake #(
   end
 
   // Pass parameters
-  always_ff @(posedge intake_clock) begin
-    if (dispatch_use) begin
-      rotator_phase <= use_phase;
-      rotator_doppler <= use_doppler;
-      rotator_gain_i <= use_gain_i;
-      rotator_gain_q <= use_gain_q;
-      pass_entry <= front_entry;
-    end
+  clock_gate pass_gate (
+    .clk         (intake_clock),
+    .enable      (dispatch_use),
+    .test_enable (test_enable),
+    .gated_clock (pass_clock)
+  );
+
+  always_ff @(posedge pass_clock) begin
+    rotator_phase <= use_phase;
+    rotator_doppler <= use_doppler;
+    rotator_gain_i <= use_gain_i;
+    rotator_gain_q <= use_gain_q;
+    pass_entry <= front_entry;
   end
 
   // Rotator feed

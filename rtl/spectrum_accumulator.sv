@@ -49,6 +49,9 @@ module spectrum_accumulator (
   logic [1:0][7:0]   bank_address;
   logic [1:0][127:0] bank_read_data;
   logic          subtract_bank;
+  logic          even_clock;
+  logic          odd_clock;
+  logic          sum_clock;
 
   function automatic logic [23:0] add_bin(logic [23:0] total, logic [15:0] term, logic first);
     logic signed [24:0] wide;
@@ -98,11 +101,16 @@ module spectrum_accumulator (
   // read with the first and written back three steps later.
   assign read_now = bin_even && !bin_first;
 
-  always_ff @(posedge clk) begin
-    if (bin_even) begin
-      lower_bin <= bin_data;
-      pair_word <= bin_word;
-    end
+  clock_gate even_gate (
+    .clk         (clk),
+    .enable      (bin_even),
+    .test_enable (test_enable),
+    .gated_clock (even_clock)
+  );
+
+  always_ff @(posedge even_clock) begin
+    lower_bin <= bin_data;
+    pair_word <= bin_word;
   end
 
   always_ff @(posedge clk) begin
@@ -113,15 +121,22 @@ module spectrum_accumulator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bin_odd) begin
-      pair_lower <= lower_bin;
-      pair_upper <= bin_data;
-      pair_old <= bank_read_data[bin_parity][95:0];
-      pair_parity <= bin_parity;
-      pair_first <= bin_first;
-      pair_last <= bin_position == 8'd255;
-    end
+  // Take the pair with its odd bin
+  // The pair registers load one cycle ahead of pair_valid, so their gate follows bin_odd.
+  clock_gate odd_gate (
+    .clk         (clk),
+    .enable      (bin_odd),
+    .test_enable (test_enable),
+    .gated_clock (odd_clock)
+  );
+
+  always_ff @(posedge odd_clock) begin
+    pair_lower <= lower_bin;
+    pair_upper <= bin_data;
+    pair_old <= bank_read_data[bin_parity][95:0];
+    pair_parity <= bin_parity;
+    pair_first <= bin_first;
+    pair_last <= bin_position == 8'd255;
   end
 
   // Add
@@ -133,16 +148,21 @@ module spectrum_accumulator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      write_word <= pair_word;
-      write_parity <= pair_parity;
-      write_last <= pair_last;
-      write_sum[23:0] <= add_bin(pair_old[23:0], pair_lower[15:0], pair_first);
-      write_sum[47:24] <= add_bin(pair_old[47:24], pair_lower[31:16], pair_first);
-      write_sum[71:48] <= add_bin(pair_old[71:48], pair_upper[15:0], pair_first);
-      write_sum[95:72] <= add_bin(pair_old[95:72], pair_upper[31:16], pair_first);
-    end
+  clock_gate sum_gate (
+    .clk         (clk),
+    .enable      (pair_valid),
+    .test_enable (test_enable),
+    .gated_clock (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    write_word <= pair_word;
+    write_parity <= pair_parity;
+    write_last <= pair_last;
+    write_sum[23:0] <= add_bin(pair_old[23:0], pair_lower[15:0], pair_first);
+    write_sum[47:24] <= add_bin(pair_old[47:24], pair_lower[31:16], pair_first);
+    write_sum[71:48] <= add_bin(pair_old[71:48], pair_upper[15:0], pair_first);
+    write_sum[95:72] <= add_bin(pair_old[95:72], pair_upper[31:16], pair_first);
   end
 
   assign accumulated[0] = write_valid && write_last && !write_parity && engine_step;

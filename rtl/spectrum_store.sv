@@ -62,6 +62,8 @@ module spectrum_store (
   logic             engine_read_bank;
   logic [63:0]      engine_hold;
   logic             output_bank;
+  logic             bin_clock;
+  logic             hold_clock;
 
   function automatic logic [7:0] reverse(logic [7:0] value);
     logic [7:0] result;
@@ -78,10 +80,15 @@ module spectrum_store (
   assign sample = bin;
   assign kept = sample[7] != sample[6];
 
-  always_ff @(posedge engine_clock) begin
-    if (fft_valid && fft_tag[1:0] == PASS_RX && !fft_position[0]) begin
-      lower_bin <= fft_data;
-    end
+  clock_gate bin_gate (
+    .clk         (engine_clock),
+    .enable      (fft_valid && fft_tag[1:0] == PASS_RX && !fft_position[0]),
+    .test_enable (test_enable),
+    .gated_clock (bin_clock)
+  );
+
+  always_ff @(posedge bin_clock) begin
+    lower_bin <= fft_data;
   end
 
   always_ff @(posedge engine_clock) begin
@@ -186,9 +193,17 @@ module spectrum_store (
   always_ff @(posedge store_clock) begin
     engine_read_bank <= subtract_parity;
     output_bank <= output_parity;
-    if (engine_read_issued) begin
-      engine_hold <= bank_read_data[engine_read_bank];
-    end
+  end
+
+  clock_gate hold_gate (
+    .clk         (store_clock),
+    .enable      (engine_read_issued),
+    .test_enable (test_enable),
+    .gated_clock (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    engine_hold <= bank_read_data[engine_read_bank];
   end
 
   assign subtract_data = engine_read_issued ? bank_read_data[engine_read_bank] : engine_hold;

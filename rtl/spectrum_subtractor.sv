@@ -1,6 +1,7 @@
 // Inverse pass input
 module spectrum_subtractor (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         reset_n,
 
   input  logic         start,
@@ -34,6 +35,7 @@ module spectrum_subtractor (
   logic [23:0] replica_q;
   logic [15:0] difference_i;
   logic [15:0] difference_q;
+  logic        operand_clock;
 
   function automatic logic [15:0] saturate_difference(logic [15:0] minuend, logic [23:0] subtrahend);
     logic signed [24:0] wide;
@@ -86,16 +88,24 @@ module spectrum_subtractor (
   always_ff @(posedge clk) begin
     fetched_upper <= bin[7];
     fetched_replicas <= has_replicas;
-    if (fetched) begin
-      received_i <= fetched_upper ? received_data[47:32] : received_data[15:0];
-      received_q <= fetched_upper ? received_data[63:48] : received_data[31:16];
-      if (fetched_replicas) begin
-        replica_i <= fetched_upper ? replica_data[71:48] : replica_data[23:0];
-        replica_q <= fetched_upper ? replica_data[95:72] : replica_data[47:24];
-      end else begin
-        replica_i <= 24'd0;
-        replica_q <= 24'd0;
-      end
+  end
+
+  clock_gate operand_gate (
+    .clk         (clk),
+    .enable      (fetched),
+    .test_enable (test_enable),
+    .gated_clock (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    received_i <= fetched_upper ? received_data[47:32] : received_data[15:0];
+    received_q <= fetched_upper ? received_data[63:48] : received_data[31:16];
+    if (fetched_replicas) begin
+      replica_i <= fetched_upper ? replica_data[71:48] : replica_data[23:0];
+      replica_q <= fetched_upper ? replica_data[95:72] : replica_data[47:24];
+    end else begin
+      replica_i <= 24'd0;
+      replica_q <= 24'd0;
     end
   end
 
