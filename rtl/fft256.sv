@@ -66,7 +66,8 @@ module fft256 #(
     .DELAY      (128),
     .SELECT_BIT (7),
     .START      (8'(-OFFSET_STAGE1)),
-    .TAG_WIDTH  (TAG_WIDTH)
+    .TAG_WIDTH  (TAG_WIDTH),
+    .ISOLATE    (1'b1)
   ) stage1 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -82,7 +83,8 @@ module fft256 #(
     .DELAY      (64),
     .SELECT_BIT (6),
     .START      (8'(-OFFSET_STAGE2)),
-    .TAG_WIDTH  (TAG_WIDTH)
+    .TAG_WIDTH  (TAG_WIDTH),
+    .ISOLATE    (1'b1)
   ) stage2 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -114,7 +116,8 @@ module fft256 #(
     .DELAY      (32),
     .SELECT_BIT (5),
     .START      (8'(-OFFSET_STAGE3)),
-    .TAG_WIDTH  (TAG_WIDTH)
+    .TAG_WIDTH  (TAG_WIDTH),
+    .ISOLATE    (1'b1)
   ) stage3 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -130,7 +133,8 @@ module fft256 #(
     .DELAY      (16),
     .SELECT_BIT (4),
     .START      (8'(-OFFSET_STAGE4)),
-    .TAG_WIDTH  (TAG_WIDTH)
+    .TAG_WIDTH  (TAG_WIDTH),
+    .ISOLATE    (1'b1)
   ) stage4 (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -3,7 +3,8 @@ module fft_bf2i_stage #(
   parameter int             DELAY = 128,
   parameter int             SELECT_BIT = 7,
   parameter logic [7:0]     START = 8'd0,
-  parameter int             TAG_WIDTH = 16
+  parameter int             TAG_WIDTH = 16,
+  parameter bit             ISOLATE = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -18,6 +19,7 @@ module fft_bf2i_stage #(
   logic [7:0]         position;
   logic [7:0]         position_next;
   logic [3:0]         select;
+  logic [3:0]         operand_enable;
   logic [31:0]        feedback_in;
   logic [31:0]        feedback_out;
   logic signed [15:0] a_re;
@@ -44,6 +46,16 @@ module fft_bf2i_stage #(
     select <= {4{position_next[SELECT_BIT]}};
   end
 
+  // Keep a select copy for the operand gates
+  // Each bit drives the 16 AND gates of one operand, which the select copies could not take on as well.
+  if (ISOLATE) begin : isolation
+    always_ff @(posedge clk) begin
+      operand_enable <= {4{position_next[SELECT_BIT]}};
+    end
+  end else begin : no_isolation
+    assign operand_enable = 4'hf;
+  end
+
   // Take the pass tag with output position 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,10 +78,12 @@ module fft_bf2i_stage #(
   );
 
   // Add and subtract, halving with round half to even
-  assign a_re = feedback_out[15:0];
-  assign a_im = feedback_out[31:16];
-  assign b_re = in_data[15:0];
-  assign b_im = in_data[31:16];
+  // With ISOLATE the operands are held at zero while the stage passes its feedback, whose sums are
+  // not used, so the adders stay still.
+  assign a_re = feedback_out[15:0] & {16{operand_enable[0]}};
+  assign a_im = feedback_out[31:16] & {16{operand_enable[1]}};
+  assign b_re = in_data[15:0] & {16{operand_enable[2]}};
+  assign b_im = in_data[31:16] & {16{operand_enable[3]}};
 
   assign sum_re = a_re + b_re;
   assign sum_im = a_im + b_im;

@@ -3,7 +3,8 @@ module fft_bf2ii_stage #(
   parameter int             DELAY = 64,
   parameter int             SELECT_BIT = 6,
   parameter logic [7:0]     START = 8'd0,
-  parameter int             TAG_WIDTH = 16
+  parameter int             TAG_WIDTH = 16,
+  parameter bit             ISOLATE = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -19,6 +20,7 @@ module fft_bf2ii_stage #(
   logic [7:0]         position_next;
   logic [3:0]         select;
   logic [1:0]         rotate;
+  logic [3:0]         operand_enable;
   logic [31:0]        feedback_in;
   logic [31:0]        feedback_out;
   logic signed [15:0] a_re;
@@ -57,6 +59,16 @@ module fft_bf2ii_stage #(
     rotate <= {2{position_next[SELECT_BIT] & position_next[SELECT_BIT+1]}};
   end
 
+  // Keep a select copy for the operand gates
+  // Each bit drives the 16 AND gates of one operand, which the select copies could not take on as well.
+  if (ISOLATE) begin : isolation
+    always_ff @(posedge clk) begin
+      operand_enable <= {4{position_next[SELECT_BIT]}};
+    end
+  end else begin : no_isolation
+    assign operand_enable = 4'hf;
+  end
+
   // Take the pass tag with output position 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,10 +90,11 @@ module fft_bf2ii_stage #(
     .out_data (feedback_out)
   );
 
-  assign a_re = feedback_out[15:0];
-  assign a_im = feedback_out[31:16];
-  assign b_re = in_data[15:0];
-  assign b_im = in_data[31:16];
+  // Hold the operands at zero while the stage passes its feedback, with ISOLATE
+  assign a_re = feedback_out[15:0] & {16{operand_enable[0]}};
+  assign a_im = feedback_out[31:16] & {16{operand_enable[1]}};
+  assign b_re = in_data[15:0] & {16{operand_enable[2]}};
+  assign b_im = in_data[31:16] & {16{operand_enable[3]}};
 
   // Fold the rotation by -j into the adders
   // The rotated b is (b_im, neg(b_re)), and neg(b_re) = -b_re - 1 when b_re = -32768, so the
