@@ -61,7 +61,6 @@ module replica_table #(
   logic                           lookup_touched;
   logic [3:0]                     lookup_index;
   logic                           descriptor_clock;
-  logic [ENTRIES-1:0]             entry_load_clock;
   logic [ENTRIES-1:0]             entry_clock;
   logic                           lookup_clock;
 
@@ -127,9 +126,10 @@ module replica_table #(
     end
   end
 
-  // Clock each entry only when it changes
-  // The descriptor fields load only with a new descriptor. The valid bit, the phase and the next block
-  // also change at every advance, at a retire and at reset, and their gate opens on all of these.
+  // Clock each entry only when it is written
+  // The gate opens on every load of any field: a new descriptor, an advance for a pass or a late drop,
+  // a retire or free, and reset. An entry whose gate missed a retire or reset would stay valid, and one
+  // that missed a late drop would keep a phase one block short.
   for (genvar i = 0; i < ENTRIES; i++) begin : entry
     logic        valid;
     logic [11:0] first;
@@ -142,28 +142,23 @@ module replica_table #(
     logic [11:0] gain_q;
     logic [7:0]  delay;
 
-    clock_gate load_gate (
-      .clk         (table_clock),
-      .enable      (load_select[i]),
-      .test_enable (test_enable),
-      .gated_clock (entry_load_clock[i])
-    );
-
-    clock_gate update_gate (
+    clock_gate gate (
       .clk         (table_clock),
       .enable      (entry_written[i] || !reset_n),
       .test_enable (test_enable),
       .gated_clock (entry_clock[i])
     );
 
-    always_ff @(posedge entry_load_clock[i]) begin
-      first <= descriptor[15:4];
-      last <= descriptor[27:16];
-      span <= descriptor_span;
-      doppler <= descriptor[45:28];
-      gain_i <= descriptor[75:64];
-      gain_q <= descriptor[87:76];
-      delay <= descriptor[95:88];
+    always_ff @(posedge entry_clock[i]) begin
+      if (load_select[i]) begin
+        first <= descriptor[15:4];
+        last <= descriptor[27:16];
+        span <= descriptor_span;
+        doppler <= descriptor[45:28];
+        gain_i <= descriptor[75:64];
+        gain_q <= descriptor[87:76];
+        delay <= descriptor[95:88];
+      end
     end
 
     always_ff @(posedge entry_clock[i]) begin
