@@ -203,13 +203,11 @@ $(CHECKS_DIR)/sim/vt_cells.v: scripts/vt_cell_models.py
 $(CHECKS_DIR)/sim/gates.f: $(FINAL_NETLIST) $(CHECKS_DIR)/sim/vt_cells.v
 	printf '%s\n' $(BENCH_FILES) $(FINAL_NETLIST) $(CELL_MODELS) > $@
 	cat sim/macros/files.f >> $@
-# The clock gates instantiate the kit's ICG cells, whose models lie with the sequential cells, and the SRAM
-# gates' LVT cell with the generated models of the other thresholds
+# The clock gates instantiate the kit's ICG cells, the SRAM gates in LVT, so the list takes every cell model
 $(CHECKS_DIR)/sim/rtl.f: $(RTL_LIST) $(CHECKS_DIR)/sim/vt_cells.v
 	@mkdir -p $(@D)
 	cat $(RTL_LIST) sim/macros/files.f > $@
-	echo $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $@
-	echo $(CHECKS_DIR)/sim/vt_cells.v >> $@
+	printf '%s\n' $(CELL_MODELS) >> $@
 
 # Workload windows from the RTL
 $(CHECKS_DIR)/power/workload.log: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)

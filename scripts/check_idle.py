@@ -25,6 +25,30 @@ LOW = {
     "received bank B": "store/received_bank_b/ram/ce_in",
 }
 
+# Register gates below the unit gates, whose enables are low when idle too
+REGISTER_GATES = {
+    "descriptor register": "replicas/descriptor_gate/enable",
+    **{f"table entry {i} descriptor": f"replicas/entry[{i}]/load_gate/enable" for i in range(14)},
+    **{f"table entry {i} state": f"replicas/entry[{i}]/update_gate/enable" for i in range(14)},
+    "table lookup": "replicas/lookup_gate/enable",
+    **{f"intake beat slot {i}": f"intake/beat_slot[{i}]/gate/enable" for i in range(8)},
+    "intake pass settings": "intake/pass_gate/enable",
+    **{f"tracker record {p}": f"tracker/record[{p}]/gate/enable" for p in range(2)},
+    "framer sample": "framer/sample_gate/enable",
+    "framer skid buffer": "framer/skid_gate/enable",
+    **{f"framer skid slot {i}": f"framer/skid_slot[{i}]/gate/enable" for i in range(16)},
+    "framer read hold": "framer/hold_gate/enable",
+    "rotator segment settings": "rotator/segment_gate/enable",
+    "subtractor operands": "subtractor/operand_gate/enable",
+    "store lower bin": "store/bin_gate/enable",
+    "store read hold": "store/hold_gate/enable",
+    "accumulator even bin": "accumulator/even_gate/enable",
+    "accumulator pair": "accumulator/odd_gate/enable",
+    "accumulator sum": "accumulator/sum_gate/enable",
+    **{f"output queue slot {i}": f"stream/fifo_slot[{i}]/gate/enable" for i in range(4)},
+}
+LOW.update(REGISTER_GATES)
+
 # The FFT delays have their enables tied high, so their clock pins must stay still
 STILL = {
     f"FFT delay {depth} {side} clock": f"fft/{stage}/feedback/macro_delay/depth_{depth}/memory/ram/{side[0]}clk"
@@ -53,7 +77,7 @@ def read_activity(path):
         instance = re.match(r"\(INSTANCE (\S+)$", line)
         entry = ENTRY.match(line)
         if instance:
-            scope.append(instance.group(1))
+            scope.append(instance.group(1).replace("\\", ""))
         elif line == "(NET":
             scope.append(None)
         elif entry:
