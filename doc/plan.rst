@@ -861,6 +861,40 @@ and the engine has drained, the enables below are low in every cycle.
    * - register gate
      - control and status registers
      - low
+   * - descriptor gate and the 14 entry load gates of the replica table
+     - descriptor register and the descriptor fields of each entry
+     - low
+   * - 14 entry update gates of the replica table
+     - valid bit, phase and next block of each entry
+     - low
+   * - lookup gate of the replica table
+     - lookup registers of the front entry
+     - low
+   * - 8 beat slot gates and the pass gate of the segment intake
+     - beat queue and pass settings
+     - low
+   * - 2 record gates of the block tracker
+     - block number and waiting entries of each record
+     - low
+   * - sample gate, skid gate, 16 skid slot gates and read hold gate of the
+       input framer
+     - sample register, skid buffer and overlap RAM read hold
+     - low
+   * - segment gate of the rotator
+     - phase step and gains
+     - low
+   * - operand gate of the subtractor
+     - received and replica operands
+     - low
+   * - lower bin gate and read hold gate of the received store
+     - lower bin of a received pair and the engine read hold
+     - low
+   * - even, pair and sum gates of the accumulator
+     - even bin, pair and sum registers
+     - low
+   * - 4 queue slot gates of the output stream
+     - output queue
+     - low
    * - chip enables of the overlap RAM, the quarter-wave and delay tables
        and the four banks
      - seven single-port macros
@@ -869,6 +903,8 @@ and the engine has drained, the enables below are low in every cycle.
      - FFT feedback delays
      - high
 
+The register gates hang below the unit gates and open only in the cycles
+in which their registers take new data, so they are low when idle as well.
 The FFT delay macros shift one word at every engine step, so their enables
 are tied high, and their clock pins, which hang on the engine clock, stay
 still instead. The port watch registers of ``rx_``, ``rep_`` and
