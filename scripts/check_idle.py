@@ -28,8 +28,7 @@ LOW = {
 # Register gates below the unit gates, whose enables are low when idle too
 REGISTER_GATES = {
     "descriptor register": "replicas/descriptor_gate/enable",
-    **{f"table entry {i} descriptor": f"replicas/entry[{i}]/load_gate/enable" for i in range(14)},
-    **{f"table entry {i} state": f"replicas/entry[{i}]/update_gate/enable" for i in range(14)},
+    **{f"table entry {i}": f"replicas/entry[{i}]/gate/enable" for i in range(14)},
     "table lookup": "replicas/lookup_gate/enable",
     **{f"intake beat slot {i}": f"intake/beat_slot[{i}]/gate/enable" for i in range(8)},
     "intake pass settings": "intake/pass_gate/enable",
