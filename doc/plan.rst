@@ -861,11 +861,8 @@ and the engine has drained, the enables below are low in every cycle.
    * - register gate
      - control and status registers
      - low
-   * - descriptor gate and the 14 entry load gates of the replica table
-     - descriptor register and the descriptor fields of each entry
-     - low
-   * - 14 entry update gates of the replica table
-     - valid bit, phase and next block of each entry
+   * - descriptor gate and the 14 entry gates of the replica table
+     - descriptor register and the table entries
      - low
    * - lookup gate of the replica table
      - lookup registers of the front entry
