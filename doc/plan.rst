@@ -1049,18 +1049,18 @@ is expected to add.
      - 7 clock gates in place of 7 clock buffers, and up to about 340 hold
        buffers at SRAM inputs
    * - M2. Clock gates on registers that load without new data
-     - 3.71
+     - 4.38
      - none
-     - 37 clock gates and about 60 cells of enable logic, against at most
-       about 1,400 hold multiplexers that the gates replace
+     - 57 clock gates and their enable logic, against about 1,670 hold
+       and write-select multiplexers that the gates replace
    * - M3. Operand isolation in the butterflies of FFT stages 1 to 4
-     - 0.24
+     - 0.22
      - none
-     - 256 AND gates
+     - 256 AND gates and 16 flops
    * - Sum
-     - 16.17
+     - 16.82
      - 12.17
-     - about 700 to 1,050 cells fewer (estimate)
+     - 1,470 standard cells fewer at synthesis (45,131 against 46,601)
 
 **M1, SRAM clock gates.** Each single-port wrapper (``sram_1rw_*``) gets a
 gate wrapper of its own, ``sram_clock_gate``, between its clock input and
@@ -1156,36 +1156,90 @@ is the flops' clock-pin power (about 1.0 uW each) in their unchanged loads,
 plus an estimated 70% of the clock tree below the new gate, less about
 3 uW for each gate.
 
+The groups as built are below. The saving of each assumes about 0.55 uW of
+tree for each flop, which is run power-1's tree power of the branch over its
+flops.
+
 .. list-table::
    :header-rows: 1
-   :widths: 58 12 10 20
+   :widths: 46 30 8 8 8
 
    * - Registers
+     - Gate enable
      - Flops
      - Gates
      - Saving (mW)
-   * - replica table fields, one gate an entry, and the descriptor register
-     - 1,822
-     - 15
-     - 2.31
-   * - framer skid buffer, one gate for the buffer
-     - 525
+   * - replica table entries, one gate an entry
+     - ``entry_written`` of the entry, or reset
+     - 1,722
+     - 14
+     - 2.34
+   * - descriptor register
+     - ``desc_ready``
+     - 96
      - 1
-     - 0.73
+     - 0.13
+   * - table lookup registers
+     - not ``lookup_fresh``
+     - 88
+     - 1
+     - 0.12
+   * - framer skid buffer, one gate for the buffer and one below it for
+       each slot
+     - ``sample_taken``, then ``sample_taken`` and the slot's tail
+     - 512
+     - 17
+     - 0.70
+   * - framer sample and read hold
+     - ``rx_tready``, ``read_issued``
+     - 64
+     - 2
+     - 0.08
    * - intake beat slots, one gate a slot
+     - ``beat_taken`` and the slot's tail
      - 264
      - 8
-     - 0.26
-   * - accumulator lower bin on ``bin_even`` and pair registers on
-       ``bin_odd``
-     - 192
+     - 0.30
+   * - intake pass settings
+     - ``dispatch_use``
+     - 70
+     - 1
+     - 0.09
+   * - tracker block and waiting set, one gate a record
+     - reset, or a grant, close or freed entry of the record
+     - 56
+     - 2
+     - 0.07
+   * - rotator phase step and gains
+     - ``in_valid`` and ``in_first``
+     - 48
+     - 1
+     - 0.06
+   * - subtractor operands
+     - ``fetched``
+     - 80
+     - 1
+     - 0.10
+   * - store lower bin and ``engine_hold``
+     - even received bin, ``engine_read_issued``
+     - 96
      - 2
      - 0.12
-   * - 11 registers of 24 flops or more with at least 90% unchanged loads
-       (``store.engine_hold`` and others)
-     - 328
-     - 11
-     - 0.29
+   * - accumulator lower bin, pair registers and write registers
+     - ``bin_even``, ``bin_odd``, ``pair_valid``
+     - 307
+     - 3
+     - 0.24
+   * - output queue slots, one gate a slot
+     - ``read_data_valid`` and the slot's tail
+     - 132
+     - 4
+     - 0.03
+   * - Sum
+     -
+     - 3,535
+     - 57
+     - 4.38
 
 Each replica-table entry gate opens on every load of its entry and while
 reset is asserted. The entry loads on a descriptor, on the advance of a
@@ -1209,6 +1263,13 @@ a gate on their load condition would save nothing, and a gate on
 ``operands_valid`` or ``rx_pending`` would miss the load that clears them
 and OR the stale value into every later FFT input sample.
 
+The lookup registers loaded in every cycle, and their gate opens only when
+the looked-up entry changed or was written or reset in the cycle before.
+Outside that they would reload the value they hold, so they hold the same
+sequence of values. ``registers.access_read_data`` and the table write data
+stay ungated, because the register gate above them is open in only 9 cycles
+of the window.
+
 A gate sits above the leaf buffers of its flops, so its clock arrives about
 60 to 80 ps ahead of theirs. Its enable path has that much less time than
 the flop inputs it replaces, which is ample for a decode of registered
@@ -1216,7 +1277,10 @@ state at 904 ps. A flop loses its hold multiplexer only where its own load
 condition is its gate's enable. The skid buffer's word flops keep their 512
 write selects under the buffer's one gate, and entry fields that load on
 fewer events than their entry's gate keep theirs, so at most about 1,400 of
-the 2,600 hold multiplexers in these groups go. The port watch registers,
+the 2,600 hold multiplexers in these groups go. As built, about 1,670 flops
+lost their hold or write-select multiplexer, because the skid, beat and
+queue slots got gates of their own, while the table entries, the lookup and
+the tracker records keep theirs. The port watch registers,
 the event capture and the reset synchronizers (225 flops, 0.18 mW) stay
 ungated, as the idle enables require.
 
@@ -1227,8 +1291,11 @@ passes its feedback. This removes about 95% of those stages' switching on
 unused inputs (0.28 mW), less about 0.03 mW in the AND gates themselves.
 Stages 5 to 8 switch their select every 8, 4, 2 and 1 cycles, where
 isolation would switch about as often as it saves, so they stay as they
-are. The AND gate adds about 10 ps at SS to the butterfly paths, which had
-61 to 107 ps of setup slack in stages 1 to 4 on the flow's parasitics.
+are. The select bit reaches the AND gates from a registered copy in each
+stage (16 flops in all, about 0.03 mW), so that the wide fan-out leaves the
+select logic's own path, and the saving is about 0.22 mW. The AND gate adds
+about 10 ps at SS to the butterfly paths, which had 61 to 107 ps of setup
+slack in stages 1 to 4 on the flow's parasitics.
 
 Effects
 ~~~~~~~
@@ -1242,16 +1309,17 @@ Effects
   stays at 807 cycles (limit 900) and the block interval at 4,096 cycles.
 * Scan and the shift mode. Every new gate takes ``scan_en`` on its test
   enable, so in shift mode every flop and every SRAM sees the shift clock
-  as today. No flop is added or removed, so the eight chains keep their
-  1,237 and 1,238 flops. 44 more test-enable pins join the ``scan_en``
-  tree.
+  as today. M3's 16 select copies and six tracker flops that now feed a
+  gate enable join the chains, which hold 1,239 and 1,240 flops on the core
+  clock and 87 on the configuration clock. 64 more test-enable pins join
+  the ``scan_en`` tree.
 * Idle. Every new gate sits below a unit gate that is off when idle, so the
   idle standard-cell power stays at about 0.96 mW, and its share of full
   load rises from 3.6% to about 4.3% (limit 15%). The new gate enables join
   the idle enables table, low when idle, and ``make check-idle`` checks
   them.
 * Gating share and SLVT. Every flop behind a gate today stays behind one,
-  so the share stays at 97.4% of 8,750 flops. The new cells are LVT or RVT
+  so the share stays near 97% of about 8,770 flops. The new cells are LVT or RVT
   unless timing needs SLVT, so the SLVT share stays near 6%.
 * Fanout. The entry and slot enables keep the multiplexer selects they
   drive today, less those that go, and each drives one gate more, so the
@@ -1261,8 +1329,8 @@ Effects
   pins of the 32-deep FFT delay macro, whose power does not change, so the
   drop there is expected to stay at about 2.27% (limit 3%). This is an
   estimate until the release's sign-off measures it.
-* Outline and size. The outline is fixed. About 700 to 1,050 fewer cells
-  (estimate) leave more room in the same core. Cells are a figure of the
+* Outline and size. The outline is fixed. The 1,470 fewer cells at
+  synthesis leave more room in the same core. Cells are a figure of the
   release, not a target.
 
 Target
@@ -1270,6 +1338,8 @@ Target
 
 From the base of 66.3 mW, the measures save an estimated 16.2 mW, which
 gives 50.2 mW, of which 22.3 mW are standard cells and 27.9 mW SRAM views.
+The measures as built save an estimated 16.8 mW, which gives 49.5 mW
+(21.6 mW of standard cells), with a margin of 4.5 mW.
 Release 2.0's full-load target, at SS on the workload's full-load window
 and without the limits' fixed 30 mW, is:
 
