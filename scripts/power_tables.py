@@ -45,6 +45,13 @@ def number(row, column, path):
         fail(f"{path} has no number in {column} of {row}")
 
 
+# A register that never loads in the window has no unchanged share, and its gated clock pins no load power
+def unchanged_share(row, path):
+    if row["unchanged_share"] == "-" and number(row, "load_cycles", path) == 0:
+        return 0.0
+    return number(row, "unchanged_share", path)
+
+
 def milliwatts(value):
     return f"{value * 1e3:.3f}"
 
@@ -290,7 +297,7 @@ def main():
             continue
         if row["part"] not in flop_power:
             fail(f"register_groups.tsv names {row['part']}, which has no flop in clock_branches.tsv")
-        share = number(row, "unchanged_share", folder / "register_groups.tsv")
+        share = unchanged_share(row, folder / "register_groups.tsv")
         power = flop_power[row["part"]]
         rows.append([row["part"], row["group"], int(number(row, "flops", folder / "register_groups.tsv")),
                      f"{number(row, 'load_share', folder / 'register_groups.tsv'):.3f}", f"{share:.3f}",
@@ -303,7 +310,8 @@ def main():
                         "Unchanged mW is the flops' clock-pin power times the share of cycles in which the register "
                         "loads and no bit of it changes. The clock tree above the flops is not included."))
     gate_rows = [[row["group"], row["part"], row["flops"], f"{float(row['load_share']):.3f}",
-                  f"{float(row['unchanged_share']):.3f}"] for row in loads if row["level"] in ("gate", "unit")]
+                  f"{unchanged_share(row, folder / 'register_groups.tsv'):.3f}"] for row in loads
+                 if row["level"] in ("gate", "unit")]
     output.append(table("Register groups by clock gate and unit", ["Clock", "Part", "Flops", "Load share",
                                                                    "Unchanged share"], gate_rows))
 
