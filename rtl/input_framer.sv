@@ -199,4 +199,11 @@ module input_framer #(
     end
   end
 
+  // Read data follows a read
+  always_ff @(posedge framer_clock) begin
+    if (reset_n) begin
+      assert (!read_issued || $past(ram_enable && !skid_pop));
+    end
+  end
+
 endmodule

@@ -220,4 +220,12 @@ module spectrum_accumulator (
     end
   end
 
+  // Read data follows a read
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(bin_odd && !bin_first && !bin_parity) || $past(bank_enable[0] && !bank_write[0]));
+      assert (!(bin_odd && !bin_first && bin_parity) || $past(bank_enable[1] && !bank_write[1]));
+    end
+  end
+
 endmodule

@@ -220,4 +220,14 @@ module spectrum_store (
     end
   end
 
+  // Read data follows a read
+  always_ff @(posedge store_clock) begin
+    if (reset_n) begin
+      assert (!((engine_read_issued && !engine_read_bank) || (output_data_valid && !output_bank))
+              || $past(bank_enable[0] && !bank_write[0]));
+      assert (!((engine_read_issued && engine_read_bank) || (output_data_valid && output_bank))
+              || $past(bank_enable[1] && !bank_write[1]));
+    end
+  end
+
 endmodule

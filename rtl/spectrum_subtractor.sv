@@ -123,4 +123,12 @@ module spectrum_subtractor (
     end
   end
 
+  // Operands follow their reads
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!fetched || $past(received_read));
+      assert (!(fetched && fetched_replicas) || $past(replica_read));
+    end
+  end
+
 endmodule
