@@ -304,14 +304,20 @@ that the named test or run checks the case in full.
        the function is unchanged rests on that rule and M2 regates
        ``store.engine_hold`` in the same release.
      - high
-     - A checker beside the locked testbench, on the ungated core clock,
-       makes the read data of each single-port macro unknown on every edge
-       that does not directly follow a read, as the models did before M1.
-       It runs on the RTL and both netlists.
-     - Every testbench run on the RTL and both netlists, with the checker.
-       The sign-off configuration's fault
-       ``tests/cases/sram_stale_read.patch``, a consumer that uses stale
-       read data, fails the testbench.
+     - Assertions in the RTL, on each unit's clock ahead of the SRAM gate.
+       Each single-port wrapper asserts that the gate's enable and the
+       macro's chip and write enables are its own ``enable`` and
+       ``write``. The input framer, the received store, the replica
+       accumulator and the subtractor assert that read data is taken only
+       on the edge right after a read of its macro. A testbench checker
+       can't bind into the design under the sign-off, a core-clock rule
+       fails the correct RTL, and the netlists keep no unit clock at the
+       macros, so the netlists are covered by the equivalence check.
+     - Every testbench run on the RTL, with the assertions. The sign-off
+       configuration's faults fail the testbench through them:
+       ``tests/cases/sram_stale_read.patch``, a wrapper that skips a read
+       of the word its macro still holds, and one late or unread take in
+       each of the four consumers.
    * - S15
      - ``subtractor.feed_data`` and ``scheduler.rx_feed`` load zero in every
        engine cycle without data, so a gate on their load condition saves

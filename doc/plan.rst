@@ -1095,13 +1095,26 @@ unknown on each edge without a read, and that is how the testbench finds a
 consumer that takes the data late, for example after an engine stall
 between read and use. Once the gate stops those edges, the models can no
 longer do so, and M2 regates ``store.engine_hold``, which takes the
-received banks' read data, in the same release. A checker beside the
-locked testbench, on the ungated core clock, therefore makes the read data
-of each single-port macro unknown on every edge that does not directly
-follow a read, as the models did before M1. It runs on the RTL and on both
-netlists. The fault ``tests/cases/sram_stale_read.patch`` in the sign-off
-configuration, a consumer that uses stale read data, must fail the
-testbench, which shows that the checker catches such a consumer.
+received banks' read data, in the same release. Assertions in the RTL
+therefore keep the rule, on each unit's own clock (the wrapper's clock
+input, ahead of the SRAM gate). In each single-port wrapper the gate's
+enable and the macro's chip and write enables must equal the wrapper's
+``enable`` and ``write`` in every cycle, and in the input framer, the
+received store, the replica accumulator and the subtractor, read data may
+be taken only on the edge right after a read of its macro.
+
+No checker sits beside the testbench, because the sign-off does not let a
+testbench bind into the design. A rule on the ungated core clock would
+also fail the correct RTL, because each of these SRAMs and its consumers
+stall together on their unit's clock. The assertions run on the RTL only,
+since the netlists keep no unit clock at the macros, and the equivalence
+check proves both netlists equal to the RTL instead. The quarter-wave and
+delay tables load a word on every edge, and only the callers' valid
+pipelines select the words that follow a read, so they have no assertion
+of their own. Each fault under ``tests/cases`` that the sign-off
+configuration lists (a wrapper that skips a read of a word its macro still
+holds, and a late or unread take in each of the four consumers) must fail
+the testbench.
 
 In release 1.1 each SRAM's buffer took its input from the parent net of
 the nearest leaf buffer, so the macro's clock arrived about level with the
