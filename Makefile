@@ -16,7 +16,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth floorplan place cts route final eco final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
+.PHONY: all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -71,9 +71,18 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
 	@grep -h "^route:" $(FLOW_DIR)/5_route.log
 route: $(FLOW_DIR)/5_route.odb
 
+# Timing repair on the routed database, on extracted parasitics
+$(FLOW_DIR)/repair.sum: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/route.sum flow/repair.tcl)
+$(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/repair.sum
+	@echo "repair: timing repair on the routed database"
+	$(call layout,flow/repair.tcl,$(FLOW_DIR)/5_3_repair.log)
+	@grep -h "^repair:" $(FLOW_DIR)/5_3_repair.log
+repair: $(FLOW_DIR)/5_3_repair.odb
+
 # Final database, netlist, parasitics and GDS
-$(FLOW_DIR)/final.sum: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.sum flow/final.tcl flow/stream_gds.py)
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/5_3_repair.odb FORCE
+	$(call stamp,$(FLOW_DIR)/repair.sum flow/final.tcl flow/stream_gds.py)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sum
 	@echo "final: database, netlist and parasitics"
 	$(call layout,flow/final.tcl,$(FLOW_DIR)/6_final.log)
@@ -81,14 +90,6 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sum
 	@echo "final: GDS"
 	klayout -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$(FLOW_DIR)/6_final.gds > $(FLOW_DIR)/6_gds.log 2>&1
 final: $(FLOW_DIR)/6_final.odb
-
-# Scripted ECO on the routed database
-$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$(FLOW_DIR)/final.sum flow/eco.tcl)
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/eco.sum
-	@echo "eco: scripted changes on the routed database"
-	$(call layout,flow/eco.tcl,$(FLOW_DIR)/7_eco.log)
-eco: $(FLOW_DIR)/7_eco.odb
 
 # Abstract and timing views of a finished database folder, one session a corner
 # The folder is only read, never rebuilt.

@@ -69,7 +69,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     exit
 }
 
-read_stage $build/5_route.odb 1
+read_stage $build/5_3_repair.odb 1
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
