@@ -34,8 +34,9 @@ module sram_1rw_256x128 (
   );
 
   // Pass every access to the macro
+  // The wrapper has no reset, so the check compares four-state values to hold while its inputs are unknown.
   always_ff @(posedge clk) begin
-    assert (ram_enable == enable && ram_write == write);
+    assert (ram_enable === enable && ram_write === write);
   end
 
 endmodule
