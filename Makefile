@@ -146,11 +146,13 @@ equiv: $(FLOW_DIR)/3_3_place.odb
 	$(call equivalence,$(DESIGN),$(RTL_LIST),$(FLOW_DIR)/3_3_place.v,$(SYNTH_DIR),$(FLOW_DIR)/equiv)
 
 # Full sign-off from a clean build, then the own checks on the routed database
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. The sign-off runs four jobs, because the bench's twelve runs
+# are timed together against their limit, and all of them side by side on every core read 6 s slower.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 4
 signoff: final
 	scripts/ci_steps.sh \
-		"signoff run $(SIGNOFF) $(SIGNOFF_ARGS)" \
+		"signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 		"$(MAKE) --no-print-directory checks"
 
 # Own checks on the routed block
@@ -386,7 +388,7 @@ FORCE:
 CI_SIGNOFF_OUT := build/signoff/ci
 ci:
 	scripts/ci_steps.sh \
-		"signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)" \
+		"signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)" \
 		"$(MAKE) --no-print-directory ci-flow" \
 		"$(MAKE) --no-print-directory equiv" \
 		"$(MAKE) --no-print-directory signoff-early" \
