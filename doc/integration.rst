@@ -8,30 +8,44 @@ delivering cleaned samples on its east side. This note gives what you need
 to place, connect and time a copy at the chip level. The behaviour at the
 ports is in the interface document, and the design in the specification.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is release 1.0 with ECO 1, which corrects the retire
-accounting of the segment intake (design review row S9). A block close and
-a pause can no longer retire one entry twice, ``RETIRED`` counts each
-retired entry once, and a descriptor that takes an entry during a paused
-pass keeps it. Nothing else changes at the ports.
+Release 2.0 lowers the block's full-load power from 96.3 mW to 79.2 mW at
+SS and changes nothing at the ports. Each single-port SRAM now sees a
+clock edge only in the cycles that read or write it, 57 clock gates stop
+registers that loaded without new data, and the butterflies of FFT stages
+1 to 4 hold their adders at zero while their sums are dropped. The
+function, the latency and the throughput are release 1.1's.
 
-The ECO was made on release 1.0's routed database. Ports, pins, pin order,
-outline, clock tree and the place of every released cell are unchanged,
-so the LEF abstract, the pin plan and the power grid of release 1.0 still
-hold. The ECO added 50 cells (42 for the logic and 8 buffers on scan
-inputs for hold), moved 22 cells on the late count paths to the fastest
-threshold voltage in place, and rerouted 95 nets. Read the timing views,
-netlist, SPEF and GDS of release 1.1 again. They now include Liberty views
-of the scan shift mode.
+The block was laid out again at release 1.1's outline, with the same pin
+sides, pin layers and macro placement, so the floorplan, the pin plan and
+the power grid below still hold. Every other view changed: read the GDS,
+DEF, netlist, LEF, Liberty views, SPEF, constraints and power figures of
+release 2.0 again. At the views you will see these changes:
+
+* Power. Full load is 79.2 mW (21.3 mW of standard cells) and idle 32.3 mW
+  (0.99 mW of standard cells), in the Power section below and in
+  ``power.txt``.
+* Clock arrival. The mean insertion of ``clk`` at the registers is 222.7 ps
+  at SS, 162.1 ps at TT and 129.0 ps at FF, 8 ps, 7 ps and 6 ps earlier
+  than in release 1.1, so rebalance the chip's clock to the block's pin.
+  The single-port SRAMs' clock pins now sit behind their own gates.
+* Liberty. The port timing in both modes follows the new layout. The
+  setup and hold slack inside the block is +20.7 ps at SS and +12.1 ps at
+  FF.
+* Scan. Chains 0 to 6 hold 1,239 or 1,240 flops and chain 7 holds 87, and
+  each scan input now passes through a buffer of its own.
+
+Release 1.1 was release 1.0 with ECO 1, which corrected the retire
+accounting of the segment intake (design review row S9). Its views came
+from release 1.0's routed database with 50 cells added.
 
 Views
 -----
 
 ``make handoff`` writes the views below into ``build/handoff/``, from the
-database folder that ``HANDOFF_FLOW`` names (the ECO's, ``build/eco/flow``,
-by default) and after that database's sign-off power runs and power check.
+database folder that ``HANDOFF_FLOW`` names (``build/flow`` by default) and after that database's sign-off power runs and power check.
 None of them is committed. ``MANIFEST.txt`` names the commit and run that
 they come from, with a checksum and the purpose of each file.
 
@@ -110,15 +124,15 @@ x = 176.96 − 7.2k um. Under them are M8 straps of the same size, M7 straps
 every 5.4 um, M6 and M5 straps every 2.7 um, and M1 and M2 rails. M5
 straps cover each SRAM and join its M4 supply pins.
 
-The static drop of the block alone is 2.27% on VSS (14.3 mV of 630 mV)
-and 2.05% on VDD at full load (run release-4), at the 32-deep FFT delay
+The static drop of the block alone is 2.26% on VSS (14.2 mV of 630 mV)
+and 2.03% on VDD at full load (run rel2-b), at the 32-deep FFT delay
 macro. The supply was fed at M9 bumps on a staggered 40 um grid (16 um
 pads, VDD and VSS alternating), each pad feeding the straps of its net
-under it. Only 0.73% (4.6 mV) of the 3% allowance is left for the chip, so
+under it. Only 0.74% (4.7 mV) of the 3% allowance is left for the chip, so
 it must bring its bumps straight onto these M9 straps at that pitch or
 closer. Any drop in the chip's own grid adds to the block's and is not
 covered by this figure. The analysis charges each SRAM the power of the
-kit's view plus the requirement's 3 mW, 70.1 mW for the ten against the
+kit's view plus the requirement's 3 mW, 57.9 mW for the ten against the
 requirement's 30 mW, so the figure is pessimistic.
 
 .. list-table::
@@ -129,45 +143,46 @@ requirement's 30 mW, so the figure is pessimistic.
      - Full load
      - Idle
    * - Whole block
-     - 96.3
-     - 32.2
+     - 79.2
+     - 32.3
    * - Standard cells
-     - 26.2
-     - 0.95
+     - 21.3
+     - 0.99
    * - SRAMs by the kit's views
-     - 40.1
+     - 27.9
      - 1.3
    * - SRAMs by the requirement, 3 mW each
      - 30.0
      - 30.0
    * - Idle standard cells as a share of full load
      -
-     - 3.6%
+     - 4.7%
 
 Both columns are the sign-off command's power at SS on the routed netlist
-with extracted parasitics (run release-4). Full load is the workload run's
+with extracted parasitics (run rel2-b). Full load is the workload run's
 window, with every one of the 14 entries on every block and the inputs at
 full rate. Idle is the same run after the packets end, with no input and an
-empty table. The kit's views charge about 3 mW for each SRAM clock pin
-while the clock runs, and the sign-off command adds the requirement's
-3 mW per SRAM on top, so the two SRAM rows count the same macros twice.
-Use the whole-block figure for supply sizing and the standard-cell figures
-for the idle ratio. ``build/handoff/power.txt`` holds the same figures.
+empty table. The kit's views charge about 1.3 pJ for each edge on an SRAM
+clock pin, and the sign-off command adds the requirement's 3 mW per SRAM on
+top, so the two SRAM rows count the same macros twice. Use the whole-block
+figure for supply sizing and the standard-cell figures for the idle ratio.
+``build/handoff/power.txt`` holds the same figures.
 
 Clocks and resets
 -----------------
 
 ``clk`` (904 ps) and ``cfg_clk`` (10 ns) are asynchronous to each other and
 enter on the south edge. The insertion delay from the ``clk`` pin to the
-block's registers is 231 to 246 ps at SS, with a mean of 230.7 ps at SS,
-168.9 ps at TT and 135.3 ps at FF. The SRAM clock pins sit at 246 to
-265 ps at SS. The mean insertion of ``cfg_clk`` is 65.1 ps at SS, 45.4 ps
-at TT and 35.0 ps at FF (run release-4). The port budgets below count from
-that mean arrival, so balance the chip's clock so that it reaches the
-block's ``clk`` pin one mean insertion delay ahead of the chip registers
-that talk to the block. The hand-off constraints give the same budgets
-counted from the clock pin at each corner. In the scan shift mode both
-clocks run at 5 ns with ``scan_en`` high.
+block's registers is 222 to 243 ps at SS, with a mean of 222.7 ps at SS,
+162.1 ps at TT and 129.0 ps at FF. The SRAM clock pins sit at 242 to
+270 ps at SS, the single-port SRAMs behind their own clock gates. The mean
+insertion of ``cfg_clk`` is 69.9 ps at SS, 49.5 ps at TT and 38.6 ps at FF
+(run rel2-b). The port budgets below count from that mean arrival, so
+balance the chip's clock so that it reaches the block's ``clk`` pin one
+mean insertion delay ahead of the chip registers that talk to the block.
+The hand-off constraints give the same budgets counted from the clock pin
+at each corner. In the scan shift mode both clocks run at 5 ns with
+``scan_en`` high.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and each passes
 through a two-flop synchronizer. Hold each low for at least eight cycles of
@@ -196,7 +211,7 @@ Scan
 ----
 
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains
-0 to 6 run on ``clk`` with 1,237 or 1,238 flops each, and chain 7 runs on
+0 to 6 run on ``clk`` with 1,239 or 1,240 flops each, and chain 7 runs on
 ``cfg_clk`` with 87 flops. The scan flops have only an inverting output, so
 a chain inverts the data once for each flop whose output feeds the next
 one; the chain list that the flow writes (``scan_chains.txt``) and the shift
@@ -224,7 +239,7 @@ Performance
      - 10 to 16
 
 Both figures come from the testbench's workload and latency runs, and the
-latency was measured again on the routed netlist of run release-4.
+latency was measured again on the routed netlist of run rel2-b.
 
 Upstream contract
 -----------------

@@ -42,6 +42,14 @@ fn-base    f73a43f   function                                                  5
 fn-eco1    f73a43f   function                                                  5 passed, ECO 1
 power-1    451073c   power                                                     66.3 mW, ECO 1
 power-2    1391a4c   power                                                     66.3 mW, release 1.0
+m1         39cdbc3*  clock tree   +17.7   0       +12.0                        54.28 mW early, M1 only
+m1         39cdbc3*  sign-off     +20.9   0       +11.2   0                    scan_in[7] unbuffered
+r2         d885805   clock tree   +20.9   0       +12.0                        49.70 mW early
+r2         d885805   sign-off     +20.7   0       +12.1   0          0         all but record passed
+rel2-a     d4f6738   sign-off     +20.7   0       +12.1   0          0         SIGNOFF PASS, checks stopped
+rel2-b     190c887   sign-off     +20.7   0       +12.1   0          0         SIGNOFF PASS, 51,596 cells
+power-3    d4f6738   power                                                     49.3 mW, release 2.0
+rel-2.0    d008155   release      +20.7   0       +12.1   0          0         SIGNOFF PASS, nothing open
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
@@ -50,7 +58,12 @@ commit named, or, for dev-2 to dev-5, whose route stage was committed in
 design, bench, gate simulation, coverage and mutant checks. The power row is ``make power-analysis``
 on the ECO's database, whose figure leaves out the limits' fixed 30 mW. Rows dev-2 to dev-5 ran only the electrical and slack checks of
 the sign-off command. Sign-off rows give the sign-off command's slack on extracted
-parasitics; the others give the flow's own estimate at that stage.
+parasitics; the others give the flow's own estimate at that stage. The
+clock tree rows of m1 and r2 give ``make power-analysis`` on the tree's
+placement-estimated parasitics (``make stage-power``), without the limits'
+30 mW. Run m1's sign-off ran only the parasitics, slack, clocks and
+electrical checks. Runs power-3 and the later power rows read the
+database that rel2-a built, which rel2-b rebuilt unchanged.
 
 Records:
 
@@ -81,8 +94,11 @@ Records:
   unit, macro, register group and clock branch, and the power that serves
   no function (run power-1), and the same measurement of release 1.0
   (run power-2).
+* ``release_2.0.rst``: release 2.0's power recovery laid out again, its
+  runs from the first SRAM gates to the release bars, the power of each
+  measure against its estimate and the timing at the SRAM pins.
 
-``layout.png`` is made by ``make picture`` (``make eco-picture`` for the
-ECO's database) and reduced to 480 pixels with
+``layout.png`` is made by ``make picture`` (``make final-picture`` for the
+routed database) and reduced to 480 pixels with
 ImageMagick (``convert layout.png -resize 480x -colors 64``); the run that
 drew it is named in the README.

@@ -10,131 +10,128 @@ flat on ASAP7 at 1,105.92 MHz (904 ps) with ten SRAM macros.
 
 ![Layout](runs/layout.png)
 
-The picture shows release 1.1's routed block without its wires, drawn by
-the ECO's picture target of commit d6d4211 from the database of run
-release-5: the quarter-wave
+The picture shows release 2.0's routed block without its wires, drawn by
+`make final-picture` from the database of run rel2-b: the quarter-wave
 table in the north-west corner, the three FFT delays along the north edge,
 the overlap RAM and the delay table on the south edge, and the replica and
 received banks in two columns at the east.
 
 ## Status
 
-**Release 1.1, signed off.** Release 1.1 is release 1.0 with ECO 1, which
-corrects the retire accounting of the segment intake: when a block timed
-out while a pause held a segment of one of its entries, release 1.0 retired
-and counted that entry twice, and could free the entry of a new packet
-(`doc/design_review.rst`, row S9). At commit d6d4211, the ECO's patches (the
-RTL fix and the pause-run cases that release 1.0 fails) are applied by make
-to a copy of the RTL and bench, and two scripted ECO stages then change
-release 1.0's routed database: 42 cells
-for the logic and 8 hold buffers on scan inputs added in the gaps next to
-the cells they connect to, 22 cells on the late count paths moved to the
-fastest threshold voltage in place, 95 nets rerouted, and no released cell
-moved or removed.
+**Release 2.0, signed off, at commit d008155.** Release 2.0 is
+release 1.1's function with the power recovery of the specification's
+section Release 2.0 power plan: a clock gate of its own at each of the
+seven single-port SRAMs, so that a macro sees a clock edge only when it is
+read or written, 57 clock gates on registers that loaded without new
+data, and operand isolation in the butterflies of FFT stages 1 to 4. The
+block was laid out again from synthesis to GDS at release 1.1's outline,
+pins and macro placement. Full-load power at SS fell from 96.3 mW to
+79.2 mW by the sign-off command. Without the limits' fixed 3 mW for each
+SRAM, `make power-analysis` measures 49.3 mW against the specification's
+target of 54.0 mW (21.5 mW of standard cells against 24.0, and 27.8 mW of
+SRAM views against 30.0). `runs/release_2.0.rst` has the runs, the report
+lines, a before-and-after table and each measure's estimated and measured
+saving.
 
-Release 1.1 was signed off as release 1.0's routed database with two
-scripted ECO stages, under its own configuration. Since then `rtl/` holds
-release 1.1's function directly: the ECO's RTL change is merged into it,
-and the bench in `tb/`, the reference model and the macro models are
-release 1.1's, kept byte-equal to the locked copies that the sign-off
-command's lock check compares. The ECO's configuration, stages and
-patches have left this checkout, and `make signoff` now builds the block
-from `rtl/` through every stage and signs off one configuration,
-`signoff/replica_subtractor.toml`.
+A whole `make signoff` from a clean checkout of commit 190c887 (run
+rel2-b) ended in `SIGNOFF PASS` and passed every own check, and the
+sign-off command with `--release` then passed on the same build at the
+release commit, with nothing pending. `make handoff` wrote release 2.0's
+views from that build, and `make views-check` read them back
+(`doc/integration.rst` says what changed at the views).
 
-Release 1.1 stays buildable from its release commit: `git checkout d6d4211`
-and `make signoff` there rebuild release 1.0's database, apply the ECO and
-sign off both configurations, as in run release-5. Its sign-off ran against
-the lock of its own time, which held release 1.0's RTL and not the bench;
-today's lock holds the bench and no RTL, so a run of that commit against
-today's lock fails the lock check. `runs/eco_1.rst` stays as the ECO's
-record.
+Release 2.0's RTL is frozen at commit 190c887: a later change to `rtl/`
+needs a reason from a report, a review or a failing test. The bench in
+`tb/`, the reference model and the macro models are release 1.1's, kept
+byte-equal to the locked copies that the sign-off command's lock check
+compares.
 
-The reference model and the bench changed after release 1.1, at commit
-f73a43f: the model now closes a block as the specification does, once
-every entry of its set that is still valid has had its pass granted, and
-the pause run has four more cases on that rule (`doc/design_review.rst`,
-row S12). The RTL and the databases did not change. The function checks of
-both configurations (bench on the RTL and on both netlists, coverage and
-mutants) passed again with the corrected model and bench at that commit,
-in runs fn-base and fn-eco1 (`runs/model_close.rst`).
+Release 1.1 (commit d6d4211) was release 1.0's routed database with ECO
+1, which corrected the retire accounting of the segment intake
+(`doc/design_review.rst`, row S9), signed off under a configuration of its
+own. `rtl/` now holds the ECO's change directly, and the ECO's
+configuration, stages and patches have left this checkout. `git checkout
+d6d4211` and `make signoff` there rebuild release 1.0's database, apply
+the ECO and sign off both configurations, as in run release-5. Its
+sign-off ran against the lock of its own time, which held release 1.0's
+RTL and not the bench, so a run of that commit against today's lock fails
+the lock check. `runs/eco_1.rst` stays as the ECO's record.
 
-Run power-1 measured where release 1.1's full-load power goes
-(`runs/power_analysis.rst`): of the 66.3 mW that the design can change
-(the 96.3 mW less the limits' fixed 3 mW for each SRAM), 17.2 mW serves no
-function, 12.2 mW of it in SRAM clock edges without an access (an
-estimate on the kit's typical-only views). The specification's section
-Release 2.0 power plan derives from it a full-load target of 54 mW for
-release 2.0 on the same basis, which no release has yet reached.
-
-Release 1.0 (commit 53aa648, run release-1.0) is frozen, and its RTL is
-compared with a locked copy in every sign-off run. The outline is fixed at
-a die of 184.248 × 132.840 um (24,476 um²) and a core of 179.928 ×
-128.520 um, derived in the specification from the synthesized area at RTL
-freeze (54% starting utilization, 1.4:1).
+The outline is fixed at a die of 184.248 × 132.840 um (24,476 um²) and a
+core of 179.928 × 128.520 um, derived in the specification from the
+synthesized area at release 1.0's RTL freeze (54% starting utilization,
+1.4:1).
 
 ## Targets
 
-Measured figures are those of release 1.1, the ECO's database, in run
-release-5 (the whole `make signoff` from a clean checkout) unless the run
-is named otherwise. Release 1.0's figures, on the same run, are in
-`runs/eco_1.rst`.
+Release 2.0's figures are from run rel2-b (the whole `make signoff` from a
+clean checkout) unless another run is named. Release 1.1's are from run
+release-5 and, for the power analysis, run power-1.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +27.7 ps (release 1.0: +27.7) | release-5 |
-| Hold at FF (and at SS, TT), both modes | slack ≥ 0 | +12.6 ps (release 1.0: +10.5) | release-5 |
-| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,094 ps | release-5 |
-| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | release-5 |
-| Throughput | one block every 4,608 cycles or less | 4,096 cycles | release-5, bench `workload` |
-| Latency, last replica sample to first cleaned sample | 900 cycles or less | 807 cycles, patched RTL and ECO netlist | release-5, bench `latency`, `make check-latency` |
-| Size | about 50,000 placed cells (estimate) | 46,519 standard cells synthesized from the patched RTL, 52,435 placed and routed | release-5 |
-| Outline | 1.4:1 at 54% starting utilization, fixed at RTL freeze | 179.928 × 128.520 um core, 24,476 um² die | release-5 |
-| Static IR drop | 3% per rail | 2.27% VSS, 2.05% VDD | release-5 |
-| Idle standard-cell power | 15% of full load | 3.6% (0.955 mW of 26.2 mW at SS) | release-5, sign-off power on both windows, `make check-power` |
-| Flops behind clock gates | 90% or more | 97.4% of 8,750 | release-5, `make check-gating` |
-| SLVT share | 35% of cells or less | 6.0% (release 1.0: 5.9%, run release-4) | release-5, `make check-vt-mix` |
-| Register fanout, routed | 32 loads or less | 24 | release-5, `make check-fanout` |
-| Clock slew at registers, TT | 60 ps | 20.9 ps | release-5 |
-| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 15.0 ps, 231 to 246 ps | release-5, `make check-clock-tree` |
-| Pins, layers, macro rules, scan chains | as the plan | unchanged from release 1.0, scan shift through all eight chains of the ECO netlist | release-4, `make check-floorplan`; release-5, `make check-scan` |
+| Target | Specification | Release 1.1 | Release 2.0 | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +27.7 ps | +20.7 ps | rel2-b |
+| Hold at FF (and at SS, TT), both modes | slack ≥ 0 | +12.6 ps | +12.1 ps | rel2-b |
+| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,094 ps | +3,176 ps | rel2-b |
+| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | met at every corner | rel2-b |
+| Throughput | one block every 4,608 cycles or less | 4,096 cycles | 4,096 cycles | rel2-b, bench `workload` |
+| Latency, last replica sample to first cleaned sample | 900 cycles or less | 807 cycles | 807 cycles | rel2-b, bench `latency`, `make check-latency` |
+| Full-load power at SS without the limits' 30 mW | 54.0 mW (cells 24.0, SRAM views 30.0) | 66.3 mW (26.3, 40.0) | 49.3 mW (21.5, 27.8) | power-3, `make power-analysis` |
+| Full-load power at SS, sign-off | 84.0 mW (own goal) | 96.3 mW | 79.2 mW | rel2-b |
+| Idle standard-cell power | 15% of full load | 3.6% | 4.7% (0.994 mW of 21.3 mW at SS) | rel2-b, `make check-power` |
+| Static IR drop | 3% per rail | 2.27% VSS, 2.05% VDD | 2.26% VSS, 2.03% VDD | rel2-b |
+| Flops behind clock gates | 90% or more | 97.4% of 8,750 | 97.4% of 8,766 | rel2-b, `make check-gating` |
+| SLVT share | 35% of cells or less | 6.0% | 7.0% | rel2-b, `make check-vt-mix` |
+| Register fanout, routed | 32 loads or less | 24 | 24 | rel2-b, `make check-fanout` |
+| Clock slew at registers | 60 ps | 20.9 ps | 27.2 ps | rel2-b |
+| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 15.0 ps, 231 to 246 ps | 20.5 ps, 222 to 243 ps | rel2-b, `make check-clock-tree` |
+| DRC, LVS, antennas | clean | clean | clean | rel2-b |
+| Size | about 50,000 placed cells (estimate) | 46,519 synthesized, 52,435 placed | 45,131 synthesized, 51,596 placed | rel2-b |
+| Outline, pins, macros | fixed | 179.928 × 128.520 um core | unchanged | rel2-b, `make check-floorplan` |
+| Scan chains | eight, shifted through | 8 | 8, shift passes | rel2-b, `make check-scan` |
 
-Full-load power at SS is 96.3 mW by the sign-off command (run release-5):
-26.2 mW of standard cells and 70.1 mW of SRAMs, which is 40.1 mW from the
-kit's views plus the requirement's 3 mW for each SRAM, counted on top.
-Idle, the block draws 32.2 mW, of which 0.96 mW is standard cells. The ECO
-added 0.006 mW. All timing and power that
-involve an SRAM rest on the kit's typical-only macro views (derated by 10%
-for timing), so those figures are estimates. The margins are thin: 27.7 ps
-of setup, 12.6 ps of hold and 4.6 mV of IR drop.
+All timing and power that involve an SRAM rest on the kit's typical-only
+macro views (derated by 10% for timing), so those figures are estimates.
+The margins stay thin: 20.7 ps of setup, 12.1 ps of hold and 4.7 mV of IR
+drop.
 
-Known weaknesses:
+Nothing is open against the targets, and `tb/pending` and
+`signoff/pending` hold no row. Known weaknesses:
 
-* Three mutants survive the bench (28 of 30 and 19 of 20 caught on the
-  patched RTL). Two hold a clock-gate enable and the received banks'
-  enable open while idle. The bench can't see enables, and
-  `make check-idle` catches both on the RTL's idle window. The third, the
-  FFT's pass tag taken at every frame position, can't change any output,
-  as `doc/design_review.rst` shows, and `fft256` asserts the invariant it
-  rests on.
-* The bench's twelve runs took 24.8 s (release 1.0's bench) and 29.1 s
-  (the ECO's patched bench) of the sign-off command's 40 s in runs fn-base
-  and fn-eco1, with other work on the machine. One earlier run under heavy
-  load took 42 s.
+* The SRAM read assertions, which replace the macro models' unknown read
+  data now that a gated macro sees no edge without an access, run in the
+  RTL simulations only. The sign-off bars a bench from binding into the
+  design, a rule on the ungated core clock fails the correct RTL because
+  each SRAM and its consumer stall together on their unit clock, and the
+  netlists keep no unit clock at the macros; the netlists are proven equal
+  to the RTL instead. The locked bench never stalls the engine right after
+  a framer or store read, so that case is not exercised (`doc/design_review.rst`,
+  row S14).
+* The bench's twelve runs take 33.5 s of the sign-off command's 40 s
+  (30.1 s for release 1.1's RTL), because the simulator evaluates every
+  gated clock as a clock of its own; with all twelve side by side on every
+  core one trial read 39.7 s. `make signoff` runs the sign-off with four
+  jobs for this reason.
+* Three mutants survive the bench (28 of 30 and 19 of 20 caught). Two hold
+  a clock-gate enable and the received banks' enable open while idle.
+  The bench can't see enables, and `make check-idle` catches both on the
+  RTL's idle window. The third, the FFT's pass tag taken at every frame
+  position, can't change any output, as `doc/design_review.rst` shows.
+* Operand isolation saved 0.13 mW of the 0.22 mW planned, because the
+  isolated operands still switch at each edge of the select bit.
 * The model has no timer of its own. The bench tells it of each block
-  timeout, and it takes a pause's end a few cycles before the RTL does, so
-  a case near those boundaries must order its calls by hand.
+  timeout, and it takes a pause's end a few cycles before the RTL does.
 * The bench runs only the committed 14-entry table, because a sign-off bench
-  may not override parameters. Other sizes were synthesized, not simulated
-  (`runs/entries.rst`).
-* The block uses 2.27% of the 3% IR allowance from bumps placed straight on
-  its M9 straps, so the chip's own grid has only 0.73% (4.6 mV) left
-  (`doc/integration.rst`). The analysis charges the SRAMs 70 mW, 40 mW
+  may not override parameters (`runs/entries.rst`).
+* The block uses 2.26% of the 3% IR allowance from bumps placed straight on
+  its M9 straps, so the chip's own grid has only 0.74% left
+  (`doc/integration.rst`). The analysis charges the SRAMs 57.9 mW, 27.9 mW
   more than the requirement's 3 mW each, so the drop is pessimistic.
+* Glitch power is not counted, since every activity comes from a run
+  without cell delays.
 * Flat timing of the shift mode, against which `make views-check` judges
   the shift views, holds the clock gates' test enables low, because the
-  timer passes no clock through a gate whose test enable is high. It was
-  not compared with the sign-off command's own shift timing.
+  timer passes no clock through a gate whose test enable is high.
 * The DRC deck ran on 54 of the die's 266 windows, as the sign-off command
   draws them.
 * No chip top has placed or routed the LEF abstract.
@@ -150,6 +147,7 @@ Known weaknesses:
 | `make views-check` | Reads the LEF and the Liberty views of both modes back into a one-instance top and times its ports against the flat block at each corner (`runs/handoff_views.rst`). |
 | `make checks`, `make check-cases` | The project's own checks on the routed design (with `make check-idle`, the idle enables of the RTL's workload run), and each of them on a deliberate bad input, which must fail. |
 | `make report-timing REPORT_STAGE=4_cts` | The worst paths of one stage. |
+| `make stage-power STAGE=4_cts` | Writes a stage's netlist, DEF and placement-estimated parasitics into `build/flow/stage_4_cts`, so that `make power-analysis POWER_DB=build/flow/stage_4_cts POWER_SIGNOFF=none` can judge a run before routing. |
 | `make power-analysis` | Measures the full-load power of the finished database folder that `POWER_DB` names (`build/flow` by default) at SS, on the workload's full-load window: a gate-level workload run with a cycle monitor, then power by unit, macro, register group and clock branch, the macro accesses, the loads without new data, the switching on unused inputs and the timing at the SRAM pins, in `$(POWER_DB)/power/summary.txt` (`runs/power_analysis.rst`). `POWER_SIGNOFF` names a sign-off report to compare the totals with. |
 
 Build output goes to `build/`, which is never committed. Make it a link to a
