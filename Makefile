@@ -1,31 +1,45 @@
 # Replica subtractor build
 
 DESIGN := replica_subtractor
-FLOW_DIR ?= build/flow
 RTL_LIST ?= rtl/files.f
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
-SIGNOFF := signoff/$(DESIGN).toml
+
+# Configuration: the standard block, or the compact derivative of the same netlist at a smaller outline
+# Both take the standard build's synthesis. Each has its own outline, layout folder and sign-off name.
+CONFIG ?= standard
+CONFIGS := standard compact
+OUTLINE := flow/outlines/$(CONFIG).toml
+ifeq ($(CONFIG),standard)
+NAME := $(DESIGN)
+FLOW_DIR := build/flow
+else
+NAME := $(DESIGN)_$(CONFIG)
+FLOW_DIR := build/flow_$(CONFIG)
+endif
+SIGNOFF := signoff/$(NAME).toml
+SUPPLY := signoff/$(NAME).supply.toml
 
 include tools/tools.mk
 
-SYNTH_DIR := $(FLOW_DIR)/1_synth
+SYNTH_BASE := build/flow
+SYNTH_DIR := $(SYNTH_BASE)/1_synth
 NETLIST := $(SYNTH_DIR)/synth.v
 RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 
-export FLOW_DIR NETLIST FUNC_SDC
+export FLOW_DIR NETLIST FUNC_SDC OUTLINE SYNTH_DIR SUPPLY
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
+.PHONY: signoff-config supply-sources check-supply check-layout-cases all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
 stamp = @mkdir -p $(@D); sha256sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 
 # Synthesis
-$(FLOW_DIR)/synth.sum: FORCE
+$(SYNTH_BASE)/synth.sum: FORCE
 	$(call stamp,tools/synth.tcl $(FUNC_SDC) $(RTL_LIST) $(RTL_SOURCES))
-$(NETLIST): $(FLOW_DIR)/synth.sum
+$(NETLIST): $(SYNTH_BASE)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(DESIGN) from $(RTL_LIST)"
 	$(call synthesize,$(DESIGN),$(RTL_LIST),$(FUNC_SDC),$(SYNTH_DIR))
@@ -34,9 +48,9 @@ synth: $(NETLIST)
 
 # Floorplan, power grid and scan swap
 $(FLOW_DIR)/floorplan.sum: $(NETLIST) FORCE
-	$(call stamp,$(FLOW_DIR)/synth.sum $(NETLIST) flow/libraries.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC))
+	$(call stamp,$(SYNTH_BASE)/synth.sum $(NETLIST) flow/libraries.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC) $(OUTLINE) scripts/outline.py)
 $(FLOW_DIR)/2_3_scan.odb: $(FLOW_DIR)/floorplan.sum
-	@echo "floorplan: outline, macros, pins and taps"
+	@echo "floorplan: $(CONFIG) outline, macros, pins and taps"
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/2_1_floorplan.log)
 	@echo "floorplan: power grid"
 	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/2_2_pdn.log)
@@ -125,8 +139,12 @@ check-floorplan-case: $(FLOW_DIR)/3_3_place.odb
 	@if CHECK_CASE=tests/cases/floorplan_tall_outline.tcl openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/floorplan_outline_case.log 2>&1; \
 		then echo "check floorplan case: the taller outline passed"; exit 1; fi
 	@grep "FAIL" $(FLOW_DIR)/floorplan_outline_case.log
-	@grep -q "FAIL  die 184.248 x 133.110 um" $(FLOW_DIR)/floorplan_outline_case.log || { echo "check floorplan case: the taller outline failed for another reason"; exit 1; }
-	@echo "check floorplan case: both broken floorplans failed, as they must"
+	@grep -q "FAIL  die .* ($(CONFIG) outline" $(FLOW_DIR)/floorplan_outline_case.log || { echo "check floorplan case: the taller outline failed for another reason"; exit 1; }
+	@if SUPPLY=tests/cases/supply_off_straps.toml openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/floorplan_supply_case.log 2>&1; \
+		then echo "check floorplan case: supply sources off the straps passed"; exit 1; fi
+	@grep "FAIL" $(FLOW_DIR)/floorplan_supply_case.log
+	@grep -q "is on no VDD strap" $(FLOW_DIR)/floorplan_supply_case.log || { echo "check floorplan case: the supply sources failed for another reason"; exit 1; }
+	@echo "check floorplan case: the broken floorplans and supply sources of the $(CONFIG) outline failed, as they must"
 
 # CI path: synthesis to placement, with its checks
 ci-flow: $(FLOW_DIR)/3_3_place.odb
@@ -150,10 +168,24 @@ equiv: $(FLOW_DIR)/3_3_place.odb
 # are timed together against their limit, and all of them side by side on every core read 6 s slower.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
-signoff: final
+# Both configurations are signed off one after the other, never side by side, because the bench is timed.
+signoff:
+	@status=0; for config in $(CONFIGS); do \
+		echo "signoff: $$config configuration"; \
+		$(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; \
+	done; exit $$status
+signoff-config: final
 	scripts/ci_steps.sh \
 		"signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 		"$(MAKE) --no-print-directory checks"
+
+# Supply sources of each configuration's sign-off, generated from its outline
+supply-sources:
+	@for config in $(CONFIGS); do python3 scripts/outline.py supply flow/outlines/$$config.toml \
+		signoff/$(DESIGN)$$( [ $$config = standard ] || echo _$$config ).supply.toml || exit 1; done
+check-supply:
+	@for config in $(CONFIGS); do python3 scripts/outline.py check-supply flow/outlines/$$config.toml \
+		signoff/$(DESIGN)$$( [ $$config = standard ] || echo _$$config ).supply.toml || exit 1; done
 
 # Own checks on the routed block
 CHECKS_DIR := $(FLOW_DIR)/checks
@@ -221,8 +253,8 @@ $(CHECKS_DIR)/power/workload.log: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
 
 # Power of both windows from the sign-off command, the full load from its whole run when there is one
 # The idle window is a variant of the configuration, run after every new full-load report.
-SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
-IDLE_REPORT := build/signoff/$(DESIGN)-idle/report.json
+SIGNOFF_REPORT := build/signoff/$(NAME)/report.json
+IDLE_REPORT := build/signoff/$(NAME)-idle/report.json
 $(SIGNOFF_REPORT):
 	signoff run $(SIGNOFF) --only power
 $(IDLE_REPORT): $(SIGNOFF_REPORT)
@@ -278,7 +310,8 @@ idle_case = rm -rf $(CASES)/$(1); mkdir -p $(CASES)/$(1); cp -r rtl $(CASES)/$(1
 	sed 's|^rtl/|$(CASES)/$(1)/rtl/|' $(CHECKS_DIR)/sim/rtl.f > $(CASES)/$(1)/workload.f; \
 	printf '%s\n' $(BENCH_FILES) >> $(CASES)/$(1)/workload.f; \
 	$(call idle_activity,$(CASES)/$(1)/workload.f,$(CASES)/$(1))
-check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
+# The layout cases are written on the die of the configuration's outline
+check-layout-cases: $(CHECKS_DIR)/sim/vt_cells.v
 	@mkdir -p $(CASES)
 	@$(call case_layout,fanout_40_loads,fanout_case)
 	$(call expect_failure,CHECK_DEF=$(CASES)/fanout_40_loads.def $(call layout_check,scripts/check_fanout.tcl),$(CASES)/fanout.log,drive more than 32 loads)
@@ -289,6 +322,8 @@ check-cases: $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
 	@$(call case_layout,clock_tree_long,clock_tree_case)
 	$(call expect_failure,CHECK_DEF=$(CASES)/clock_tree_long.def CHECK_SPEF=$(CASES)/clock_tree_long.spef CHECK_SDC=tests/cases/clock_tree_long.sdc CHECK_CLOCKS=clk \
 		$(call layout_check,scripts/check_clock_tree.tcl),$(CASES)/clock_tree.log,insertion .* above 350 ps)
+	@echo "cases: the layout cases on the $(CONFIG) outline failed their checks"
+check-cases: check-layout-cases $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/rtl.f
 	$(call expect_failure,CHECK_DEF=tests/cases/power_idle_busy/power_case.def CHECK_WORKLOAD_LOG=tests/cases/power_idle_busy/workload.log \
 		CHECK_FULL_REPORT=tests/cases/power_idle_busy/full.json CHECK_IDLE_REPORT=tests/cases/power_idle_busy/idle.json \
 		tclsh scripts/check_power.tcl,$(CASES)/power.log,above 15%)
@@ -356,7 +391,7 @@ $(POWER_DIR)/macro_access.tsv: $(POWER_DIR)/full.saif
 	python3 scripts/power_monitor.py tables $(POWER_MONITOR)/power_monitor.json $(POWER_DIR)/workload.log $(POWER_DIR)
 
 # Power by instance, unit, macro and clock branch of the same folder, and the timing at its SRAM pins
-POWER_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
+POWER_SIGNOFF ?= build/signoff/$(NAME)/report.json
 .PHONY: power-analysis
 power-analysis: $(POWER_DIR)/full.saif $(POWER_DIR)/macro_access.tsv
 	@for file in 6_final.def 6_final_slow.spef; do test -f $(POWER_DB)/$$file || { echo "power: $(POWER_DB)/$$file is missing"; exit 1; }; done
@@ -394,7 +429,12 @@ ci:
 		"$(MAKE) --no-print-directory signoff-early" \
 		"$(MAKE) --no-print-directory check-floorplan-case" \
 		"$(MAKE) --no-print-directory check-idle" \
-		"$(MAKE) --no-print-directory check-cases"
+		"$(MAKE) --no-print-directory check-cases" \
+		"$(MAKE) --no-print-directory check-supply" \
+		"$(MAKE) --no-print-directory CONFIG=compact ci-flow" \
+		"$(MAKE) --no-print-directory CONFIG=compact signoff-early" \
+		"$(MAKE) --no-print-directory CONFIG=compact check-floorplan-case" \
+		"$(MAKE) --no-print-directory CONFIG=compact check-layout-cases"
 
 # Timing report of one stage: make report-timing REPORT_STAGE=3_3_place
 REPORT_STAGE ?= 3_3_place
@@ -405,10 +445,10 @@ report-timing:
 # Hand-off views for chip integration
 # HANDOFF_COMMIT and HANDOFF_RUN name the database in the manifest, when it was built from another checkout.
 # HANDOFF_SIGNOFF is the sign-off output of that database, and the idle run lies beside it with -idle appended.
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(if $(filter-out standard,$(CONFIG)),_$(CONFIG))
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty)
 HANDOFF_RUN ?= $(HANDOFF_COMMIT)
-HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
+HANDOFF_SIGNOFF ?= build/signoff/$(NAME)
 HANDOFF_REPORT ?= $(HANDOFF_SIGNOFF)/report.json
 HANDOFF_IDLE_REPORT ?= $(HANDOFF_SIGNOFF)-idle/report.json
 HANDOFF_POWER_LOG ?= $(HANDOFF_FLOW)/checks/power.log

@@ -31,24 +31,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Take the outline fixed at RTL freeze: 476 rows by 3,332 sites, a core of 179.928 x 128.520 um
+# Take the outline of this configuration
 # The area above is reported only, so that a later netlist leaves the outline where the chip expects it.
-set row_height 0.270
-set rows 476
-set sites 3332
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$sites * 0.054}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
-# Check that a bank column fits, with a band for the blockage between its banks
-set column_height [expr {84.0 + 42.0}]
-if {$core_height < $column_height + 2.0} {
-    error "floorplan: core height $core_height um leaves no band in a bank column of $column_height um"
-}
+set outline [exec python3 scripts/outline.py tcl $::env(OUTLINE)]
+set rows [dict get $outline rows]
+set sites [dict get $outline sites]
+set core_height [dict get $outline core_height]
+set core_width [dict get $outline core_width]
+puts [format "floorplan: %s outline, cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+    [dict get $outline name] $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the die with a margin for the pins
-set margin 2.16
+set margin [dict get $outline margin]
 initialize_floorplan -site asap7sc7p5t -core_space $margin -rows $rows -sites $sites
 source $platform/openRoad/make_tracks.tcl
 align_tracks
@@ -78,24 +72,6 @@ proc find_macro {master patterns {index 0}} {
     return [lindex $found $index]
 }
 
-set overlap [find_macro fakeram7_256x32 {*framer* *overlap*}]
-set quarter_wave [find_macro fakeram7_256x32 {*rotator* *quarter*}]
-set delay_table [find_macro fakeram7_256x32 {*ramp* *delay_table*}]
-set fft_delays [list [find_macro fakeregfile_128x64 *] [find_macro fakeregfile_64x64 *] [find_macro fakeregfile_32x46 *]]
-set replica_bank_a [find_macro fakeram_256x128 * 0]
-set replica_bank_b [find_macro fakeram_256x128 * 1]
-set received_bank_a [find_macro fakeram_256x64 * 0]
-set received_bank_b [find_macro fakeram_256x64 * 1]
-
-proc macro_width {name} {
-    set master [[[ord::get_db_block] findInst $name] getMaster]
-    expr {double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
-proc macro_height {name} {
-    set master [[[ord::get_db_block] findInst $name] getMaster]
-    expr {double([$master getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
-
 # Snap a coordinate to the manufacturing grid
 proc on_grid {value} {
     expr {round($value * 1000.0) / 1000.0}
@@ -120,62 +96,40 @@ proc place_inside {name x y orient} {
     error "floorplan: $name can't be placed inside the core"
 }
 
-# A macro that is not flush with an edge keeps 16 um from it and 18 um from its neighbours, so that
-# every row band beside it stays at least 14 um wide after the 2 um row halo.
-set edge_spacing 16.0
-set spacing 18.0
-set channel 30.0
-
-# Place the bank columns at the east edge
-# Bank B is flush with the east edge with its pins facing west. Bank A is mirrored so that its pins face
-# east, and the accumulate, subtract and output logic sits in the channel between.
-set column_b [expr {$right - [macro_width $replica_bank_b]}]
-set column_a [expr {$column_b - $channel - [macro_width $replica_bank_a]}]
-place_inside $replica_bank_b $column_b [expr {$top - [macro_height $replica_bank_b]}] R0
-place_inside $received_bank_b $column_b $bottom R0
-place_inside $replica_bank_a $column_a [expr {$top - [macro_height $replica_bank_a]}] MY
-place_inside $received_bank_a $column_a $bottom MY
-
-# Place the overlap and quarter-wave RAMs in the west third
-# Both are mirrored so that their pins face the framer and rotator logic to the east. The quarter-wave
-# table sits flush in the north-west corner, because the north edge has no room for the FFT delays
-# otherwise.
-set west_column [expr {$left + $edge_spacing}]
-place_inside $quarter_wave $left [expr {$top - [macro_height $quarter_wave]}] MY
-place_inside $overlap $west_column $bottom MY
-
-# Place the FFT delay macros along the north edge in stage order
-set first [expr {$left + [macro_width $quarter_wave] + $spacing}]
-set last [expr {$column_a - $spacing}]
-set widths 0.0
-foreach name $fft_delays { set widths [expr {$widths + [macro_width $name]}] }
-set gap [expr {($last - $first - $widths) / ([llength $fft_delays] - 1)}]
-if {$gap < $spacing} {
-    error "floorplan: the FFT delay macros leave gaps of $gap um on the north edge"
+# Place the macros where the outline puts them
+# Each macro has its pins on its west side in R0, so a macro whose pins face east is mirrored (MY).
+foreach macro [dict get $outline macro] {
+    set name [find_macro [dict get $macro master] [dict get $macro match] [dict get $macro index]]
+    place_inside $name [expr {$left + [dict get $macro x]}] [expr {$bottom + [dict get $macro y]}] [dict get $macro orient]
+    puts [format "floorplan: %s %s at %.3f %.3f %s" [dict get $macro role] $name [dict get $macro x] [dict get $macro y] [dict get $macro orient]]
 }
-set x $first
-foreach name $fft_delays {
-    place_inside $name $x [expr {$top - [macro_height $name]}] R0
-    set x [expr {$x + [macro_width $name] + $gap}]
-}
-
-# Place the delay table on the south edge beside the received banks
-set table_x [expr {$column_a - $spacing - [macro_width $delay_table]}]
-place_inside $delay_table $table_x $bottom R0
 
 # Fix every macro
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
-# Block the band between the banks of each column
-# The band is too short for rows of its own, so the rows that cross it are cut there as well.
+# Block every band between two stacked macros that is too short for rows of its own
+# The rows that cross such a band are cut there as well.
+set band_limit [expr {14.0 * $units}]
 set bands {}
-foreach {north south} [list $replica_bank_a $received_bank_a $replica_bank_b $received_bank_b] {
-    set north_box [[$block findInst $north] getBBox]
-    set south_box [[$block findInst $south] getBBox]
-    set band [list [$south_box xMin] [$south_box yMax] [$south_box xMax] [$north_box yMin]]
-    lappend bands $band
+set macro_insts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_insts $inst }
+}
+foreach south $macro_insts {
+    foreach north $macro_insts {
+        set south_box [$south getBBox]
+        set north_box [$north getBBox]
+        if {[$north_box yMin] <= [$south_box yMax]} continue
+        if {[$north_box yMin] - [$south_box yMax] >= $band_limit} continue
+        if {[$north_box xMax] <= [$south_box xMin] || [$north_box xMin] >= [$south_box xMax]} continue
+        lappend bands [list [expr {max([$south_box xMin], [$north_box xMin])}] [$south_box yMax] \
+            [expr {min([$south_box xMax], [$north_box xMax])}] [$north_box yMin]]
+    }
+}
+set bands [lsort -integer -index 0 [lsort -integer -index 1 $bands]]
+foreach band $bands {
     create_blockage -region [lmap value $band { expr {double($value) / $units} }]
 }
 foreach band $bands {

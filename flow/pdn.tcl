@@ -16,16 +16,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the standard cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The first grid (M5 and M6 every 5.4 um, M7 every 10.8 um, M8 and M9 1.6 um wide every 20 um) dropped
 # 18 mV in the open rows and 63 mV beside the FFT delays, against 18.9 mV allowed. Halving the M5 and M6
 # pitch shortens the thin M2 rails between vias, and the top layers, which carry no signals, are widened.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 2.0
+set outline [exec python3 scripts/outline.py tcl $::env(OUTLINE)]
+foreach stripe [dict get $outline grid stripe] {
+    set options [list -grid core -layer [dict get $stripe layer] -width [dict get $stripe width] \
+        -pitch [dict get $stripe pitch] -offset [dict get $stripe offset]]
+    if {[dict exists $stripe spacing]} { lappend options -spacing [dict get $stripe spacing] }
+    if {[dict exists $stripe followpins]} { lappend options -followpins }
+    add_pdn_stripe {*}$options
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -8,15 +8,17 @@ read_stage $build/2_3_scan.odb
 # The scan enable is left out under case analysis and gets its tree after the stitch.
 buffer_ports
 
-# Place globally, timing-driven
-global_placement -timing_driven -routability_driven -density 0.62
+# Place globally, timing-driven, at the outline's density
+set outline [exec python3 scripts/outline.py tcl $::env(OUTLINE)]
+set density [dict get $outline density]
+global_placement -timing_driven -routability_driven -density $density
 write_db $build/3_1_global.odb
 
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
 # Settle the stitched design
-global_placement -incremental -timing_driven -density 0.62
+global_placement -incremental -timing_driven -density $density
 
 # Repair slew, capacitance and fanout, which also builds the scan enable tree
 estimate_parasitics -placement

@@ -37,15 +37,18 @@ set top [expr {[$die yMax] - $margin_y}]
 set core_width [expr {($right - $left) / $units}]
 set core_height [expr {($top - $bottom) / $units}]
 
-# Outline fixed at RTL freeze, and the starting utilization of this netlist
+# Outline of this configuration, and the starting utilization of this netlist
+set outline [exec python3 scripts/outline.py tcl $::env(OUTLINE)]
 set die_width [expr {([$die xMax] - [$die xMin]) / $units}]
 set die_height [expr {([$die yMax] - [$die yMin]) / $units}]
-judge [expr {abs($core_width - 179.928) < 0.001 && abs($core_height - 128.520) < 0.001}] \
-    [format "core %.3f x %.3f um (179.928 x 128.520)" $core_width $core_height]
-judge [expr {abs($die_width - 184.248) < 0.001 && abs($die_height - 132.840) < 0.001}] \
-    [format "die %.3f x %.3f um (184.248 x 132.840)" $die_width $die_height]
-set synthesized [lindex [split [string trim [exec cat $build/1_synth/area.txt]]] end]
-puts [format "check floorplan: note  starting utilization %.1f%% of this netlist, in the outline sized at 54%%" \
+set expected_core [format "%.3f x %.3f" [dict get $outline core_width] [dict get $outline core_height]]
+set expected_die [format "%.3f x %.3f" [dict get $outline die_width] [dict get $outline die_height]]
+judge [expr {[format "%.3f x %.3f" $core_width $core_height] eq $expected_core}] \
+    [format "core %.3f x %.3f um (%s outline, %s)" $core_width $core_height [dict get $outline name] $expected_core]
+judge [expr {[format "%.3f x %.3f" $die_width $die_height] eq $expected_die}] \
+    [format "die %.3f x %.3f um (%s outline, %s)" $die_width $die_height [dict get $outline name] $expected_die]
+set synthesized [lindex [split [string trim [exec cat $::env(SYNTH_DIR)/area.txt]]] end]
+puts [format "check floorplan: note  starting utilization %.1f%% of this netlist" \
     [expr {100 * $synthesized / ($core_width * $core_height)}]]
 
 # Collect macros and blockages
@@ -53,7 +56,31 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
-judge [expr {[llength $macros] == 10}] "[llength $macros] macros (10)"
+judge [expr {[llength $macros] == [llength [dict get $outline macro]]}] "[llength $macros] macros ([llength [dict get $outline macro]])"
+
+# Macro positions against the outline, within the track snap
+set planned {}
+foreach macro [dict get $outline macro] {
+    set found {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne [dict get $macro master]} continue
+        foreach pattern [dict get $macro match] {
+            if {[string match $pattern [$inst getName]]} { lappend found [$inst getName]; break }
+        }
+    }
+    set found [lsort $found]
+    if {[llength $found] <= [dict get $macro index]} {
+        fail "no macro for [dict get $macro role]"
+        continue
+    }
+    set inst [$block findInst [lindex $found [dict get $macro index]]]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] - $left) / $units}]
+    set y [expr {([$box yMin] - $bottom) / $units}]
+    set near [expr {abs($x - [dict get $macro x]) <= 0.06 && abs($y - [dict get $macro y]) <= 0.06}]
+    judge [expr {$near && [$inst getOrient] eq [dict get $macro orient]}] \
+        [format "%s at %.3f %.3f %s (%.3f %.3f %s)" [dict get $macro role] $x $y [$inst getOrient] [dict get $macro x] [dict get $macro y] [dict get $macro orient]]
+}
 set hard {}
 set soft {}
 foreach blockage [$block getBlockages] {
@@ -65,7 +92,7 @@ set limit [expr {14.0 * $units}]
 foreach inst $macros {
     set name [$inst getName]
     set orient [$inst getOrient]
-    judge [expr {$orient in {R0 MY MX R180}}] "$name orientation $orient, never turned 90 degrees"
+    judge [expr {$orient in {R0 MY}}] "$name orientation $orient, pins on its west (R0) or east (MY) side"
     set box [$inst getBBox]
     set inside [expr {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top}]
     judge $inside "$name inside the core"
@@ -104,6 +131,18 @@ foreach first $macros {
         }
         set gap [expr {$x_gap < 0 ? $y_gap : ($y_gap < 0 ? $x_gap : -1)}]
         if {$gap < 0 || $gap >= $limit} continue
+
+        # Macros that abut side by side must meet back to back, because their pins are on one side
+        if {$gap <= 0.06 * $units} {
+            if {$x_gap >= 0} {
+                set west [expr {[$a xMin] < [$b xMin] ? $first : $second}]
+                set east [expr {[$a xMin] < [$b xMin] ? $second : $first}]
+                set backs [expr {[$west getOrient] eq "R0" && [$east getOrient] eq "MY"}]
+                judge $backs "[$west getName] and [$east getName] abut back to back"
+                if {!$backs} { set bands_ok 0 }
+                continue
+            }
+        }
 
         # A narrower band must lie under a hard blockage
         set covered 0
@@ -200,7 +239,56 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } elseif {![string match TAPCELL* [$master getName]]} { set cell_area [expr {$cell_area + $area}] }
 }
 set placed [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-judge [expr {$placed < 0.70}] [format "placed utilization %.1f%% (under 70%%)" [expr {100 * $placed}]]
+set placed_limit [dict get $outline placed_utilization_max]
+judge [expr {$placed < $placed_limit}] [format "placed utilization %.1f%% (under %.0f%%)" [expr {100 * $placed}] [expr {100 * $placed_limit}]]
+
+# Row fill against the placement density
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $units / $units}]
+}
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} { set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / $units / $units}] }
+}
+set fill [expr {$cell_area / ($row_area - $tap_area)}]
+set density [dict get $outline density]
+judge [expr {$fill < $density}] [format "rows %.1f%% full, %.0f of %.0f um2 (under the density of %.2f)" \
+    [expr {100 * $fill}] $cell_area [expr {$row_area - $tap_area}] $density]
+
+# Supply bumps on the M9 straps of their nets
+set check [catch {exec python3 scripts/outline.py check-supply $::env(OUTLINE) $::env(SUPPLY)} message]
+judge [expr {$check == 0}] "supply sources in [file tail $::env(SUPPLY)] follow the outline's bumps"
+if {$check} { puts $message }
+set straps {}
+foreach net {VDD VSS} {
+    set found [$block findNet $net]
+    if {$found eq "NULL"} { fail "no $net net"; continue }
+    foreach wire [$found getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            lappend straps [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set text [exec cat $::env(SUPPLY)]
+set points_ok 1
+set points 0
+foreach line [split $text \n] {
+    if {![regexp {^sources\.(VDD|VSS) = (.*)$} $line match net body]} continue
+    foreach {point layer x y} [regexp -all -inline {\["(\w+)", ([\d.]+), ([\d.]+)\]} $body] {
+        incr points
+        set on 0
+        foreach strap $straps {
+            lassign $strap strap_net x_min y_min x_max y_max
+            if {$strap_net eq $net && $x * $units >= $x_min && $x * $units <= $x_max && $y * $units >= $y_min && $y * $units <= $y_max} { set on 1 }
+        }
+        if {!$on} { set points_ok 0; puts "check floorplan: $net source at $x $y is on no $net strap" }
+    }
+}
+judge [expr {$points_ok && $points > 0}] "$points supply source points, each on an M9 strap of its net"
 
 if {$failures} {
     puts "check floorplan: $failures failed"

@@ -1,6 +1,11 @@
 # Replica subtractor sign-off
 
-include = ["signoff/replica_subtractor.limits.toml", "signoff/replica_subtractor.common.toml"]
+include = [
+    "signoff/replica_subtractor.limits.toml",
+    "signoff/replica_subtractor.common.toml",
+    "signoff/replica_subtractor.faults.toml",
+    "signoff/replica_subtractor.supply.toml",
+]
 design = "design.json"
 
 [files]
@@ -13,25 +18,3 @@ gds = "build/flow/6_final.gds"
 [[goal]]
 figure = "power_mw"
 max = 84.0
-
-# SRAM access that skips its macro
-[[fault]]
-patch = "tests/cases/sram_stale_read.patch"
-fails = "bench"
-
-# Read data taken without a read just before
-[[fault]]
-patch = "tests/cases/framer_late_read.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/store_output_unread.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/accumulator_skipped_read.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/subtractor_late_fetch.patch"
-fails = "bench"

@@ -16,9 +16,13 @@ foreach lef $env(CHECK_LEFS) {
 read_verilog $netlist
 link_design $top
 
-# Write the cells unplaced on a small die
+# Write the cells unplaced on the outline's die
 # The checks that read this case look at connectivity only.
-initialize_floorplan -die_area "0 0 30 30" -core_area "2 2 28 28" -site asap7sc7p5t
+set outline [exec python3 scripts/outline.py tcl $env(OUTLINE)]
+set width [dict get $outline die_width]
+set height [dict get $outline die_height]
+set margin [dict get $outline margin]
+initialize_floorplan -die_area "0 0 $width $height" -core_area "$margin $margin [expr {$width - $margin}] [expr {$height - $margin}]" -site asap7sc7p5t
 write_def $output.def
 
 # Give every net a lumped capacitance of 0.5 fF
