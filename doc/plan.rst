@@ -1373,3 +1373,216 @@ saving, rests on the kit's typical-only views, so it is an estimate. With
 the limits' 30 mW on top, the sign-off command's power figure would be at
 most 84 mW. ``make power-analysis`` on release 2.0's routed database judges
 the release on the same basis as run power-1.
+
+Compact derivative
+------------------
+
+The compact derivative is release 2.0's netlist laid out again at a
+smaller fixed outline, for chips that carry many of these blocks. Its
+function, clocks, modes, ports, pin sides, routing and supply layers,
+macros and targets are the standard block's. Only the outline, the macro
+placement, the supply bumps and the placement density differ, and each
+configuration sets them in its own outline file
+(``flow/outlines/standard.toml`` and ``flow/outlines/compact.toml``). The
+floorplan, power grid and placement scripts and the floorplan check read
+that file, and the sign-off's supply sources are generated from it
+(``make supply-sources``). You build the compact block with
+``make CONFIG=compact`` into ``build/flow_compact``. Both configurations
+take the standard build's synthesized netlist.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+The outline counts release 2.0's synthesized area of 6,467 um² of
+standard cells and 5,884 um² of macros at 60% starting utilization:
+(6,467 + 5,884) / 0.60 = 20,585 um² of core. At 1.4:1 the core needs
+sqrt(20,585 / 1.4) = 121.3 um of height, which is 450 rows of 0.27 um
+(121.500 um), and 1.4 × 121.5 = 170.1 um of width, which is 3,150 sites
+of 0.054 um (170.100 um). With the standard block's pin margin of 2.16 um
+on every side, the die is 174.420 × 125.820 um (21,946 um²), 10.3% less
+than the standard die of 24,476 um². The floorplan stage reports 59.8%
+starting utilization for release 2.0's netlist.
+
+Compact macro placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The standard block stacks each replica bank over a received bank in a
+column on the east edge. Such a column is 84 + 42 = 126 um high, and the
+compact core is 121.5 um high, so no column can hold a replica bank and a
+received bank. The banks can't be turned either, because their pins are
+on M4 along one side. The compact placement therefore keeps the replica
+pair on the east edge and moves both received banks into one column of
+their own, just west of replica bank A:
+
+* The accumulator reads and writes both replica banks in consecutive
+  cycles, so the replica banks still face each other across the 30 um
+  channel, flush with the north edge. Bank A is mirrored (pins east) and
+  bank B sits flush with the east edge (pins west). Below them the rows
+  run 37.5 um high across the whole east side, which joins the channel to
+  the south edge.
+* The store writes the received spectrum from the FFT output and reads it
+  back for the subtractor and the output stream. The two received banks
+  are stacked in a column with their pins west (R0), toward the FFT and
+  the store logic. Their 42 + 42 um leave a band of 4.5 um, which is
+  blocked and cut like the bands in the standard columns. The column's
+  back abuts the back of replica bank A, so no row band is left between
+  them.
+* The received banks' read paths to the subtractor and the output stream
+  now cross replica bank A on M5 to M7. In release 2.0 these inputs have
+  167 to 436 ps of setup slack at SS, against the 60 um or so that the
+  new position adds.
+
+Positions are lower-left corners in um from the core's lower-left corner.
+
+=================  ===================  =================  ======
+Macro              Master               Position (x, y)    Orient
+=================  ===================  =================  ======
+replica bank B     fakeram_256x128      153.380, 37.500    R0
+replica bank A     fakeram_256x128      106.660, 37.500    MY
+received bank B    fakeram_256x64       89.940, 0.000      R0
+received bank A    fakeram_256x64       89.940, 46.500     R0
+quarter-wave       fakeram7_256x32      0.000, 79.500      MY
+overlap RAM        fakeram7_256x32      16.000, 0.000      MY
+FFT delay 128      fakeregfile_128x64   26.360, 87.900     R0
+FFT delay 64       fakeregfile_64x64    63.580, 93.500     R0
+FFT delay 32       fakeregfile_32x46    100.580, 104.700   R0
+delay table        fakeram7_256x32      63.580, 0.000      R0
+=================  ===================  =================  ======
+
+The arithmetic, with the same rules as the standard block (a macro lies
+flush with an edge or at least 14 um from it, no open row band beside a
+macro is under 14 um, rows are cut 2 um around each macro, and each
+macro has a soft halo of 5 um on its pin side):
+
+* East side: 16.72 + 30 + 16.72 = 63.44 um for the replica pair, so bank
+  A starts at 170.1 − 63.44 = 106.66 um, and the received column at
+  106.66 − 16.72 = 89.94 um. The replica banks start at
+  121.5 − 84 = 37.5 um, so received bank B (0 to 42 um) abuts bank A's
+  back over 4.5 um, and received bank A (46.5 to 88.5 um) over its whole
+  height. Abutting macros must meet back to back, and these do.
+* North edge: the quarter-wave table lies flush in the north-west corner
+  (0 to 8.36 um). The standard rule, which spreads the three FFT delays
+  evenly between the table and the bank column with gaps of at least
+  18 um, no longer fits: between 8.36 + 18 = 26.36 um and
+  89.94 − 18 = 71.94 um there are 45.6 um for 22.8 um of macros, which
+  leaves gaps of 11.4 um. The 32-deep delay therefore moves east, above
+  the received column, and abuts replica bank A back to back
+  (100.58 to 106.66 um). The 128-deep delay starts 18 um from the table
+  (26.36 um) and the 64-deep delay ends 18 um short of the received
+  column (63.58 to 71.94 um). This leaves gaps of 28.86 um and 28.64 um
+  along the north edge, in stage order from west to east.
+* Above the received column the 32-deep delay starts at
+  121.5 − 16.8 = 104.7 um, which leaves a band of 16.2 um over received
+  bank A. The 128-deep and 64-deep delays reach down to 87.9 and 93.5 um.
+* South edge: the overlap RAM lies 16 um from the west edge as in the
+  standard block, and the delay table lies 18 um west of the received
+  column (63.58 to 71.94 um), under the 64-deep delay, with its pins
+  toward the ramp logic. Between them the south edge has 39.2 um of rows.
+* West side: 79.5 − 42 = 37.5 um of rows remain between the overlap RAM
+  and the quarter-wave table for the framer and the rotator, against
+  44.5 um in the standard block.
+
+The only band under 14 um is the 4.5 um band of the received column. It
+is a hard blockage of 16.72 × 4.51 = 75.4 um², with its rows cut. The
+floorplan script finds such bands by query between any two stacked
+macros, so the standard block's two bank-column bands (83.5 um² in all)
+come from the same code.
+
+Row area and density
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below were measured on the databases after the scan swap and
+at placement of each configuration. Cells exclude taps, and row area
+excludes the taps' sites.
+
+==============================  ==========  =========
+Figure                          Standard    Compact
+==============================  ==========  =========
+Core (um²)                      23,124      20,667
+Row area after cuts (um²)       15,377      13,016
+Hard blockages (um²)            83.5        75.4
+Soft halos (um²)                2,282       2,282
+Cells after the scan swap       7,106       7,106
+Row fill after the scan swap    46.2%       54.6%
+Row fill at placement           47.4%       56.0% (estimate)
+Row fill at the end             50.1%       59.1% (estimate)
+Placement density               0.62        0.71
+==============================  ==========  =========
+
+The compact estimates take the standard block's growth of the cell area
+from the scan swap to placement (2.5%) and to the end (8.3%). The
+standard density of 0.62 sits 12 points above its final row fill, which
+leaves the clock tree and timing repair room where the placer put the
+cells. The compact density keeps the same headroom, 59 + 12 = 71%. The
+floorplan check fails a placed design whose rows are fuller than the
+density, or whose cells and macros take 70% of the core or more
+(63.7% expected at placement).
+
+Compact pins
+~~~~~~~~~~~~
+
+The pins keep their edges and layers. Along the shorter edges the pitch
+shrinks, and every edge still has room:
+
+=====================================  ======  ====  ==============
+Interface                              Edge    Pins  Edge per pin
+=====================================  ======  ====  ==============
+``rx_``, ``rep_``, ``desc_``           west    171   0.71 um
+``out_``                               east    35    3.47 um
+register port, clocks, resets, scan    south   104   1.64 um
+=====================================  ======  ====  ==============
+
+A west pin has 0.71 um, which is 11 tracks of M6 at 0.064 um. West pins
+pass over the quarter-wave table and the overlap RAM on M6, and east pins
+over replica bank B.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered at the boundary, as in the standard block, and
+the port budgets of the integration notes stay as they are. The longest
+path from a pin to its register shrinks with the die: 174.4 um of width
+and 125.8 um of height against 184.2 and 132.8 um. The ``out_`` registers
+sit in the east channel or under replica bank B, and the received banks'
+data reaches them across replica bank A, through the output stream's
+registers. No path from a port gains a macro or a longer route.
+
+Compact power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid's straps are the standard block's, counted from the core's
+lower-left corner: M9 straps 2 um wide, one VSS and one VDD every 7.2 um,
+with VSS centres at 4.16 + 7.2k um and VDD centres at 7.76 + 7.2k um in
+die coordinates. The compact core ends with a VDD strap at 166.16 um and
+a VSS strap at 169.76 um.
+
+The bumps follow the chip's staggered grid of 40 um, with VDD and VSS
+alternating every 20 um along a row. For the compact die the grid is
+centred: rows at y = 23, 63 and 103 um, and nominal centres at
+x = 7.21 + 20k um, k = 0 to 8. Each bump moves to the nearest point that
+lies on a strap of its net or midway between two, so that its 16 um pad
+covers two or three straps of its net. This gives centres at 7.76, 25.76,
+47.36, 68.96, 86.96, 108.56, 126.56, 148.16 and 166.16 um, 27 bumps as on
+the standard die, each fed at three points 6 um apart along every strap of
+its net under it. The floorplan check finds every source point on an M9
+strap of its net.
+
+The same power over a core 10.6% smaller raises the current density by
+about 12%, so the compact block's drop is estimated at about 2.5% on VSS,
+from the standard block's 2.26%. The requirement allows 3% on each rail at
+the block's bumps. Of that, the standard block uses 2.26% (VSS) and
+2.03% (VDD) in release 2.0, and the compact block is judged on the placed
+grid before routing and again at sign-off. The integration notes give
+each outline's share.
+
+Compact clock tree
+~~~~~~~~~~~~~~~~~~
+
+The tree is built by the same script as the standard block's, with the
+same buffers, clusters and targets (skew under 30 ps, insertion under
+350 ps, register clock slew under 60 ps). The SRAM clock gates are placed
+at their macros' clock pins, on the pin side just outside the row cut,
+so the received banks' gates sit west of the received column, and the
+FFT delay macros hang on the FFT's register tree. ``clk`` enters at the
+south edge, 9.8 um nearer the far corners than in the standard block in
+width and 7 um in height, so insertion is expected to be a little shorter.
