@@ -414,6 +414,15 @@ stage-power: $(FLOW_DIR)/$(STAGE).odb
 	@for corner in slow fast; do echo "stage views: $(STAGE) at the $$corner corner"; \
 		VIEW_CORNER=$$corner STAGE=$(STAGE) STAGE_DIR=$(STAGE_DIR) $(call layout,flow/stage_views.tcl,$(STAGE_DIR)/stage_views_$$corner.log) || exit 1; done
 
+# Static drop of a folder's grid at its full-load activity, after make power-analysis on the same folder
+# A stage folder gives a reading before routing, and a finished folder the same reading to compare with.
+DROP_DB ?= $(STAGE_DIR)
+.PHONY: grid-drop
+grid-drop:
+	@echo "grid drop: $(DROP_DB) with the sources of $(SUPPLY)"
+	@DROP_DB=$(DROP_DB) $(call layout,flow/grid_drop.tcl,$(DROP_DB)/grid_drop.log)
+	@grep -h "^Net\|^Total power\|^Worstcase IR\|^Percentage" $(DROP_DB)/grid_drop.log
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 

@@ -14,6 +14,12 @@ model against the specification. Rows S13 to S18 are faults in the
 specification's section Release 2.0 power plan, found by reading it
 against the requirements and the RTL before the RTL changed, and the
 section is corrected for each.
+Rows C1 to C5 are faults in a first proposal for the compact derivative,
+found by reading it against the requirements, the floorplan and the flow,
+and rows N1 to N4 were found by a reviewer with no part in it, who worked
+the specification's section Compact derivative through by arithmetic and
+on the compact floorplan's databases before the first compact placement.
+The section and the flow are corrected for each.
 
 Testbench runs are named by their ``+test=`` plusarg. "Covered by" means
 that the named test or run checks the case in full.
@@ -359,6 +365,115 @@ that the named test or run checks the case in full.
      - Recounted at about 700 to 1,050 cells fewer (estimate). Cells are a
        figure of the release, not a target.
      - The synthesis and placed cell counts in release 2.0's record.
+   * - C1
+     - A replica bank (84 um) stacked on a received bank (42 um) in one
+       column needs 126 um, and the compact core is 121.5 um high. The
+       banks can't be turned, because their pins are on M4 along one side.
+     - high
+     - The received banks leave the replica columns and form a column of
+       their own, pins west, whose back abuts replica bank A's back. The
+       replica pair keeps its 30 um channel on the east edge
+       (specification, Compact macro placement).
+     - The compact floorplan stage and ``make CONFIG=compact
+       check-floorplan``, which checks each macro against the outline
+       file, abutting macros back to back and every row band; the placed
+       layout picture.
+   * - C2
+     - Spreading the three FFT delays evenly between the quarter-wave
+       table and the bank column, as in the standard floorplan, leaves
+       gaps under the 18 um that tapped rows need (16.35 um in the first
+       proposal, 11.4 um with the compact received column).
+     - high
+     - The 32-deep delay moves above the received column and abuts replica
+       bank A back to back. The other two keep 28.86 and 28.64 um gaps.
+       The floorplan script hard-blocks every band under 14 um between
+       stacked macros by query. The compact block has one such band, the
+       received column's 4.5 um (75.4 um²), counted in the row area.
+     - ``make CONFIG=compact check-floorplan`` (no open band under 14 um)
+       and the row-area table in the specification.
+   * - C3
+     - At 65% starting utilization the rows would be 63.5% full at the
+       first placement and about 68.5% at the end, above the placement
+       density of 0.62.
+     - high
+     - The outline is set at 60% (core 170.100 × 121.500 um). The rows are
+       54.6% full after the scan swap (measured), about 56% at placement
+       and 59% at the end. The compact density is 0.71, 12 points above
+       the final fill as in the standard block, and the floorplan check
+       judges row fill against each outline's density.
+     - Row fill at placement and at the end in release 2.1's record;
+       ``make CONFIG=compact check-floorplan``.
+   * - C4
+     - The sign-off's bump sources were fixed coordinates of the standard
+       die. On the compact die some would lie outside the core or off the
+       straps, and the same power on a smaller core raises the drop.
+     - medium
+     - Each outline file lists its bumps, and ``make supply-sources``
+       writes each configuration's sources on its own M9 straps. The
+       compact bumps are centred on the compact die. The floorplan check
+       finds every source point on a strap of its net and fails when the
+       committed sources differ from the outline. The integration notes
+       give each outline's share of the 3%.
+     - The compact sign-off's IR check; ``make check-supply`` and the
+       floorplan check's supply case in CI.
+   * - C5
+     - The outline was written in the floorplan script, the floorplan
+       check, the check's bad-input case and the limits file, so a second
+       outline would have to be kept equal in four places.
+     - medium
+     - Each configuration's outline, macro placement, grid straps, bumps
+       and density are in one outline file that the floorplan, grid and
+       placement scripts, the floorplan check and the supply generator
+       read. The locked limits keep each die-area goal.
+     - ``make check-floorplan-case`` for both outlines in CI: a turned
+       macro, a taller outline and sources off the straps each fail.
+   * - N1
+     - The integration notes described only the standard die (strap
+       formula, IR share, clock insertion), and the compact block's IR
+       check used bumps centred on its own die. A chip that places the
+       block at another phase of its 40 um bump grid can leave the north
+       edge, where the worst drop lies, without a bump row.
+     - medium
+     - The integration notes give the compact outline's straps, bump
+       points, IR share and clock arrival, and state that each instance
+       must sit on the chip's bump grid at the phase that puts its bumps
+       at the listed points, or have its drop analysed again at that
+       phase.
+     - The compact sign-off's IR check; doc/integration.rst, section
+       Compact derivative.
+   * - N2
+     - In the first compact placement the received column abutted replica
+       bank A over the whole core height, so with the 32-deep delay above
+       it the bank complex was a wall of 37.4 um with no rows through it.
+       The standard placement had 6,053 um² of cells west of its wall, and
+       the compact west side had 7,784 um² of free rows, which the
+       density of 0.71 would overfill by about 500 um².
+     - medium
+     - The received column moved to the north edge, 33 um above the
+       south edge, which leaves a passage of rows under it into the rows
+       below the replica banks. The 64-deep and 32-deep delays abut back
+       to back on the north edge. The specification gives the free rows
+       on each side of the wall, and the floorplan check judges the fill
+       on each side against the density.
+     - ``make CONFIG=compact check-floorplan`` at placement; row fill on
+       each side in release 2.1's record.
+   * - N3
+     - The specification quoted 167 to 436 ps of slack for the received
+       banks' paths. Those are replica bank B's input setup and replica
+       bank A's read slack. It also left out the received banks' inputs,
+       which cross the column as well.
+     - low
+     - Corrected to the received banks' 235.2 to 279.0 ps of input setup
+       and 341.4 to 343.4 ps of read slack, in both directions.
+     - The SRAM pin table of release 2.1's record.
+   * - N4
+     - The specification said that west pins have 0.71 um each and pass
+       over the quarter-wave table. The pin placer packs them, so they
+       lie below the table, some two M6 tracks apart.
+     - low
+     - The pins are described as placed, and the figure per pin is given
+       as room, not spacing.
+     - The compact floorplan stage's pin report and the floorplan check.
 
 One risk was raised without a failing case. At the 35% SLVT ceiling,
 leakage at SS and 100 C would approach the idle power allowance, so the

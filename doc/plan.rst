@@ -1422,15 +1422,21 @@ their own, just west of replica bank A:
   the south edge.
 * The store writes the received spectrum from the FFT output and reads it
   back for the subtractor and the output stream. The two received banks
-  are stacked in a column with their pins west (R0), toward the FFT and
-  the store logic. Their 42 + 42 um leave a band of 4.5 um, which is
-  blocked and cut like the bands in the standard columns. The column's
-  back abuts the back of replica bank A, so no row band is left between
-  them.
-* The received banks' read paths to the subtractor and the output stream
-  now cross replica bank A on M5 to M7. In release 2.0 these inputs have
-  167 to 436 ps of setup slack at SS, against the 60 um or so that the
-  new position adds.
+  are stacked in a column flush with the north edge, with their pins west
+  (R0), toward the FFT output and the store logic. Their 42 + 42 um leave
+  a band of 4.5 um, which is blocked and cut like the bands in the
+  standard columns. The column's back abuts the back of replica bank A.
+* The column ends 33 um above the south edge. Below it the rows of the
+  west side run on into the rows under the replica banks, so the east
+  side is reached through a passage 16.72 um wide and 31 um high (after
+  the row cut), as well as over the macros on M6. Without the passage,
+  the received column and replica bank A would form a wall of 33.4 um from
+  the south edge to the north edge.
+* The store's address and write data and the received banks' read data
+  now cross the column or run through the passage. In release 2.0 the
+  received banks' inputs have 235.2 and 279.0 ps of setup slack at SS and
+  their read paths 341.4 and 343.4 ps (run power-3), against about
+  50 um that the new position adds.
 
 Positions are lower-left corners in um from the core's lower-left corner.
 
@@ -1439,13 +1445,13 @@ Macro              Master               Position (x, y)    Orient
 =================  ===================  =================  ======
 replica bank B     fakeram_256x128      153.380, 37.500    R0
 replica bank A     fakeram_256x128      106.660, 37.500    MY
-received bank B    fakeram_256x64       89.940, 0.000      R0
-received bank A    fakeram_256x64       89.940, 46.500     R0
+received bank B    fakeram_256x64       89.940, 33.000     R0
+received bank A    fakeram_256x64       89.940, 79.500     R0
 quarter-wave       fakeram7_256x32      0.000, 79.500      MY
 overlap RAM        fakeram7_256x32      16.000, 0.000      MY
 FFT delay 128      fakeregfile_128x64   26.360, 87.900     R0
-FFT delay 64       fakeregfile_64x64    63.580, 93.500     R0
-FFT delay 32       fakeregfile_32x46    100.580, 104.700   R0
+FFT delay 64       fakeregfile_64x64    55.100, 93.500     R0
+FFT delay 32       fakeregfile_32x46    63.460, 104.700    MY
 delay table        fakeram7_256x32      63.580, 0.000      R0
 =================  ===================  =================  ======
 
@@ -1457,33 +1463,33 @@ macro has a soft halo of 5 um on its pin side):
 * East side: 16.72 + 30 + 16.72 = 63.44 um for the replica pair, so bank
   A starts at 170.1 − 63.44 = 106.66 um, and the received column at
   106.66 − 16.72 = 89.94 um. The replica banks start at
-  121.5 − 84 = 37.5 um, so received bank B (0 to 42 um) abuts bank A's
-  back over 4.5 um, and received bank A (46.5 to 88.5 um) over its whole
-  height. Abutting macros must meet back to back, and these do.
+  121.5 − 84 = 37.5 um, received bank A at 121.5 − 42 = 79.5 um and
+  received bank B at 79.5 − 4.5 − 42 = 33 um. Both received banks abut
+  bank A's back, received bank B over 37.5 of its 42 um. Abutting macros
+  must meet back to back, and these do.
 * North edge: the quarter-wave table lies flush in the north-west corner
   (0 to 8.36 um). The standard rule, which spreads the three FFT delays
   evenly between the table and the bank column with gaps of at least
   18 um, no longer fits: between 8.36 + 18 = 26.36 um and
-  89.94 − 18 = 71.94 um there are 45.6 um for 22.8 um of macros, which
-  leaves gaps of 11.4 um. The 32-deep delay therefore moves east, above
-  the received column, and abuts replica bank A back to back
-  (100.58 to 106.66 um). The 128-deep delay starts 18 um from the table
-  (26.36 um) and the 64-deep delay ends 18 um short of the received
-  column (63.58 to 71.94 um). This leaves gaps of 28.86 um and 28.64 um
-  along the north edge, in stage order from west to east.
-* Above the received column the 32-deep delay starts at
-  121.5 − 16.8 = 104.7 um, which leaves a band of 16.2 um over received
-  bank A. The 128-deep and 64-deep delays reach down to 87.9 and 93.5 um.
+  89.94 − 18 = 71.94 um there are 45.58 um for 22.8 um of macros, which
+  leaves gaps of 11.4 um. The 64-deep and 32-deep delays therefore abut
+  back to back, the 64-deep one with its pins west (R0) and the 32-deep
+  one mirrored with its pins east (MY). The 128-deep delay starts 18 um
+  from the table (26.36 um), the pair starts at 55.1 um, which leaves
+  gaps of 20.38 um to the 128-deep delay and 20.4 um to the received
+  column, in stage order from west to east.
 * South edge: the overlap RAM lies 16 um from the west edge as in the
   standard block, and the delay table lies 18 um west of the received
-  column (63.58 to 71.94 um), under the 64-deep delay, with its pins
-  toward the ramp logic. Between them the south edge has 39.2 um of rows.
+  column (63.58 to 71.94 um), with its pins toward the ramp logic. It
+  overlaps received bank B in height by 9 um, across a band of 18 um.
+  Between the overlap RAM and the delay table the south edge has 39.2 um
+  of rows.
 * West side: 79.5 − 42 = 37.5 um of rows remain between the overlap RAM
   and the quarter-wave table for the framer and the rotator, against
   44.5 um in the standard block.
 
 The only band under 14 um is the 4.5 um band of the received column. It
-is a hard blockage of 16.72 × 4.51 = 75.4 um², with its rows cut. The
+is a hard blockage of 16.72 × 4.46 = 74.6 um², with its rows cut. The
 floorplan script finds such bands by query between any two stacked
 macros, so the standard block's two bank-column bands (83.5 um² in all)
 come from the same code.
@@ -1491,38 +1497,53 @@ come from the same code.
 Row area and density
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures below were measured on the databases after the scan swap and
-at placement of each configuration. Cells exclude taps, and row area
-excludes the taps' sites.
+The figures below were measured on each configuration's database after the
+scan swap and at placement. Cells exclude taps, and row area excludes the
+taps' sites. The wall is the west face of the bank complex: received
+bank A's column at 116.49 um in the standard block and the received
+column at 89.94 um in the compact block. Free rows are rows less the soft
+halos.
 
-==============================  ==========  =========
-Figure                          Standard    Compact
-==============================  ==========  =========
-Core (um²)                      23,124      20,667
-Row area after cuts (um²)       15,377      13,016
-Hard blockages (um²)            83.5        75.4
-Soft halos (um²)                2,282       2,282
-Cells after the scan swap       7,106       7,106
-Row fill after the scan swap    46.2%       54.6%
-Row fill at placement           47.4%       56.0% (estimate)
-Row fill at the end             50.1%       59.1% (estimate)
-Placement density               0.62        0.71
-==============================  ==========  =========
+=================================  ==========  ================
+Figure                             Standard    Compact
+=================================  ==========  ================
+Core (um²)                         23,124      20,667
+Row area after cuts (um²)          15,377      13,148
+Hard blockages (um²)               83.5        74.6
+Soft halos (um²)                   2,282       2,282
+Free rows west of the wall (um²)   11,134      6,819
+Free rows east of the wall (um²)   2,078       4,146
+Cells after the scan swap (um²)    7,106       7,106
+Row fill after the scan swap       46.2%       54.0%
+Row fill at placement              47.4%       55.4% (estimate)
+Row fill at the end                50.1%       58.5% (estimate)
+Placement density                  0.62        0.71
+=================================  ==========  ================
 
 The compact estimates take the standard block's growth of the cell area
 from the scan swap to placement (2.5%) and to the end (8.3%). The
 standard density of 0.62 sits 12 points above its final row fill, which
 leaves the clock tree and timing repair room where the placer put the
-cells. The compact density keeps the same headroom, 59 + 12 = 71%. The
-floorplan check fails a placed design whose rows are fuller than the
-density, or whose cells and macros take 70% of the core or more
-(63.7% expected at placement).
+cells. The compact density keeps the same headroom, 58.5 + 12 = 71%
+rounded up.
+
+The compact block moves area from the west to the east of the wall. The
+standard placement put 6,053 um² of cells west of its wall and 1,233 um²
+east of it. At a density of 0.71, the compact west side holds at most
+4,840 um², so about 1,200 to 1,500 um² of the logic that sat west goes
+through the passage or into the rows under the replica banks. The logic
+that feeds the banks goes there first: the FFT's last stages, the delay
+ramp, the store and the subtractor, all of which run from the FFT output
+toward the banks in the data flow. The floorplan check fails a placed
+design whose rows are fuller than the density on either side of the wall
+or in the whole core, or whose cells and macros take 70% of the core or
+more (about 63% expected at placement).
 
 Compact pins
 ~~~~~~~~~~~~
 
-The pins keep their edges and layers. Along the shorter edges the pitch
-shrinks, and every edge still has room:
+The pins keep their edges and layers. Along the shorter edges there is
+less room for each pin:
 
 =====================================  ======  ====  ==============
 Interface                              Edge    Pins  Edge per pin
@@ -1532,9 +1553,12 @@ Interface                              Edge    Pins  Edge per pin
 register port, clocks, resets, scan    south   104   1.64 um
 =====================================  ======  ====  ==============
 
-A west pin has 0.71 um, which is 11 tracks of M6 at 0.064 um. West pins
-pass over the quarter-wave table and the overlap RAM on M6, and east pins
-over replica bank B.
+These are capacities, not the spacing. A west pin has room for 11 tracks
+of M6 at 0.064 um, or 10.6 without the 5 um kept free at each corner. The
+pin placer packs the pins toward the logic that they serve, so in the
+compact floorplan the west pins lie between 7.6 and 59.2 um from the
+south edge of the die (13.8 to 66.6 um in the standard block), some only
+two M6 tracks apart, and none passes over the quarter-wave table. East pins pass over replica bank B on M6.
 
 Port budgets
 ~~~~~~~~~~~~

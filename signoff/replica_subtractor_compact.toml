@@ -8,8 +8,12 @@ include = [
 ]
 design = "design.json"
 
+# The layout read, which an early power and IR reading points at a stage's DEF (-D layout=...)
+[vars]
+layout = "build/flow_compact/6_final.def"
+
 # The compact block takes the standard build's synthesized netlist and lays it out in its own folder
 [files]
 synth = "build/flow/1_synth/synth.v"
-def = "build/flow_compact/6_final.def"
+def = "${layout}"
 gds = "build/flow_compact/6_final.gds"
