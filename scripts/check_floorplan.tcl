@@ -258,6 +258,37 @@ set density [dict get $outline density]
 judge [expr {$fill < $density}] [format "rows %.1f%% full, %.0f of %.0f um2 (under the density of %.2f)" \
     [expr {100 * $fill}] $cell_area [expr {$row_area - $tap_area}] $density]
 
+# Row fill on each side of the bank complex's west face
+set wall [expr {$left + [dict get $outline wall_x] * $units}]
+foreach side {west east} {
+    set side_rows($side) 0.0
+    set side_cells($side) 0.0
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set height [expr {double([$box dy]) / $units}]
+    set west_part [expr {max(0, min([$box xMax], $wall) - [$box xMin])}]
+    set east_part [expr {max(0, [$box xMax] - max([$box xMin], $wall))}]
+    set side_rows(west) [expr {$side_rows(west) + $west_part / $units * $height}]
+    set side_rows(east) [expr {$side_rows(east) + $east_part / $units * $height}]
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
+    set side [expr {[lindex [$inst getLocation] 0] < $wall ? "west" : "east"}]
+    if {[string match TAPCELL* [$master getName]]} {
+        set side_rows($side) [expr {$side_rows($side) - $area}]
+    } else {
+        set side_cells($side) [expr {$side_cells($side) + $area}]
+    }
+}
+foreach side {west east} {
+    set side_fill [expr {$side_cells($side) / $side_rows($side)}]
+    judge [expr {$side_fill < $density}] [format "rows %s of the bank complex %.1f%% full, %.0f of %.0f um2 (under %.2f)" \
+        $side [expr {100 * $side_fill}] $side_cells($side) $side_rows($side) $density]
+}
+
 # Supply bumps on the M9 straps of their nets
 set check [catch {exec python3 scripts/outline.py check-supply $::env(OUTLINE) $::env(SUPPLY)} message]
 judge [expr {$check == 0}] "supply sources in [file tail $::env(SUPPLY)] follow the outline's bumps"
