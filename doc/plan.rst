@@ -1595,9 +1595,17 @@ The same power over a core 10.6% smaller raises the current density by
 about 12%, so the compact block's drop is estimated at about 2.5% on VSS,
 from the standard block's 2.26%. The requirement allows 3% on each rail at
 the block's bumps. Of that, the standard block uses 2.26% (VSS) and
-2.03% (VDD) in release 2.0, and the compact block is judged on the placed
-grid before routing and again at sign-off. The integration notes give
-each outline's share.
+2.03% (VDD) in release 2.0.
+
+The compact grid is judged before routing with ``make grid-drop`` on the
+clock tree stage, after ``make stage-power`` and ``make power-analysis``
+on it. That reading charges the cells' full-load power and the SRAMs'
+Liberty power only (49.7 mW), where the sign-off adds 3 mW for each SRAM.
+It gave 1.60% on VSS and 1.47% on VDD for the compact block (run
+compact-2), and 1.52% and 1.20% for release 2.0's routed database with
+run power-3's activity. Scaled by the standard block's sign-off figures,
+the compact block's sign-off drop is about 2.4% on VSS and 2.5% on VDD.
+The integration notes give each outline's share of the 3%.
 
 Compact clock tree
 ~~~~~~~~~~~~~~~~~~
