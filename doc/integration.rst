@@ -7,6 +7,9 @@ SRAMs, fed by the channelizer on its west side and the remodulator, and
 delivering cleaned samples on its east side. This note gives what you need
 to place, connect and time a copy at the chip level. The behaviour at the
 ports is in the interface document, and the design in the specification.
+The block comes in two outlines with the same netlist: the standard block
+that the sections below describe, and the compact derivative of release
+2.1, whose differences are in the section Compact derivative.
 
 Release 2.0
 -----------
@@ -254,6 +257,71 @@ drops or retires what it cannot place and counts each event in a register,
 so watch those counters during bring-up.
 The handshake, rate and timeout rules of each port are in the Ports and
 Streams sections of the same document.
+
+Compact derivative
+------------------
+
+Release 2.1 adds a compact derivative of the block, the same netlist laid
+out at a smaller outline for chips that carry many copies. Its function,
+ports, pin sides and layers, modes, clocks, port budgets and scan chains
+are the standard block's, and everything else in these notes holds for it
+too, except the outline, the supply bumps, the figures below and the
+views. ``make CONFIG=compact handoff`` writes its views into
+``build/handoff_compact/``, with the same file names as the standard
+block's, because the module is the same.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 174.420 × 125.820 um (21,946 um², 10.3% less than the standard
+block), with a core of 170.100 × 121.500 um inset by 2.16 um. The pins
+keep their edges and layers (171 west on M6, 35 east on M6, 104 south on
+M5). The received banks form a column in the middle of the block's north
+half, west of the replica banks, so the east pins pass over replica bank B
+on M6 as before.
+
+Power
+~~~~~
+
+The straps are the standard block's, counted from the compact core: M9
+straps 2 um wide, one VDD and one VSS every 7.2 um, with VDD at
+x = 7.76 + 7.2k um (k = 0 to 22) and VSS at x = 4.16 + 7.2k um (k = 0 to
+23), in die coordinates. The sign-off fed 27 bumps of 16 um on the chip's
+staggered 40 um grid, centred on the die: rows at y = 23, 63 and 103 um,
+with VDD at x = 7.76, 47.36, 86.96, 126.56 and 166.16 um in the outer
+rows and at x = 25.76, 68.96, 108.56 and 148.16 um in the middle row, and
+VSS at the same x positions the other way round. Place each copy on
+the chip's bump grid so that its bumps fall on these points, or have its
+drop analysed again at the phase where it stands. A row that falls off
+the north edge, where the worst drop is, raises the drop.
+
+The compact block's static drop is 2.34% on VDD (14.7 mV of 630 mV) and
+1.99% on VSS at full load (run rel21-c), against 2.03% and 2.26% for the
+standard block. The chip therefore keeps 0.66% (4.2 mV) of the 3%
+allowance for its own grid under a compact copy, and 0.74% (4.7 mV) under
+a standard one. The same pessimism about the SRAMs' power applies.
+Full-load power by the sign-off is 79.4 mW and idle power 32.3 mW, with
+0.99 mW of standard cells.
+
+Clocks
+~~~~~~
+
+The mean insertion of ``clk`` at the registers is 217.6 ps at SS,
+157.4 ps at TT and 124.2 ps at FF, about 5 ps earlier than in the standard
+block, and that of ``cfg_clk`` is 65.7, 46.0 and 35.5 ps (run rel21-c).
+The registers see 216.4 to 237.8 ps at SS, and the SRAM clock pins 241.8
+to 268.9 ps. Balance the chip's clock to each copy's own figures, because
+the port budgets count from its mean arrival. The compact views' constraint
+files already give the budgets counted from the clock pin.
+
+Views
+~~~~~
+
+The compact views are written from the routed database of run compact-2
+and read back by ``make CONFIG=compact views-check`` (run
+handoff-compact). Use them, not the standard block's, for a compact copy:
+the outline, the pins' positions along each edge, the timing arcs and the
+clock latency all differ.
 
 Estimates and unchecked items
 -----------------------------

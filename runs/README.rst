@@ -50,6 +50,15 @@ rel2-a     d4f6738   sign-off     +20.7   0       +12.1   0          0         S
 rel2-b     190c887   sign-off     +20.7   0       +12.1   0          0         SIGNOFF PASS, 51,596 cells
 power-3    d4f6738   power                                                     49.3 mW, release 2.0
 rel-2.0    d008155   release      +20.7   0       +12.1   0          0         SIGNOFF PASS, nothing open
+rel21-s    73405bc   sign-off     +20.7   0       +12.1   0          0         SIGNOFF PASS, outline file
+compact-1  73405bc*  floorplan                                                 walled, not placed
+compact-2  1d60c29*  placement    +36.9   0       −4.0                         55.4% rows (63.7%)
+compact-2  1d60c29*  clock tree   +16.9   0       +12.0                        49.66 mW early
+compact-2  1d60c29*  final        +12.7   0       +9.2    0          0         58.3% rows
+rel21-c    1d60c29*  sign-off     +19.9   0       +11.1   0          0         SIGNOFF PASS, compact
+power-4    1d60c29*  power                                                     49.5 mW, compact
+rel21-s-r  976ef60   release      +20.7   0       +12.1   0          0         SIGNOFF PASS, nothing open
+rel21-c-r  d1c8863   release      +19.9   0       +11.1   0          0         COMPACTROW
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
@@ -63,7 +72,9 @@ clock tree rows of m1 and r2 give ``make power-analysis`` on the tree's
 placement-estimated parasitics (``make stage-power``), without the limits'
 30 mW. Run m1's sign-off ran only the parasitics, slack, clocks and
 electrical checks. Runs power-3 and the later power rows read the
-database that rel2-a built, which rel2-b rebuilt unchanged.
+database that rel2-a built, which rel2-b rebuilt unchanged. The compact
+rows are the ``replica_subtractor_compact`` configuration, whose placement
+row gives the row fill and, in parentheses, cells and macros over the core.
 
 Records:
 
@@ -97,6 +108,9 @@ Records:
 * ``release_2.0.rst``: release 2.0's power recovery laid out again, its
   runs from the first SRAM gates to the release bars, the power of each
   measure against its estimate and the timing at the SRAM pins.
+* ``release_2.1.rst``: the compact derivative, its macro plan and review,
+  its runs from the first floorplan to the release bars, the standard
+  block rebuilt from its outline file, and a table of both blocks.
 
 ``layout.png`` is made by ``make picture`` (``make final-picture`` for the
 routed database) and reduced to 480 pixels with

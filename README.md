@@ -8,37 +8,48 @@ the demodulators have already decoded, and returns the cleaned samples, so
 that the next demodulator iteration sees only the residual. It is hardened
 flat on ASAP7 at 1,105.92 MHz (904 ps) with ten SRAM macros.
 
-![Layout](runs/layout.png)
+![Layout](runs/layout.png) ![Compact layout](runs/layout_compact.png)
 
-The picture shows release 2.0's routed block without its wires, drawn by
-`make final-picture` from the database of run rel2-b: the quarter-wave
-table in the north-west corner, the three FFT delays along the north edge,
-the overlap RAM and the delay table on the south edge, and the replica and
-received banks in two columns at the east.
+The pictures show the routed blocks without their wires, drawn by
+`make final-picture`: on the left the standard block of release 2.0 (run
+rel2-b), with the quarter-wave table in the north-west corner, the three
+FFT delays along the north edge, the overlap RAM and the delay table on
+the south edge, and the replica and received banks in two columns at the
+east; on the right the compact block (run compact-2), whose received
+banks stand in a column of their own between the FFT and the replica
+banks, with a passage of rows under it.
 
 ## Status
 
-**Release 2.0, signed off, at commit d008155.** Release 2.0 is
-release 1.1's function with the power recovery of the specification's
-section Release 2.0 power plan: a clock gate of its own at each of the
-seven single-port SRAMs, so that a macro sees a clock edge only when it is
-read or written, 57 clock gates on registers that loaded without new
-data, and operand isolation in the butterflies of FFT stages 1 to 4. The
-block was laid out again from synthesis to GDS at release 1.1's outline,
-pins and macro placement. Full-load power at SS fell from 96.3 mW to
-79.2 mW by the sign-off command. Without the limits' fixed 3 mW for each
-SRAM, `make power-analysis` measures 49.3 mW against the specification's
-target of 54.0 mW (21.5 mW of standard cells against 24.0, and 27.8 mW of
-SRAM views against 30.0). `runs/release_2.0.rst` has the runs, the report
-lines, a before-and-after table and each measure's estimated and measured
-saving.
+**Release 2.1, signed off, at commit RELEASE21.** Release 2.1 adds the
+compact derivative, `replica_subtractor_compact`: release 2.0's netlist
+laid out again at a fixed outline of 174.420 × 125.820 um (21,946 um²),
+10.3% less die area than the standard block, at every target of release
+2.0. Its outline, macro placement, grid straps, supply bumps and placement
+density are set in `flow/outlines/compact.toml`, beside the standard
+block's `flow/outlines/standard.toml`, and the layout scripts, the
+floorplan check and the sign-off's supply sources read them from there
+(specification, section Compact derivative). The standard block is
+release 2.0's, and rebuilds byte for byte from the outline file. `make
+signoff` builds and signs off both configurations, one after the other.
+`runs/release_2.1.rst` has the runs, the report lines and a table of the
+standard block against the compact one.
 
-A whole `make signoff` from a clean checkout of commit 190c887 (run
-rel2-b) ended in `SIGNOFF PASS` and passed every own check, and the
-sign-off command with `--release` then passed on the same build at the
-release commit, with nothing pending. `make handoff` wrote release 2.0's
-views from that build, and `make views-check` read them back
-(`doc/integration.rst` says what changed at the views).
+* Standard block, sign-off with `--release` on release 2.0's database
+  (run rel21-s-rel): `SIGNOFF PASS replica_subtractor: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels`.
+* Compact block, whole sign-off and own checks (run rel21-c):
+  `SIGNOFF PASS replica_subtractor_compact: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, record`, then with `--release` (run
+  rel21-c-rel): `COMPACTRELEASE`.
+* The compact block's rows are 55.4% full at placement and 58.3% at the
+  end (47.4% and 50.1% for the standard block).
+
+Release 2.0 (commit d008155) is release 1.1's function with the power
+recovery of the specification's section Release 2.0 power plan: a clock
+gate of its own at each of the seven single-port SRAMs, 57 clock gates on
+registers that loaded without new data, and operand isolation in the
+butterflies of FFT stages 1 to 4. `runs/release_2.0.rst` records it.
 
 Release 2.0's RTL is frozen at commit 190c887: a later change to `rtl/`
 needs a reason from a report, a review or a failing test. The bench in
@@ -57,43 +68,47 @@ sign-off ran against the lock of its own time, which held release 1.0's
 RTL and not the bench, so a run of that commit against today's lock fails
 the lock check. `runs/eco_1.rst` stays as the ECO's record.
 
-The outline is fixed at a die of 184.248 × 132.840 um (24,476 um²) and a
-core of 179.928 × 128.520 um, derived in the specification from the
-synthesized area at release 1.0's RTL freeze (54% starting utilization,
-1.4:1).
+The standard outline is fixed at a die of 184.248 × 132.840 um
+(24,476 um²) and a core of 179.928 × 128.520 um, derived in the
+specification from the synthesized area at release 1.0's RTL freeze (54%
+starting utilization, 1.4:1). The compact outline takes release 2.0's
+synthesized area at 60% starting utilization: a core of
+170.100 × 121.500 um in a die of 174.420 × 125.820 um.
 
 ## Targets
 
-Release 2.0's figures are from run rel2-b (the whole `make signoff` from a
-clean checkout) unless another run is named. Release 1.1's are from run
-release-5 and, for the power analysis, run power-1.
+The standard block's figures are from run rel21-s (release 2.0's
+database, signed off from the new configuration, the same figures as run
+rel2-b) and the compact block's from run rel21-c, unless another run is
+named.
 
-| Target | Specification | Release 1.1 | Release 2.0 | Run |
+| Target | Specification | Standard | Compact | Runs |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +27.7 ps | +20.7 ps | rel2-b |
-| Hold at FF (and at SS, TT), both modes | slack ≥ 0 | +12.6 ps | +12.1 ps | rel2-b |
-| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,094 ps | +3,176 ps | rel2-b |
-| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | met at every corner | rel2-b |
-| Throughput | one block every 4,608 cycles or less | 4,096 cycles | 4,096 cycles | rel2-b, bench `workload` |
-| Latency, last replica sample to first cleaned sample | 900 cycles or less | 807 cycles | 807 cycles | rel2-b, bench `latency`, `make check-latency` |
-| Full-load power at SS without the limits' 30 mW | 54.0 mW (cells 24.0, SRAM views 30.0) | 66.3 mW (26.3, 40.0) | 49.3 mW (21.5, 27.8) | power-3, `make power-analysis` |
-| Full-load power at SS, sign-off | 84.0 mW (own goal) | 96.3 mW | 79.2 mW | rel2-b |
-| Idle standard-cell power | 15% of full load | 3.6% | 4.7% (0.994 mW of 21.3 mW at SS) | rel2-b, `make check-power` |
-| Static IR drop | 3% per rail | 2.27% VSS, 2.05% VDD | 2.26% VSS, 2.03% VDD | rel2-b |
-| Flops behind clock gates | 90% or more | 97.4% of 8,750 | 97.4% of 8,766 | rel2-b, `make check-gating` |
-| SLVT share | 35% of cells or less | 6.0% | 7.0% | rel2-b, `make check-vt-mix` |
-| Register fanout, routed | 32 loads or less | 24 | 24 | rel2-b, `make check-fanout` |
-| Clock slew at registers | 60 ps | 20.9 ps | 27.2 ps | rel2-b |
-| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 15.0 ps, 231 to 246 ps | 20.5 ps, 222 to 243 ps | rel2-b, `make check-clock-tree` |
-| DRC, LVS, antennas | clean | clean | clean | rel2-b |
-| Size | about 50,000 placed cells (estimate) | 46,519 synthesized, 52,435 placed | 45,131 synthesized, 51,596 placed | rel2-b |
-| Outline, pins, macros | fixed | 179.928 × 128.520 um core | unchanged | rel2-b, `make check-floorplan` |
-| Scan chains | eight, shifted through | 8 | 8, shift passes | rel2-b, `make check-scan` |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +20.7 ps | +19.9 ps | rel21-s, rel21-c |
+| Hold at SS, TT and FF, both modes | slack ≥ 0 | +30.8, +19.8, +12.1 ps | +25.7, +17.4, +11.1 ps | rel21-s, rel21-c |
+| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,176 ps | +3,150 ps | rel21-s, rel21-c |
+| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | met at every corner | rel21-s, rel21-c |
+| Throughput | one block every 4,608 cycles or less | 4,096 cycles | 4,096 cycles | bench `workload` |
+| Latency, last replica sample to first cleaned sample, routed netlist | 900 cycles or less | 807 cycles | 807 cycles | `make check-latency` |
+| Full-load power at SS without the limits' 30 mW | 54.0 mW (cells 24.0, SRAM views 30.0) | 49.3 mW (21.5, 27.8) | 49.5 mW (21.6, 27.9) | power-3, power-4 (`make power-analysis`) |
+| Full-load power at SS, sign-off | 84.0 mW | 79.2 mW | 79.4 mW | rel21-s, rel21-c |
+| Idle standard-cell power | 15% of full load | 4.7% | 4.6% | `make check-power` |
+| Static IR drop | 3% per rail | 2.03% VDD, 2.26% VSS | 2.34% VDD, 1.99% VSS | rel21-s, rel21-c |
+| Flops behind clock gates | 90% or more | 97.4% of 8,766 | 97.4% of 8,766 | `make check-gating` |
+| SLVT share | 35% of cells or less | 7.0% | 7.4% | `make check-vt-mix` |
+| Register fanout, routed | 32 loads or less | 24 | 21 | `make check-fanout` |
+| Clock slew at registers | 60 ps | 27.2 ps | 28.6 ps | rel21-s, rel21-c |
+| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 20.5 ps, 222 to 243 ps | 21.5 ps, 216 to 238 ps | `make check-clock-tree` |
+| DRC, LVS, antennas | clean | clean | clean | rel21-s, rel21-c |
+| Size | about 50,000 placed cells (estimate) | 45,131 synthesized, 51,596 placed | 45,131 synthesized, 51,297 placed | rel21-s, rel21-c |
+| Die area | 24,476 um² (standard), 21,946 um² (compact) | 24,476 um² | 21,946 um² | `make check-floorplan` |
+| Scan chains | eight, shifted through | 8, shift passes | 8, shift passes | `make check-scan` |
 
 All timing and power that involve an SRAM rest on the kit's typical-only
 macro views (derated by 10% for timing), so those figures are estimates.
 The margins stay thin: 20.7 ps of setup, 12.1 ps of hold and 4.7 mV of IR
-drop.
+drop in the standard block, and 19.9 ps, 11.1 ps and 4.2 mV in the compact
+one.
 
 Nothing is open against the targets, and `tb/pending` and
 `signoff/pending` hold no row. Known weaknesses:
@@ -107,11 +122,14 @@ Nothing is open against the targets, and `tb/pending` and
   to the RTL instead. The locked bench never stalls the engine right after
   a framer or store read, so that case is not exercised (`doc/design_review.rst`,
   row S14).
-* The bench's twelve runs take 33.5 s of the sign-off command's 40 s
-  (30.1 s for release 1.1's RTL), because the simulator evaluates every
-  gated clock as a clock of its own; with all twelve side by side on every
-  core one trial read 39.7 s. `make signoff` runs the sign-off with four
-  jobs for this reason.
+* The bench's twelve runs should take under 40 s together. Alone with four
+  jobs they took 33.5 s in release 2.0, because the simulator evaluates
+  every gated clock as a clock of its own. Beside the flow they took
+  39.1 s (run rel21-s), and with the two configurations' sign-offs side by
+  side 44.1 s and 44.3 s (runs rel21-c and rel21-s-rel), which the
+  sign-off notes without failing ("over 40 s makes gatesim and mutants
+  slow"). `make signoff` therefore runs four jobs and the configurations
+  one after the other.
 * Three mutants survive the bench (28 of 30 and 19 of 20 caught). Two hold
   a clock-gate enable and the received banks' enable open while idle.
   The bench can't see enables, and `make check-idle` catches both on the
@@ -134,15 +152,37 @@ Nothing is open against the targets, and `tb/pending` and
   timer passes no clock through a gate whose test enable is high.
 * The DRC deck ran on 54 of the die's 266 windows, as the sign-off command
   draws them.
-* No chip top has placed or routed the LEF abstract.
+* No chip top has placed or routed the LEF abstract of either block.
+* The compact block's supply was analysed only with its bumps at the
+  listed points, centred on its die. A copy that the chip places at
+  another phase of its 40 um bump grid must be analysed again
+  (`doc/integration.rst`). The compact block uses 2.34% of the 3% on VDD,
+  which leaves the chip 0.66%.
+* The sign-off's power and IR checks can't read a placed database, since
+  their extraction takes only routed nets, so the compact grid was judged
+  before routing by `make grid-drop`, which counts the SRAMs' Liberty power
+  only and is compared with the same reading of a routed database.
+* The compact block's received column lies between the FFT and the replica
+  banks, so its wire length is 2% above the standard block's, and its
+  tightest global-route area (106% of what detailed routing can fill, 0.1%
+  of the die above 100%) sits beside the column's band. Detailed routing
+  ended clean.
+* The per-side row fill in the floorplan check and the compact plan's
+  figures count rows less taps. The global placer also keeps the soft
+  halos free, so its own fill on the compact block's west side is higher
+  (67% at placement).
+
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input. |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input; the supply sources against the outline files; and for the compact block the flow through placement, its floorplan check, its early sign-off and the floorplan and layout checks on their bad inputs. |
+| `make CONFIG=compact <target>` | Any target below for the compact block, which lays out the standard build's synthesized netlist into `build/flow_compact` from `flow/outlines/compact.toml` and signs off with `signoff/replica_subtractor_compact.toml`. `CONFIG=standard` is the default. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final`, `views`, `picture`, `final-picture` | One stage each. A stage restarts from the database of the one before and is redone only when its inputs' content changes. |
-| `make signoff` | Builds the block to GDS, runs the sign-off and then the project's own checks on the routed database (`make checks`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Builds both configurations to GDS and, one after the other, runs each one's sign-off and then the project's own checks on its routed database (`make checks`). `make signoff-config` does one configuration. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make supply-sources`, `make check-supply` | Writes each configuration's sign-off supply sources (`signoff/*.supply.toml`) from the bumps and straps of its outline file, or checks that the committed ones match. |
+| `make grid-drop` | The static drop of a stage folder's grid (`build/flow/stage_4_cts` by default, `DROP_DB` names another) at the activity of `make power-analysis` on it, fed at the configuration's bump points. It counts the SRAMs' Liberty power only, so it judges an outline before routing against the same reading of a finished database. |
 | `make handoff` | Writes into `build/handoff/`, from the finished database folder that `HANDOFF_FLOW` names (`build/flow` by default) and after its sign-off power runs and power check, the routed database, GDS, DEF, final netlist, LEF abstract, Liberty views of both modes at SS and FF, SPEF at both corners, standalone SDC for both modes at both corners, the power figures and a manifest with checksums (`doc/integration.rst`). |
 | `make views-check` | Reads the LEF and the Liberty views of both modes back into a one-instance top and times its ports against the flat block at each corner (`runs/handoff_views.rst`). |
 | `make checks`, `make check-cases` | The project's own checks on the routed design (with `make check-idle`, the idle enables of the RTL's workload run), and each of them on a deliberate bad input, which must fail. |
@@ -177,5 +217,6 @@ simulator.
 | `constraints/` | Constraints for the functional and scan-shift modes |
 | `flow/` | The layout stages |
 | `scripts/` | The project's own checks and the power analysis |
-| `signoff/` | The sign-off configuration, its shared part and the locked limits |
+| `signoff/` | The sign-off configurations of both blocks, their shared parts, the generated supply sources and the locked limits |
+| `flow/outlines/` | The outline, macro placement, grid straps, supply bumps and placement density of each configuration |
 | `runs/` | The table of runs and a record of each run that decided something |
