@@ -145,3 +145,70 @@ DRC, LVS, antennas                     clean                       clean
 The standard block's power by the analysis is run power-3's. The compact
 block's is run power-4, on the routed database and extracted parasitics
 of run compact-2.
+
+SRAM pins
+---------
+
+Timing at the single-port SRAMs of the compact block on the routed
+parasitics, from run power-4's macro table, with release 2.0's (run
+power-3) in parentheses (ps):
+
+===============  ==============  ==============  ==============  ==============
+Macro            Clock, SS       Input setup,    Read slack,     Input hold,
+                                 SS              SS              FF
+===============  ==============  ==============  ==============  ==============
+replica bank A   271.7 (283.3)   108.9 (319.3)   400.3 (436.4)   17.6 (22.9)
+replica bank B   275.4 (279.9)   175.1 (167.6)   360.9 (435.4)   27.3 (23.3)
+received A       271.4 (269.1)   306.3 (279.0)   342.2 (341.4)   23.0 (18.9)
+received B       266.6 (269.1)   264.1 (235.2)   343.9 (343.4)   23.5 (18.5)
+overlap RAM      282.4 (282.1)   99.8 (123.4)    414.7 (417.1)   28.3 (31.6)
+rotator table    271.9 (279.7)   148.3 (197.4)   549.4 (556.4)   30.1 (23.8)
+ramp table       274.4 (280.8)   234.6 (203.0)   540.5 (540.8)   31.5 (31.1)
+===============  ==============  ==============  ==============  ==============
+
+The received banks, whose column moved, gained 27 to 29 ps of input
+setup slack. Replica bank A lost 210 ps of input setup and keeps
+108.9 ps. Its worst input path was not traced. All of these figures rest
+on the kit's typical-only SRAM views.
+
+Views
+-----
+
+``make CONFIG=compact handoff HANDOFF_COMMIT=d1c8863 HANDOFF_RUN=compact-2``
+wrote the compact block's 16 files into ``build/handoff_compact`` from
+run compact-2's database, with run rel21-c's power reports and power
+check. ``make CONFIG=compact views-check`` read them back (run
+handoff-compact)::
+
+    views: abstract 174.42 x 125.82 um
+    views: 171 signal pins on the west edge on M6
+    views: 310 signal pins for 310 ports
+    CHECK views PASS
+
+Every interface group of both modes agreed with flat timing within
+1.1 ps (tolerance 2 ps), the largest being the scan inputs' hold at SS.
+
+Continuous integration
+----------------------
+
+``HOME= .ci/run`` on a clean clone of d1c8863 passed
+(``12 passed, 0 failed``) in 23 min 55 s, while run rel21-c-rel used four
+cores beside it. The compact block's steps took 285 s of that: its flow
+through placement on the standard synthesis (45 s), its early sign-off
+(207 s), its floorplan check on the three bad inputs (23 s), its layout
+checks on their bad inputs (9 s), and the supply sources of both outlines
+against their files (1 s). The first step, the function checks, took
+727 s under that load.
+
+Not checked
+-----------
+
+* The compact supply was analysed with its bumps at the listed points
+  only. A copy at another phase of the chip's bump grid was not analysed.
+* The placed-grid reading counts the SRAMs' Liberty power only, and the
+  sign-off's IR check was not run before routing, since it can't extract
+  a placed design.
+* No chip top placed or routed the compact abstract.
+* The bench's twelve runs took 44.1 s with the two sign-offs side by side,
+  which the sign-off notes without failing. They were not timed alone in
+  this release.
