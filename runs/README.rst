@@ -58,7 +58,7 @@ compact-2  1d60c29*  final        +12.7   0       +9.2    0          0         5
 rel21-c    1d60c29*  sign-off     +19.9   0       +11.1   0          0         SIGNOFF PASS, compact
 power-4    1d60c29*  power                                                     49.5 mW, compact
 rel21-s-r  976ef60   release      +20.7   0       +12.1   0          0         SIGNOFF PASS, nothing open
-rel21-c-r  d1c8863   release      +19.9   0       +11.1   0          0         COMPACTROW
+rel21-c-r  d1c8863   release      +19.9   0       +11.1   0          0         SIGNOFF PASS, nothing open
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the

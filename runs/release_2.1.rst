@@ -27,6 +27,10 @@ compact-2cts  1d60c29*   Sign-off power and IR on the tree stage's DEF   failed,
 rel21-c       1d60c29*   ``make CONFIG=compact signoff-config``          SIGNOFF PASS
 power-4       1d60c29*   ``make power-analysis`` of the compact block    49.52 mW
 rel21-s-rel   976ef60    Standard sign-off with ``--release``            SIGNOFF PASS
+rel21-c-rel   d1c8863    Compact sign-off with ``--release``             SIGNOFF PASS
+handoff-c     d1c8863    Compact views written and read back             CHECK views PASS
+ci-1, ci-2    d1c8863,   ``HOME= .ci/run`` on clean clones               12 passed
+              cef27db
 ============  =========  ==============================================  =================
 
 Runs marked * ran on a working tree whose flow scripts and settings were
@@ -102,6 +106,19 @@ Run rel21-c signed the compact block off with ``--record``, which added
 its rows to ``runs/signoff.csv``::
 
     SIGNOFF PASS replica_subtractor_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its own checks all passed (fanout 21, SLVT 7.4%, 97.4% of flops gated,
+clk skew 21.5 ps, idle standard cells 4.6% of full load, eight chains
+shifted through, no unknown after reset, latency 807 cycles on the routed
+netlist, idle enables low). Before the release bars, ``make CONFIG=compact
+final`` at d1c8863 rebuilt the compact block from the floorplan on and
+wrote the same final DEF and netlist (sha256 ``f81800d6…`` and
+``3ada8371…``), so the signed-off database is that commit's. The release
+bars then passed on both databases, with nothing pending and the record
+check against the committed ``runs/signoff.csv``::
+
+    rel21-s-rel:  SIGNOFF PASS replica_subtractor: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    rel21-c-rel:  SIGNOFF PASS replica_subtractor_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Standard and compact
 --------------------
@@ -192,8 +209,8 @@ Continuous integration
 ----------------------
 
 ``HOME= .ci/run`` on a clean clone of d1c8863 passed
-(``12 passed, 0 failed``) in 23 min 55 s, while run rel21-c-rel used four
-cores beside it. The compact block's steps took 285 s of that: its flow
+(``12 passed, 0 failed``) in 23 min 55 s, and on a clean clone of cef27db
+in 22 min 28 s, while run rel21-c-rel used four cores beside each. The compact block's steps took 285 s of that: its flow
 through placement on the standard synthesis (45 s), its early sign-off
 (207 s), its floorplan check on the three bad inputs (23 s), its layout
 checks on their bad inputs (9 s), and the supply sources of both outlines

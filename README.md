@@ -21,7 +21,7 @@ banks, with a passage of rows under it.
 
 ## Status
 
-**Release 2.1, signed off, at commit RELEASE21.** Release 2.1 adds the
+**Release 2.1, signed off, at commit cef27db.** Release 2.1 adds the
 compact derivative, `replica_subtractor_compact`: release 2.0's netlist
 laid out again at a fixed outline of 174.420 × 125.820 um (21,946 um²),
 10.3% less die area than the standard block, at every target of release
@@ -41,7 +41,8 @@ standard block against the compact one.
 * Compact block, whole sign-off and own checks (run rel21-c):
   `SIGNOFF PASS replica_subtractor_compact: 29 passed; not applicable:
   frozen, antenna, rebuilt, levels, record`, then with `--release` (run
-  rel21-c-rel): `COMPACTRELEASE`.
+  rel21-c-rel): `SIGNOFF PASS replica_subtractor_compact: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels`.
 * The compact block's rows are 55.4% full at placement and 58.3% at the
   end (47.4% and 50.1% for the standard block).
 
