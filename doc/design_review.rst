@@ -20,6 +20,12 @@ and rows N1 to N4 were found by a reviewer with no part in it, who worked
 the specification's section Compact derivative through by arithmetic and
 on the compact floorplan's databases before the first compact placement.
 The section and the flow are corrected for each.
+Rows D1 and D2 are faults in a first proposal for spare cells and
+decoupling, found in trial runs of its steps on release 2.1's databases,
+and rows D3 to D8 were found by a reviewer with no part in it, who worked
+the specification's section Spare cells and decoupling through by
+arithmetic and on release 2.1's databases before the first placement of
+release 2.2. The section and the flow are corrected for each.
 
 Testbench runs are named by their ``+test=`` plusarg. "Covered by" means
 that the named test or run checks the case in full.
@@ -474,6 +480,77 @@ that the named test or run checks the case in full.
      - The pins are described as placed, and the figure per pin is given
        as room, not spacing.
      - The compact floorplan stage's pin report and the floorplan check.
+   * - D1
+     - The first rule added a cluster where a lattice square's row fill
+       reached 1.25 times, then 1.3 times, the block's mean. The compact
+       rows are fuller throughout, so at 1.3 the threshold was 71.5% and
+       no compact square reached it: the densest logic got no extra
+       cluster.
+     - medium
+     - The squares are ranked by fill and the fullest 10% get a cluster,
+       which gives each outline its share.
+     - The placement step's report of dense clusters on each outline.
+   * - D2
+     - The decaps beside the SRAM clock pins and the clock drivers went in
+       first, and the drop-map insertion then stopped with DPL-0054,
+       because the tool takes any placed cell of the decaps' class as a
+       filler.
+     - high
+     - The first two passes take their sites, which are held by placement
+       blockages while the drop-map pass runs and filled after it.
+     - The decap stage of every build.
+   * - D3
+     - With clusters 8 um wide and 2 um of clearance, none fitted in the
+       8 um of free rows between the quarter-wave table's halo and the FFT
+       delay's halo, and the reach pass skipped such points silently. Row
+       points at 10.37, 128.38 um (standard) and 10.37, 113.27 um
+       (compact) were 40.2 and 38.6 um from a spare clock gate, against a
+       reach of 20 um.
+     - high
+     - Clusters are two rows of about 3 um in a box 4 um wide with 1 um of
+       clearance, the reach pass searches 12 um on a 0.5 um grid and
+       counts the points it can't cover, and reach is measured to each
+       kind's own cell. The farthest points are now 18.4 and 19.6 um.
+     - The floorplan check's reach rule, and its case that removes the
+       spares in a square of 48 um.
+   * - D4
+     - The post-route repair stage calls ``remove_fillers`` when
+       extraction shows a miss, which takes out every decap, because the
+       kit marks them as fillers, and then fills with plain fillers: the
+       block would end with no decap and no report. The first pass also
+       put SRAM decaps into the halos kept for hold buffers.
+     - high
+     - Decaps are locked, which filler removal skips, the repair stage
+       fails if the decap count changes, and no decap goes into a halo.
+     - A trial that placed decaps, fillers and removed the fillers kept
+       all 7,402 and 7,772 decaps.
+   * - D5
+     - ``write_verilog`` left decaps in ``6_final.v``, and the kit's cell
+       models that the gate-level runs read have no decap module.
+     - medium
+     - The final and view netlists leave out ``DECAP*`` with the fillers
+       and taps.
+     - The latency, scan and power runs on ``6_final.v``.
+   * - D6
+     - The metal-only procedure kept ``base_layers`` with
+       ``except = ["spare_*"]``. base_layers compares cells and places,
+       not connections, so the exception was not needed for a rewired
+       spare, and it would have passed a resized or moved one.
+     - medium
+     - The exception is dropped.
+     - Not run: the procedure waits for a fault.
+   * - D7
+     - The decap leakage was given as 9.6 pA per pF, and the checks table
+       said that it is added to the power figures, which no check does.
+     - low
+     - 9.6 pA per fF, 0.07 uW for 12 pF, left out of the power figures.
+     - ``flow/decap_cells.toml``.
+   * - D8
+     - The checks table said that the fanout check counts tie nets. It
+       counts register outputs only.
+     - low
+     - The row says so; the floorplan check holds each tie to 14 inputs.
+     - The floorplan check's tie rule.
 
 One risk was raised without a failing case. At the 35% SLVT ceiling,
 leakage at SS and 100 C would approach the idle power allowance, so the

@@ -1618,3 +1618,291 @@ so the received banks' gates sit west of the received column, and the
 FFT delay macros hang on the FFT's register tree. ``clk`` enters at the
 south edge, 9.8 um nearer the far corners than in the standard block in
 width and 7 um in height, so insertion is expected to be a little shorter.
+
+Spare cells and decoupling
+--------------------------
+
+Release 2.2 adds spare cells and decoupling cells to both configurations
+before routing. The RTL, the outlines and the targets stay as they are.
+Spare cells let a functional fault found after the base layers are made be
+mended by a change of metal and via masks only. Decoupling cells add
+capacitance between VDD and VSS where the supply is drawn hardest. Both are
+steps of the shared layout scripts, and each outline file holds their
+settings under ``[spares]`` and ``[decap]``.
+
+Spare cell kinds
+~~~~~~~~~~~~~~~~
+
+Spares come in clusters, and every cluster holds every kind, so that a
+fix finds all of them at one place. The kinds cover the small fixes that a
+datapath and control block of this sort needs: a changed condition, an
+inverted or swapped select, a missing enable term, one more register stage
+and a new gated register group.
+
+=============  ========================  =====  ====================================
+Kind           Master                    Count  Use
+=============  ========================  =====  ====================================
+nand2          ``NAND2x1_ASAP7_75t_R``   2      conditions, AND with an inverter
+nor2           ``NOR2x1_ASAP7_75t_R``    2      conditions, OR with an inverter
+inv            ``INVx2_ASAP7_75t_R``     2      polarity, mux select
+buf            ``BUFx2_ASAP7_75t_R``     1      repeater, delay on a short path
+aoi21          ``AOI21x1_ASAP7_75t_R``   1      enable or clear term in one stage
+oai21          ``OAI21x1_ASAP7_75t_R``   1      set or hold term in one stage
+mux            ``AO22x1_ASAP7_75t_R``    1      two-input mux with an inverter
+flop           ``SDFHx1_ASAP7_75t_R``    1      register stage, the design's flop
+clock_gate     ``ICGx1_ASAP7_75t_R``     1      gate for a new register group
+tie            ``TIELOx1_ASAP7_75t_R``   2      holds the inputs of the others
+=============  ========================  =====  ====================================
+
+The kit has no two-input mux cell, so the mux kind is an AO22 whose
+select comes from one of the cluster's inverters. A cluster holds 12 spare
+cells and 2 tie cells in 5.994 um of row (1.618 um²), laid in two rows of
+about 3 um.
+
+All spares are RVT. Of the 51,600 placed cells of release 2.1, 68% are
+RVT, and so are the design's flops (``SDFHx1``) and clock gates
+(``ICGx1``). A fix on a path that needs LVT or SLVT to meet timing is not a
+metal-only fix.
+
+Ties and states
+~~~~~~~~~~~~~~~
+
+Every spare input is tied low, the flop's clock pin aside. A cluster has
+27 tied inputs, so its first tie cell holds 14 inputs and its second 13.
+A tie net stays inside its cluster, a few um long, and 14 loads are well
+under the fanout limit of 32. With its inputs low a NAND2 or an AOI21
+holds its output high through the off series stack, which leaks least,
+and every spare output is left unconnected. The clock gate's clock,
+enable and test enable are all tied low, so its output never toggles and
+it is on no clock: the tree, the skew figures, the clock checks and the
+gating count never see it.
+
+The spare flop's D, scan enable and scan input are tied low, and its QN is
+left open. Its clock pin is on the root net of ``clk``, so the tree
+builder gives it a leaf like any other register, and it holds 0 after the
+first edge. A flop with a tied clock would be a register without a clock
+to the sign-off's clock and constraint checks, and a fix that takes it
+would have to add it to a balanced leaf by hand. The spare flops are
+created after the scan stitch, so they are on no chain. They are ungated
+registers: the 80 and 73 of them move the gated share of release 2.1's 8,766
+flops from 97.4% to about 96.5%, against the target of 90%, and their
+clock pins add an estimated 0.05 mW (80 pins of 1.5 fF with their wire at
+0.63 V and 1,105.92 MHz) in both the full-load and the idle window.
+
+Every spare, the clock gate and the tie cells and tie nets are marked
+dont_touch, so that timing repair neither resizes, buffers nor removes
+them. The flops are not, because the tree builder must connect their clock
+pins (it stops on a dont_touch register). Repair has nothing to mend on
+them, since no path reaches their D pins.
+
+Spare cells are named ``spare_c<cluster>_<kind>_<n>`` and tie nets
+``spare_c<cluster>_tie_<n>``, with clusters numbered from 0 in the order
+that they are placed. Scripts find spares by that name and by the masters
+that the outline's ``[spares]`` table gives.
+
+Cluster placement
+~~~~~~~~~~~~~~~~~
+
+Clusters lie on a square lattice of 16 um, starting 8 um from the core's
+lower-left corner, and are created after the incremental global placement
+that follows the scan stitch, then legalized with every other cell by the
+detailed placement. Their cells are then fixed (FIRM), so that the clock
+tree and repair stages never move them.
+
+* A lattice point is kept if a box 4 um wide and two rows high from it
+  lies on rows and at least 1 um from each keep-out. A point that fails
+  moves to the nearest point within 8 um that passes, on a grid of
+  0.5 um, and is dropped if there is none. A box of this size fits the
+  8 um of free rows between the quarter-wave table's halo and the FFT
+  delay's halo in the north-west corner, where a single-row cluster of
+  6 um with 2 um of clearance did not.
+* Keep-outs are the macros with their 2 um row cut, the hard blockages of
+  the narrow bands, the soft halos of 5 um on the macros' pin sides, which
+  are kept for hold buffers, and the areas that the outline lists. The
+  compact outline lists its passage under the received column
+  (x from 89.94 to 106.66 um, y from 0 to 31 um), which the plan keeps for
+  the wires and the logic that run to the east side.
+* Where the logic is densest the lattice is doubled. After global
+  placement the lattice squares that are at least half covered by rows
+  are ranked by their row fill, and the fullest 15% get a cluster at
+  their centre. Ranking, not a fill threshold, gives both outlines their
+  share, although the compact rows are fuller throughout.
+* A row point that is then still more than 18 um from a cluster point
+  (the reach less 2 um for the spread of the cells) gets a cluster at the
+  nearest point that passes within 12 um (the reach less half the
+  pitch), which reaches past a keep-out such as the compact passage. The
+  step counts the row points that find none.
+
+Reach is measured as the Manhattan distance along the wires, from any row
+site to the nearest spare of each kind. On the lattice the farthest row
+point lies at the corner of a lattice square, 8 + 8 = 16 um from the
+nearest cluster point. A cluster's cells lie up to 2 um east of its point
+and legalization moves them by about 1 um, so the reach is set to 20 um
+in both outlines, measured to each kind's own cell. A spare at 20 um
+adds about 20 um of M2 and M3 wire to a fix, some 6 ps at SS with the
+wire values of the flow, so a fix on a path with less than 30 ps of slack
+must use the nearest cluster and be timed before it is taped out.
+
+The lattice has 11 × 8 = 88 points on either core. Those that fall on a
+macro, a halo or a keep-out and find no fitting point within 8 um are
+dropped, 12 in the standard core and 23 in the compact one, and the rows
+beside them are what the reach pass covers. The dense pass ranks about
+55 squares on each core and adds the fullest 10%. The placement step run
+on release 2.1's placements counted:
+
+=======================  ==========  ==========
+Clusters                 Standard    Compact
+=======================  ==========  ==========
+On the lattice           76          65
+In the fullest squares   6           5
+For the reach            2           8
+Total                    84          78
+Spare cells              1,008       936
+Share of placed cells    1.9%        1.8%
+Area (um²)               136         126
+=======================  ==========  ==========
+
+The share counts the spares against release 2.1's 51,600 and 51,300
+placed cells at the end, within the 1 to 2% that a block of this kind
+carries. The area raises the row fill by 0.9 and 1.0 point. The
+placement step reports the counts of each build, and the floorplan check
+holds them to the rules.
+
+Decoupling
+~~~~~~~~~~
+
+The kit's decoupling cells are pairs of cross-coupled transistors between
+VDD and VSS with no signal pin. The kit has no Liberty view of them, so
+their capacitance and leakage come from the kit's cell netlists and
+transistor models in ngspice: ``scripts/decap_capacitance.py`` writes
+``flow/decap_cells.toml``, and the layout reads the SS figures from it.
+The figures cover the transistors only, not the wiring inside the cell.
+
+==============  ==========  ==============  ==============  ===========
+RVT cell        Area (um²)  C at SS (fF)    C at TT (fF)    fF/um² (SS)
+==============  ==========  ==============  ==============  ===========
+``DECAPx1``     0.058       0.32            0.40            5.6
+``DECAPx2``     0.087       0.65            0.79            7.4
+``DECAPx4``     0.146       1.30            1.58            8.9
+``DECAPx6``     0.204       1.95            2.37            9.5
+``DECAPx10``    0.321       3.24            3.96            10.1
+==============  ==========  ==============  ==============  ===========
+
+SS is 0.63 V and 100 C, TT 0.70 V and 25 C. The LVT and SLVT cells hold 1
+to 3% more capacitance for 1.3 and 1.8 times the leakage, so the decaps
+are RVT. Their leakage is gate current only, 9.6 pA per fF at SS, which
+is 0.12 uA or 0.07 uW for the whole budget, and it is left out of the
+power figures.
+
+Budget
+^^^^^^
+
+At full load the block switches about 113 pF a cycle
+(49.5 mW / (0.63 V)² / 1,105.92 MHz), and the clock edge starts most of
+it at once, faster than the bumps can follow. The budget is set by the
+room that the fuller outline has. The compact rows end 58.3% full in
+release 2.1, and the spares add 1.0 point. Up to 2 points below its
+placement density of 0.71, that leaves about 9.8 points of 13,148 um²,
+or 1,290 um². The budget is 12 pF at SS (14.6 pF at TT), about 1,190 um²
+of RVT decaps, which is about 11% of the charge switched in a cycle. The
+standard block carries the same 12 pF, since it draws the same current,
+and its rows then end about 59% full against its density of 0.62. The
+capacitance of the cells that do not switch in a cycle comes on top and
+is not counted here.
+
+Placement
+^^^^^^^^^
+
+Decaps are inserted after global routing, timing repair and antenna
+repair, just before detailed routing, and are then locked, so that no
+later legalization moves them, the post-route repair's filler removal
+keeps them (the stage fails if their count changes), and the router
+routes around them. They take free sites only, never in a macro's halo,
+which stays free for the hold buffers of later repairs. They are placed
+in three passes:
+
+1. Four ``DECAPx10`` in the gaps nearest each SRAM clock pin, within 9 um,
+   since each such pin loads its driver with about 25 fF at every edge.
+2. One ``DECAPx6`` in the gap nearest each clock buffer and clock gate of
+   the tree, within 3 um, about 920 drivers and 1.8 pF.
+3. The rest of the budget, about 10 pF, along the drop map of the placed
+   grid. The grid analysis feeds VDD at the outline's bumps with the
+   default activity, and ``insert_decap`` fills the rows with the largest
+   drop first, with ``DECAPx10`` down to ``DECAPx1``.
+
+A pin or driver with no free gap in reach gets none, and the stage
+reports how many. On release 2.1's global-route databases the first two
+passes placed 52 and 40 of 52 SRAM decaps and 881 of 918 and 799 of 870
+driver decaps (standard and compact). The third pass then reached the
+budget of 12 pF, with 1,294 and 1,305 um² of decaps in all.
+
+Decaps have no function, so the netlists that the flow writes leave them
+out with the fillers and taps.
+
+The stage fails if the rows end fuller than the placement density with
+the decaps in (``max_fill`` in each outline). Decaps change no static
+drop, so the sign-off's IR figure does not show them. No check here
+measures dynamic drop, and the gain from the decaps is not measured.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A fix through the spares changes metal and via masks only. It follows
+these steps, which have not been run, since no fault has called for them.
+
+1. Change the RTL, pass the bench and the sign-off's function checks on it,
+   and synthesize it to find the changed logic cone.
+2. Map the cone onto spare kinds in clusters within the reach of the
+   registers that it joins, nearest cluster first. A fix that needs more
+   spares than one cluster holds takes them from the next one.
+3. In a scripted stage on the released routed database, disconnect each
+   chosen spare's inputs from its tie net, connect its pins to the fix's
+   nets, remove the wires of every touched net, and route those nets
+   again incrementally. A spare flop keeps its leaf of the clock tree. A
+   spare clock gate's clock pin joins the nearest leaf net of the tree.
+4. Sign the fixed block off with a configuration that includes the
+   released one and adds
+
+   .. code-block:: toml
+
+      [frozen]
+      start = "<the released 6_final.def>"
+      keep = ["base_layers", "pins", "pin_order", "outline"]
+      reason = "a metal-only fix rewires spare cells in their places"
+
+   so that the sign-off fails any cell that was added, removed, resized or
+   moved, fillers and decaps included. The spares need no exception,
+   because base_layers compares cells and their places, not their
+   connections. An exception for ``spare_*`` would also pass a spare that
+   was resized or moved, which changes the base layers. The functional checks then
+   run on the fixed RTL, and every target of this release holds as before.
+
+Effect on the checks
+~~~~~~~~~~~~~~~~~~~~
+
+=================  ===========================================================
+Check              Spares and decaps
+=================  ===========================================================
+floorplan          every cluster complete, every spare input tied, reach,
+                   no spare in a keep-out; the decap stage itself stops on
+                   rows fuller than the outline's ``max_fill``
+gating             spare flops are counted, as ungated registers
+scan               spare flops are on no chain and are not counted in them
+fanout             counts register outputs only: spare flops drive nothing,
+                   and the floorplan check holds each tie to 14 inputs
+vt_mix             spares are RVT and are counted, decaps are not cells
+                   with a function and are left out with the fillers
+clock_tree         spare flops are sinks of the tree and are counted
+latency, idle      the gate-level run carries the spares, which hold their
+                   outputs; the idle check runs on the RTL, which has none
+power              spares are in the sign-off's power through their
+                   Liberty views; decaps have no Liberty view, and their
+                   0.07 uW of leakage is left out
+=================  ===========================================================
+
+In the sign-off, the spares' inputs are all driven and their outputs
+unconnected, so structure finds no undriven net or unread input. No spare
+reaches a register or a port, so equiv and rtl find them unobservable, and
+the spare flop, which reads a constant, is no crossing. The spare flops
+are clocked and their D pins constant, so constrained and clocks find
+them timed. Placement sees spares and decaps as row cells.
