@@ -30,7 +30,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC OUTLINE SYNTH_DIR SUPPLY
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: signoff-config supply-sources check-supply check-layout-cases all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
+.PHONY: signoff-config supply-sources check-supply decap-cells check-decap-cells check-layout-cases all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -60,7 +60,7 @@ floorplan: $(FLOW_DIR)/2_3_scan.odb
 
 # Placement, with the scan stitch after the first global placement
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_3_scan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl)
+	$(call stamp,$(FLOW_DIR)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl)
 $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/place.sum
 	@echo "place: global placement, scan stitch, repair and legalization"
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/3_place.log)
@@ -78,7 +78,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 
 # Routing
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/cts.sum flow/route.tcl)
+	$(call stamp,$(FLOW_DIR)/cts.sum flow/route.tcl flow/decap.tcl flow/decap_cells.toml)
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
 	@echo "route: global route, antennas, detailed route and fill"
 	$(call layout,flow/route.tcl,$(FLOW_DIR)/5_route.log)
@@ -144,7 +144,14 @@ check-floorplan-case: $(FLOW_DIR)/3_3_place.odb
 		then echo "check floorplan case: supply sources off the straps passed"; exit 1; fi
 	@grep "FAIL" $(FLOW_DIR)/floorplan_supply_case.log
 	@grep -q "is on no VDD strap" $(FLOW_DIR)/floorplan_supply_case.log || { echo "check floorplan case: the supply sources failed for another reason"; exit 1; }
-	@echo "check floorplan case: the broken floorplans and supply sources of the $(CONFIG) outline failed, as they must"
+	@for case in "incomplete:spare clusters, each with every kind" "untied:every spare input tied low" \
+		"gap:every row point within" "keepout:spare cells in a halo"; do \
+		name=$${case%%:*}; rule=$${case#*:}; log=$(FLOW_DIR)/floorplan_spare_$$name.log; \
+		if CHECK_CASE=tests/cases/floorplan_spare_$$name.tcl openroad -exit -no_init scripts/check_floorplan.tcl > $$log 2>&1; \
+			then echo "check floorplan case: spare case $$name passed"; exit 1; fi; \
+		grep "FAIL  .*$$rule" $$log || { echo "check floorplan case: spare case $$name failed for another reason, see $$log"; exit 1; }; \
+	done
+	@echo "check floorplan case: the broken floorplans, supply sources and spare clusters of the $(CONFIG) outline failed, as they must"
 
 # CI path: synthesis to placement, with its checks
 ci-flow: $(FLOW_DIR)/3_3_place.odb
@@ -186,6 +193,12 @@ supply-sources:
 check-supply:
 	@for config in $(CONFIGS); do python3 scripts/outline.py check-supply flow/outlines/$$config.toml \
 		signoff/$(DESIGN)$$( [ $$config = standard ] || echo _$$config ).supply.toml || exit 1; done
+
+# Capacitance and leakage of the kit's decap cells, from its cell netlists and models in the circuit simulator
+decap-cells:
+	python3 scripts/decap_capacitance.py
+check-decap-cells:
+	python3 scripts/decap_capacitance.py --check flow/decap_cells.toml
 
 # Own checks on the routed block
 CHECKS_DIR := $(FLOW_DIR)/checks
@@ -328,6 +341,7 @@ check-cases: check-layout-cases $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/r
 		CHECK_FULL_REPORT=tests/cases/power_idle_busy/full.json CHECK_IDLE_REPORT=tests/cases/power_idle_busy/idle.json \
 		tclsh scripts/check_power.tcl,$(CASES)/power.log,above 15%)
 	$(call expect_failure,python3 scripts/scan_chains.py tests/cases/scan_broken_link.v $(CASES)/scan_broken_link.svh,$(CASES)/scan_chains.log,chain 3 is broken)
+	$(call expect_failure,python3 scripts/scan_chains.py tests/cases/scan_spare_on_data.v $(CASES)/scan_spare_on_data.svh,$(CASES)/scan_spare.log,spare flop spare_c000_flop_0 has D on)
 	@python3 scripts/scan_chains.py tests/cases/scan_enable_cut.v $(CASES)/scan_enable_cut/scan_chains.svh > /dev/null
 	@printf '%s\n' +incdir+$(CASES)/scan_enable_cut tests/scan/scan_shift_tb.sv tests/cases/scan_enable_cut.v $(CELL_MODELS) > $(CASES)/scan_enable_cut.f
 	@-$(call simulate_gates,$(CASES)/scan_enable_cut.f,scan_shift_tb,) > $(CASES)/scan_enable_cut.sim.log 2>&1
@@ -440,6 +454,7 @@ ci:
 		"$(MAKE) --no-print-directory check-idle" \
 		"$(MAKE) --no-print-directory check-cases" \
 		"$(MAKE) --no-print-directory check-supply" \
+		"$(MAKE) --no-print-directory check-decap-cells" \
 		"$(MAKE) --no-print-directory CONFIG=compact ci-flow" \
 		"$(MAKE) --no-print-directory CONFIG=compact signoff-early" \
 		"$(MAKE) --no-print-directory CONFIG=compact check-floorplan-case" \

@@ -77,7 +77,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Fill and taps have no logic model, so the netlist leaves them out for simulation.
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $build/6_final.v
 write_sdc $build/6_final.sdc
 
 # Extract and write parasitics for each corner

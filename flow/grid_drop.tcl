@@ -18,23 +18,8 @@ foreach saif [list $folder/power/full.saif $folder/power/net_pins.saif] {
 report_power -corner slow
 
 # Feed each net at its bump points on the M9 straps
-set supply [open $::env(SUPPLY)]
-set text [read $supply]
-close $supply
 foreach {net volts} {VDD 0.63 VSS 0.0} {
-    set sources $folder/drop_${net}_sources.txt
-    set handle [open $sources w]
-    set points 0
-    foreach line [split $text \n] {
-        if {![regexp "^sources\\.$net = (.*)\$" $line match body]} continue
-        foreach {point x y} [regexp -all -inline {\["M9", ([\d.]+), ([\d.]+)\]} $body] {
-            puts $handle "$x, $y, 2.0, $volts"
-            incr points
-        }
-    }
-    close $handle
-    if {$points == 0} { error "grid drop: no $net sources in $::env(SUPPLY)" }
-    puts "grid drop: $net fed at $points points"
+    write_supply_sources $net $volts $folder/drop_${net}_sources.txt
     set_pdnsim_net_voltage -net $net -voltage $volts
-    analyze_power_grid -net $net -corner slow -vsrc $sources -voltage_file $folder/drop_${net}.csv
+    analyze_power_grid -net $net -corner slow -vsrc $folder/drop_${net}_sources.txt -voltage_file $folder/drop_${net}.csv
 }

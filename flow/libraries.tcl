@@ -45,3 +45,22 @@ proc free_scan_enable {} {
 # Bar cells that the layout can't use
 # DFFHQx4 has no scan twin, and the scan swap maps only rising-edge DFFHQN flops.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
+
+# Write a net's bump points from the supply file as a source file for the grid analysis
+proc write_supply_sources {net volts path} {
+    set supply [open $::env(SUPPLY)]
+    set text [read $supply]
+    close $supply
+    set handle [open $path w]
+    set points 0
+    foreach line [split $text \n] {
+        if {![regexp "^sources\\.$net = (.*)\$" $line match body]} continue
+        foreach {point x y} [regexp -all -inline {\["M9", ([\d.]+), ([\d.]+)\]} $body] {
+            puts $handle "$x, $y, 2.0, $volts"
+            incr points
+        }
+    }
+    close $handle
+    if {$points == 0} { error "no $net sources in $::env(SUPPLY)" }
+    puts "$net fed at $points bump points"
+}

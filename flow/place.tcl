@@ -24,6 +24,9 @@ global_placement -incremental -timing_driven -density $density
 estimate_parasitics -placement
 repair_design
 
+# Add the spare cell clusters
+source flow/spares.tcl
+
 # Move each SRAM clock gate to its macro's clock pin
 # The gate drives the pin alone, so a short wire keeps the macro's clock edge sharp. It goes just outside
 # the row cut on the pin side of the macro and is legalized with the rest.
@@ -55,8 +58,11 @@ foreach macro [$block getInsts] {
 }
 puts "place: $moved_gates SRAM clock gates moved to their macro clock pins"
 
-# Legalize
+# Legalize, then fix the spares where they landed
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match spare_c* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 improve_placement
 optimize_mirroring
 check_placement

@@ -27,7 +27,13 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_margin} {
     exit
 }
 
+# Take out the plain fillers only; the decaps are locked and must stay
+proc decap_count {} {
+    llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] DECAP*]
+}
+set decaps [decap_count]
 remove_fillers
+if {[decap_count] != $decaps} { error "repair: removing the fillers took [expr {$decaps - [decap_count]}] decaps out" }
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin

@@ -63,6 +63,11 @@ write_db $build/5_1_global_route.odb
 repair_antennas
 check_antennas
 
+# Add the decoupling cells, which have no signal pins, into the gaps of the rows
+source flow/decap.tcl
+check_placement
+write_db $build/5_1_decap.odb
+
 # Route in detail
 detailed_route -output_drc $build/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 set report [open $build/5_2_route_drc.rpt]
@@ -70,8 +75,8 @@ set violations [regexp -all {violation type} [read $report]]
 close $report
 puts "route: $violations violations after detailed routing"
 
-# Fill the rows with plain fillers of each threshold
-# Decaps are left out here because cells added after routing can break spacing to the wires.
+# Fill the rest of the rows with plain fillers of each threshold
+# Decaps go in before detailed routing, because cells added after it can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement

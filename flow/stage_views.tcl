@@ -17,6 +17,6 @@ puts "stage views: $output/6_final_$corner.spef"
 # Write the netlist and DEF once
 if {$corner eq "slow"} {
     write_def $output/6_final.def
-    write_verilog -remove_cells {FILLER* TAPCELL*} $output/6_final.v
+    write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $output/6_final.v
     puts "stage views: $output/6_final.def and 6_final.v"
 }

@@ -79,6 +79,7 @@ foreach name $clock_names {
   set skew [expr {$latest - $earliest}]
   puts [format "%s: %s %d register sinks, insertion %.1f to %.1f ps, skew %.1f ps" $check_name $name [llength $ordered] $earliest $latest $skew]
   puts "$check_name: $name earliest $earliest_pin, latest $latest_pin"
+  puts "$check_name: $name [llength [lsearch -all -glob [lmap sink $sinks($name) {lindex $sink 1}] spare_c*]] spare flop sinks counted in the skew"
   if {[info exists macro_sinks($name)]} {
     set macro_ordered [lsort -real $macro_sinks($name)]
     puts [format "%s: %s %d macro clock pins, insertion %.1f to %.1f ps (not in the skew)" $check_name $name [llength $macro_ordered] [lindex $macro_ordered 0] [lindex $macro_ordered end]]

@@ -45,6 +45,7 @@ foreach item [lsort -integer -decreasing -index 0 $over] {
   puts "$check_name: $pin drives $loads loads on $net"
 }
 puts "$check_name: largest register fanout $worst_count ($worst_pin), limit $limit"
+puts "$check_name: spare flops drive no net, and spare tie cells are not registers"
 
 if {[llength $over] > 0} {
   check_fail "[llength $over] register outputs drive more than $limit loads, worst $worst_count at $worst_pin"

@@ -289,6 +289,149 @@ foreach side {west east} {
         $side [expr {100 * $side_fill}] $side_cells($side) $side_rows($side) $density]
 }
 
+# Spare clusters: every kind in every cluster, inputs tied, reach over the rows, no spare in a keep-out
+# Spares are found by name, spare_c<cluster>_<kind>_<n>, and each kind by the master that the outline gives.
+set spares [dict get $outline spares]
+set kinds {}
+foreach kind [dict get $spares kinds] { dict set kinds [dict get $kind kind] $kind }
+set clusters [dict create]
+set spare_insts {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_c(\d+)_([a-z0-9_]+)_(\d+)$} [$inst getName] match cluster kind number]} continue
+    lappend spare_insts $inst
+    dict lappend clusters $cluster [list $kind $inst]
+}
+set complete_ok [expr {[dict size $clusters] > 0}]
+set tied_ok 1
+set spare_count 0
+set clock_root [[$block findBTerm clk] getNet]
+dict for {cluster members} $clusters {
+    set found [dict create]
+    set tie_loads [dict create]
+    set tied_inputs 0
+    foreach member $members {
+        lassign $member kind inst
+        dict incr found $kind
+        set master [[$inst getMaster] getName]
+        if {$kind eq "tie"} {
+            if {$master ne [dict get $spares tie]} { set complete_ok 0; puts "check floorplan: spare_c$cluster tie is $master" }
+            continue
+        }
+        if {![dict exists $kinds $kind] || $master ne [dict get $kinds $kind master]} {
+            set complete_ok 0
+            puts "check floorplan: [$inst getName] is $master, not a kind of the outline"
+            continue
+        }
+        incr spare_count
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "OUTPUT"} {
+                if {$net ne "NULL"} { set tied_ok 0; puts "check floorplan: [$inst getName]/[$mterm getName] drives [$net getName]" }
+                continue
+            }
+            if {[$mterm getName] eq [dict get $kinds $kind clock_pin]} {
+                if {$net ne $clock_root} { set tied_ok 0; puts "check floorplan: [$inst getName]/[$mterm getName] is not on the clk root" }
+                continue
+            }
+            set driver ""
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+                }
+            }
+            if {![string match spare_c${cluster}_tie_* $driver]} {
+                set tied_ok 0
+                puts "check floorplan: [$inst getName]/[$mterm getName] is untied ([expr {$net eq "NULL" ? "open" : "on [$net getName]"}])"
+                continue
+            }
+            dict incr tie_loads $driver
+            incr tied_inputs
+        }
+    }
+    dict for {kind settings} $kinds {
+        set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+        if {$have != [dict get $settings count]} {
+            set complete_ok 0
+            puts "check floorplan: spare cluster c$cluster holds $have of [dict get $settings count] $kind"
+        }
+    }
+    set ties [expr {[dict exists $found tie] ? [dict get $found tie] : 0}]
+    if {$ties * [dict get $spares inputs_per_tie] < $tied_inputs} {
+        set complete_ok 0
+        puts "check floorplan: spare cluster c$cluster ties $tied_inputs inputs on $ties tie cells"
+    }
+    dict for {tie loads} $tie_loads {
+        if {$loads > [dict get $spares inputs_per_tie]} { set tied_ok 0; puts "check floorplan: $tie holds $loads inputs" }
+    }
+}
+set placed_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} { incr placed_cells }
+}
+judge $complete_ok [format "%d spare clusters, each with every kind; %d spare cells, %.2f%% of %d placed cells" \
+    [dict size $clusters] $spare_count [expr {100.0 * $spare_count / max(1, $placed_cells)}] $placed_cells]
+judge $tied_ok "every spare input tied low in its cluster, flop clocks on the clk root, no spare output used"
+
+# Reach: every sampled row point within the reach of each kind, by Manhattan distance
+set reach [expr {[dict get $spares reach] * $units}]
+set positions [dict create]
+foreach inst $spare_insts {
+    regexp {^spare_c\d+_([a-z0-9_]+)_\d+$} [$inst getName] match kind
+    set box [$inst getBBox]
+    dict lappend positions $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set worst 0.0
+set worst_point ""
+set row_number 0
+foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
+    set box [$row getBBox]
+    if {([$box yMin] - $bottom) / [$box dy] % 8 != 0} continue
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {set x [expr {$x + 2.0 * $units}]} {
+        dict for {kind points} $positions {
+            if {$kind eq "tie"} continue
+            set nearest inf
+            foreach point $points {
+                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                if {$distance < $nearest} { set nearest $distance }
+            }
+            if {$nearest > $worst} {
+                set worst $nearest
+                set worst_point [format "%s at %.1f %.1f" $kind [expr {($x - $left) / $units}] [expr {($y - $bottom) / $units}]]
+            }
+        }
+    }
+}
+judge [expr {[dict size $positions] > 0 && $worst <= $reach}] [format "every row point within %.1f um of each spare kind, farthest %.1f um (%s)" \
+    [dict get $spares reach] [expr {$worst / $units}] $worst_point]
+
+# Keep-outs: halos, blockages, macros and the outline's areas
+set keepouts {}
+foreach box [concat $soft $hard] { lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach area [dict get $spares keepouts] {
+    lassign [dict get $area box] x_min y_min x_max y_max
+    lappend keepouts [list [expr {$left + $x_min * $units}] [expr {$bottom + $y_min * $units}] [expr {$left + $x_max * $units}] [expr {$bottom + $y_max * $units}]]
+}
+set inside {}
+foreach inst $spare_insts {
+    set box [$inst getBBox]
+    foreach area $keepouts {
+        lassign $area x_min y_min x_max y_max
+        if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+            lappend inside [$inst getName]
+            break
+        }
+    }
+}
+judge [expr {[llength $inside] == 0}] "[llength $inside] spare cells in a halo, blockage, macro or kept area[expr {[llength $inside] ? ", such as [lindex $inside 0]" : ""}]"
+
 # Supply bumps on the M9 straps of their nets
 set check [catch {exec python3 scripts/outline.py check-supply $::env(OUTLINE) $::env(SUPPLY)} message]
 judge [expr {$check == 0}] "supply sources in [file tail $::env(SUPPLY)] follow the outline's bumps"

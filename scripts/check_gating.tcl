@@ -62,9 +62,12 @@ foreach flop $flops {
 }
 
 # List ungated flops by source
+# Spare flops are counted like the others: they hang ungated on the clock root until a fix takes them.
 foreach source [lsort [array names ungated]] {
   puts "$check_name: $ungated($source) flops clocked from $source without a gate"
 }
+set spare_flops [llength [lsearch -all -glob [lmap flop $flops {get_full_name $flop}] spare_c*]]
+puts "$check_name: $spare_flops spare flops among the flops, counted as ungated"
 set share [expr {100.0 * $gated / [llength $flops]}]
 puts [format "%s: %d of %d flops behind clock gates (%.1f%%), limit %.0f%%" $check_name $gated [llength $flops] $share $limit_pct]
 

@@ -113,6 +113,7 @@ def main():
         fail(f"no activity file at {arguments.activity}")
     duration, nets = read_activity(arguments.activity)
     print(f"{NAME}: reading {arguments.activity}, {len(nets)} nets over {duration} ps")
+    print(f"{NAME}: the run is of the RTL, which holds no spare cells")
 
     # Take only an activity file that covers the whole window
     if duration != length:

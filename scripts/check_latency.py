@@ -36,6 +36,7 @@ def main():
         fail("the log has no FIGURE latency_cycles")
     latency = max(int(figure) for figure in figures)
     print(f"{NAME}: {len(figures)} latency figures, largest {latency} cycles, limit {arguments.limit}")
+    print(f"{NAME}: the netlist run carries the spare cells, whose outputs drive nothing")
     if latency > arguments.limit:
         fail(f"{latency} cycles from the last replica beat to the first cleaned sample, above {arguments.limit}")
     print(f"CHECK {NAME} PASS")

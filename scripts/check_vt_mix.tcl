@@ -32,6 +32,8 @@ foreach instance [[ord::get_db_block] getInsts] {
 }
 
 set cells [expr {$count(SL) + $count(L) + $count(R) + $count(SRAM) + [llength $untagged]}]
+set spares [llength [lsearch -all -glob [lmap instance [[ord::get_db_block] getInsts] {$instance getName}] spare_c*]]
+puts "$check_name: $spares spare and spare tie cells counted with the rest, decaps left out with the fill"
 puts "$check_name: $cells standard cells, $physical physical-only cells and $macros macros not counted"
 foreach {tag label} {L LVT R RVT SL SLVT SRAM SRAM} {
   if {$cells > 0} {

@@ -16,6 +16,11 @@ def load(path):
     outline["core_height"] = round(outline["rows"] * ROW_HEIGHT, 3)
     outline["die_width"] = round(outline["core_width"] + 2 * outline["margin"], 3)
     outline["die_height"] = round(outline["core_height"] + 2 * outline["margin"], 3)
+    if "decap" in outline:
+        with open(outline["decap"]["table"], "rb") as handle:
+            table = {cell["name"]: cell for cell in tomllib.load(handle)["cell"]}
+        names = [outline["decap"]["sram_cell"], outline["decap"]["driver_cell"], *outline["decap"]["map_cells"]]
+        outline["decap"]["capacitance"] = {name: table[name]["cap_ff_ss"] for name in names}
     return outline
 
 

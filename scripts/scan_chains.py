@@ -71,7 +71,19 @@ def main():
     # or inverter input, an assign, or a scan output port.
     steps = collections.defaultdict(list)
     scan_flops = []
+    tie_low = {pins["L"]: name for name, (cell, pins) in instances.items() if cell.startswith("TIELO") and "L" in pins}
+    spare_flops = 0
     for name, (cell, pins) in instances.items():
+        if SCAN_FLOP.match(cell) and name.startswith("spare_c"):
+            # Spare flops stay off the chains, with their data and scan pins tied low in their own cluster
+            cluster = name.split("_")[1]
+            for pin in ("D", "SE", "SI"):
+                if not tie_low.get(pins.get(pin), "").startswith(f"spare_{cluster}_tie_"):
+                    fail(f"spare flop {name} has {pin} on {pins.get(pin, 'no net')}, not on a tie of its cluster")
+            if pins.get("QN") or pins.get("Q"):
+                fail(f"spare flop {name} drives {pins.get('QN') or pins.get('Q')}")
+            spare_flops += 1
+            continue
         if SCAN_FLOP.match(cell):
             scan_flops.append(name)
             if "SI" in pins:
@@ -81,7 +93,7 @@ def main():
                 steps[pins["A"]].append(("cell", name, bool(INVERTER.match(cell))))
     for target, source in assigns:
         steps[source].append(("assign", target, False))
-    print(f"{NAME}: {len(instances)} cells, {len(scan_flops)} scan flops")
+    print(f"{NAME}: {len(instances)} cells, {len(scan_flops)} scan flops, {spare_flops} spare flops held off the chains")
 
     def flop_output(name):
         cell, pins = instances[name]
