@@ -497,6 +497,7 @@ handoff: views
 	$(call handoff_sdc,shift,slow)
 	$(call handoff_sdc,shift,fast)
 	python3 scripts/handoff_power.py $(HANDOFF_POWER_LOG) $(HANDOFF_REPORT) $(HANDOFF_IDLE_REPORT) $(HANDOFF)/power.txt --commit $(HANDOFF_COMMIT)
+	python3 scripts/handoff_spares.py $(HANDOFF_FLOW)/6_final.def flow/decap_cells.toml $(HANDOFF)/spares.txt --commit $(HANDOFF_COMMIT)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --commit $(HANDOFF_COMMIT) --run $(HANDOFF_RUN)
 
 # Views read back into a one-instance top and timed against the flat block, one corner a session

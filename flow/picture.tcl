@@ -8,13 +8,17 @@ foreach macro {fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 }
 read_def $::env(DEF)
 
-# Draw cells, macros and pins without wires, grid or fill
+# Draw cells, macros and pins without wires or grid, with the spares in green and the decaps in yellow
 # The display controls exist only once the viewer runs, so the drawing is handed to it as a script.
 gui::show {
     gui::fit
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Shape Types/Routing/*" visible false
-    gui::set_display_controls "Instances/Physical/Fill cell" visible false
+    gui::set_display_controls "Instances/Physical/Fill cell" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
+    select -type Inst -name DECAP* -highlight 1
+    select -type Inst -name decap_* -highlight 1
+    select -type Inst -name spare_c* -highlight 0
+    gui::clear_selections
     save_image -width 800 $::env(PICTURE)
 } false
