@@ -9,7 +9,9 @@ to place, connect and time a copy at the chip level. The behaviour at the
 ports is in the interface document, and the design in the specification.
 The block comes in two outlines with the same netlist: the standard block
 that the sections below describe, and the compact derivative of release
-2.1, whose differences are in the section Compact derivative.
+2.1, whose differences are in the section Compact derivative. Release 2.2
+adds spare cells and decoupling cells to both, as the section Spare cells
+and decoupling describes.
 
 Release 2.0
 -----------
@@ -58,8 +60,8 @@ File                                     Contents
 ``replica_subtractor.odb``               Routed database of the layout tool
 ``replica_subtractor.gds``               Layout, with the kit's cells and the SRAMs merged
 ``replica_subtractor.def``               Routed layout
-``replica_subtractor.v``                 Final netlist with the scan chains, without fill
-                                         and tap cells
+``replica_subtractor.v``                 Final netlist with the scan chains and spare cells,
+                                         without fill, tap and decap cells
 ``replica_subtractor.lef``               Abstract: outline, signal pins, VDD and VSS as
                                          pins on the M9 straps, M1 to M9 obstructed
 ``replica_subtractor_slow.lib``          Functional timing view at SS (0.63 V, 100 C)
@@ -73,6 +75,8 @@ File                                     Contents
 ``replica_subtractor_shift_slow.sdc``,   Scan shift constraints, port budgets resolved at
 ``replica_subtractor_shift_fast.sdc``    each corner
 ``power.txt``                            Full-load and idle power, with their basis
+``spares.txt``                           Spare cells with master and place, and the decaps'
+                                         count, area and capacitance
 ``MANIFEST.txt``                         Commit, run, checksums and purposes
 =======================================  ==================================================
 
@@ -322,6 +326,55 @@ and read back by ``make CONFIG=compact views-check`` (run
 handoff-compact). Use them, not the standard block's, for a compact copy:
 the outline, the pins' positions along each edge, the timing arcs and the
 clock latency all differ.
+
+Spare cells and decoupling
+--------------------------
+
+Release 2.2 places spare cells and decoupling cells in both outlines,
+before routing, and changes nothing at the ports. The function, the pins,
+the clocks and the port budgets are release 2.1's.
+
+Spare cells let a fault found after the base layers are made be mended by
+metal and via masks only. They stand in clusters on a lattice of 16 um,
+with an extra cluster in the fullest tenth of the lattice squares, and
+every point of the rows lies within 20 um of each kind. A cluster holds
+two NAND2, two NOR2, two inverters, a buffer, an AOI21, an OAI21, an AO22
+(the kit's two-input mux, with an inverter on the select), a scan flop and
+a clock gate, all RVT, and two tie-low cells that hold every input. The
+spare flops are clocked from the root of ``clk``, so each is a balanced,
+ungated leaf of the tree that holds 0. The spare clock gates are on no
+clock. No spare output is connected, and no spare is on a scan chain.
+Spares are named ``spare_c<cluster>_<kind>_<n>``. ``spares.txt`` in each
+hand-off folder lists every spare and tie cell with its master, place and
+orientation.
+
+=========================  ==============  ==============
+Figure                     Standard        Compact
+=========================  ==============  ==============
+Clusters                   84              78
+Spare cells                1,008           936
+Tie cells                  168             156
+Decap cells                7,539           7,830
+Decap area (um²)           1,298           1,307
+Decap capacitance, SS      12.0 pF         12.0 pF
+Decap capacitance, TT      14.6 pF         14.6 pF
+=========================  ==============  ==============
+
+The decaps are the kit's RVT cells, placed in free row sites just before
+detailed routing: four beside each SRAM clock pin where a gap lies within
+9 um, one beside each clock buffer and clock gate of the tree within 3 um,
+and the rest where the placed grid's static drop is largest. None is in a
+macro's halo. Their capacitance comes from the kit's cell netlists and
+models (``flow/decap_cells.toml``), because the kit has no Liberty view
+of them. For the same reason the power figures and the static IR drop
+leave them out: their leakage is about 0.07 uW, and they change no static
+drop. Their effect on dynamic drop was not analysed.
+
+A fix through the spares is a metal-only change of a released block. The
+specification's section Spare cells and decoupling gives the procedure and
+the sign-off configuration that holds the base layers. No such fix has
+been made. A copy with a fix needs new metal and via masks only, and its
+views must be read again.
 
 Estimates and unchecked items
 -----------------------------
