@@ -1695,9 +1695,12 @@ them. The flops are not, because the tree builder must connect their clock
 pins (it stops on a dont_touch register). Repair has nothing to mend on
 them, since no path reaches their D pins.
 
-Spare cells are named ``spare_c<cluster>_<kind>_<n>`` and tie nets
-``spare_c<cluster>_tie_<n>``, with clusters numbered from 0 in the order
-that they are placed. Scripts find spares by that name and by the masters
+Spare cells are named ``spare_c<cluster>_<kind>_<n>``, their tie cells
+``spare_c<cluster>_tie_<n>`` and the tie nets ``spare_c<cluster>_low_<n>``,
+with clusters numbered from 0 in the order that they are placed. A net
+must not share its tie cell's name, because the netlist reader of the
+sign-off's gate-level checks stops on a cell whose name a net already
+holds. Scripts find spares by that name and by the masters
 that the outline's ``[spares]`` table gives.
 
 Cluster placement

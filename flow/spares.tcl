@@ -202,7 +202,7 @@ foreach point $points {
     set ties [expr {([llength $inputs] + $inputs_per_tie - 1) / $inputs_per_tie}]
     for {set n 0} {$n < $ties} {incr n} {
         set tie [odb::dbInst_create $block $tie_master [format "spare_c%03d_tie_%d" $cluster $n]]
-        set net [odb::dbNet_create $block [format "spare_c%03d_tie_%d" $cluster $n]]
+        set net [odb::dbNet_create $block [format "spare_c%03d_low_%d" $cluster $n]]
         [$tie findITerm L] connect $net
         set share [expr {([llength $inputs] + $ties - $n - 1) / ($ties - $n)}]
         foreach iterm [lrange $inputs 0 [expr {$share - 1}]] { $iterm connect $net }
