@@ -320,6 +320,9 @@ class Design:
     def instance(self, name):
         return self.netlist["instances"][name]
 
+    def drives_anything(self, name):
+        return any(self.loads.get(net) for net in self.outputs.get(name, []))
+
     def pin_net(self, name, pin):
         nets = self.instance(name)["pins"].get(pin)
         if not nets or len(nets) != 1 or nets[0] is None:
@@ -397,8 +400,14 @@ def build(args):
 
     # Clock gates, each on a clock port or below another gate
     gates = {}
+    spare_gates = 0
     for name, instance in sorted(instances.items()):
         if instance["kind"] != "gate":
+            continue
+
+        # Spare clock gates hold their clock on a tie cell and gate nothing
+        if name.startswith("spare_c") and not design.drives_anything(name):
+            spare_gates += 1
             continue
         clock_pins = sorted(cells[instance["cell"]]["clocks"])
         if clock_pins != ["CLK"]:
@@ -425,11 +434,18 @@ def build(args):
         gate["depth"] = depth
     nested = sum(1 for gate in gates.values() if gate["parent"] is not None)
     progress(f"{len(gates)} clock gates, {nested} of them below another gate: {', '.join(gates)}")
+    progress(f"{spare_gates} spare clock gates left out, which gate nothing")
 
     # Flops by clock root
     flops = []
+    spare_flops = 0
     for name, instance in instances.items():
         if instance["kind"] != "flop":
+            continue
+
+        # Spare flops load a tied input and drive nothing, so there is nothing to sample
+        if name.startswith("spare_c") and not design.drives_anything(name):
+            spare_flops += 1
             continue
         clock_pins = cells[instance["cell"]]["clocks"]
         if len(clock_pins) != 1:
@@ -443,6 +459,7 @@ def build(args):
                       "root": root, "port": port, "net": design.storage_output(name),
                       "inverted_output": "QN" in instance["pins"] and "Q" not in instance["pins"]})
     flops.sort(key=lambda flop: (flop["root"], flop["unit"], flop["register"], flop["base"]))
+    progress(f"{spare_flops} spare flops left out, which drive nothing")
     by_base = {}
     for flop in flops:
         if flop["base"] in by_base:
