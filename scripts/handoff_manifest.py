@@ -24,6 +24,7 @@ PURPOSES = (
     ("_shift_slow.sdc", "Scan shift mode constraints, port budgets resolved at SS"),
     ("_shift_fast.sdc", "Scan shift mode constraints, port budgets resolved at FF"),
     ("power.txt", "Full-load and idle power with their basis"),
+    ("spares.txt", "Spare cells with master and place, and the decaps' count, area and capacitance"),
 )
 MANIFEST = "MANIFEST.txt"
 
