@@ -370,6 +370,26 @@ of them. For the same reason the power figures and the static IR drop
 leave them out: their leakage is about 0.07 uW, and they change no static
 drop. Their effect on dynamic drop was not analysed.
 
+The views of release 2.2 change with the layout. The sections above give
+release 2.0's and 2.1's figures; for release 2.2's views use these (runs
+rel22-s and rel22-c):
+
+=========================================  =====================  =====================
+Figure                                     Standard               Compact
+=========================================  =====================  =====================
+Mean ``clk`` insertion, SS / TT / FF (ps)  220.2 / 159.5 / 126.4  219.2 / 158.8 / 125.6
+``clk`` at the registers, SS (ps)          216.2 to 240.7         217.5 to 238.3
+``clk`` at the SRAM clock pins, SS (ps)    246.7 to 268.2         241.1 to 276.3
+Setup slack SS, hold slack FF (ps)         +23.3, +11.5           +22.8, +11.7
+Full-load power, sign-off (mW)             80.0 (22.1 cells)      79.5 (21.6 cells)
+Idle power, sign-off (mW)                  32.8 (1.46 cells)      32.6 (1.26 cells)
+Static IR drop VDD / VSS                   2.03% / 2.26%          2.34% / 1.99%
+=========================================  =====================  =====================
+
+The spare flops' ungated clock adds about 0.4 mW of standard-cell power
+in both windows, which is why the idle figure of the standard cells rose
+from 0.99 mW.
+
 A fix through the spares is a metal-only change of a released block. The
 specification's section Spare cells and decoupling gives the procedure and
 the sign-off configuration that holds the base layers. No such fix has

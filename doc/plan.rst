@@ -1684,10 +1684,15 @@ first edge. A flop with a tied clock would be a register without a clock
 to the sign-off's clock and constraint checks, and a fix that takes it
 would have to add it to a balanced leaf by hand. The spare flops are
 created after the scan stitch, so they are on no chain. They are ungated
-registers: the 80 and 73 of them move the gated share of release 2.1's 8,766
-flops from 97.4% to about 96.5%, against the target of 90%, and their
-clock pins add an estimated 0.05 mW (80 pins of 1.5 fF with their wire at
-0.63 V and 1,105.92 MHz) in both the full-load and the idle window.
+registers: the 84 and 78 of them move the gated share of release 2.1's 8,766
+flops from 97.4% to about 96.5%, against the target of 90%. Their clock
+was first estimated at 0.05 mW, for the clock pins alone. Because the
+flops are spread over the whole core, the tree builder gives them about
+60 leaf buffers of their own, and the ungated branch of ``clk`` rose from
+0.30 to 0.68 mW in the standard block (runs power-3 and power-5), in the
+full-load and the idle window alike. Gating them with their cluster's
+clock gate would save most of that, but would put the spare gates on the
+tree.
 
 Every spare, the clock gate and the tie cells and tie nets are marked
 dont_touch, so that timing repair neither resizes, buffers nor removes

@@ -59,6 +59,19 @@ rel21-c    1d60c29*  sign-off     +19.9   0       +11.1   0          0         S
 power-4    1d60c29*  power                                                     49.5 mW, compact
 rel21-s-r  976ef60   release      +20.7   0       +12.1   0          0         SIGNOFF PASS, nothing open
 rel21-c-r  d1c8863   release      +19.9   0       +11.1   0          0         SIGNOFF PASS, nothing open
+rel22-1    7540476   sign-off     +23.3   0       +11.5   0          0         9 failed, tie net names
+sp22-s     e64a815*  placement    +44.8   0       −2.9                         48.3% rows, 84 clusters
+sp22-s     e64a815*  clock tree   +18.1   0       +12.0                        spare flops on the tree
+sp22-s     e64a815*  final        +14.2   0       +9.7    0          0         12.0 pF, rows 59.4%
+sp22-c     e64a815*  placement    +36.2   0       −4.5                         56.3% rows, 78 clusters
+sp22-c     e64a815*  clock tree   +18.1   0       +12.0                        spare flops on the tree
+sp22-c     e64a815*  final        +15.4   0       +9.0    0          0         12.0 pF, rows 69.5%
+rel22-s    e64a815   sign-off     +23.3   0       +11.5   0          0         SIGNOFF PASS, 52,721 cells
+rel22-c    e64a815   sign-off     +22.8   0       +11.7   0          0         SIGNOFF PASS, compact
+power-5    e64a815*  power                                                     50.1 mW, standard
+power-6    e64a815*  power                                                     49.6 mW, compact
+rel22-s-r  20365c8   release      +23.3   0       +11.5   0          0         SIGNOFF PASS, nothing open
+rel22-c-r  20365c8   release      +22.8   0       +11.7   0          0         SIGNOFF PASS, nothing open
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
@@ -111,6 +124,10 @@ Records:
 * ``release_2.1.rst``: the compact derivative, its macro plan and review,
   its runs from the first floorplan to the release bars, the standard
   block rebuilt from its outline file, and a table of both blocks.
+* ``release_2.2.rst``: spare cells and decaps in both blocks, the trials
+  and the failed first sign-off, the whole runs and release bars, a
+  before-and-after table of each block, the spare flops' clock power and
+  replica bank A's input path in the compact block.
 
 ``layout.png`` is made by ``make picture`` (``make final-picture`` for the
 routed database) and reduced to 480 pixels with

@@ -5,35 +5,35 @@ replica_subtractor,bench_full_start_ns,58747
 replica_subtractor,bench_idle_end_ns,98540
 replica_subtractor,bench_idle_start_ns,96280
 replica_subtractor,bench_latency_cycles,807
-replica_subtractor,cell_area_um2,7697.57
+replica_subtractor,cell_area_um2,7837.2
 replica_subtractor,core_area_um2,20716.1
 replica_subtractor,die_area_um2,24475.5
 replica_subtractor,excepted_endpoints,340
 replica_subtractor,exceptions,14
-replica_subtractor,hold_slack_ns,0.012112
+replica_subtractor,hold_slack_ns,0.011486
 replica_subtractor,max_delays_ns,5.904
 replica_subtractor,period_ns,0.904
-replica_subtractor,power_mw,79.2173
-replica_subtractor,setup_slack_ns,0.0207
+replica_subtractor,power_mw,79.9884
+replica_subtractor,setup_slack_ns,0.023349
 replica_subtractor,synth_cells,45131
 replica_subtractor,timed_endpoints,36530
-replica_subtractor,wire_length_um,254517
+replica_subtractor,wire_length_um,256646
 replica_subtractor_compact,bench_block_interval_cycles,4096
 replica_subtractor_compact,bench_full_end_ns,92073
 replica_subtractor_compact,bench_full_start_ns,58747
 replica_subtractor_compact,bench_idle_end_ns,98540
 replica_subtractor_compact,bench_idle_start_ns,96280
 replica_subtractor_compact,bench_latency_cycles,807
-replica_subtractor_compact,cell_area_um2,7665.07
+replica_subtractor_compact,cell_area_um2,7839.99
 replica_subtractor_compact,core_area_um2,20667.2
 replica_subtractor_compact,die_area_um2,21945.5
 replica_subtractor_compact,excepted_endpoints,340
 replica_subtractor_compact,exceptions,14
-replica_subtractor_compact,hold_slack_ns,0.011145
+replica_subtractor_compact,hold_slack_ns,0.011691
 replica_subtractor_compact,max_delays_ns,5.904
 replica_subtractor_compact,period_ns,0.904
-replica_subtractor_compact,power_mw,79.3835
-replica_subtractor_compact,setup_slack_ns,0.019907
+replica_subtractor_compact,power_mw,79.4968
+replica_subtractor_compact,setup_slack_ns,0.022847
 replica_subtractor_compact,synth_cells,45131
 replica_subtractor_compact,timed_endpoints,36530
-replica_subtractor_compact,wire_length_um,259485
+replica_subtractor_compact,wire_length_um,262263

@@ -10,41 +10,54 @@ flat on ASAP7 at 1,105.92 MHz (904 ps) with ten SRAM macros.
 
 ![Layout](runs/layout.png) ![Compact layout](runs/layout_compact.png)
 
-The pictures show the routed blocks without their wires, drawn by
-`make final-picture`: on the left the standard block of release 2.0 (run
-rel2-b), with the quarter-wave table in the north-west corner, the three
+The pictures show the routed blocks of release 2.2 without their wires,
+drawn by `make final-picture`, with the spare cells in green and the
+decaps in yellow over the fill: on the left the standard block (run
+rel22-s), with the quarter-wave table in the north-west corner, the three
 FFT delays along the north edge, the overlap RAM and the delay table on
 the south edge, and the replica and received banks in two columns at the
-east; on the right the compact block (run compact-2), whose received
-banks stand in a column of their own between the FFT and the replica
-banks, with a passage of rows under it.
+east; on the right the compact block (run rel22-c), whose received banks
+stand in a column of their own between the FFT and the replica banks,
+with a passage of rows under it.
 
 ## Status
 
-**Release 2.1, signed off, at commit cef27db.** Release 2.1 adds the
-compact derivative, `replica_subtractor_compact`: release 2.0's netlist
-laid out again at a fixed outline of 174.420 × 125.820 um (21,946 um²),
-10.3% less die area than the standard block, at every target of release
-2.0. Its outline, macro placement, grid straps, supply bumps and placement
-density are set in `flow/outlines/compact.toml`, beside the standard
-block's `flow/outlines/standard.toml`, and the layout scripts, the
-floorplan check and the sign-off's supply sources read them from there
-(specification, section Compact derivative). The standard block is
-release 2.0's, and rebuilds byte for byte from the outline file. `make
-signoff` builds and signs off both configurations, one after the other.
-`runs/release_2.1.rst` has the runs, the report lines and a table of the
-standard block against the compact one.
+**Release 2.2, signed off.** Release 2.2 adds
+spare cells and decoupling cells to both configurations, designed in
+before routing, and signs both off again at every target of release 2.1
+(specification, section Spare cells and decoupling). Spares stand in
+clusters of every kind (two NAND2, two NOR2, two inverters, a buffer, an
+AOI21, an OAI21, an AO22 as the mux, a scan flop and a clock gate, all
+RVT, with two tie-low cells) on a 16 um lattice with extra clusters where
+the logic is densest, so that every row point lies within 20 um of each
+kind, and a fault can be mended through them by a metal-only change.
+Decaps of 12 pF at SS go beside the SRAM clock pins and the clock drivers
+and where the placed grid drops most, just before detailed routing. The
+RTL, the bench, the outlines and the limits are release 2.1's.
+`runs/release_2.2.rst` records the runs, a failed first sign-off among
+them, and a before-and-after table of each configuration.
 
-* Standard block, sign-off with `--release` on release 2.0's database
-  (run rel21-s-rel): `SIGNOFF PASS replica_subtractor: 30 passed; not
-  applicable: frozen, antenna, rebuilt, levels`.
-* Compact block, whole sign-off and own checks (run rel21-c):
-  `SIGNOFF PASS replica_subtractor_compact: 29 passed; not applicable:
-  frozen, antenna, rebuilt, levels, record`, then with `--release` (run
-  rel21-c-rel): `SIGNOFF PASS replica_subtractor_compact: 30 passed; not
-  applicable: frozen, antenna, rebuilt, levels`.
-* The compact block's rows are 55.4% full at placement and 58.3% at the
-  end (47.4% and 50.1% for the standard block).
+* Standard block, whole sign-off from a clean clone (run rel22-s):
+  `SIGNOFF PASS replica_subtractor: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, record`, then with `--release` (run
+  rel22-s-rel): `SIGNOFF PASS replica_subtractor: 30 passed; not applicable: frozen, antenna, rebuilt, levels`.
+* Compact block (run rel22-c): `SIGNOFF PASS replica_subtractor_compact:
+  29 passed; not applicable: frozen, antenna, rebuilt, levels, record`,
+  then with `--release` (run rel22-c-rel): `SIGNOFF PASS replica_subtractor_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels`.
+* Own checks: all pass on both (`2 passed, 0 failed` each).
+* Spares: 84 clusters of 1,008 spare cells (standard) and 78 clusters of
+  936 (compact), about 1.9% and 1.8% of the placed cells. Decaps: 7,539
+  cells in 1,298 um² (standard) and 7,830 in 1,307 um² (compact), 12.0 pF
+  at SS each. `make handoff` lists them in `spares.txt`.
+
+Release 2.1 (commit cef27db) added the compact derivative,
+`replica_subtractor_compact`: release 2.0's netlist laid out again at a
+fixed outline of 174.420 × 125.820 um (21,946 um²), 10.3% less die area
+than the standard block. Its outline, macro placement, grid straps,
+supply bumps and placement density are set in
+`flow/outlines/compact.toml`, beside the standard block's
+`flow/outlines/standard.toml`. `git checkout cef27db` and `make signoff`
+there rebuild release 2.1. `runs/release_2.1.rst` records it.
 
 Release 2.0 (commit d008155) is release 1.1's function with the power
 recovery of the specification's section Release 2.0 power plan: a clock
@@ -78,37 +91,38 @@ synthesized area at 60% starting utilization: a core of
 
 ## Targets
 
-The standard block's figures are from run rel21-s (release 2.0's
-database, signed off from the new configuration, the same figures as run
-rel2-b) and the compact block's from run rel21-c, unless another run is
-named.
+The standard block's figures are from run rel22-s and the compact block's
+from run rel22-c, both release 2.2 from a clean clone of e64a815, unless
+another run is named.
 
 | Target | Specification | Standard | Compact | Runs |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +20.7 ps | +19.9 ps | rel21-s, rel21-c |
-| Hold at SS, TT and FF, both modes | slack ≥ 0 | +30.8, +19.8, +12.1 ps | +25.7, +17.4, +11.1 ps | rel21-s, rel21-c |
-| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,176 ps | +3,150 ps | rel21-s, rel21-c |
-| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | met at every corner | rel21-s, rel21-c |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +23.3 ps | +22.8 ps | rel22-s, rel22-c |
+| Hold at SS, TT and FF, both modes | slack ≥ 0 | +24.3, +18.4, +11.5 ps | +30.5, +20.0, +11.7 ps | rel22-s, rel22-c |
+| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,082 ps | +3,104 ps | rel22-s, rel22-c |
+| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | met at every corner | rel22-s, rel22-c |
 | Throughput | one block every 4,608 cycles or less | 4,096 cycles | 4,096 cycles | bench `workload` |
 | Latency, last replica sample to first cleaned sample, routed netlist | 900 cycles or less | 807 cycles | 807 cycles | `make check-latency` |
-| Full-load power at SS without the limits' 30 mW | 54.0 mW (cells 24.0, SRAM views 30.0) | 49.3 mW (21.5, 27.8) | 49.5 mW (21.6, 27.9) | power-3, power-4 (`make power-analysis`) |
-| Full-load power at SS, sign-off | 84.0 mW | 79.2 mW | 79.4 mW | rel21-s, rel21-c |
-| Idle standard-cell power | 15% of full load | 4.7% | 4.6% | `make check-power` |
-| Static IR drop | 3% per rail | 2.03% VDD, 2.26% VSS | 2.34% VDD, 1.99% VSS | rel21-s, rel21-c |
-| Flops behind clock gates | 90% or more | 97.4% of 8,766 | 97.4% of 8,766 | `make check-gating` |
-| SLVT share | 35% of cells or less | 7.0% | 7.4% | `make check-vt-mix` |
+| Full-load power at SS without the limits' 30 mW | 54.0 mW (cells 24.0, SRAM views 30.0) | 50.1 mW (22.2, 27.8) | 49.6 mW (21.8, 27.9) | power-5, power-6 (`make power-analysis`) |
+| Full-load power at SS, sign-off | 84.0 mW | 80.0 mW | 79.5 mW | rel22-s, rel22-c |
+| Idle standard-cell power | 15% of full load | 6.6% | 5.9% | `make check-power` |
+| Static IR drop | 3% per rail | 2.03% VDD, 2.26% VSS | 2.34% VDD, 1.99% VSS | rel22-s, rel22-c |
+| Flops behind clock gates | 90% or more | 96.5% of 8,850 | 96.5% of 8,844 | `make check-gating` |
+| SLVT share | 35% of cells or less | 7.8% | 6.2% | `make check-vt-mix` |
 | Register fanout, routed | 32 loads or less | 24 | 21 | `make check-fanout` |
-| Clock slew at registers | 60 ps | 27.2 ps | 28.6 ps | rel21-s, rel21-c |
-| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 20.5 ps, 222 to 243 ps | 21.5 ps, 216 to 238 ps | `make check-clock-tree` |
-| DRC, LVS, antennas | clean | clean | clean | rel21-s, rel21-c |
-| Size | about 50,000 placed cells (estimate) | 45,131 synthesized, 51,596 placed | 45,131 synthesized, 51,297 placed | rel21-s, rel21-c |
+| Clock slew at registers | 60 ps | 25.3 ps | 29.4 ps | rel22-s, rel22-c |
+| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 24.5 ps, 216 to 241 ps | 20.8 ps, 218 to 238 ps | `make check-clock-tree` |
+| DRC, LVS, antennas | clean | clean | clean | rel22-s, rel22-c |
+| Size | about 50,000 placed cells (estimate) | 45,131 synthesized, 52,721 placed | 45,131 synthesized, 52,521 placed | rel22-s, rel22-c |
 | Die area | 24,476 um² (standard), 21,946 um² (compact) | 24,476 um² | 21,946 um² | `make check-floorplan` |
 | Scan chains | eight, shifted through | 8, shift passes | 8, shift passes | `make check-scan` |
+| Spare cells | about 1 to 2% of placed cells, each kind within reach | 1,008 (1.9%), 20 um reach, farthest 18.4 um | 936 (1.8%), farthest 19.4 um | `make check-floorplan` |
+| Decaps before detailed routing | within the placement density | 12.0 pF at SS, rows 59.4% of 62% | 12.0 pF at SS, rows 69.5% of 71% | decap stage |
 
 All timing and power that involve an SRAM rest on the kit's typical-only
 macro views (derated by 10% for timing), so those figures are estimates.
-The margins stay thin: 20.7 ps of setup, 12.1 ps of hold and 4.7 mV of IR
-drop in the standard block, and 19.9 ps, 11.1 ps and 4.2 mV in the compact
+The margins stay thin: 23.3 ps of setup, 11.5 ps of hold and 4.7 mV of IR
+drop in the standard block, and 22.8 ps, 11.7 ps and 4.2 mV in the compact
 one.
 
 Nothing is open against the targets, and `tb/pending` and
@@ -130,7 +144,8 @@ Nothing is open against the targets, and `tb/pending` and
   side 44.1 s and 44.3 s (runs rel21-c and rel21-s-rel), which the
   sign-off notes without failing ("over 40 s makes gatesim and mutants
   slow"). `make signoff` therefore runs four jobs and the configurations
-  one after the other.
+  one after the other. In runs rel22-s and rel22-c they took 25.1 s and
+  23.9 s.
 * Three mutants survive the bench (28 of 30 and 19 of 20 caught). Two hold
   a clock-gate enable and the received banks' enable open while idle.
   The bench can't see enables, and `make check-idle` catches both on the
@@ -164,10 +179,34 @@ Nothing is open against the targets, and `tb/pending` and
   before routing by `make grid-drop`, which counts the SRAMs' Liberty power
   only and is compared with the same reading of a routed database.
 * The compact block's received column lies between the FFT and the replica
-  banks, so its wire length is 2% above the standard block's, and its
-  tightest global-route area (106% of what detailed routing can fill, 0.1%
-  of the die above 100%) sits beside the column's band. Detailed routing
-  ended clean.
+  banks, so its wire length is 2% above the standard block's. Its
+  tightest global-route area (109% of what detailed routing can fill, 0.1%
+  of the die above 100%, run rel22-c) sits at the delay table's pin edge.
+  Detailed routing ended clean.
+* The spare flops hang ungated on the root of `clk`, and the tree builder
+  gave them about 60 leaf buffers of their own. That branch rose from
+  0.30 to 0.68 mW in the standard block (runs power-3 and power-5),
+  against 0.05 mW estimated for their clock pins alone, and it runs in the
+  idle window too: idle standard-cell power rose from 4.7% to 6.6% of full
+  load (5.9% compact). Gating them with their clusters' clock gates would
+  save most of it, at the cost of putting the spare gates on the tree.
+* A spare flop is the standard tree's earliest register (216.2 ps), which
+  sets its skew of 24.5 ps against 30 ps.
+* No check measures dynamic drop, so what the 12 pF of decaps do is not
+  measured, and the static IR figures are unchanged by them. Their
+  capacitance counts the cells' transistors only, from the kit's cell
+  netlists in the circuit simulator, and they are in no power figure,
+  since the kit has no Liberty view of them (about 0.07 uW of leakage).
+* In the compact block 85 of the 932 clock drivers and 11 of the 52
+  decaps planned at the SRAM clock pins found no free gap in reach, and
+  its rows end 69.5% full with the decaps, under the 71% limit.
+* The metal-only fix procedure has not been run, since no fault has
+  called for it, and no fix has been timed through a spare.
+* Replica bank A's worst input path in the compact block keeps 145.1 ps
+  of setup slack (282.3 ps standard, runs power-6 and power-5). An AND2 in
+  the channel drives 108 um of wire to the tracker's logic west of the
+  received column, with bank A's address and write enable behind two
+  INVx1 that placement repair added (`runs/release_2.2.rst`).
 * The per-side row fill in the floorplan check and the compact plan's
   figures count rows less taps. The global placer also keeps the soft
   halos free, so its own fill on the compact block's west side is higher
@@ -178,13 +217,14 @@ Nothing is open against the targets, and `tb/pending` and
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input; the supply sources against the outline files; and for the compact block the flow through placement, its floorplan check, its early sign-off and the floorplan and layout checks on their bad inputs. |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input, spare cluster cases among them; the supply sources against the outline files; the decap table against a fresh simulation; and for the compact block the flow through placement, its floorplan check, its early sign-off and the floorplan and layout checks on their bad inputs. |
 | `make CONFIG=compact <target>` | Any target below for the compact block, which lays out the standard build's synthesized netlist into `build/flow_compact` from `flow/outlines/compact.toml` and signs off with `signoff/replica_subtractor_compact.toml`. `CONFIG=standard` is the default. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final`, `views`, `picture`, `final-picture` | One stage each. A stage restarts from the database of the one before and is redone only when its inputs' content changes. |
 | `make signoff` | Builds both configurations to GDS and, one after the other, runs each one's sign-off and then the project's own checks on its routed database (`make checks`). `make signoff-config` does one configuration. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make decap-cells`, `make check-decap-cells` | Simulates each of the kit's decap cells from its cell netlist and transistor models at TT and SS and writes their capacitance and leakage to `flow/decap_cells.toml`, or checks that the committed table matches. |
 | `make supply-sources`, `make check-supply` | Writes each configuration's sign-off supply sources (`signoff/*.supply.toml`) from the bumps and straps of its outline file, or checks that the committed ones match. |
 | `make grid-drop` | The static drop of a stage folder's grid (`build/flow/stage_4_cts` by default, `DROP_DB` names another) at the activity of `make power-analysis` on it, fed at the configuration's bump points. It counts the SRAMs' Liberty power only, so it judges an outline before routing against the same reading of a finished database. |
-| `make handoff` | Writes into `build/handoff/`, from the finished database folder that `HANDOFF_FLOW` names (`build/flow` by default) and after its sign-off power runs and power check, the routed database, GDS, DEF, final netlist, LEF abstract, Liberty views of both modes at SS and FF, SPEF at both corners, standalone SDC for both modes at both corners, the power figures and a manifest with checksums (`doc/integration.rst`). |
+| `make handoff` | Writes into `build/handoff/`, from the finished database folder that `HANDOFF_FLOW` names (`build/flow` by default) and after its sign-off power runs and power check, the routed database, GDS, DEF, final netlist, LEF abstract, Liberty views of both modes at SS and FF, SPEF at both corners, standalone SDC for both modes at both corners, the power figures, the list of spare cells with the decaps' area (`spares.txt`) and a manifest with checksums (`doc/integration.rst`). |
 | `make views-check` | Reads the LEF and the Liberty views of both modes back into a one-instance top and times its ports against the flat block at each corner (`runs/handoff_views.rst`). |
 | `make checks`, `make check-cases` | The project's own checks on the routed design (with `make check-idle`, the idle enables of the RTL's workload run), and each of them on a deliberate bad input, which must fail. |
 | `make report-timing REPORT_STAGE=4_cts` | The worst paths of one stage. |
