@@ -241,7 +241,9 @@ Continuous integration
 ``HOME= .ci/run`` on a clean clone of 800198d passed (``13 passed, 0
 failed``) in 12 min 23 s, beside run rel22-1. It adds the decap table's
 comparison with a fresh simulation, four spare cases of the floorplan
-check on each outline and the scan check's spare case.
+check on each outline and the scan check's spare case. On a clean clone
+of the release commit 55820fe it passed (``13 passed, 0 failed``) in
+12 min 34 s, with nothing else running.
 
 Not checked
 -----------

@@ -22,7 +22,7 @@ with a passage of rows under it.
 
 ## Status
 
-**Release 2.2, signed off.** Release 2.2 adds
+**Release 2.2, signed off, at commit 55820fe.** Release 2.2 adds
 spare cells and decoupling cells to both configurations, designed in
 before routing, and signs both off again at every target of release 2.1
 (specification, section Spare cells and decoupling). Spares stand in
