@@ -5,52 +5,60 @@ RTL_LIST ?= rtl/files.f
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 
-# Configuration: the standard block, or the compact derivative of the same netlist at a smaller outline
-# Both take the standard build's synthesis. Each has its own outline, layout folder and sign-off name.
+# Configuration: the standard block; the compact derivative of the same netlist at a smaller outline; the
+# 1,228.8 MHz speed grade on the standard outline. Each has its own outline, layout folder and sign-off name.
+# The outline gives the core clock period and names the configuration whose synthesis the layout takes.
 CONFIG ?= standard
-CONFIGS := standard compact
-OUTLINE := flow/outlines/$(CONFIG).toml
-ifeq ($(CONFIG),standard)
-NAME := $(DESIGN)
-FLOW_DIR := build/flow
-else
-NAME := $(DESIGN)_$(CONFIG)
-FLOW_DIR := build/flow_$(CONFIG)
+CONFIGS := standard compact fast
+outline_file = flow/outlines/$(1).toml
+flow_dir = build/flow$(if $(filter-out standard,$(1)),_$(1))
+OUTLINE := $(call outline_file,$(CONFIG))
+ifeq ($(wildcard $(OUTLINE)),)
+$(error CONFIG=$(CONFIG) has no outline $(OUTLINE))
 endif
+NAME := $(DESIGN)$(if $(filter-out standard,$(CONFIG)),_$(CONFIG))
+FLOW_DIR := $(call flow_dir,$(CONFIG))
 SIGNOFF := signoff/$(NAME).toml
 SUPPLY := signoff/$(NAME).supply.toml
+outline_value = $(shell python3 scripts/outline.py get $(1) $(2))
+CORE_PERIOD_PS := $(call outline_value,$(OUTLINE),period_ps)
+SYNTH_CONFIG := $(call outline_value,$(OUTLINE),synthesis)
+SYNTH_PERIOD_PS := $(call outline_value,$(call outline_file,$(SYNTH_CONFIG)),period_ps)
+# The bench runs the core clock at the configuration's period, as the sign-off's power run does
+BENCH_PERIOD := +period_ns=$(call outline_value,$(OUTLINE),period_ns)
 
 include tools/tools.mk
 
-SYNTH_BASE := build/flow
+SYNTH_BASE := $(call flow_dir,$(SYNTH_CONFIG))
 SYNTH_DIR := $(SYNTH_BASE)/1_synth
 NETLIST := $(SYNTH_DIR)/synth.v
 RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 
-export FLOW_DIR NETLIST FUNC_SDC OUTLINE SYNTH_DIR SUPPLY
+export FLOW_DIR NETLIST FUNC_SDC OUTLINE SYNTH_DIR SUPPLY CORE_PERIOD_PS
 export DESIGN_TOP := $(DESIGN)
 
 .PHONY: signoff-config supply-sources check-supply decap-cells check-decap-cells check-layout-cases all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
-stamp = @mkdir -p $(@D); sha256sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+# The optional second word is a line of settings that no file holds on its own, such as the resolved outline.
+stamp = @mkdir -p $(@D); { sha256sum $(1); echo "$(2)"; } > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 
-# Synthesis
+# Synthesis, at the core period of the configuration that owns it
 $(SYNTH_BASE)/synth.sum: FORCE
-	$(call stamp,tools/synth.tcl $(FUNC_SDC) $(RTL_LIST) $(RTL_SOURCES))
+	$(call stamp,tools/synth.tcl $(FUNC_SDC) $(RTL_LIST) $(RTL_SOURCES),period $(SYNTH_PERIOD_PS) ps)
 $(NETLIST): $(SYNTH_BASE)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
-	@echo "synth: $(DESIGN) from $(RTL_LIST)"
-	$(call synthesize,$(DESIGN),$(RTL_LIST),$(FUNC_SDC),$(SYNTH_DIR))
+	@echo "synth: $(DESIGN) from $(RTL_LIST) at $(SYNTH_PERIOD_PS) ps"
+	CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(call synthesize,$(DESIGN),$(RTL_LIST),$(FUNC_SDC),$(SYNTH_DIR))
 	@grep -h "^cells\|^area\|^worst" $(SYNTH_DIR)/results.txt
 synth: $(NETLIST)
 
 # Floorplan, power grid and scan swap
 $(FLOW_DIR)/floorplan.sum: $(NETLIST) FORCE
-	$(call stamp,$(SYNTH_BASE)/synth.sum $(NETLIST) flow/libraries.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC) $(OUTLINE) scripts/outline.py)
+	$(call stamp,$(SYNTH_BASE)/synth.sum $(NETLIST) flow/libraries.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC) $(OUTLINE) scripts/outline.py,outline $$(python3 scripts/outline.py tcl $(OUTLINE) | sha256sum))
 $(FLOW_DIR)/2_3_scan.odb: $(FLOW_DIR)/floorplan.sum
-	@echo "floorplan: $(CONFIG) outline, macros, pins and taps"
+	@echo "floorplan: $(CONFIG) outline, macros, pins and taps, at $(CORE_PERIOD_PS) ps"
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/2_1_floorplan.log)
 	@echo "floorplan: power grid"
 	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/2_2_pdn.log)
@@ -262,7 +270,7 @@ $(CHECKS_DIR)/power/workload.log: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
 	@mkdir -p $(@D)
 	cp $< $(@D)/workload.f
 	printf '%s\n' $(BENCH_FILES) >> $(@D)/workload.f
-	$(call simulate,$(@D)/workload.f,$(BENCH_TOP),+test=workload) > $@ 2>&1 || { tail -5 $@; exit 1; }
+	$(call simulate,$(@D)/workload.f,$(BENCH_TOP),+test=workload $(BENCH_PERIOD)) > $@ 2>&1 || { tail -5 $@; exit 1; }
 
 # Power of both windows from the sign-off command, the full load from its whole run when there is one
 # The idle window is a variant of the configuration, run after every new full-load report.
@@ -295,8 +303,8 @@ check-xcheck: $(CHECKS_DIR)/sim/rtl.f
 
 # Workload run on the RTL and the activity of its idle window: $(call idle_activity,file list,folder)
 figure_ps = $$(awk '/^FIGURE $(1) /{printf "%d", $$3 * 1000}' $(2))
-idle_activity = $(call simulate,$(1),$(BENCH_TOP),+test=workload) > $(2)/workload.log 2>&1; \
-	$(call simulate,$(1),$(BENCH_TOP),+test=workload $(call activity_window,$(BENCH_TOP).dut,$(call figure_ps,idle_start_ns,$(2)/workload.log),$(call figure_ps,idle_end_ns,$(2)/workload.log),$(2)/idle.saif)) > $(2)/idle.log 2>&1; \
+idle_activity = $(call simulate,$(1),$(BENCH_TOP),+test=workload $(BENCH_PERIOD)) > $(2)/workload.log 2>&1; \
+	$(call simulate,$(1),$(BENCH_TOP),+test=workload $(BENCH_PERIOD) $(call activity_window,$(BENCH_TOP).dut,$(call figure_ps,idle_start_ns,$(2)/workload.log),$(call figure_ps,idle_end_ns,$(2)/workload.log),$(2)/idle.saif)) > $(2)/idle.log 2>&1; \
 	test -s $(2)/idle.saif || { tail -5 $(2)/idle.log; exit 1; }
 check_idle = python3 scripts/check_idle.py $(1)/workload.log $(1)/idle.saif --scope $(BENCH_TOP)/dut
 
@@ -311,7 +319,7 @@ check-idle: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
 # Latency run on the final netlist
 check-latency: $(CHECKS_DIR)/sim/gates.f
 	@mkdir -p $(CHECKS_DIR)/latency
-	-$(call simulate_gates,$(CHECKS_DIR)/sim/gates.f,$(BENCH_TOP),+test=latency) > $(CHECKS_DIR)/latency/latency.log 2>&1
+	-$(call simulate_gates,$(CHECKS_DIR)/sim/gates.f,$(BENCH_TOP),+test=latency $(BENCH_PERIOD)) > $(CHECKS_DIR)/latency/latency.log 2>&1
 	python3 scripts/check_latency.py $(CHECKS_DIR)/latency/latency.log
 
 # Deliberate bad inputs, each of which must fail its check
@@ -378,7 +386,7 @@ $(POWER_DIR)/window.log: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
 	@mkdir -p $(@D)
 	cp $< $(@D)/window.f
 	printf '%s\n' $(BENCH_FILES) >> $(@D)/window.f
-	$(call simulate,$(@D)/window.f,$(BENCH_TOP),+test=workload) > $@ 2>&1 || { tail -5 $@; exit 1; }
+	$(call simulate,$(@D)/window.f,$(BENCH_TOP),+test=workload $(BENCH_PERIOD)) > $@ 2>&1 || { tail -5 $@; exit 1; }
 	@grep '^FIGURE full_' $@
 
 $(POWER_MONITOR)/power_monitor.sv: $(POWER_DB)/6_final.v scripts/power_monitor.py
@@ -394,7 +402,7 @@ $(POWER_DIR)/full.saif: $(POWER_DIR)/window.log $(POWER_MONITOR)/power_monitor.s
 	from=$(call figure_ps,full_start_ns,$<); to=$(call figure_ps,full_end_ns,$<); \
 	test -n "$$from" -a -n "$$to" || { echo "power: no full-load window in $<"; exit 1; }; \
 	echo "power: gate-level workload run of $(POWER_DB), activity from $$from to $$to ps"; \
-	$(call simulate_gates,$(POWER_DIR)/gates.f,$(BENCH_TOP),+test=workload +power_from_ps=$$from +power_to_ps=$$to \
+	$(call simulate_gates,$(POWER_DIR)/gates.f,$(BENCH_TOP),+test=workload $(BENCH_PERIOD) +power_from_ps=$$from +power_to_ps=$$to \
 		$(call activity_window,$(BENCH_TOP).dut,$$from,$$to,$@)) > $(POWER_DIR)/workload.log 2>&1; \
 	grep '^power monitor:' $(POWER_DIR)/workload.log; \
 	grep -q '^power monitor: window closed' $(POWER_DIR)/workload.log || { tail -5 $(POWER_DIR)/workload.log; echo "power: the run ended before the window closed"; exit 1; }; \
@@ -465,6 +473,16 @@ REPORT_STAGE ?= 3_3_place
 report-timing:
 	REPORT_STAGE=$(REPORT_STAGE) $(call layout,flow/report_timing.tcl,$(FLOW_DIR)/report_$(REPORT_STAGE).log)
 	@grep -v '^\[' $(FLOW_DIR)/report_$(REPORT_STAGE).log | sed -n '/worst slack/,$$p'
+
+# Worst path to each endpoint of a stage below a slack in ps, by unit and class: make endpoint-slack REPORT_STAGE=4_1_tree
+ENDPOINT_SLACK_MAX ?= 50
+ENDPOINTS := $(FLOW_DIR)/endpoints_$(REPORT_STAGE)
+.PHONY: endpoint-slack
+endpoint-slack:
+	REPORT_STAGE=$(REPORT_STAGE) ENDPOINT_SLACK_MAX=$(ENDPOINT_SLACK_MAX) ENDPOINT_OUTPUT=$(ENDPOINTS).tsv \
+		$(call layout,flow/endpoint_slack.tcl,$(ENDPOINTS).log)
+	@grep -h "^worst slack\|^tns\|^endpoint slack" $(ENDPOINTS).log
+	python3 scripts/endpoint_classes.py $(ENDPOINTS).tsv --table $(ENDPOINTS).rst
 
 # Hand-off views for chip integration
 # HANDOFF_COMMIT and HANDOFF_RUN name the database in the manifest, when it was built from another checkout.

@@ -1,7 +1,12 @@
 # Functional mode
 
-# Core clock
-create_clock -name clk -period 904 [get_ports clk]
+# Core clock, at the period of the configuration in ps: 904 for the standard and compact blocks, 813.8 for
+# the speed grade. The flow takes it from the configuration's outline, the sign-off from its configuration.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "constraints: CORE_PERIOD_PS, the core clock period of the configuration, is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 
 # Configuration clock
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
@@ -88,14 +93,14 @@ set_input_delay {*}$config_clock -min 0 [get_ports cfg_rst_n]
 
 # Both resets are asynchronous at the pins and enter through two-flop synchronisers. Bound the path to the
 # first stage by one core period so that it stays short, and drop its hold check, which has no meaning there.
-set_max_delay 904 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Clock crossings
 # The core and configuration clocks are asynchronous. Paths between them carry a request and acknowledge
 # through synchronisers and data held stable under the handshake, so bound each by one core period to keep
 # the skew between bits small, and drop the hold check, which has no meaning across unrelated clocks.
-set_max_delay 904 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 904 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

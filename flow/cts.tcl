@@ -110,6 +110,7 @@ free_scan_enable
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+write_db $build/4_1_tree.odb
 
 # Repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin 0

@@ -65,9 +65,13 @@ foreach line [split $text \n] {
 }
 set text [join $lines \n]
 
+# Write the configuration's core period as a number
+regsub {if \{!\[info exists ::env\(CORE_PERIOD_PS\)\]\} \{\n[^\n]*\n\}\nset core_period \$::env\(CORE_PERIOD_PS\)} $text \
+    "set core_period $::env(CORE_PERIOD_PS)" text
+
 # Propagate the clocks of the routed block
 regsub {if \{\[info exists ::clock_tree_built\][^\n]*\n\s*(set_propagated_clock \[all_clocks\])\n\}} $text {\1} text
-foreach word {at_mean_arrival mean_clock_arrival clock_tree_built /opt/signoff {{*}$}} {
+foreach word {at_mean_arrival mean_clock_arrival clock_tree_built /opt/signoff {{*}$} ::env} {
     if {[string first $word $text] >= 0} {
         puts "handoff sdc: FAIL, $word is left in the rewritten constraints"
         exit 1

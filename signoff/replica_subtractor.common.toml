@@ -1,4 +1,4 @@
-# Replica subtractor sign-off: macros, modes, scan, crossings and power, shared by both outlines
+# Replica subtractor sign-off: macros, modes, scan, crossings and power, shared by every configuration
 
 # Workload window for power and IR drop: full (the signed-off figure) or idle (-D window=idle)
 [vars]
@@ -29,14 +29,16 @@ model = ["sim/macros/fakeregfile_64x64.v"]
 name = "fakeregfile_32x46"
 model = ["sim/macros/fakeregfile_32x46.v"]
 
-# Modes
+# Modes, each at the configuration's core clock period, which its supply file gives from its outline
 [[mode]]
 name = "func"
 sdc = ["constraints/replica_subtractor.func.sdc"]
+vars = { CORE_PERIOD_PS = "${core_period_ps}" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/replica_subtractor.shift.sdc"]
+vars = { CORE_PERIOD_PS = "${core_period_ps}" }
 
 # Scan, added in the layout
 [[inserted]]
@@ -75,6 +77,6 @@ reason = "the core holds the read data while the acknowledge is high; cfg_rdata 
 
 # Workload window of the power and IR drop checks
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=${core_period_ns}"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"

@@ -1,0 +1,45 @@
+# Endpoint slack of a stage
+
+source flow/libraries.tcl
+set build $::env(FLOW_DIR)
+set stage $::env(REPORT_STAGE)
+set limit $::env(ENDPOINT_SLACK_MAX)
+set output $::env(ENDPOINT_OUTPUT)
+set tree_built [expr {[string match *4_* $stage] || [string match *5_* $stage] || [string match *6_* $stage]}]
+read_stage $build/$stage.odb $tree_built
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Estimate wires from the placement, or from the global route when there is one
+if {[string match *5_* $stage] || [string match *6_* $stage]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# Write the worst path to each endpoint below the limit, with its start and the cells at both ends
+proc path_name {path_end property} {
+    if {[catch {set object [get_property $path_end $property]}] || $object eq ""} { return none }
+    return [get_full_name $object]
+}
+proc pin_cell {pin} {
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} { return port }
+    if {[catch {get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name} name]} { return unknown }
+    return $name
+}
+set handle [open $output w]
+puts $handle "slack_ps\tendpoint\tendpoint_cell\tstartpoint\tstartpoint_cell\tgroup"
+set count 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $limit -sort_by_slack] {
+    set end [get_property $path_end endpoint]
+    set start [get_property $path_end startpoint]
+    puts $handle [format "%.1f\t%s\t%s\t%s\t%s\t%s" [get_property $path_end slack] [get_full_name $end] [pin_cell $end] \
+        [get_full_name $start] [pin_cell $start] [path_name $path_end endpoint_clock]]
+    incr count
+}
+close $handle
+puts "endpoint slack: $count endpoints of $stage below $limit ps in $output"
