@@ -43,3 +43,29 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -e
 }
 close $handle
 puts "endpoint slack: $count endpoints of $stage below $limit ps in $output"
+
+# Write the worst read and write path of each SRAM, and the enable of the clock gate that drives its clock
+proc worst_slack {args} {
+    set path_end [lindex [find_timing_paths -path_delay max {*}$args] 0]
+    if {$path_end eq ""} { return none }
+    return [format %.1f [get_property $path_end slack]]
+}
+set handle [open [file rootname $output].macros.tsv w]
+puts $handle "macro\tmaster\tread_ps\twrite_ps\tclock_gate_ps"
+foreach block_inst [[ord::get_db_block] getInsts] {
+    if {![[$block_inst getMaster] isBlock]} continue
+    set inst [get_cells [$block_inst getName]]
+    set name [get_full_name $inst]
+    set gate_slack none
+    foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock"] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+            set gate [get_cells -of_objects $driver]
+            if {[string match ICG* [get_property [get_lib_cells -of_objects $gate] name]]} {
+                set gate_slack [worst_slack -to [get_pins -of_objects $gate -filter "name == ENA"]]
+            }
+        }
+    }
+    puts $handle [format "%s\t%s\t%s\t%s\t%s" $name [get_property [get_lib_cells -of_objects $inst] name] \
+        [worst_slack -from $inst] [worst_slack -to $inst] $gate_slack]
+}
+close $handle

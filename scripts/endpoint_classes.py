@@ -24,7 +24,7 @@ UNITS = [
     ("register port and control", r"(port|registers)\."),
 ]
 MACROS = ("fakeram", "fakeregfile")
-BINS = [-100, -80, -60, -40, -20, -10, 0, 10, 20, 30, 40, 50]
+BINS = [-100, -80, -60, -40, -20, -10, 0, 10, 20, 30, 40, 50, 75, 100, 150]
 
 
 def register(pin):
@@ -94,7 +94,21 @@ def main():
         count = sum(1 for row in rows if low <= row["slack"] < high)
         histogram.append((f"below {high:g}" if low == float("-inf") else f"{low:g} to {high:g}", str(count)))
 
-    text = "\n\n".join(rst(part) for part in (table, histogram)) + "\n"
+    # Worst read, write and clock gate enable path of each SRAM, when the report wrote them
+    parts = [table, histogram]
+    macros = arguments.endpoints.rsplit(".", 1)[0] + ".macros.tsv"
+    try:
+        with open(macros) as handle:
+            entries = list(csv.DictReader(handle, delimiter="\t"))
+        parts.append([("SRAM", "Master", "Read (ps)", "Write (ps)", "Own clock gate enable (ps)")] +
+                     [(row["macro"].replace("\\", ""), row["master"], row["read_ps"], row["write_ps"], row["clock_gate_ps"])
+                      for row in entries])
+    except FileNotFoundError:
+        pass
+    except (OSError, KeyError) as error:
+        print(f"endpoint classes: FAIL {macros}: {error}")
+        return 1
+    text = "\n\n".join(rst(part) for part in parts) + "\n"
     print(f"endpoint classes: {len(rows)} endpoints read, {len(failing)} failing")
     print(text)
     if arguments.table:
