@@ -480,9 +480,13 @@ ci:
 		"$(MAKE) --no-print-directory check-supply" \
 		"$(MAKE) --no-print-directory check-decap-cells" \
 		"$(MAKE) --no-print-directory CONFIG=compact ci-flow" \
+		"$(MAKE) --no-print-directory CONFIG=compact equiv" \
 		"$(MAKE) --no-print-directory CONFIG=compact signoff-early" \
 		"$(MAKE) --no-print-directory CONFIG=compact check-floorplan-case" \
-		"$(MAKE) --no-print-directory CONFIG=compact check-layout-cases"
+		"$(MAKE) --no-print-directory CONFIG=compact check-layout-cases" \
+		"$(MAKE) --no-print-directory CONFIG=fast ci-flow" \
+		"$(MAKE) --no-print-directory CONFIG=fast equiv" \
+		"$(MAKE) --no-print-directory CONFIG=fast signoff-early"
 
 # Timing report of one stage: make report-timing REPORT_STAGE=3_3_place
 REPORT_STAGE ?= 3_3_place
