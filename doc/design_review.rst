@@ -26,6 +26,11 @@ and rows D3 to D8 were found by a reviewer with no part in it, who worked
 the specification's section Spare cells and decoupling through by
 arithmetic and on release 2.1's databases before the first placement of
 release 2.2. The section and the flow are corrected for each.
+Rows T1 and T2 are faults found in the speed grade's trial and its first
+runs, and rows F1 to F10 were found by a reviewer with no part in it, who
+worked the specification's section Speed grade through against the speed
+grade's requirements before the speed grade was signed off. The section,
+the interface and the flow are corrected for each.
 
 Testbench runs are named by their ``+test=`` plusarg. "Covered by" means
 that the named test or run checks the case in full.
@@ -551,6 +556,115 @@ that the named test or run checks the case in full.
      - low
      - The row says so; the floorplan check holds each tie to 14 inputs.
      - The floorplan check's tie rule.
+
+   * - T1
+     - The flow judged and repaired setup with the scan enable free, where
+       two paths of ``fft.twiddle3.multiplier`` read 15 to 17 ps shorter
+       than with ``scan_en`` held low. At 813.8 ps the routed repair stage
+       read +11.1 ps and left the database as it was, and the final
+       database read −1.8 ps in the functional mode.
+     - high
+     - Setup is judged and repaired under the functional constraints at the
+       tree, on global routes and on the routed database, and the scan
+       enable is freed only for hold repair. The repair after the tree keeps
+       a 10 ps setup margin.
+     - Run fast-1: +14.8 ps of setup at SS.
+   * - T2
+     - At 813.8 ps the bench's latency run hangs after its latency figure.
+       Table loading is timed on ``cfg_clk``, so the second phase starts
+       after window 15 instead of 14 and waits for block 16, whose samples
+       the run never queues.
+     - low
+     - The bench is the customer's and stays as it is. The gate-level
+       latency check runs at the design's period, since it counts cycles,
+       and ``make bench-period`` shows the other eleven runs passing at
+       813.8 ps.
+     - ``make CONFIG=fast bench-period``: 11 of 12 runs pass, latency
+       807 cycles.
+   * - F1
+     - ``BLOCK_TIMEOUT`` (9,216) and ``PAUSE_LIMIT`` (64) count cycles. At
+       40 cycles per sample, 9,216 cycles are 1.8 block periods (7.50 us
+       against 8.33 us), so a segment that arrives 9,728 cycles after its
+       RX grant is used in the standard block and retired in the speed
+       grade.
+     - medium
+     - The RTL is shared, so the reset values stay. The interface and the
+       specification give the values to write in the speed grade, 10,240
+       and 71.
+     - Not run: the bench paces samples at 36 cycles, so no run places a
+       segment at 1.9 block periods of the speed grade.
+   * - F2
+     - The section gave no hold figure for any corner or mode, although the
+       repair's faster cells shorten hold paths.
+     - medium
+     - Section Speed grade, Hold, gives the repair order and margins, the
+       hold buffers and the hold at SS, TT and FF.
+     - Run fast-1: hold +30.2, +19.6 and +10.5 ps, both modes.
+   * - F3
+     - The SLVT share was not stated, nothing in the repair caps it, and the
+       added leakage was taken from ``NAND2x1`` alone, where ``SDFHx1``
+       leaks 81 nW in SLVT against 1.9 nW in RVT. The section Threshold
+       voltage implies about 1.0 mW more at the ceiling, not 0.34 mW.
+     - medium
+     - The section gives the measured SLVT cells and leakage (0.07 mW
+       added) and the ceiling's 1.0 mW, and says that only the own Vt check
+       holds the share.
+     - The Vt check on the speed grade, and the power analysis of run
+       fast-1's database.
+   * - F4
+     - The cost to the standard and compact blocks was given as none, but
+       the new repair order lays both out again, with new databases, GDS
+       and views, and a release 2.2 chip could not take a metal-only fix
+       from them.
+     - medium
+     - The section states the cost. The repair order stays for every
+       configuration, because the old one judged setup in a state that no
+       mode times. Release 2.2 rebuilds from its own commit.
+     - The release record's before-and-after table of both blocks.
+   * - F5
+     - The IR drop of the speed grade was not addressed; about 7% more
+       current on the same grid leaves less of the 3%.
+     - low
+     - The section gives the measured drop.
+     - Run fast-1: 2.43%.
+   * - F6
+     - The interface and the specification gave 904 ps, 36 cycles per
+       sample and a block period of 4,608 cycles without saying that they
+       hold for the standard clock only.
+     - low
+     - Each is given for the speed grade too, with the frames per block and
+       the skid buffer's cover at 40 cycles per sample.
+     - Read against the interface and the specification.
+   * - F7
+     - The design description, which every configuration shares, gives
+       ``clk`` at 904 ps, so the sign-off runs the bench at 904 ps in the
+       speed grade too. Only the power run, whose own ``+period_ns`` comes
+       first, runs at 813.8 ps.
+     - low
+     - The section says so. ``make bench-period`` runs the bench at the
+       configuration's period, which found T2.
+     - ``make CONFIG=fast bench-period``.
+   * - F8
+     - Spares are as in release 2.2, but at 813.8 ps fewer paths have room
+       for a fix through an RVT spare 20 um away.
+     - low
+     - The section says so.
+     - Not run: no fault has called for the metal-only procedure.
+   * - F9
+     - The claim that the repair closes every class rested on a trial whose
+       final database still failed by 1.8 ps.
+     - low
+     - The speed grade was laid out and signed off again with the new
+       repair order before the section was settled.
+     - Run fast-1.
+   * - F10
+     - The section did not say whether CI and ``make signoff`` cover the
+       speed grade.
+     - low
+     - Both do: CI places it, proves its placed netlist and runs its early
+       sign-off, and ``make signoff`` builds and signs off all three
+       configurations.
+     - CI.
 
 One risk was raised without a failing case. At the 35% SLVT ceiling,
 leakage at SS and 100 C would approach the idle power allowance, so the

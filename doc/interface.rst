@@ -27,7 +27,7 @@ Ports
      - 1
      -
      - south
-     - Core clock, 904 ps.
+     - Core clock, 904 ps, or 813.8 ps in the speed grade.
    * - ``rst_n``
      - in
      - 1
@@ -233,7 +233,8 @@ without waiting for ready. ``out_tvalid`` does not depend on
 Received samples
 ~~~~~~~~~~~~~~~~
 
-The nominal rate is one sample per 36 cycles, and faster bursts, up to
+The nominal rate is one sample per 36 cycles (40 in the speed grade), and
+faster bursts, up to
 one sample per cycle, are accepted while the framer's skid buffer has
 room. ``rx_tready`` falls when the 16-sample skid buffer fills. This
 happens when a window waits for its banks, for example under output
@@ -398,7 +399,7 @@ from the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, so no
 earlier edge counts. After a write, ``cfg_rdata`` reads 0. A
 table write also waits for a cycle in which the datapath does not read
 that table, which can take up to one block period
-(4,608 core cycles) at full load, and longer while a pause stalls the
+(4,608 core cycles, 5,120 in the speed grade) at full load, and longer while a pause stalls the
 engine. It is acknowledged after the write.
 
 Reset rules:
@@ -514,6 +515,12 @@ before the first descriptor.
 The counters are 16 bits wide in bits 15:0, stop at 0xFFFF, and a write of
 any value clears them. They and the control registers live in the core
 domain.
+
+``BLOCK_TIMEOUT`` and ``PAUSE_LIMIT`` count core cycles, and their reset
+values suit the 904 ps clock, at which 9,216 cycles are two block periods
+(8.33 us) and 64 cycles are 57.9 ns. The speed grade has the same reset
+values, which there are 1.8 block periods (7.50 us) and 52.1 ns. Write
+10,240 and 71 after reset to keep the times of the standard block.
 
 Resets
 ------

@@ -5,7 +5,8 @@ The replica subtractor removes already-decoded packets from the received
 signal of one 30.72 Msps carrier group, so that the next demodulator
 iteration sees only the residual. It runs on a core clock of 1,105.92 MHz
 (904 ps), which is 36 times the sample rate, and it is hardened flat on
-ASAP7 as the single level ``replica_subtractor``.
+ASAP7 as the single level ``replica_subtractor``. The speed grade runs the
+same design at 1,228.8 MHz, 40 times the sample rate (section Speed grade).
 
 Received samples are processed in windows of 256 that advance by 128. For
 each window the block transforms the received samples, transforms each
@@ -573,7 +574,7 @@ is retired and freed, so its later segments are dropped as unknown. No rule clos
 block because later windows arrive. During a burst on ``rx_``, RX(b + 2)
 waits for INV(b) and ``rx_tready`` holds back further samples, so replicas
 that are on time are not retired. The reset value of ``BLOCK_TIMEOUT`` is
-two block periods. The timer of an open block is compared with the current
+two block periods at 904 ps. The timer of an open block is compared with the current
 ``BLOCK_TIMEOUT``, so a block that has already waited longer when the value
 is lowered closes at once.
 
@@ -1914,3 +1915,202 @@ reaches a register or a port, so equiv and rtl find them unobservable, and
 the spare flop, which reads a constant, is no crossing. The spare flops
 are clocked and their D pins constant, so constrained and clocks find
 them timed. Placement sees spares and decaps as row cells.
+
+Speed grade
+-----------
+
+The speed grade is a third configuration, ``replica_subtractor_fast``,
+for the gateway's faster bin, which runs ``clk`` at 1,228.8 MHz
+(40 × 30.72 MHz, 813.8 ps). It is the standard block laid out again on the
+standard outline at the shorter period. Its RTL, function, ports, pins,
+macros, grid, bumps, spares and decaps are the standard block's, and so
+are the configuration clock, the scan shift mode at 200 MHz, the
+uncertainty (27 ps setup, 8 ps hold), the 5% OCV and the port budgets in
+ps. The budgets stay in ps because the neighbouring blocks' delays do not
+shrink with the clock. The throughput and latency bounds stay in cycles.
+
+You build it with ``make CONFIG=fast`` into ``build/flow_fast``. Its
+outline file, ``flow/outlines/fast.toml``, takes the standard outline as
+its base and sets ``period_ps = 813.8``. Each outline sets the core
+period and names the configuration whose synthesized netlist it lays out.
+The functional constraints read the period from ``CORE_PERIOD_PS``, which
+the flow exports from the outline. The sign-off's modes take it from the
+configuration's generated supply file, and its power run clocks the bench
+at the same period (``+period_ns``), so one constraint file serves all
+three configurations.
+
+Trial
+~~~~~
+
+Release 2.2's netlist, synthesized at 904 ps, was laid out at 813.8 ps on
+the standard outline with scan, clock gates, spares, OCV and uncertainty
+in (run fast-trial). ``make endpoint-slack`` lists the worst path to every
+endpoint of a stage by unit and class. At placement, with ideal clocks,
+the worst endpoint had +18.5 ps and none failed. After the clock tree,
+before timing repair, eight endpoints failed by 70.5 ps in total:
+
+==========================  =======  ==========  ==========  ===================================
+Class                       Failing  Total (ps)  Worst (ps)  Worst endpoint
+==========================  =======  ==========  ==========  ===================================
+register port and control   3        −50.7       −26.5       ``registers.event_capture``
+rotators (gain and phasor)  3        −16.9       −8.2        ``rotator.phasor_multiplier.low_ii``
+FFT twiddle multipliers     2        −2.9        −1.6        ``fft.twiddle3.multiplier.low_ir``
+==========================  =======  ==========  ==========  ===================================
+
+Every other class that the plan named had no failing endpoint. Their
+worst slack after the tree was +5.0 ps for the port paths (the core reset
+input), +9.6 ps for the delay ramp, +10.9 ps for the FFT butterflies and
+delay lines, +14.7 ps for the scheduler and table, +30.4 ps for the clock
+gate enables, +33.6 ps for the FFT's stage control and mode fan-out,
++53.2 ps for the bank read-modify-write and +70.0 ps for the subtractor.
+The worst SRAM read path had +215.6 ps and the worst write path +170.0 ps
+(delay table), with the typical-only views derated by 10%.
+
+The three failing classes are single paths, not whole units, and each is
+short by less than the tree's skew on it. ``registers.event_capture``
+latches the scheduler's front entry for the status registers and sits
+across the die from ``intake``. The phasor multiplier's worst paths start
+at the quarter-wave lookup registers. The twiddle multiplier's start at
+the twiddle registers of stage 3 and capture 37 ps earlier than they
+launch.
+
+The flow's setup repair after the tree then reached +14.7 ps, and the
+routed database read +11.1 ps in the repair stage, which left it
+unchanged. The final database read −1.8 ps at two endpoints of
+``fft.twiddle3.multiplier``. The repair stages had judged setup with the
+scan enable free, and there those paths read 15 to 17 ps shorter than with
+``scan_en`` held low, as the functional mode and the sign-off hold it.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Each fix is physical, and none changes the RTL.
+
+========================  ===================================================
+Class                     Fix
+========================  ===================================================
+register port and         Sizing and Vt by the setup repair after the tree.
+control, rotators, FFT    The repair, at the tree and after global and
+twiddle multipliers       detailed routing, judges setup in the functional
+                          mode with ``scan_en`` held low, as the sign-off
+                          does, and frees the scan enable only for hold
+                          repair. The repair after the tree keeps a 10 ps
+                          setup margin, which covers the 3.6 ps that the
+                          trial lost from the tree to the routed extraction.
+every other class         None needed; the same repair covers any path that
+                          routing moves below 0.
+========================  ===================================================
+
+Placement regions, macro and pin moves, useful skew and RTL pipelining
+were not used, because no class fails by more than the repair reaches.
+Synthesizing at 813.8 ps was not needed either, and would add cells and
+power to a netlist that already closes after the tree. A register stage
+in a twiddle multiplier would add one cycle to each FFT pass, two to the
+latency, and is kept as the answer should a later change fail there.
+
+Laid out again with that repair (run fast-1), the speed grade signs off
+with +14.8 ps of setup at SS. At the tree the repair reached +26.0 ps on
+placement estimates, and the routed extraction gave +11.2 ps, which the
+routed repair stage left as it was.
+
+Hold
+~~~~
+
+Hold does not depend on the period, but the repair's faster cells shorten
+hold paths as well. Hold is repaired after setup at each stage, on the
+fast corner, with the scan enable free so that shift paths are included:
+to 12 ps after the tree, to 14 ps on global routes, and to 5 ps on the
+routed database where extraction shows less. Run fast-1 reads +30.2,
++19.6 and +10.5 ps of hold at SS, TT and FF, in both modes, with 3,737
+hold buffers against the standard block's 3,149.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+No stage is added, so the latency bound of section Latency stands in
+cycles: 783 + P with P = 18, which the latency run measures as 807 cycles
+against the bound of 900. At 813.8 ps that is 656.7 ns, against 729.5 ns
+in the standard block. The block interval stays at 4,096 cycles, which
+is 3.33 us at 1,228.8 MHz against the 128 samples' 4.17 us at
+30.72 Msps, so the block keeps up with the samples with 20% to spare.
+
+At 40 cycles per sample a block period is 5,120 cycles, or 20 frames, of
+which 16 carry passes at 14 entries and 4 are spare. The skid buffer's 16
+samples cover (256 + 256 + 64) / 40 = 14.4. ``BLOCK_TIMEOUT`` and
+``PAUSE_LIMIT`` count cycles and keep their reset values, so you write
+10,240 and 71 after reset to keep the standard block's 8.33 us and
+57.9 ns (interface, section Registers).
+
+The sign-off runs the bench at the design's period of 904 ps in every
+configuration. The bench paces samples in cycles (one per 36) and times
+only the configuration clock in ns, so at another period only the ratio of
+the two clocks changes. ``make CONFIG=fast bench-period`` runs the twelve
+runs at 813.8 ps: eleven pass, bit-exact to the model. The latency run
+measures 807 cycles and then fails for a reason of the bench's own. Its
+table loading is timed on ``cfg_clk``, so at the shorter period its second
+phase starts one window later, after window 15, and waits for block 16,
+whose samples (up to 2,303) the bench never queues (it queues 2,176). The
+gate-level latency check therefore runs at the design's period, since it
+counts cycles.
+
+Power
+~~~~~
+
+Release 2.2's standard block drew 50.09 mW by ``make power-analysis``, of
+which 48.35 mW is internal and switching power and 1.75 mW leakage. The
+same netlist does the same work per cycle, so the dynamic part scales with
+the clock by 1,228.8 / 1,105.92 = 1.111 and the leakage stays:
+
+================================  ==============  ===============
+Unit                              2.2 at 904 ps   Estimate, fast
+================================  ==============  ===============
+FFT                               30.02           33.29
+rotator                           6.23            6.91
+delay ramp                        5.58            6.18
+accumulate                        3.71            4.09
+clock trunk                       1.25            1.39
+received store                    1.07            1.16
+framer, intake, table, others     2.23            2.45
+Total                             50.09           55.47
+================================  ==============  ===============
+
+The target is 60.0 mW, so 4.5 mW is left. The sign-off's figure of
+80.0 mW, of which 30 mW is the SRAMs' fixed share, becomes about
+30 + 50.0 × 1.111 = 85.6 mW against 90.0 mW. Run fast-1 and the power
+analysis of its database read 85.5 mW and 55.63 mW.
+
+The repair's Vt swaps add leakage at SS and 100 C. A ``NAND2x1`` leaks
+3.6 nW in LVT and 23 nW in SLVT, and the scan flop ``SDFHx1`` 1.9 nW in
+RVT and 81 nW in SLVT. The speed grade has 13,507 SLVT cells against the
+standard block's 8,999, mostly small logic cells, and its leakage is
+1.82 mW against 1.75 mW, so the Vt mix adds 0.07 mW. At the 35% SLVT
+ceiling the section Threshold voltage estimates 1.4 mW of leakage in
+all, about 1.0 mW more than today, which would still leave the full load
+under 57 mW. Only the own Vt check holds the share, since the repair
+takes SLVT wherever it gains. The idle share is the idle window's power
+over the full load's, and both grow with the clock except the leakage,
+so it stays near release 2.2's 6.6%, which the idle check measures.
+
+Cost to the standard and compact blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Their RTL, netlist, function and latency stay as they are. Their layout
+changes by the repair order: setup is judged with ``scan_en`` held low at
+every stage, and after the tree with the 10 ps margin. That order is kept
+for every configuration, because the old one judged setup in a state that
+no mode times. Both blocks are therefore laid out and signed off again,
+and their databases, GDS, parasitics and views are new, with the figures
+of runs/ before and after. A chip that carries release 2.2 keeps that
+release's databases, which rebuild from its commit, and a metal-only fix
+for it starts from them.
+
+Other figures
+~~~~~~~~~~~~~
+
+The grid and bumps are the standard block's, and the drop grows with the
+current: run fast-1 reads 2.43% against 3%, where the standard block read
+2.26%. Spares are as in release 2.2, but at 813.8 ps fewer paths leave
+room for a fix through an RVT spare, which adds about 6 ps at 20 um. The
+speed grade is built, checked and signed off by the same ``make``
+targets as the other two, with ``CONFIG=fast``, and ``make signoff`` and
+CI include it.
