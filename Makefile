@@ -183,7 +183,7 @@ equiv: $(FLOW_DIR)/3_3_place.odb
 # are timed together against their limit, and all of them side by side on every core read 6 s slower.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
-# Both configurations are signed off one after the other, never side by side, because the bench is timed.
+# The configurations are signed off one after the other, never side by side, because the bench is timed.
 signoff:
 	@status=0; for config in $(CONFIGS); do \
 		echo "signoff: $$config configuration"; \
