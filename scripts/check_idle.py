@@ -116,8 +116,12 @@ def main():
     print(f"{NAME}: the run is of the RTL, which holds no spare cells")
 
     # Take only an activity file that covers the whole window
-    if duration != length:
+    # The bench prints the window's edges in whole ns, rounded, so a run that ends at the window's last clock
+    # edge may stop up to half a ns short of the printed end.
+    if not length - 500 <= duration <= length:
         fail(f"the activity covers {duration} ps, the idle window is {length} ps")
+    if duration != length:
+        print(f"{NAME}: the run ended {length - duration} ps before the window's printed end, at its last clock edge")
 
     faults = []
     for label, net in list(LOW.items()) + list(STILL.items()):
