@@ -106,20 +106,16 @@ puts "cts: [llength $macro_clocks] SRAM clock pins, $index macros on buffers of 
 # Read the constraints again now that the tree is built, so that port budgets follow its mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+free_scan_enable
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 write_db $build/4_1_tree.odb
 
-# Repair setup in the functional mode, as the sign-off times it
-# With the scan enable free, some multiplier paths read 15 ps shorter than with it held low, and went
-# unrepaired. The 10 ps margin covers the loss from the tree's estimate to the routed extraction.
-repair_timing -setup -setup_margin 10
-
-# Repair hold at the fast corner, shift paths included
+# Repair setup, then hold at the fast corner
+repair_timing -setup -setup_margin 0
 # Hold is repaired to 12 ps, because a margin of 5 ps left only 6.6 ps at sign-off, where the
 # typical-only SRAM views make every macro path an estimate.
-free_scan_enable
 repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement

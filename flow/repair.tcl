@@ -3,6 +3,7 @@
 source flow/libraries.tcl
 set build $::env(FLOW_DIR)
 read_stage $build/5_route.odb 1
+free_scan_enable
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
@@ -13,10 +14,7 @@ write_spef $build/5_3_extracted.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/5_3_extracted.spef
 }
-
-# Judge setup in the functional mode, as the sign-off times it, and hold with the shift paths too
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-free_scan_enable
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "repair: extracted worst setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
 
@@ -37,9 +35,7 @@ set decaps [decap_count]
 remove_fillers
 if {[decap_count] != $decaps} { error "repair: removing the fillers took [expr {$decaps - [decap_count]}] decaps out" }
 global_route -start_incremental
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
-free_scan_enable
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -3,6 +3,7 @@
 source flow/libraries.tcl
 set build $::env(FLOW_DIR)
 read_stage $build/4_cts.odb 1
+free_scan_enable
 
 # Keep signals and clocks on M7 and below, leaving M8 and M9 to the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -33,6 +34,7 @@ estimate_parasitics -global_routing
 # The constraints pick the register nearest the mean clock arrival when they are read. Picked from the
 # tree's own estimates, it made two scan inputs look 2.7 ps better in hold repair than at sign-off.
 read_sdc $::env(FUNC_SDC)
+free_scan_enable
 
 # Pad the hold of the core clock's inputs by 5 ps in repair only
 # The sign-off picks its reference register on extracted parasitics, and may pick another one, which
@@ -42,16 +44,15 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup on global routes in the functional mode, as the sign-off times it
+# Repair timing on global routes
 repair_timing -setup -setup_margin 0
 
 # Repair slew again, with a margin
 # Setup repair buffers long nets on global routes, and one scan enable branch came out 4 ps over the 320 ps
 # limit once extracted, so the design rules are mended again with 10% to spare before hold repair.
 repair_design -slew_margin 10 -cap_margin 10
-# Hold is repaired to 14 ps with the shift paths in, because the typical-only SRAM views make every macro
-# path an estimate, and extraction reads the shortest port paths about 3 ps worse than global-route estimates.
-free_scan_enable
+# Hold is repaired to 14 ps, because the typical-only SRAM views make every macro path an estimate,
+# and extraction reads the shortest port paths about 3 ps worse than global-route estimates.
 repair_timing -hold -hold_margin 14
 detailed_placement
 global_route -start_incremental
