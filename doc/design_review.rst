@@ -26,11 +26,12 @@ and rows D3 to D8 were found by a reviewer with no part in it, who worked
 the specification's section Spare cells and decoupling through by
 arithmetic and on release 2.1's databases before the first placement of
 release 2.2. The section and the flow are corrected for each.
-Rows T1 and T2 are faults found in the speed grade's trial and its first
+Rows T1 to T3 are cases found in the speed grade's trial and its first
 runs, and rows F1 to F10 were found by a reviewer with no part in it, who
 worked the specification's section Speed grade through against the speed
-grade's requirements before the speed grade was signed off. The section,
-the interface and the flow are corrected for each.
+grade's requirements before the speed grade was signed off. The section
+and the interface are corrected for each, and the own checks for T3 and
+F7.
 
 Testbench runs are named by their ``+test=`` plusarg. "Covered by" means
 that the named test or run checks the case in full.
@@ -558,17 +559,19 @@ that the named test or run checks the case in full.
      - The floorplan check's tie rule.
 
    * - T1
-     - The flow judged and repaired setup with the scan enable free, where
-       two paths of ``fft.twiddle3.multiplier`` read 15 to 17 ps shorter
-       than with ``scan_en`` held low. At 813.8 ps the routed repair stage
-       read +11.1 ps and left the database as it was, and the final
-       database read −1.8 ps in the functional mode.
-     - high
-     - Setup is judged and repaired under the functional constraints at the
-       tree, on global routes and on the routed database, and the scan
-       enable is freed only for hold repair. The repair after the tree keeps
-       a 10 ps setup margin.
-     - Run fast-1: +14.8 ps of setup at SS.
+     - The router's own timer read the speed grade's final database at
+       −1.8 ps, at two paths of ``fft.twiddle3.multiplier``, with
+       ``scan_en`` held low, and at +11.9 ps with it free, as the repair
+       stages judge setup. The fault suspected was that the flow repaired
+       setup in a state that no mode times.
+     - low
+     - A change that repaired setup with ``scan_en`` held low and a 10 ps
+       margin after the tree was tried and taken back: the sign-off, which
+       holds ``scan_en`` low, reads the same path at +16.0 ps and the
+       database at +15.6 ps, the change gained nothing there, and it cost
+       the standard block 7.2 ps of setup. The flow stays release 2.2's.
+     - Runs fast-trial (+15.6 ps), fast-1 (+14.8 ps) and rel30-s
+       (+16.1 ps against release 2.2's +23.3 ps).
    * - T2
      - At 813.8 ps the bench's latency run hangs after its latency figure.
        Table loading is timed on ``cfg_clk``, so the second phase starts
@@ -581,6 +584,15 @@ that the named test or run checks the case in full.
        813.8 ps.
      - ``make CONFIG=fast bench-period``: 11 of 12 runs pass, latency
        807 cycles.
+   * - T3
+     - The idle check failed on the speed grade: the bench prints the idle
+       window's edges in whole ns, the end rounded up at 813.8 ps, and the
+       run that writes the activity stopped at its last clock edge, so the
+       activity covered 2,034,857 ps of a window of 2,035,000 ps.
+     - low
+     - The check takes a run that ends up to half a ns before the printed
+       end, and says so.
+     - ``make CONFIG=fast check-idle``.
    * - F1
      - ``BLOCK_TIMEOUT`` (9,216) and ``PAUSE_LIMIT`` (64) count cycles. At
        40 cycles per sample, 9,216 cycles are 1.8 block periods (7.50 us
@@ -599,34 +611,33 @@ that the named test or run checks the case in full.
      - medium
      - Section Speed grade, Hold, gives the repair order and margins, the
        hold buffers and the hold at SS, TT and FF.
-     - Run fast-1: hold +30.2, +19.6 and +10.5 ps, both modes.
+     - Run fast-trial: hold +31.9, +20.2 and +11.3 ps, both modes.
    * - F3
      - The SLVT share was not stated, nothing in the repair caps it, and the
        added leakage was taken from ``NAND2x1`` alone, where ``SDFHx1``
        leaks 81 nW in SLVT against 1.9 nW in RVT. The section Threshold
        voltage implies about 1.0 mW more at the ceiling, not 0.34 mW.
      - medium
-     - The section gives the measured SLVT cells and leakage (0.07 mW
-       added) and the ceiling's 1.0 mW, and says that only the own Vt check
-       holds the share.
+     - The section gives the measured SLVT share (9.5% against 7.8%), the
+       leakage added (0.06 mW) and the ceiling's 1.0 mW, and says that
+       only the own Vt check holds the share.
      - The Vt check on the speed grade, and the power analysis of run
-       fast-1's database.
+       fast-trial's database.
    * - F4
      - The cost to the standard and compact blocks was given as none, but
-       the new repair order lays both out again, with new databases, GDS
-       and views, and a release 2.2 chip could not take a metal-only fix
-       from them.
+       the repair order then proposed would have laid both out again, with
+       new databases, GDS and views, and a release 2.2 chip could not take
+       a metal-only fix from them.
      - medium
-     - The section states the cost. The repair order stays for every
-       configuration, because the old one judged setup in a state that no
-       mode times. Release 2.2 rebuilds from its own commit.
+     - The repair order was taken back (row T1), so both blocks keep
+       release 2.2's flow and layout, and the section says so.
      - The release record's before-and-after table of both blocks.
    * - F5
      - The IR drop of the speed grade was not addressed; about 7% more
        current on the same grid leaves less of the 3%.
      - low
      - The section gives the measured drop.
-     - Run fast-1: 2.43%.
+     - Run fast-trial: 2.18% VDD, 2.43% VSS.
    * - F6
      - The interface and the specification gave 904 ps, 36 cycles per
        sample and a block period of 4,608 cycles without saying that they
@@ -654,9 +665,9 @@ that the named test or run checks the case in full.
      - The claim that the repair closes every class rested on a trial whose
        final database still failed by 1.8 ps.
      - low
-     - The speed grade was laid out and signed off again with the new
-       repair order before the section was settled.
-     - Run fast-1.
+     - The trial's database was signed off in full before the section was
+       settled, and every check but the record passed.
+     - Run fast-trial.
    * - F10
      - The section did not say whether CI and ``make signoff`` cover the
        speed grade.

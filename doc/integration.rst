@@ -7,11 +7,12 @@ SRAMs, fed by the channelizer on its west side and the remodulator, and
 delivering cleaned samples on its east side. This note gives what you need
 to place, connect and time a copy at the chip level. The behaviour at the
 ports is in the interface document, and the design in the specification.
-The block comes in two outlines with the same netlist: the standard block
-that the sections below describe, and the compact derivative of release
-2.1, whose differences are in the section Compact derivative. Release 2.2
-adds spare cells and decoupling cells to both, as the section Spare cells
-and decoupling describes.
+The block comes in three configurations with the same netlist: the
+standard block that the sections below describe, the compact derivative of
+release 2.1, whose differences are in the section Compact derivative, and
+the speed grade of release 3.0, in the section Speed grade. Release 2.2
+adds spare cells and decoupling cells to all of them, as the section Spare
+cells and decoupling describes.
 
 Release 2.0
 -----------
@@ -395,6 +396,51 @@ specification's section Spare cells and decoupling gives the procedure and
 the sign-off configuration that holds the base layers. No such fix has
 been made. A copy with a fix needs new metal and via masks only, and its
 views must be read again.
+
+Speed grade
+-----------
+
+Release 3.0 adds the speed grade ``replica_subtractor_fast``, for chips
+whose core clock runs at 1,228.8 MHz (813.8 ps, 40 times the sample
+rate). It is the standard block's netlist on the standard outline, laid
+out again for the shorter period, so its function, ports, pins, layers,
+macros, grid, bumps, scan chains and spares are the standard block's.
+Choose the configuration by the chip's core clock and its room:
+
+==================  ============  =============  =================================
+Configuration       Core clock    Die (um²)      Fits
+==================  ============  =============  =================================
+standard            1,105.92 MHz  24,476         the gateway chip as planned
+compact             1,105.92 MHz  21,946         chips that carry many copies
+speed grade (fast)  1,228.8 MHz   24,476         the faster bin's chips
+==================  ============  =============  =================================
+
+``make CONFIG=fast handoff`` writes its views into ``build/handoff_fast/``
+under the same file names, since the module is the same. Its Liberty views
+and constraint files are written at 813.8 ps. At the boundary these
+differ from the standard block:
+
+* Clock. ``clk`` has a period of 813.8 ps. The port budgets stay in ps
+  (received samples 360 ps, replica segments and descriptors 450 ps,
+  outputs 405 ps, register port 4 ns on ``cfg_clk``), so the neighbouring
+  blocks keep the same time and the block's own share of the period is
+  90.2 ps smaller.
+* Clock arrival. The mean insertion of ``clk`` at the registers is
+  215.7 ps at SS, 156.1 ps at TT and 123.3 ps at FF, and that of
+  ``cfg_clk`` 69.6, 49.2 and 38.3 ps. The registers see 209.9 to 235.7 ps
+  at SS and the SRAM clock pins 237.2 to 266.3 ps.
+* Timing inside the block. Setup slack is +15.6 ps at SS, and hold slack
+  +11.3 ps at FF.
+* Power. Full load is 85.5 mW by the sign-off (24.7 mW of standard cells),
+  and idle 32.9 mW (1.61 mW of standard cells). The static drop is 2.18%
+  on VDD and 2.43% on VSS at full load, so the chip keeps 0.57% of the 3%
+  allowance for its own grid under a copy.
+* Registers. ``BLOCK_TIMEOUT`` and ``PAUSE_LIMIT`` count core cycles.
+  Write 10,240 and 71 after reset to keep the standard block's 8.33 us
+  and 57.9 ns (interface, section Registers).
+
+The figures are those of run rel31-f, the release's sign-off of the
+speed grade.
 
 Estimates and unchecked items
 -----------------------------

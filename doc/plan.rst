@@ -1976,29 +1976,25 @@ launch.
 
 The flow's setup repair after the tree then reached +14.7 ps, and the
 routed database read +11.1 ps in the repair stage, which left it
-unchanged. The final database read −1.8 ps at two endpoints of
-``fft.twiddle3.multiplier``. The repair stages had judged setup with the
-scan enable free, and there those paths read 15 to 17 ps shorter than with
-``scan_en`` held low, as the functional mode and the sign-off hold it.
+unchanged. The sign-off read the final database at +15.6 ps of setup at
+SS and +11.3 ps of hold at FF, and every check but the record, which had
+no entry for the speed grade yet, passed (run fast-trial).
 
 Fixes by class
 ~~~~~~~~~~~~~~
 
-Each fix is physical, and none changes the RTL.
+Each fix is physical, and none changes the RTL or the flow's repair.
 
 ========================  ===================================================
 Class                     Fix
 ========================  ===================================================
-register port and         Sizing and Vt by the setup repair after the tree.
-control, rotators, FFT    The repair, at the tree and after global and
-twiddle multipliers       detailed routing, judges setup in the functional
-                          mode with ``scan_en`` held low, as the sign-off
-                          does, and frees the scan enable only for hold
-                          repair. The repair after the tree keeps a 10 ps
-                          setup margin, which covers the 3.6 ps that the
-                          trial lost from the tree to the routed extraction.
-every other class         None needed; the same repair covers any path that
-                          routing moves below 0.
+register port and         Sizing and Vt swaps by the flow's setup repair
+control, rotators, FFT    after the tree, as in release 2.2. The three
+twiddle multipliers       classes are single paths, and each was short by
+                          less than the tree's skew on it.
+every other class         None needed; the repair on global routes and on
+                          the routed database covers any path that routing
+                          moves below 0.
 ========================  ===================================================
 
 Placement regions, macro and pin moves, useful skew and RTL pipelining
@@ -2006,12 +2002,19 @@ were not used, because no class fails by more than the repair reaches.
 Synthesizing at 813.8 ps was not needed either, and would add cells and
 power to a netlist that already closes after the tree. A register stage
 in a twiddle multiplier would add one cycle to each FFT pass, two to the
-latency, and is kept as the answer should a later change fail there.
+latency, and is kept as the answer should a later change fail there. The
+speed grade therefore takes the standard block's netlist and flow with
+only the period changed.
 
-Laid out again with that repair (run fast-1), the speed grade signs off
-with +14.8 ps of setup at SS. At the tree the repair reached +26.0 ps on
-placement estimates, and the routed extraction gave +11.2 ps, which the
-routed repair stage left as it was.
+The router's own timer read the final database at −1.8 ps, at two
+endpoints of ``fft.twiddle3.multiplier``, when ``scan_en`` is held low as
+in the functional constraints. With the scan enable free, as the repair
+stages judge setup, it read +11.9 ps, and the sign-off, which holds
+``scan_en`` low, reads the same path at +16.0 ps. A change that judged
+setup repair with ``scan_en`` held low, with a 10 ps margin after the
+tree, was tried (run fast-1). It gained nothing at the sign-off (+14.8 ps)
+and cost the standard block 7.2 ps of setup (run rel30-s), so it was
+taken back (design review, row T1).
 
 Hold
 ~~~~
@@ -2020,9 +2023,9 @@ Hold does not depend on the period, but the repair's faster cells shorten
 hold paths as well. Hold is repaired after setup at each stage, on the
 fast corner, with the scan enable free so that shift paths are included:
 to 12 ps after the tree, to 14 ps on global routes, and to 5 ps on the
-routed database where extraction shows less. Run fast-1 reads +30.2,
-+19.6 and +10.5 ps of hold at SS, TT and FF, in both modes, with 3,737
-hold buffers against the standard block's 3,149.
+routed database where extraction shows less. Run fast-trial reads +31.9,
++20.2 and +11.3 ps of hold at SS, TT and FF, in both modes, with 3,763
+hold buffers against the standard block's 3,239.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2076,41 +2079,42 @@ Total                             50.09           55.47
 
 The target is 60.0 mW, so 4.5 mW is left. The sign-off's figure of
 80.0 mW, of which 30 mW is the SRAMs' fixed share, becomes about
-30 + 50.0 × 1.111 = 85.6 mW against 90.0 mW. Run fast-1 and the power
-analysis of its database read 85.5 mW and 55.63 mW.
+30 + 50.0 × 1.111 = 85.6 mW against 90.0 mW. Run fast-trial and the
+power analysis of its database read 85.5 mW and 55.63 mW.
 
 The repair's Vt swaps add leakage at SS and 100 C. A ``NAND2x1`` leaks
 3.6 nW in LVT and 23 nW in SLVT, and the scan flop ``SDFHx1`` 1.9 nW in
-RVT and 81 nW in SLVT. The speed grade has 13,507 SLVT cells against the
-standard block's 8,999, mostly small logic cells, and its leakage is
-1.82 mW against 1.75 mW, so the Vt mix adds 0.07 mW. At the 35% SLVT
-ceiling the section Threshold voltage estimates 1.4 mW of leakage in
-all, about 1.0 mW more than today, which would still leave the full load
-under 57 mW. Only the own Vt check holds the share, since the repair
+RVT and 81 nW in SLVT. The speed grade has 5,107 SLVT cells (9.5%) and
+13,428 LVT (25.1%) against the standard block's 4,106 (7.8%) and 13,253
+(25.1%), mostly small logic cells, and its leakage is 1.81 mW against
+1.75 mW, so the Vt mix adds 0.06 mW. At the 35% SLVT ceiling the section
+Threshold voltage estimates 1.4 mW of standard-cell leakage, about 1.0 mW
+more than the standard cells leak today, which would still leave the full
+load under 57 mW. Only the own Vt check holds the share, since the repair
 takes SLVT wherever it gains. The idle share is the idle window's power
-over the full load's, and both grow with the clock except the leakage,
-so it stays near release 2.2's 6.6%, which the idle check measures.
+of the standard cells over the full load's, and both grow with the clock
+except the leakage, so it stays near release 2.2's 6.6%: the power check
+reads 6.5% (1.61 of 24.66 mW) against 15%.
 
 Cost to the standard and compact blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Their RTL, netlist, function and latency stay as they are. Their layout
-changes by the repair order: setup is judged with ``scan_en`` held low at
-every stage, and after the tree with the 10 ps margin. That order is kept
-for every configuration, because the old one judged setup in a state that
-no mode times. Both blocks are therefore laid out and signed off again,
-and their databases, GDS, parasitics and views are new, with the figures
-of runs/ before and after. A chip that carries release 2.2 keeps that
-release's databases, which rebuild from its commit, and a metal-only fix
-for it starts from them.
+None. Their RTL, netlist, function, latency, flow and layout stay
+release 2.2's. The constraints read the period from the configuration,
+which for both is 904 ps as before, and the layout stages only save one
+more database, after the tree and before its repair. Both blocks are
+built and signed off again with the speed grade, and their figures are
+compared with release 2.2's in runs/. A metal-only fix of a release 2.2
+chip starts from the databases that its own commit rebuilds.
 
 Other figures
 ~~~~~~~~~~~~~
 
 The grid and bumps are the standard block's, and the drop grows with the
-current: run fast-1 reads 2.43% against 3%, where the standard block read
-2.26%. Spares are as in release 2.2, but at 813.8 ps fewer paths leave
-room for a fix through an RVT spare, which adds about 6 ps at 20 um. The
+current: run fast-trial reads 2.18% on VDD and 2.43% on VSS against 3%,
+where the standard block reads 2.03% and 2.26%. Spares are as in release
+2.2, but at 813.8 ps fewer paths leave room for a fix through an RVT
+spare, which adds about 6 ps at 20 um. The
 speed grade is built, checked and signed off by the same ``make``
 targets as the other two, with ``CONFIG=fast``, and ``make signoff`` and
 CI include it.
