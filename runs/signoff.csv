@@ -37,3 +37,22 @@ replica_subtractor_compact,setup_slack_ns,0.022847
 replica_subtractor_compact,synth_cells,45131
 replica_subtractor_compact,timed_endpoints,36530
 replica_subtractor_compact,wire_length_um,262263
+replica_subtractor_fast,bench_block_interval_cycles,4096
+replica_subtractor_fast,bench_full_end_ns,92073
+replica_subtractor_fast,bench_full_start_ns,58747
+replica_subtractor_fast,bench_idle_end_ns,98540
+replica_subtractor_fast,bench_idle_start_ns,96280
+replica_subtractor_fast,bench_latency_cycles,807
+replica_subtractor_fast,cell_area_um2,7899.62
+replica_subtractor_fast,core_area_um2,20716.1
+replica_subtractor_fast,die_area_um2,24475.5
+replica_subtractor_fast,excepted_endpoints,340
+replica_subtractor_fast,exceptions,14
+replica_subtractor_fast,hold_slack_ns,0.011322
+replica_subtractor_fast,max_delays_ns,5.8138
+replica_subtractor_fast,period_ns,0.8138
+replica_subtractor_fast,power_mw,85.5046
+replica_subtractor_fast,setup_slack_ns,0.015573
+replica_subtractor_fast,synth_cells,45131
+replica_subtractor_fast,timed_endpoints,36530
+replica_subtractor_fast,wire_length_um,254389
