@@ -417,8 +417,11 @@ speed grade (fast)  1,228.8 MHz   24,476         the faster bin's chips
 
 ``make CONFIG=fast handoff`` writes its views into ``build/handoff_fast/``
 under the same file names, since the module is the same. Its Liberty views
-and constraint files are written at 813.8 ps. At the boundary these
-differ from the standard block:
+and constraint files are written at 813.8 ps. Read back into a one-instance
+top, the views time the scan inputs' setup 5.0 ps (SS) and 4.1 ps (FF)
+more pessimistically than the flat block, outside the 2 ps that
+``make views-check`` allows, and every other port group within 0.6 ps.
+At the boundary these differ from the standard block:
 
 * Clock. ``clk`` has a period of 813.8 ps. The port budgets stay in ps
   (received samples 360 ps, replica segments and descriptors 450 ps,

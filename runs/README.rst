@@ -72,6 +72,24 @@ power-5    e64a815*  power                                                     5
 power-6    e64a815*  power                                                     49.6 mW, compact
 rel22-s-r  20365c8   release      +23.3   0       +11.5   0          0         SIGNOFF PASS, nothing open
 rel22-c-r  20365c8   release      +22.8   0       +11.7   0          0         SIGNOFF PASS, nothing open
+fast-t     79b249e   placement    +18.5   0       −2.7                         58% util., 813.8 ps
+fast-t     79b249e   clock tree   −26.5   −70.4                                before repair, 8 failing
+fast-t     79b249e   clock tree   +14.7   0       +12.0                        after repair
+fast-t     79b249e   final        −1.8    −3.0    +11.2   0          0         router's timer
+fast-trial 79b249e   sign-off     +15.6   0       +11.3   0          0         29 passed, no record yet
+power-t    79b249e   power                                                     55.63 mW, speed grade
+fast-1     e513fd8*  sign-off     +14.8   0       +10.5   0          0         29 passed, no record yet
+std-t1     e513fd8*  sign-off     +16.1   0       +12.1                        timing only
+rel30-s    a90c19e   sign-off     +16.1   0       +12.1   0          0         SIGNOFF PASS, then stopped
+rel22-b    55820fe   final        +14.2   0       +9.7    0          0         release 2.2 rebuilt
+power-s3   55820fe   power                                                     50.09 mW, standard
+power-c3   55820fe   power                                                     49.65 mW, compact
+rel31-s    60621e4   sign-off     +23.3   0       +11.5   0          0         SIGNOFF PASS, standard
+rel31-c    60621e4   sign-off     +22.8   0       +11.7   0          0         SIGNOFF PASS, compact
+rel31-f    60621e4   sign-off     +15.6   0       +11.3   0          0         SIGNOFF PASS, speed grade
+rel31-s-r  7963f0d   release      +23.3   0       +11.5   0          0         SIGNOFF PASS, nothing open
+rel31-c-r  7963f0d   release      +22.8   0       +11.7   0          0         SIGNOFF PASS, nothing open
+rel31-f-r  7963f0d   release      +15.6   0       +11.3   0          0         SIGNOFF PASS, nothing open
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
@@ -88,6 +106,10 @@ electrical checks. Runs power-3 and the later power rows read the
 database that rel2-a built, which rel2-b rebuilt unchanged. The compact
 rows are the ``replica_subtractor_compact`` configuration, whose placement
 row gives the row fill and, in parentheses, cells and macros over the core.
+The fast rows are the ``replica_subtractor_fast`` configuration at
+813.8 ps; fast-t's final row is the router's own timer with ``scan_en``
+held low, which the sign-off of the same database (fast-trial) reads
+17.4 ps better.
 
 Records:
 

@@ -8,47 +8,69 @@ the demodulators have already decoded, and returns the cleaned samples, so
 that the next demodulator iteration sees only the residual. It is hardened
 flat on ASAP7 at 1,105.92 MHz (904 ps) with ten SRAM macros.
 
-![Layout](runs/layout.png) ![Compact layout](runs/layout_compact.png)
+![Layout](runs/layout.png) ![Compact layout](runs/layout_compact.png) ![Speed grade layout](runs/layout_fast.png)
 
-The pictures show the routed blocks of release 2.2 without their wires,
-drawn by `make final-picture`, with the spare cells in green and the
-decaps in yellow over the fill: on the left the standard block (run
-rel22-s), with the quarter-wave table in the north-west corner, the three
-FFT delays along the north edge, the overlap RAM and the delay table on
-the south edge, and the replica and received banks in two columns at the
-east; on the right the compact block (run rel22-c), whose received banks
-stand in a column of their own between the FFT and the replica banks,
-with a passage of rows under it.
+The pictures show the routed blocks without their wires, drawn by `make
+final-picture`, with the spare cells in green and the decaps in yellow
+over the fill: on the left the standard block (run rel22-s, whose layout
+run rel31-s signs off again), with the quarter-wave table in the
+north-west corner, the three FFT delays along the north edge, the overlap
+RAM and the delay table on the south edge, and the replica and received
+banks in two columns at the east; in the middle the compact block (run
+rel22-c, likewise), whose received banks stand in a column of their own
+between the FFT and the replica banks, with a passage of rows under it;
+on the right the speed grade (run rel31-f), the standard outline at
+813.8 ps.
 
 ## Status
 
-**Release 2.2, signed off, at commit 55820fe.** Release 2.2 adds
-spare cells and decoupling cells to both configurations, designed in
-before routing, and signs both off again at every target of release 2.1
-(specification, section Spare cells and decoupling). Spares stand in
-clusters of every kind (two NAND2, two NOR2, two inverters, a buffer, an
-AOI21, an OAI21, an AO22 as the mux, a scan flop and a clock gate, all
-RVT, with two tie-low cells) on a 16 um lattice with extra clusters where
-the logic is densest, so that every row point lies within 20 um of each
-kind, and a fault can be mended through them by a metal-only change.
-Decaps of 12 pF at SS go beside the SRAM clock pins and the clock drivers
-and where the placed grid drops most, just before detailed routing. The
-RTL, the bench, the outlines and the limits are release 2.1's.
-`runs/release_2.2.rst` records the runs, a failed first sign-off among
-them, and a before-and-after table of each configuration.
+**Release 3.0, signed off, at commit 7963f0d** (the tree of the release runs; later commits change only records and documents). Release 3.0 adds the
+1,228.8 MHz speed grade, `replica_subtractor_fast`: the standard block's
+netlist on the standard outline at a core period of 813.8 ps, for chips
+whose core clock runs at 40 times the sample rate (specification, section
+Speed grade). The standard and compact blocks stay at 904 ps with their
+release 2.2 flow and layout. The RTL, the bench, the model and the
+synthesis are release 2.2's. The functional constraints take the period
+from the configuration, each outline file names its period and the
+synthesis it lays out, and `make signoff` builds and signs off all three.
+A trial of release 2.2's netlist at 813.8 ps failed eight endpoints after
+the clock tree, in three classes, by 26.5 ps at worst, and the flow's own
+timing repair closed them all; no RTL or flow change was needed.
+`runs/release_3.0.rst` records the runs, a change to the repair that was
+tried and taken back among them, and a before-and-after table of each
+configuration.
 
-* Standard block, whole sign-off from a clean clone (run rel22-s):
-  `SIGNOFF PASS replica_subtractor: 29 passed; not applicable: frozen,
-  antenna, rebuilt, levels, record`, then with `--release` (run
-  rel22-s-rel): `SIGNOFF PASS replica_subtractor: 30 passed; not applicable: frozen, antenna, rebuilt, levels`.
-* Compact block (run rel22-c): `SIGNOFF PASS replica_subtractor_compact:
-  29 passed; not applicable: frozen, antenna, rebuilt, levels, record`,
-  then with `--release` (run rel22-c-rel): `SIGNOFF PASS replica_subtractor_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels`.
-* Own checks: all pass on both (`2 passed, 0 failed` each).
-* Spares: 84 clusters of 1,008 spare cells (standard) and 78 clusters of
-  936 (compact), about 1.9% and 1.8% of the placed cells. Decaps: 7,539
-  cells in 1,298 um² (standard) and 7,830 in 1,307 um² (compact), 12.0 pF
-  at SS each. `make handoff` lists them in `spares.txt`.
+* Whole sign-off of each configuration by `make signoff
+  SIGNOFF_ARGS=--record` from a clean clone of 60621e4 (runs rel31-s,
+  rel31-c and rel31-f):
+  `SIGNOFF PASS replica_subtractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`,
+  `SIGNOFF PASS replica_subtractor_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`,
+  `SIGNOFF PASS replica_subtractor_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`.
+* With `--release` on the same databases and the recorded figures (runs
+  rel31-s-rel, rel31-c-rel and rel31-f-rel): `SIGNOFF PASS replica_subtractor: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+  `SIGNOFF PASS replica_subtractor_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+  `SIGNOFF PASS replica_subtractor_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
+  (record 21 of 21 each).
+* Own checks: all pass on the three (`2 passed, 0 failed` each).
+* Trial of release 2.2's netlist at 813.8 ps, after the clock tree and
+  before its timing repair (`runs/release_3.0.rst`): 8 failing endpoints,
+  −70.5 ps in all, in three classes: register port and control (3,
+  worst −26.5 ps, `registers.event_capture`), the rotators' multipliers
+  (3, −8.2 ps) and the FFT twiddle multipliers (2, −1.6 ps). No SRAM path
+  came within 150 ps. The flow's repair closed them, and the routed
+  database signs off at +15.6 ps.
+* The standard and compact blocks keep release 2.2's layouts: their final
+  DEFs equal a build of release 2.2's commit, and every sign-off figure is
+  release 2.2's.
+
+Release 2.2 (commit 55820fe) added spare cells and decoupling cells to
+both blocks: clusters of every kind (two NAND2, two NOR2, two inverters, a
+buffer, an AOI21, an OAI21, an AO22 as the mux, a scan flop and a clock
+gate, all RVT, with two tie-low cells) on a 16 um lattice within 20 um of
+every row point, and 12 pF of decaps at SS beside the SRAM clock pins, the
+clock drivers and where the placed grid drops most (specification, section
+Spare cells and decoupling, `runs/release_2.2.rst`). `git checkout
+55820fe` and `make signoff` there rebuild it.
 
 Release 2.1 (commit cef27db) added the compact derivative,
 `replica_subtractor_compact`: release 2.0's netlist laid out again at a
@@ -91,39 +113,40 @@ synthesized area at 60% starting utilization: a core of
 
 ## Targets
 
-The standard block's figures are from run rel22-s and the compact block's
-from run rel22-c, both release 2.2 from a clean clone of e64a815, unless
-another run is named.
+The figures are release 3.0's, from runs rel31-s, rel31-c and rel31-f, a
+whole sign-off of each configuration from a clean clone of 60621e4,
+unless another run or check is named. The standard and compact targets
+are release 2.2's, and the speed grade's are its own limits.
 
-| Target | Specification | Standard | Compact | Runs |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps, slack ≥ 0 | +23.3 ps | +22.8 ps | rel22-s, rel22-c |
-| Hold at SS, TT and FF, both modes | slack ≥ 0 | +24.3, +18.4, +11.5 ps | +30.5, +20.0, +11.7 ps | rel22-s, rel22-c |
-| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,082 ps | +3,104 ps | rel22-s, rel22-c |
-| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | met at every corner | rel22-s, rel22-c |
-| Throughput | one block every 4,608 cycles or less | 4,096 cycles | 4,096 cycles | bench `workload` |
-| Latency, last replica sample to first cleaned sample, routed netlist | 900 cycles or less | 807 cycles | 807 cycles | `make check-latency` |
-| Full-load power at SS without the limits' 30 mW | 54.0 mW (cells 24.0, SRAM views 30.0) | 50.1 mW (22.2, 27.8) | 49.6 mW (21.8, 27.9) | power-5, power-6 (`make power-analysis`) |
-| Full-load power at SS, sign-off | 84.0 mW | 80.0 mW | 79.5 mW | rel22-s, rel22-c |
-| Idle standard-cell power | 15% of full load | 6.6% | 5.9% | `make check-power` |
-| Static IR drop | 3% per rail | 2.03% VDD, 2.26% VSS | 2.34% VDD, 1.99% VSS | rel22-s, rel22-c |
-| Flops behind clock gates | 90% or more | 96.5% of 8,850 | 96.5% of 8,844 | `make check-gating` |
-| SLVT share | 35% of cells or less | 7.8% | 6.2% | `make check-vt-mix` |
-| Register fanout, routed | 32 loads or less | 24 | 21 | `make check-fanout` |
-| Clock slew at registers | 60 ps | 25.3 ps | 29.4 ps | rel22-s, rel22-c |
-| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 24.5 ps, 216 to 241 ps | 20.8 ps, 218 to 238 ps | `make check-clock-tree` |
-| DRC, LVS, antennas | clean | clean | clean | rel22-s, rel22-c |
-| Size | about 50,000 placed cells (estimate) | 45,131 synthesized, 52,721 placed | 45,131 synthesized, 52,521 placed | rel22-s, rel22-c |
-| Die area | 24,476 um² (standard), 21,946 um² (compact) | 24,476 um² | 21,946 um² | `make check-floorplan` |
-| Scan chains | eight, shifted through | 8, shift passes | 8, shift passes | `make check-scan` |
-| Spare cells | about 1 to 2% of placed cells, each kind within reach | 1,008 (1.9%), 20 um reach, farthest 18.4 um | 936 (1.8%), farthest 19.4 um | `make check-floorplan` |
-| Decaps before detailed routing | within the placement density | 12.0 pF at SS, rows 59.4% of 62% | 12.0 pF at SS, rows 69.5% of 71% | decap stage |
+| Target | Specification | Standard | Compact | Speed grade | Runs |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 904 ps (standard, compact), 813.8 ps (speed grade), slack ≥ 0 | +23.3 ps | +22.8 ps | +15.6 ps | rel31 |
+| Hold at SS, TT and FF, both modes | slack ≥ 0 | +24.3, +18.4, +11.5 ps | +30.5, +20.0, +11.7 ps | +31.9, +20.2, +11.3 ps | rel31 |
+| Scan shift at 200 MHz, setup | slack ≥ 0 | +3,082 ps | +3,104 ps | +3,198 ps | rel31 |
+| Port budgets | 360 ps (`rx_`), 450 ps (`rep_`, `desc_`), 405 ps out, 4 ns (`cfg_`) | met at every corner | met at every corner | met at every corner | rel31 |
+| Throughput | one block every 4,608 cycles or less | 4,096 cycles | 4,096 cycles | 4,096 cycles | bench `workload` |
+| Latency, last replica sample to first cleaned sample, routed netlist | 900 cycles or less | 807 cycles | 807 cycles | 807 cycles | `make check-latency` |
+| Full-load power at SS without the limits' 30 mW | 54.0 mW (standard, compact), 60.0 mW (speed grade) | 50.1 mW (22.2, 27.8) | 49.6 mW (21.8, 27.9) | 55.6 mW (24.8, 30.8) | `make power-analysis` |
+| Full-load power at SS, sign-off | 84.0 mW (standard, compact), 90.0 mW (speed grade) | 80.0 mW | 79.5 mW | 85.5 mW | rel31 |
+| Idle standard-cell power | 15% of full load | 6.6% | 5.9% | 6.5% | `make check-power` |
+| Static IR drop | 3% per rail | 2.03% VDD, 2.26% VSS | 2.34% VDD, 1.99% VSS | 2.18% VDD, 2.43% VSS | rel31 |
+| Flops behind clock gates | 90% or more | 96.5% of 8,850 | 96.5% of 8,844 | 96.5% of 8,850 | `make check-gating` |
+| SLVT share | 35% of cells or less | 7.8% | 6.2% | 9.5% | `make check-vt-mix` |
+| Register fanout, routed | 32 loads or less | 24 | 21 | 21 | `make check-fanout` |
+| Clock slew at registers | 60 ps | 25.3 ps | 29.4 ps | 27.0 ps | rel31 |
+| clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 24.5 ps, 216 to 241 ps | 20.8 ps, 218 to 238 ps | 25.7 ps, 210 to 236 ps | `make check-clock-tree` |
+| DRC, LVS, antennas | clean | clean | clean | clean | rel31 |
+| Size | about 50,000 placed cells (estimate) | 45,131 synthesized, 52,721 placed | 45,131 synthesized, 52,521 placed | 45,131 synthesized, 53,598 placed | rel31 |
+| Die area | 24,476 um² (standard, speed grade), 21,946 um² (compact) | 24,476 um² | 21,946 um² | 24,476 um² | `make check-floorplan` |
+| Scan chains | eight, shifted through | 8, shift passes | 8, shift passes | 8, shift passes | `make check-scan` |
+| Spare cells | about 1 to 2% of placed cells, each kind within reach | 1,008 (1.9%), 20 um reach, farthest 18.4 um | 936 (1.8%), farthest 19.4 um | 1,008 (1.9%), farthest 18.4 um | `make check-floorplan` |
+| Decaps before detailed routing | within the placement density | 12.0 pF at SS, rows 59.4% of 62% | 12.0 pF at SS, rows 69.5% of 71% | 12.0 pF at SS, rows 59.8% of 62% | decap stage |
 
 All timing and power that involve an SRAM rest on the kit's typical-only
 macro views (derated by 10% for timing), so those figures are estimates.
 The margins stay thin: 23.3 ps of setup, 11.5 ps of hold and 4.7 mV of IR
-drop in the standard block, and 22.8 ps, 11.7 ps and 4.2 mV in the compact
-one.
+drop in the standard block, 22.8 ps, 11.7 ps and 4.2 mV in the compact
+one, and 15.6 ps, 11.3 ps and 3.6 mV in the speed grade.
 
 Nothing is open against the targets, and `tb/pending` and
 `signoff/pending` hold no row. Known weaknesses:
@@ -158,8 +181,8 @@ Nothing is open against the targets, and `tb/pending` and
 * The bench runs only the committed 14-entry table, because a sign-off bench
   may not override parameters (`runs/entries.rst`).
 * The block uses 2.26% of the 3% IR allowance from bumps placed straight on
-  its M9 straps, so the chip's own grid has only 0.74% left
-  (`doc/integration.rst`). The analysis charges the SRAMs 57.9 mW, 27.9 mW
+  its M9 straps, so the chip's own grid has only 0.74% left, and 0.57%
+  under the speed grade (2.43%) (`doc/integration.rst`). The analysis charges the SRAMs 57.9 mW, 27.9 mW
   more than the requirement's 3 mW each, so the drop is pessimistic.
 * Glitch power is not counted, since every activity comes from a run
   without cell delays.
@@ -168,7 +191,12 @@ Nothing is open against the targets, and `tb/pending` and
   timer passes no clock through a gate whose test enable is high.
 * The DRC deck ran on 54 of the die's 266 windows, as the sign-off command
   draws them.
-* No chip top has placed or routed the LEF abstract of either block.
+* `make CONFIG=fast views-check` fails: the speed grade's timing views
+  read the scan inputs' setup 5.0 ps (SS) and 4.1 ps (FF) worse than flat
+  timing, against the check's 2 ps, on the safe side. Every other group
+  agrees within 0.6 ps, and the standard and compact views pass
+  (`runs/release_3.0.rst`). The cause in the timing model was not traced.
+* No chip top has placed or routed the LEF abstract of any configuration.
 * The compact block's supply was analysed only with its bumps at the
   listed points, centred on its die. A copy that the chip places at
   another phase of its 40 um bump grid must be analysed again
@@ -207,6 +235,34 @@ Nothing is open against the targets, and `tb/pending` and
   the channel drives 108 um of wire to the tracker's logic west of the
   received column, with bank A's address and write enable behind two
   INVx1 that placement repair added (`runs/release_2.2.rst`).
+* The sign-off runs the bench at the design's period of 904 ps in every
+  configuration, the speed grade too; only its power run clocks the core
+  at 813.8 ps. `make CONFIG=fast bench-period` runs the twelve runs at
+  813.8 ps: eleven pass, and the latency run measures 807 cycles and then
+  hangs, because its table loading is timed on `cfg_clk` and its second
+  phase then waits for a window whose samples the bench never queues
+  (`runs/release_3.0.rst`). The bench is the customer's, so this stays a
+  listed miss, and the gate-level latency check runs at the design's
+  period, since it counts cycles.
+* In the four-state simulator the FFT's pass-tag assertion fires in the
+  latency run at every period while the tag's delay field still holds an
+  unknown value after reset. The sign-off's two-state runs pass it.
+* `BLOCK_TIMEOUT` and `PAUSE_LIMIT` reset to values in cycles that suit
+  904 ps. In the speed grade, write 10,240 and 71 to keep the same times
+  (`doc/interface.rst`). No run checks a segment that arrives between the
+  two timeouts, since the bench paces samples at 36 cycles.
+* The router's own timer reads some multiplier paths of the speed grade
+  up to 17.8 ps worse with `scan_en` held low than the sign-off does, and
+  about 4 ps worse with it free, which is how the repair stages judge
+  setup. The cause was not traced. A change to repair under the held case
+  gained nothing at the sign-off and was taken back (`runs/release_3.0.rst`).
+* The speed grade keeps 15.6 ps of setup, so fewer of its paths have room
+  for a metal-only fix through an RVT spare, which adds about 6 ps at
+  20 um.
+* Today's build of release 2.2's commit gives a final DEF, equal to
+  release 3.0's standard block, whose checksum differs from the one that
+  release 2.2 recorded, though every sign-off figure is the same. The
+  cause was not traced.
 * The per-side row fill in the floorplan check and the compact plan's
   figures count rows less taps. The global placer also keeps the soft
   halos free, so its own fill on the compact block's west side is higher
@@ -217,10 +273,10 @@ Nothing is open against the targets, and `tb/pending` and
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input, spare cluster cases among them; the supply sources against the outline files; the decap table against a fresh simulation; and for the compact block the flow through placement, its floorplan check, its early sign-off and the floorplan and layout checks on their bad inputs. |
-| `make CONFIG=compact <target>` | Any target below for the compact block, which lays out the standard build's synthesized netlist into `build/flow_compact` from `flow/outlines/compact.toml` and signs off with `signoff/replica_subtractor_compact.toml`. `CONFIG=standard` is the default. |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input, spare cluster cases among them; the supply sources against the outline files; the decap table against a fresh simulation; for the compact block the flow through placement, its floorplan check, the equivalence of its placed netlist, its early sign-off and the floorplan and layout checks on their bad inputs; and for the speed grade the flow through placement, the equivalence of its placed netlist and its early sign-off. |
+| `make CONFIG=compact <target>`, `make CONFIG=fast <target>` | Any target below for the compact block or the speed grade, which lay out the netlist that their outline file names (the standard build's) into `build/flow_compact` or `build/flow_fast` from `flow/outlines/compact.toml` or `flow/outlines/fast.toml`, at the core period that the outline gives, and sign off with `signoff/replica_subtractor_compact.toml` or `signoff/replica_subtractor_fast.toml`. `CONFIG=standard` is the default. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final`, `views`, `picture`, `final-picture` | One stage each. A stage restarts from the database of the one before and is redone only when its inputs' content changes. |
-| `make signoff` | Builds both configurations to GDS and, one after the other, runs each one's sign-off and then the project's own checks on its routed database (`make checks`). `make signoff-config` does one configuration. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Builds the three configurations to GDS and, one after the other, runs each one's sign-off and then the project's own checks on its routed database (`make checks`). `make signoff-config` does one configuration. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `make decap-cells`, `make check-decap-cells` | Simulates each of the kit's decap cells from its cell netlist and transistor models at TT and SS and writes their capacitance and leakage to `flow/decap_cells.toml`, or checks that the committed table matches. |
 | `make supply-sources`, `make check-supply` | Writes each configuration's sign-off supply sources (`signoff/*.supply.toml`) from the bumps and straps of its outline file, or checks that the committed ones match. |
 | `make grid-drop` | The static drop of a stage folder's grid (`build/flow/stage_4_cts` by default, `DROP_DB` names another) at the activity of `make power-analysis` on it, fed at the configuration's bump points. It counts the SRAMs' Liberty power only, so it judges an outline before routing against the same reading of a finished database. |
@@ -228,6 +284,8 @@ Nothing is open against the targets, and `tb/pending` and
 | `make views-check` | Reads the LEF and the Liberty views of both modes back into a one-instance top and times its ports against the flat block at each corner (`runs/handoff_views.rst`). |
 | `make checks`, `make check-cases` | The project's own checks on the routed design (with `make check-idle`, the idle enables of the RTL's workload run), and each of them on a deliberate bad input, which must fail. |
 | `make report-timing REPORT_STAGE=4_cts` | The worst paths of one stage. |
+| `make endpoint-slack REPORT_STAGE=4_1_tree` | The worst path to each endpoint of a stage below `ENDPOINT_SLACK_MAX` ps, by unit and class, with a slack histogram and each SRAM's worst read, write and clock gate enable paths. `4_1_tree` is the tree before its timing repair. |
+| `make bench-period` | The bench's twelve runs on the RTL at the configuration's core period, judged run by run. It is not among the checks, because at 813.8 ps the latency run fails for a reason of the bench's own. |
 | `make stage-power STAGE=4_cts` | Writes a stage's netlist, DEF and placement-estimated parasitics into `build/flow/stage_4_cts`, so that `make power-analysis POWER_DB=build/flow/stage_4_cts POWER_SIGNOFF=none` can judge a run before routing. |
 | `make power-analysis` | Measures the full-load power of the finished database folder that `POWER_DB` names (`build/flow` by default) at SS, on the workload's full-load window: a gate-level workload run with a cycle monitor, then power by unit, macro, register group and clock branch, the macro accesses, the loads without new data, the switching on unused inputs and the timing at the SRAM pins, in `$(POWER_DB)/power/summary.txt` (`runs/power_analysis.rst`). `POWER_SIGNOFF` names a sign-off report to compare the totals with. |
 
@@ -246,7 +304,7 @@ simulator.
 
 | Path | Contents |
 |---|---|
-| `doc/plan.rst` | The specification: units, formats, schedule, budgets, floorplan, clocking, power grid and scan, and the power plan of release 2.0 |
+| `doc/plan.rst` | The specification: units, formats, schedule, budgets, floorplan, clocking, power grid and scan, the power plan of release 2.0, the compact derivative, spares and decaps, and the speed grade |
 | `doc/interface.rst` | Ports, registers, the register-port handshake and the upstream contract |
 | `doc/design_review.rst` | Faults found in the plan and the test or run that covers each |
 | `doc/integration.rst` | Views, outline, pins, power, clocks and budgets for chip integration |
@@ -258,6 +316,6 @@ simulator.
 | `constraints/` | Constraints for the functional and scan-shift modes |
 | `flow/` | The layout stages |
 | `scripts/` | The project's own checks and the power analysis |
-| `signoff/` | The sign-off configurations of both blocks, their shared parts, the generated supply sources and the locked limits |
-| `flow/outlines/` | The outline, macro placement, grid straps, supply bumps and placement density of each configuration |
+| `signoff/` | The sign-off configurations of the three configurations, their shared parts, the generated supply sources and core periods, and the locked limits |
+| `flow/outlines/` | The outline, macro placement, grid straps, supply bumps, placement density, core period and synthesis of each configuration |
 | `runs/` | The table of runs and a record of each run that decided something |
