@@ -362,8 +362,9 @@ Continuous integration
 failed``) in 20 min, beside the first release run, with the speed grade's
 placement, equivalence and early sign-off and the compact block's
 equivalence added (47, 19, 105 and 20 s). On a clean clone of 7963f0d it passed again (``17 passed, 0 failed``, run
-ci-2) in 21 min 42 s, beside the three release runs; alone it takes about
-13 min plus the speed grade's 3 min.
+ci-2) in 21 min 42 s, beside the three release runs, and on a clean clone
+of the record commit fe46e55, with nothing else running (run ci-3), in
+16 min 0 s (``17 passed, 0 failed``).
 
 Not checked
 -----------

@@ -52,6 +52,8 @@ configuration.
   `SIGNOFF PASS replica_subtractor_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
   (record 21 of 21 each).
 * Own checks: all pass on the three (`2 passed, 0 failed` each).
+* CI (`HOME= .ci/run`): `17 passed, 0 failed` on clean clones of 7963f0d
+  (run ci-2) and of the record commit fe46e55 (run ci-3, 16 min alone).
 * Trial of release 2.2's netlist at 813.8 ps, after the clock tree and
   before its timing repair (`runs/release_3.0.rst`): 8 failing endpoints,
   −70.5 ps in all, in three classes: register port and control (3,
