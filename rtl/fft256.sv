@@ -254,11 +254,11 @@ module fft256 #(
   assign out_valid = stage_valid[10];
   assign out_tag = stage_tag[10];
 
-  // Invariants
-  // The pass tag changes only on the step into frame position 0, so it is the same at every position.
+  // Check that the pass tag changes only on the step into frame position 0
+  // Its delay, first and parity fields stay unknown until a descriptor is written, so the comparison uses case equality.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (frame_position == 8'd0 || in_tag == input_tag);
+      assert (frame_position == 8'd0 || in_tag === input_tag);
     end
   end
 
