@@ -37,7 +37,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC OUTLINE SYNTH_DIR SUPPLY CORE_PERIOD_PS
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: signoff-config supply-sources check-supply decap-cells check-decap-cells check-layout-cases all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
+.PHONY: eco-copy eco-synth eco-final eco-masks eco-checks eco-signoff signoff-config supply-sources check-supply decap-cells check-decap-cells check-layout-cases all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -188,11 +188,85 @@ signoff:
 	@status=0; for config in $(CONFIGS); do \
 		echo "signoff: $$config configuration"; \
 		$(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; \
-	done; exit $$status
+	done; \
+	echo "signoff: ECO 2 on the fast configuration"; \
+	$(MAKE) --no-print-directory CONFIG=fast eco-signoff || status=1; \
+	exit $$status
 signoff-config: final
 	scripts/ci_steps.sh \
 		"signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 		"$(MAKE) --no-print-directory checks"
+
+# ECO 2 on the speed grade's released routed database
+# The patches in eco/ are applied to a copy of the RTL, bench and model, whose design description is
+# eco/design.json. The released synthesis script turns the patched RTL into the netlist that the ECO's
+# equivalence check reads. The ECO stage starts only from a speed grade database whose masks match release
+# 3.0's, rewires spare cells on it and writes the ECO's final database; nothing else of the layout changes.
+ECO := build/eco
+ECO_FLOW := $(ECO)/flow
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_NAME := $(DESIGN)_eco2
+ECO_SIGNOFF := signoff/$(ECO_NAME).toml
+ECO_RTL_LIST := $(ECO)/rtl/files.f
+ECO_MASKS := runs/release_3.0_masks.txt
+eco_config = $(if $(filter fast,$(CONFIG)),,$(error the ECO is made on the speed grade: run it with CONFIG=fast))
+
+$(ECO)/copy.sum: FORCE
+	$(call stamp,$(ECO_PATCHES) eco/design.json $(RTL_LIST) $(RTL_SOURCES) $(wildcard tb/*.sv model/*.sv))
+$(ECO_RTL_LIST): $(ECO)/copy.sum
+	@echo "eco: patching a copy of the RTL, bench and model"
+	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/model
+	cp -r rtl tb model $(ECO)/
+	for patch in $(ECO_PATCHES); do echo "eco: $$patch"; patch -s -p1 -d $(ECO) < $$patch || exit 1; done
+	sed 's|^rtl/|$(ECO)/rtl/|' $(RTL_LIST) > $@
+eco-copy: $(ECO_RTL_LIST)
+
+$(ECO_FLOW)/synth.sum: $(ECO_RTL_LIST) FORCE
+	$(call stamp,tools/synth.tcl $(FUNC_SDC) $(ECO_RTL_LIST) $(wildcard $(ECO)/rtl/*.sv),period $(SYNTH_PERIOD_PS) ps)
+$(ECO_FLOW)/1_synth/synth.v: $(ECO_FLOW)/synth.sum
+	$(eco_config)
+	@mkdir -p $(@D)
+	@echo "eco: synthesis of the patched RTL at $(SYNTH_PERIOD_PS) ps, as the released netlist"
+	CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(call synthesize,$(DESIGN),$(ECO_RTL_LIST),$(FUNC_SDC),$(@D))
+	@grep -h "^cells\|^area\|^worst" $(@D)/results.txt
+eco-synth: $(ECO_FLOW)/1_synth/synth.v
+
+# The ECO stage, its GDS and the timing of the changed registers before and after it in both modes
+eco_timing = ECO_TIMING_DB=$(1) ECO_TIMING_MODE=$(2) $(call layout,flow/eco_timing.tcl,$(ECO_FLOW)/eco_timing_$(3)_$(2).log) && \
+	grep -h "^eco timing:" $(ECO_FLOW)/eco_timing_$(3)_$(2).log
+$(ECO_FLOW)/eco.sum: $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,$(FLOW_DIR)/final.sum $(ECO_MASKS) scripts/gds_checksum.py flow/eco_changes.tcl flow/eco_reset_values.tcl flow/eco_timing.tcl flow/stream_gds.py)
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/eco.sum
+	$(eco_config)
+	@echo "eco: the speed grade's database against release 3.0's masks"
+	python3 scripts/gds_checksum.py check $(ECO_MASKS) $(NAME) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
+	@echo "eco: reset values through spare cells, routing of the changed nets"
+	ECO_DIR=$(ECO_FLOW) $(call layout,flow/eco_reset_values.tcl,$(ECO_FLOW)/7_eco.log)
+	@grep -h "^eco:\|^worst slack\|^tns" $(ECO_FLOW)/7_eco.log
+	@echo "eco: GDS"
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(ECO_FLOW)/6_final.def -rd gds_file=$(ECO_FLOW)/6_final.gds > $(ECO_FLOW)/6_gds.log 2>&1
+	@for mode in func shift; do \
+		$(call eco_timing,$(FLOW_DIR),$$mode,release) || exit 1; \
+		$(call eco_timing,$(ECO_FLOW),$$mode,eco) || exit 1; \
+	done
+eco-final: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/1_synth/synth.v
+
+# GDS layers that differ from release 3.0's: the new masks, none below the first metal
+eco-masks: $(ECO_FLOW)/6_final.odb
+	python3 scripts/gds_layer_diff.py $(FLOW_DIR)/6_final.gds $(ECO_FLOW)/6_final.gds --top $(DESIGN) --table $(ECO_FLOW)/masks.rst
+
+# Sign-off of the ECO, then the own checks on its routed database with the patched RTL and bench
+ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['bench']['files']))")
+eco-checks: eco-final
+	$(MAKE) --no-print-directory CONFIG=fast CHECKS_DIR=$(ECO_FLOW)/checks FINAL_DEF=$(ECO_FLOW)/6_final.def \
+		FINAL_NETLIST=$(ECO_FLOW)/6_final.v FINAL_SPEF=$(ECO_FLOW)/6_final_slow.spef RTL_LIST=$(ECO_RTL_LIST) \
+		BENCH_FILES="$(ECO_BENCH_FILES)" SIGNOFF=$(ECO_SIGNOFF) SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json \
+		IDLE_REPORT=build/signoff/$(ECO_NAME)-idle/report.json checks
+eco-signoff: eco-final
+	scripts/ci_steps.sh \
+		"signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
+		"$(MAKE) --no-print-directory CONFIG=fast eco-masks" \
+		"$(MAKE) --no-print-directory CONFIG=fast eco-checks"
 
 # Supply sources of each configuration's sign-off, generated from its outline
 supply-sources:
@@ -386,6 +460,11 @@ check-cases: check-layout-cases $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/r
 	$(call expect_failure,python3 scripts/compare_views.py slack tests/cases/views_shift_reset --tolerance $(VIEWS_TOLERANCE),$(CASES)/views_shift_slack.log,shift slow setup reset in: views)
 	$(call expect_failure,python3 scripts/compare_views.py abstract tests/cases/views_no_ground/views_no_ground.lef \
 		tests/cases/views_no_ground/views_no_ground.v,$(CASES)/views_abstract.log,no VSS pin)
+	@python3 tests/cases/masks_case.py $(CASES)/masks
+	$(call expect_failure,python3 scripts/gds_checksum.py check $(CASES)/masks/record.txt masks_case $(CASES)/masks/released.def \
+		$(CASES)/masks/released.gds,$(CASES)/masks_checksum.log,masks: FAIL .*released.gds gds is)
+	$(call expect_failure,python3 scripts/gds_layer_diff.py $(CASES)/masks/released.gds $(CASES)/masks/changed.gds --top masks_case,\
+		$(CASES)/masks_layers.log,FAIL not a metal or via from M1 up: 7/0)
 	@echo "cases: every bad input failed its check"
 
 # Activity and cycle counts of a finished database folder
@@ -486,7 +565,8 @@ ci:
 		"$(MAKE) --no-print-directory CONFIG=compact check-layout-cases" \
 		"$(MAKE) --no-print-directory CONFIG=fast ci-flow" \
 		"$(MAKE) --no-print-directory CONFIG=fast equiv" \
-		"$(MAKE) --no-print-directory CONFIG=fast signoff-early"
+		"$(MAKE) --no-print-directory CONFIG=fast signoff-early" \
+		"$(MAKE) --no-print-directory CONFIG=fast eco-copy && signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_SIGNOFF_OUT)-eco2"
 
 # Timing report of one stage: make report-timing REPORT_STAGE=3_3_place
 REPORT_STAGE ?= 3_3_place
