@@ -2118,3 +2118,170 @@ spare, which adds about 6 ps at 20 um. The
 speed grade is built, checked and signed off by the same ``make``
 targets as the other two, with ``CONFIG=fast``, and ``make signoff`` and
 CI include it.
+
+ECO 2: speed grade reset values
+-------------------------------
+
+``BLOCK_TIMEOUT`` and ``PAUSE_LIMIT`` reset to 9,216 and 64 core cycles,
+which suit 904 ps. In the speed grade they are 7.50 us (1.8 block periods
+of 5,120 cycles at 40 cycles per sample) and 52.1 ns, so a segment whose
+REP grant comes 9,728 cycles after its block's RX grant is used by the
+standard block and retired by the speed grade unless software first
+writes 10,240 and 71 (design review row F1). The speed grade has masks of
+its own, so ECO 2 gives it the reset values 10,240 (0x2800) and 71
+(0x0047) as a metal-only change of its release 3.0 routed database,
+through the spare cells of section Spare cells and decoupling. The
+standard and compact blocks keep release 3.0's masks and their 904 ps
+reset values.
+
+The RTL change is two reset values in the settings of
+``control_registers``. It is kept, with the bench and model changes, as
+patches in ``eco/`` that make applies to a copy; ``eco/design.json``
+describes the copy and runs its bench at 813.8 ps. Release 3.0's RTL,
+scripts and layout stay as they are, so ``make CONFIG=fast`` rebuilds
+the released database, and the ECO stage first checks its final DEF and
+GDS against release 3.0's checksums in ``runs/``.
+
+Registers and their reset logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+9,216 is 0x2400 and 10,240 is 0x2800, 64 is 0x0040 and 71 is 0x0047, so
+five bits change: ``block_timeout`` bit 10 resets to 0 instead of 1, and
+bit 11 and ``pause_limit`` bits 0 to 2 reset to 1 instead of 0. Each is an
+``SDFHx1`` scan flop without set or reset, clocked by the register file's
+gated clock. Synthesis made the reset synchronous in the data cone, from
+the core reset synchroniser's last flop, ``core_reset.reset_n_out``, whose
+inverted output is high in reset. The routed netlist holds:
+
+==============================  ====================================================
+Register                        Data cone in the routed database
+==============================  ====================================================
+``block_timeout[10]``           ``INVx1`` ``_052818_`` of ``AO32x1`` ``_052817_``
+                                (hold term × inverted register, write term ×
+                                inverted write data); reset 1
+``block_timeout[11]``           ``AO32x1`` ``_052819_`` (write term × write data,
+                                hold term × register); reset 0
+``pause_limit[0]`` to ``[2]``   ``AO32x1`` ``_052762_``, ``_052764_``, ``_052767_``,
+                                as bit 11; reset 0
+==============================  ====================================================
+
+The reset gates are shared by each register's bits: the hold term is an
+``OA21x2`` (``_052805_`` for ``block_timeout``, ``_052757_`` for
+``pause_limit``) whose ``B`` input is ``net2430``, low in reset, and the
+write term is an ``OR3x1`` (``_052803_``, ``_052760_``) whose ``C`` input
+is ``net2453``, high in reset, behind an inverter. Both terms are low in
+reset, so each ``AO32`` gives 0 in reset: 0 at the data pin of bits 11 and
+0 to 2, and 1 through the inverter of bit 10.
+
+``net2453`` is driven by an ``INVx4`` in SLVT two inverters after the
+synchroniser and already has two loads at x = 77 um, y = 19 to 20 um,
+beside the five registers. It carries 11 loads before the change.
+
+Logic change
+~~~~~~~~~~~~
+
+For a bit that now resets to 1, the released data net is ORed with the
+reset: D = data OR reset. Out of reset this is the released function, and
+in reset it is 1. For bit 10, which now resets to 0, the inverter is
+replaced by a NOR of its input and the reset: D = NOT (``AO32`` OR reset),
+the released function out of reset and 0 in it. Both take the reset from
+``net2453``, which the released reset gates read in the same cycle, so
+every bit of both registers still leaves reset on the same clock edge.
+
+The spares hold no OR gate. An ``AO22`` (the mux kind) with both inputs of
+each pair joined is an OR2 in one stage, and a ``NOR2`` followed by an
+inverter is one in two. Each cluster has one ``AO22``, so the two bits
+nearest a cluster's ``AO22`` take it and the others take a ``NOR2`` and an
+inverter. The nearest clusters are c012, whose cells lie at y = 25.7 to
+25.9 um, and c003, at y = 9.7 to 10.0 um, with the five registers between
+them at x = 69 to 76 um, y = 16 to 26 um. Distances are from cell centre
+to cell centre, along x and y:
+
+=====================  ======  ======================================  ===========
+Register bit           Reset   Spares used                             Distance
+=====================  ======  ======================================  ===========
+``block_timeout[10]``  1 → 0   ``spare_c012_nor2_1``                   6.3 um
+``block_timeout[11]``  0 → 1   ``spare_c012_mux_0``                    1.6 um
+``pause_limit[0]``     0 → 1   ``spare_c003_mux_0``                    10.2 um
+``pause_limit[1]``     0 → 1   ``spare_c012_nor2_0``,                  10.0, 10.9 um
+                               ``spare_c012_inv_0``
+``pause_limit[2]``     0 → 1   ``spare_c003_nor2_0``,                  8.8, 9.6 um
+                               ``spare_c003_inv_0``
+=====================  ======  ======================================  ===========
+
+Seven spares are used, all within the reach of 20 um, and seven pins join
+``net2453``, which then has 18 loads against the fanout limit of 32. The
+bit 10 inverter ``_052818_`` is left with its input on the ``AO32``
+output and its output open, as a spare is. The ``AO32`` gates of the other
+bits now drive a net of their own into the spares. The data pin of each
+register keeps its net, now driven by the last spare.
+
+Ties
+~~~~
+
+Every input of a used spare is taken off its tie net and connected, so no
+used spare has an input tied or open. The four tie nets of clusters c003
+and c012 lose 3 to 5 inputs each and keep 11, 9, 9 and 9, so each tie cell
+still drives the unused spares of its cluster and none is left without a
+load. The unused spares stay tied as before.
+
+Estimated timing
+~~~~~~~~~~~~~~~~
+
+The layout tool's timer on a trial of the ECO stage (run eco2-trial, on
+the speed grade's rebuilt release 3.0 database, with the flow's own
+extraction) reads, in ps:
+
+=====================  ====================  ====================  =================
+Register, data pin     Setup SS, before →    Hold FF, before →     Shift mode, hold
+                       after                 after                 FF at SI
+=====================  ====================  ====================  =================
+``block_timeout[10]``  +258.2 → +217.3       +44.6 → +59.8         +36.9, unchanged
+``block_timeout[11]``  +249.7 → +204.1       +48.3 → +57.4         +25.3, unchanged
+``pause_limit[0]``     +264.5 → +186.1       +41.4 → +58.4         +25.3, unchanged
+``pause_limit[1]``     +260.5 → +198.9       +41.7 → +60.3         +29.3, unchanged
+``pause_limit[2]``     +261.6 → +195.9       +43.1 → +62.7         +19.6, unchanged
+=====================  ====================  ====================  =================
+
+Setup at these pins starts at the register port's state register and
+stays at least 170 ps above the block's worst of +15.6 ps. The spare stage
+and up to 11 um of wire cost 41 to 78 ps, the most on ``pause_limit[0]``,
+whose ``AO22`` lies 10 um away with both inputs of each pair on one net.
+Hold at the data pins rises by 9 to 20 ps, since every path gains a gate.
+The new path from the reset is shorter than the released one through the
+``OR3``, inverter and ``AO32``, but starts 166 ps after the clock at FF at
+``net2453`` and has more margin than the data paths. In the shift mode the
+data pins are timed against the 5 ns clock with setup above 4,370 ps and
+the same hold as in the functional mode, and the scan inputs, which the
+ECO leaves alone, keep their slack. The sign-off times all three corners.
+
+Reset, scan and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A core reset alone sets the new values on the first clock edge with the
+  synchronised reset high, and the registers hold them while it stays
+  high, since the data pin ignores the hold and write terms then.
+* A configuration reset alone reaches only the configuration side of the
+  register port. The settings live in the core domain and keep their
+  values, whether reset or written.
+* A write in the first cycle after a core reset ends passes through the
+  released write term, because the reset input of each spare is then low.
+  A read in that cycle returns 10,240 and 71.
+* Scan shift goes through the scan input, which the ECO does not touch,
+  so the chains and their order stay. Scan capture goes through the data
+  pin, now with the new reset logic, and the shift-mode data paths are
+  timed.
+* ``block_timeout`` bits 12 to 15 and the other ``pause_limit`` bits keep
+  their reset values, and no other register changes.
+
+Frozen layout and masks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No cell is added, removed, moved, resized or swapped, fillers and decaps
+included, so the sign-off keeps the ports, pins, pin order, outline, clock
+tree, placement and base layers of the release 3.0 database. The nets that
+change are the five data nets, six new nets from the released gates into
+the spares and between them, the bit 10 ``AO32`` output, ``net2453`` and
+the four tie nets: 17, which is the bound on ``nets_rerouted``. The trial
+routed them with no violation and changed the metals and vias from V1 to
+M7 and nothing below M1.
