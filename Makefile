@@ -212,13 +212,17 @@ ECO_MASKS := runs/release_3.0_masks.txt
 eco_config = $(if $(filter fast,$(CONFIG)),,$(error the ECO is made on the speed grade: run it with CONFIG=fast))
 
 $(ECO)/copy.sum: FORCE
-	$(call stamp,$(ECO_PATCHES) eco/design.json $(RTL_LIST) $(RTL_SOURCES) $(wildcard tb/*.sv model/*.sv))
+	$(call stamp,$(ECO_PATCHES) eco/design.json $(RTL_LIST) $(RTL_SOURCES) $(wildcard tb/*.sv model/*.sv) \
+		signoff/$(DESIGN).faults.toml $(wildcard tests/cases/*.patch))
 $(ECO_RTL_LIST): $(ECO)/copy.sum
 	@echo "eco: patching a copy of the RTL, bench and model"
 	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/model
 	cp -r rtl tb model $(ECO)/
 	for patch in $(ECO_PATCHES); do echo "eco: $$patch"; patch -s -p1 -d $(ECO) < $$patch || exit 1; done
 	sed 's|^rtl/|$(ECO)/rtl/|' $(RTL_LIST) > $@
+	mkdir -p $(ECO)/faults
+	for patch in $$(sed -n 's|^patch = "tests/cases/\(.*\)"|\1|p' signoff/$(DESIGN).faults.toml); do \
+		sed -e 's|^--- a/rtl/|--- a/$(ECO)/rtl/|' -e 's|^+++ b/rtl/|+++ b/$(ECO)/rtl/|' tests/cases/$$patch > $(ECO)/faults/$$patch || exit 1; done
 eco-copy: $(ECO_RTL_LIST)
 
 $(ECO_FLOW)/synth.sum: $(ECO_RTL_LIST) FORCE

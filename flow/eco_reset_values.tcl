@@ -209,6 +209,16 @@ foreach change $eco_changes {
         wire [lindex $taken 0] A $data
         wire [lindex $taken 0] B $reset
         wire [lindex $taken 0] Y $d_net
+
+        # The released inverter becomes a spare of the NOR2's cluster: input tied low, output open
+        regexp {^spare_c(\d+)_} [[lindex $taken 0] getName] -> cluster
+        set tie [$block findNet spare_c${cluster}_low_0]
+        set input [$old_gate findITerm A]
+        $input disconnect
+        $input connect $tie
+        $old_gate setDoNotTouch 1
+        lappend touched $tie
+        puts "eco: $register released inverter [$old_gate getName] tied low on [$tie getName], output open"
     }
     foreach inst $taken {
         puts [format "eco: %s %s reset, %s (%s) at %.1f um, released gate %s (%s)" $register $kind [$inst getName] \

@@ -23,6 +23,10 @@ proc slack_text {pin kind corner} {
     return [format "%.1f from %s" [get_property $path slack] [get_full_name [get_property $path startpoint]]]
 }
 
+set reset_cell [get_cells -quiet "$eco_reset_register\$_*"]
+if {[llength $reset_cell] != 1} {
+    error "eco timing: [llength $reset_cell] cells match $eco_reset_register"
+}
 foreach change $eco_changes {
     set register [lindex $change 0]
     set pattern [string map {[ \\[ ] \\]} $register]
@@ -34,6 +38,14 @@ foreach change $eco_changes {
         set target [get_pins -of_objects $cell -filter "name == $pin"]
         puts "eco timing: $mode $register/$pin setup SS [slack_text $target max slow]"
         puts "eco timing: $mode $register/$pin hold FF [slack_text $target min fast]"
+    }
+
+    # The path from the core reset into the data pin, which the change shortens
+    set target [get_pins -of_objects $cell -filter "name == D"]
+    foreach {kind corner label} {max slow "setup SS" min fast "hold FF"} {
+        set path [lindex [find_timing_paths -from $reset_cell -to $target -path_delay $kind -corner $corner] 0]
+        set text [expr {$path eq "" ? "untimed" : [format %.1f [get_property $path slack]]}]
+        puts "eco timing: $mode $register/D from the core reset $label $text"
     }
 }
 puts [format "eco timing: %s worst setup %.1f, worst hold %.1f" $mode \

@@ -10,6 +10,7 @@ import tomllib
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(PLACED|FIRM|FIXED|LOCKED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9_]+)_(\d+)$")
+TIE_NET = re.compile(r"^spare_c(\d+)_low_(\d+)$")
 
 
 def fail(reason):
@@ -55,6 +56,32 @@ def main():
     if not spares or not decaps:
         fail(f"{arguments.def_file} holds {len(spares)} spare cells and {sum(decaps.values())} decaps")
 
+    # Connections of the spares and of any gate tied on a spare tie net
+    # A spare is used once a pin other than a flop's clock is on a net that is not one of the tie nets.
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        fail(f"{arguments.def_file} has no nets")
+    spare_names = {spare[0] for spare in spares}
+    pins = collections.defaultdict(list)
+    tied = collections.defaultdict(list)
+    for record in nets.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)(.*?)(?:\n\s*\+|$)", record, re.S)
+        if not head:
+            continue
+        net = head.group(1).replace("\\", "")
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.group(2)):
+            inst = inst.replace("\\", "")
+            if inst in spare_names:
+                pins[inst].append((pin, net))
+            elif TIE_NET.match(net) and not SPARE.match(inst):
+                tied[inst].append((pin, net))
+
+    def use(name, master):
+        wired = [f"{pin}={net}" for pin, net in sorted(pins[name])
+                 if not TIE_NET.match(net) and not (master.startswith("SDF") and pin == "CLK")
+                 and not SPARE.match(name).group(2) == "tie"]
+        return "used: " + " ".join(wired) if wired else "free"
+
     # Write the list
     kinds = collections.Counter(SPARE.match(name).group(2) for name, *rest in spares)
     clusters = len({SPARE.match(name).group(1) for name, *rest in spares})
@@ -69,10 +96,17 @@ def main():
         f"# Decaps: {sum(decaps.values())} cells, {area:.1f} um2, {cap_ss / 1000:.2f} pF at SS and {cap_tt / 1000:.2f} pF at TT: "
         + ", ".join(f"{master} {count}" for master, count in sorted(decaps.items())),
         "# Locations are the lower-left corners in um in the block's coordinates.",
-        "instance\tmaster\tx_um\ty_um\torient\tstatus",
+        "# use: free, or the pins and nets of a spare that a metal-only change connected; a released gate is a",
+        "# cell that a change disconnected and tied low, which serves as a spare of its kind.",
+        "instance\tmaster\tx_um\ty_um\torient\tstatus\tuse",
     ]
-    lines += [f"{name}\t{master}\t{x:.3f}\t{y:.3f}\t{orient}\t{status}" for name, master, x, y, orient, status in sorted(spares)]
+    lines += [f"{name}\t{master}\t{x:.3f}\t{y:.3f}\t{orient}\t{status}\t{use(name, master)}"
+              for name, master, x, y, orient, status in sorted(spares)]
+    lines += [f"{name}\t-\t-\t-\t-\t-\treleased gate, tied: " + " ".join(f"{pin}={net}" for pin, net in sorted(ties))
+              for name, ties in sorted(tied.items())]
+    used = sum(1 for name, master, *rest in spares if use(name, master) != "free")
     arguments.output.write_text("\n".join(lines) + "\n")
+    print(f"handoff spares: {used} spares used, {len(tied)} released gates tied")
     print(f"handoff spares: {clusters} clusters, {len(spares) - ties} spare cells and {ties} tie cells, {sum(decaps.values())} decaps of {area:.1f} um2 "
           f"({cap_ss / 1000:.2f} pF at SS) in {arguments.output}")
     return 0

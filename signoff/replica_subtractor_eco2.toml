@@ -4,6 +4,7 @@
 include = [
     "signoff/replica_subtractor_fast.limits.toml",
     "signoff/replica_subtractor.common.toml",
+    "signoff/replica_subtractor_eco2.faults.toml",
     "signoff/replica_subtractor_fast.supply.toml",
 ]
 design = "eco/design.json"
@@ -16,6 +17,10 @@ layout = "build/eco/flow/6_final.def"
 synth = "build/eco/flow/1_synth/synth.v"
 def = "${layout}"
 gds = "build/eco/flow/6_final.gds"
+
+# The power run is the bench's workload run, which runs at the speed grade's period in the ECO's bench
+[power]
+workload = "test=workload,period_ns=0.8138"
 
 # The ECO starts from the speed grade's release 3.0 database, which make rebuilds and checks against its masks
 [frozen]
