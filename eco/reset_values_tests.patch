@@ -1,6 +1,6 @@
 --- a/tb/replica_subtractor_tb.sv
 +++ b/tb/replica_subtractor_tb.sv
-@@ -16,11 +16,13 @@
+@@ -16,11 +16,15 @@
    localparam int INTAKE_SEGMENTS = 4;
    localparam int WAIT_LIMIT = 200000;
    localparam int CFG_WAIT_LIMIT = 4000;
@@ -13,10 +13,12 @@
    localparam int PAUSE_END_LAG = 7;
 +  localparam int LATE_SEGMENT_DELAY = 9728;
 +  localparam int SHORT_PAUSE = 68;
++  localparam int WRITTEN_BLOCK_TIMEOUT = 16'h2C00;
++  localparam int WRITTEN_PAUSE_LIMIT = 16'h0050;
    localparam real PI = 3.14159265358979323846;
  
    typedef struct {
-@@ -163,6 +165,7 @@
+@@ -163,6 +167,7 @@
    int rx_next;
    int rx_allowed;
    int rx_mode;
@@ -24,7 +26,7 @@
    int rx_gap_percent;
    longint rx_last_offer;
    bit rx_taken;
-@@ -291,6 +294,11 @@
+@@ -291,6 +296,11 @@
        rx_source.push_back(random.word(amplitude));
    endfunction
  
@@ -36,7 +38,7 @@
    function automatic int queue_desc(descriptor_t desc, int on_time_for, int after_rep_block, int after_rep_job);
      desc_job_t job;
      job.id = desc_next_id;
-@@ -431,7 +439,7 @@
+@@ -431,7 +441,7 @@
  
    function automatic bit rx_rate_ready();
      case (rx_mode)
@@ -45,7 +47,7 @@
        RATE_RANDOM: return random.range(0, 99) >= rx_gap_percent;
        default: return 1'b1;
      endcase
-@@ -1078,7 +1086,10 @@
+@@ -1078,7 +1088,10 @@
      tables_ready = 1'b1;
  
      // Start the packet two windows ahead
@@ -56,7 +58,7 @@
      rx_allowed = samples_for(first + 2);
      id = queue_desc(random.descriptor(0, first, first + 1), first, -1, -1);
      void'(queue_segment(0, POINTS, id));
-@@ -1092,6 +1103,7 @@
+@@ -1092,6 +1105,7 @@
      // A burst at full rate follows the last sample of a window, so the skid buffer fills while the RX
      // pass reads that window. The port monitors judge the samples taken when rx_tready falls.
      window = window_done.size();
@@ -64,7 +66,7 @@
      rx_allowed = 128 * window + 255;
      id = queue_desc(random.descriptor(1, window, window + 1), window, -1, -1);
      job = queue_segment(1, POINTS, id);
-@@ -2318,6 +2330,120 @@
+@@ -2318,6 +2332,160 @@
      end
    endtask
  
@@ -182,10 +184,50 @@
 +    cfg_expect(16'h0012, 32'd0, "RETIRED after two pauses");
 +  endtask
 +
++  // Note whether a request rises inside a core reset
++  bit cfg_request_in_reset;
++
++  always @(posedge cfg_req)
++    cfg_request_in_reset = rst_n === 1'b0 && reset_edges >= 3;
++
++  // Post a write while rst_n is low, so that it waits through the core reset
++  // The written register must keep the value, and the other one its reset value.
++  task automatic write_through_core_reset(input logic [15:0] address, input int value, input string name,
++                                          input logic [15:0] other_address, input int other_value,
++                                          input string other_name);
++    logic [31:0] data;
++    bit completed;
++    $display("[%0.1f ns] core reset with a write of %0d to %s waiting", $realtime, value, name);
++    reset_cycles_left = 20;
++    wait (in_core_reset);
++    cfg_access(1'b1, address, 32'(value), data, completed);
++    if (!cfg_request_in_reset)
++      fail($sformatf("write to %s requested outside the core reset, the case needs it inside", name));
++    if (!completed)
++      fail($sformatf("write to %s waiting through a core reset not acknowledged", name));
++    else if (data !== 32'h0)
++      fail($sformatf("cfg_rdata reads %h with the acknowledge of a write to %s, expected 0", data, name));
++    if (address == 16'h0001)
++      block_timeout_value = value;
++    else
++      pause_limit_value = value;
++
++    // Read back both registers
++    cfg_expect(address, 32'(value), $sformatf("%s written through a core reset", name));
++    cfg_expect(other_address, 32'(other_value), $sformatf("%s not written since the core reset", other_name));
++  endtask
++
++  task automatic test_reset_writes();
++    write_through_core_reset(16'h0001, WRITTEN_BLOCK_TIMEOUT, "BLOCK_TIMEOUT", 16'h0002, DEFAULT_PAUSE_LIMIT,
++                             "PAUSE_LIMIT");
++    write_through_core_reset(16'h0002, WRITTEN_PAUSE_LIMIT, "PAUSE_LIMIT", 16'h0001, DEFAULT_BLOCK_TIMEOUT,
++                             "BLOCK_TIMEOUT");
++  endtask
++
    // Clocks
  
    initial begin
-@@ -2457,6 +2583,8 @@
+@@ -2457,6 +2625,8 @@
      verbose = $test$plusargs("verbose");
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 0.904;
@@ -194,7 +236,7 @@
      cfg_period_ns = 10.0;
      random = new(seed * 32'h9E37_79B9 + 32'(test_name.len()) * 32'h85EB_CA6B);
      foreach (test_name[i])
-@@ -2508,7 +2636,8 @@
+@@ -2508,7 +2678,8 @@
      out_tready = 1'b0;
      scan_en = 1'b0;
      scan_in = '0;
@@ -204,7 +246,7 @@
      started = 1'b1;
  
      // Reset both domains
-@@ -2543,6 +2672,7 @@
+@@ -2543,6 +2714,7 @@
        "span": test_index = 9;
        "burst": test_index = 10;
        "random": test_index = 11;
@@ -212,7 +254,7 @@
        default: abort_run($sformatf("unknown test %s", test_name));
      endcase
      run_ready = 1'b1;
-@@ -2558,6 +2688,11 @@
+@@ -2558,6 +2730,14 @@
    initial begin
      wait (run_ready && test_index == 1);
      test_latency();
@@ -220,17 +262,23 @@
 +      wait_drained();
 +      check_counters();
 +      test_reset_values();
++      wait_drained();
++      check_counters();
++      test_reset_writes();
 +    end
      finish_run();
    end
  
-@@ -2621,4 +2756,10 @@
+@@ -2621,4 +2801,13 @@
      finish_run();
    end
  
 +  initial begin
 +    wait (run_ready && test_index == 12);
 +    test_reset_values();
++    wait_drained();
++    check_counters();
++    test_reset_writes();
 +    finish_run();
 +  end
 +
