@@ -37,7 +37,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC OUTLINE SYNTH_DIR SUPPLY CORE_PERIOD_PS
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: eco-copy eco-synth eco-final eco-masks eco-checks eco-signoff signoff-config supply-sources check-supply decap-cells check-decap-cells check-layout-cases all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
+.PHONY: eco-copy eco-synth eco-final eco-masks eco-checks eco-signoff eco-handoff eco-views-check eco-lef-check signoff-config supply-sources check-supply decap-cells check-decap-cells check-layout-cases all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -258,6 +258,26 @@ eco-final: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/1_synth/synth.v
 # GDS layers that differ from release 3.0's: the new masks, none below the first metal
 eco-masks: $(ECO_FLOW)/6_final.odb
 	python3 scripts/gds_layer_diff.py $(FLOW_DIR)/6_final.gds $(ECO_FLOW)/6_final.gds --top $(DESIGN) --table $(ECO_FLOW)/masks.rst
+
+# Hand-off views of the ECO's database, with its sign-off, and their check against the flat block
+ECO_HANDOFF := build/handoff_eco2
+ECO_HANDOFF_VARS := CONFIG=fast HANDOFF_FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) HANDOFF_SIGNOFF=build/signoff/$(ECO_NAME)
+eco-handoff: $(ECO_FLOW)/6_final.odb
+	$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) handoff
+eco-views-check:
+	$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) views-check
+
+# The ECO's abstract against release 3.0's: the same outline and the same pins, shape for shape
+lef_outline_pins = sed -n -e '/^ *SIZE /p' -e '/^ *PIN /,/^ *END /p' $(1)
+eco-lef-check:
+	@test -f $(FLOW_DIR)/views/$(DESIGN).lef || $(MAKE) --no-print-directory CONFIG=fast views
+	@test -f $(ECO_FLOW)/views/$(DESIGN).lef || { echo "eco: no abstract of the ECO, run make CONFIG=fast eco-handoff"; exit 1; }
+	@$(call lef_outline_pins,$(FLOW_DIR)/views/$(DESIGN).lef) > $(ECO_FLOW)/lef_release.txt
+	@$(call lef_outline_pins,$(ECO_FLOW)/views/$(DESIGN).lef) > $(ECO_FLOW)/lef_eco.txt
+	@test -s $(ECO_FLOW)/lef_release.txt || { echo "eco: FAIL no outline or pins read from the released abstract"; exit 1; }
+	@if cmp -s $(ECO_FLOW)/lef_release.txt $(ECO_FLOW)/lef_eco.txt; then \
+		echo "eco: abstract PASS outline and $$(grep -c '^ *PIN ' $(ECO_FLOW)/lef_eco.txt) pins equal to release 3.0's"; \
+	else diff $(ECO_FLOW)/lef_release.txt $(ECO_FLOW)/lef_eco.txt | head; echo "eco: abstract FAIL"; exit 1; fi
 
 # Sign-off of the ECO, then the own checks on its routed database with the patched RTL and bench
 ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['bench']['files']))")
