@@ -72,18 +72,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +period_ns=0.8138",
-      "+test=latency +reset_values +sample_interval=40 +period_ns=0.8138",
-      "+test=core_reset +period_ns=0.8138",
-      "+test=cfg_reset +period_ns=0.8138",
-      "+test=banks +period_ns=0.8138",
-      "+test=ordering +period_ns=0.8138",
-      "+test=pause +period_ns=0.8138",
-      "+test=tables +period_ns=0.8138",
-      "+test=saturation +period_ns=0.8138",
-      "+test=span +period_ns=0.8138",
-      "+test=burst +period_ns=0.8138",
-      "+test=random +seed=1 +period_ns=0.8138"
+      "+test=workload",
+      "+test=latency +reset_values +sample_interval=40",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=banks",
+      "+test=ordering",
+      "+test=pause",
+      "+test=tables",
+      "+test=saturation",
+      "+test=span",
+      "+test=burst",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -227,10 +227,12 @@
    // Clocks
  
    initial begin
-@@ -2457,6 +2625,8 @@
+@@ -2456,7 +2624,9 @@
+       seed = 1;
      verbose = $test$plusargs("verbose");
      if (!$value$plusargs("period_ns=%f", period_ns))
-       period_ns = 0.904;
+-      period_ns = 0.904;
++      period_ns = 0.8138;  // the speed grade's core period
 +    if (!$value$plusargs("sample_interval=%d", sample_interval))
 +      sample_interval = NOMINAL_INTERVAL;
      cfg_period_ns = 10.0;

@@ -18,10 +18,6 @@ synth = "build/eco/flow/1_synth/synth.v"
 def = "${layout}"
 gds = "build/eco/flow/6_final.gds"
 
-# The power run is the bench's workload run, which runs at the speed grade's period in the ECO's bench
-[power]
-workload = "test=workload,period_ns=0.8138"
-
 # The ECO starts from the speed grade's release 3.0 database, which make rebuilds and checks against its masks
 [frozen]
 start = "build/flow_fast/6_final.def"
