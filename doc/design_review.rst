@@ -31,7 +31,12 @@ runs, and rows F1 to F10 were found by a reviewer with no part in it, who
 worked the specification's section Speed grade through against the speed
 grade's requirements before the speed grade was signed off. The section
 and the interface are corrected for each, and the own checks for T3 and
-F7.
+F7. Rows E1 to E9 were found by a reviewer with no part in it, who worked
+the specification's section ECO 2 through on release 3.0's routed speed
+grade and a trial of the ECO before its sign-off; the section, the stage,
+the bench patch and the configuration are corrected for each. Row X1 is
+the four-state assertion of the FFT, and row V1 the speed grade's views
+check, both traced in release 3.1.
 
 Testbench runs are named by their ``+test=`` plusarg. "Covered by" means
 that the named test or run checks the case in full.
@@ -578,12 +583,11 @@ that the named test or run checks the case in full.
        after window 15 instead of 14 and waits for block 16, whose samples
        the run never queues.
      - low
-     - The bench is the customer's and stays as it is. The gate-level
-       latency check runs at the design's period, since it counts cycles,
-       and ``make bench-period`` shows the other eleven runs passing at
-       813.8 ps.
-     - ``make CONFIG=fast bench-period``: 11 of 12 runs pass, latency
-       807 cycles.
+     - Release 3.0: the bench is held equal to its locked copy and stayed
+       as it is. Release 3.1: the ECO's bench patch lets each phase of the
+       latency run queue the received samples it needs; at 904 ps its
+       stimulus is unchanged.
+     - The ECO bench's twelve runs at 813.8 ps, latency 807 cycles.
    * - T3
      - The idle check failed on the speed grade: the bench prints the idle
        window's edges in whole ns, the end rounded up at 813.8 ps, and the
@@ -600,11 +604,13 @@ that the named test or run checks the case in full.
        RX grant is used in the standard block and retired in the speed
        grade.
      - medium
-     - The RTL is shared, so the reset values stay. The interface and the
-       specification give the values to write in the speed grade, 10,240
-       and 71.
-     - Not run: the bench paces samples at 36 cycles, so no run places a
-       segment at 1.9 block periods of the speed grade.
+     - Release 3.0: the RTL is shared, so the reset values stayed, and the
+       interface gave the values to write. Release 3.1: ECO 2 gives the
+       speed grade the reset values 10,240 and 71 as a metal-only change
+       (specification, section ECO 2).
+     - The ECO bench's latency run with ``+reset_values`` at 40 cycles per
+       sample fails on release 3.0's RTL and routed speed grade and passes
+       on the ECO's RTL and routed netlist (the ECO 2 record).
    * - F2
      - The section gave no hold figure for any corner or mode, although the
        repair's faster cells shorten hold paths.
@@ -676,6 +682,111 @@ that the named test or run checks the case in full.
        sign-off, and ``make signoff`` builds and signs off all three
        configurations.
      - CI.
+   * - E1
+     - The reviewer found a speed grade DEF in a build folder whose sum was
+       not release 3.0's (``e414e13c…``), with other placements and worst
+       slacks, and concluded that make does not rebuild the released
+       database, so the fixed spare names would not hold.
+     - high
+     - No fault in the rebuild: that folder held an earlier trial's
+       database. A clean build of the release commit, and one with the
+       qualified FFT assertion, give release 3.0's DEF and dateless GDS
+       sums, and the ECO stage stops before any edit if the sums differ,
+       so its spare names are never applied to another placement.
+     - Runs eco2-trial and rel32-f: ``masks: replica_subtractor_fast def
+       4d81478cee374bd1 matches the record``.
+   * - E2
+     - The five registers keep names whose suffixes give the released
+       reset (``$_SDFFE_PP1P_`` for bit 10, ``PP0P`` for the others),
+       while a synthesis of the patched RTL names them by the new reset, so
+       a register-by-register proof might not match them.
+     - medium
+     - None needed: the proof matches registers by their RTL names.
+     - The ECO's equiv (6 of 6) and rtl (7 of 7) checks, run eco2-try.
+   * - E3
+     - The bound of 17 rerouted nets was counted from the netlist, not
+       measured, and the stage takes all of ``net2453``'s wires up,
+       about 100 um, so the router might move other nets or the clock
+       tree.
+     - medium
+     - The bound stays 17, the nets whose pins change, and the sign-off
+       measures it against the released DEF together with the frozen clock
+       tree.
+     - The ECO's frozen and goals checks.
+   * - E4
+     - ``make CONFIG=fast handoff`` reads ``build/flow_fast``, so it would
+       hand off release 3.0's database with the old reset values.
+     - medium
+     - ``make CONFIG=fast eco-handoff`` hands off the ECO's database with
+       its sign-off report, and the spare list marks the spares used.
+     - Release 3.1's hand-off manifest and spare list.
+   * - E5
+     - The timing table cited the trial, whose log held only the block's
+       worst slack (−1.8 ps by the layout tool's timer) and no figures of
+       the changed endpoints, and compared them with the sign-off's
+       +15.6 ps.
+     - low
+     - The stage writes the endpoint figures before and after, in both
+       modes, and the section quotes them against the same timer's block
+       figure.
+     - The stage's ``eco timing:`` lines.
+   * - E6
+     - The section said that every path gains a gate. The path from the
+       reset loses the ``OR3``, the inverter and the ``AO32``, and its
+       hold at FF falls from about +112 to about +65 ps.
+     - low
+     - The section gives the reset path on its own, and the stage times it.
+     - The stage's ``from the core reset`` lines.
+   * - E7
+     - A write cannot be performed in the first core cycle after a reset:
+       the port's state and decode registers take it at the third edge at
+       the earliest, and the bench only read.
+     - low
+     - The section says so. A write posted while ``rst_n`` is low must land
+       after the reset and leave the other register at its reset value.
+     - The ECO bench's latency run with ``+reset_values``; a copy that
+       holds the settings in reset four cycles longer fails it.
+   * - E8
+     - The inverter that ``block_timeout[10]`` no longer uses kept its
+       input on a live net, so it toggled on each write, and it was not
+       dont_touch, so a later repair could delete it, a base-layer change.
+     - low
+     - The stage ties its input on its cluster's tie net, leaves its output
+       open and marks it dont_touch: it becomes a spare inverter.
+     - The stage log and the hand-off's spare list.
+   * - E9
+     - The ECO's configuration left out the design faults that the speed
+       grade's sign-off checks.
+     - low
+     - The ECO includes them, on its patched copy of the RTL.
+     - The ECO's faults check with ``--release``.
+   * - X1
+     - In the four-state simulator the FFT's pass-tag assertion fired in
+       the latency, ordering, span and random runs while the tag's delay,
+       first and parity fields still held the unknown table entries of
+       receive and inverse passes.
+     - low
+     - Only the assertion read them: no output port and no decision that a
+       valid qualifies saw an unknown bit from 0.4 to 46.6 us, and the
+       output does not change when the fields are filled with zeros or
+       ones. The assertion compares with case equality; synthesis gives
+       release 3.0's netlist byte for byte.
+     - The four-state latency run passes; a scheduler that loads the tag a
+       step early still fails it.
+   * - V1
+     - The speed grade's timing views read ``scan_in[2]`` to ``[4]`` up
+       to 5.0 ps pessimistic in setup and 5.3 ps optimistic in hold
+       against the flat block: their input buffers sit at their chains'
+       first flops, 92 to 101 um from the pins, and a Liberty pin gives
+       that wire as one capacitance. The views check judged only each
+       port group's worst port, which hid the optimistic hold.
+     - medium
+     - The fix, buffers placed at their pins, changes the placement of
+       every configuration, so it waits for a release that lays the blocks
+       out again. The integration notes give the figures and a hold margin
+       of 6 ps on those ports.
+     - ``make CONFIG=fast views-check`` still fails; the ECO 2 record gives
+       the per-port figures.
 
 One risk was raised without a failing case. At the 35% SLVT ceiling,
 leakage at SS and 100 C would approach the idle power allowance, so the

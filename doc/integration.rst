@@ -421,7 +421,18 @@ and constraint files are written at 813.8 ps. Read back into a one-instance
 top, the views time the scan inputs' setup 5.0 ps (SS) and 4.1 ps (FF)
 more pessimistically than the flat block, outside the 2 ps that
 ``make views-check`` allows, and every other port group within 0.6 ps.
-At the boundary these differ from the standard block:
+The cause lies in the layout: ``scan_in[2]``, ``[3]`` and ``[4]`` reach
+their first cell through 92 to 101 um of M4 along the south edge, because
+their input buffers sit at their chains' first flops. A Liberty view gives
+such a wire as one pin capacitance (15.6 to 23.4 fF, against 1.2 fF at
+``scan_in[0]``), so the top's driver sees a lighter load than the flat
+block's resistive wire while the view's arc counts the wire's delay again.
+On those three ports the views read setup 2.7 to 5.0 ps pessimistic and
+hold 2.5 to 5.3 ps optimistic. Keep 6 ps of extra hold margin on
+``scan_in[2]`` to ``[4]`` at the top, or time them flat. Placing the
+buffers at their pins changes the placement, so it waits for a release
+that lays the block out again; the standard block shows the same effect
+within 1.6 ps. At the boundary these differ from the standard block:
 
 * Clock. ``clk`` has a period of 813.8 ps. The port budgets stay in ps
   (received samples 360 ps, replica segments and descriptors 450 ps,
@@ -439,8 +450,10 @@ At the boundary these differ from the standard block:
   on VDD and 2.43% on VSS at full load, so the chip keeps 0.57% of the 3%
   allowance for its own grid under a copy.
 * Registers. ``BLOCK_TIMEOUT`` and ``PAUSE_LIMIT`` count core cycles.
-  Write 10,240 and 71 after reset to keep the standard block's 8.33 us
-  and 57.9 ns (interface, section Registers).
+  From release 3.1 (ECO 2) the speed grade resets them to 10,240 and 71,
+  the standard block's 8.33 us and 57.8 ns at 813.8 ps. Release 3.0's
+  speed grade reset them to 9,216 and 64: there, write 10,240 and 71 after
+  each core reset (interface, section Registers).
 
 The figures are those of run rel31-f, the release's sign-off of the
 speed grade.

@@ -442,13 +442,13 @@ before the first descriptor.
    * - 0x0001
      - ``BLOCK_TIMEOUT``
      - read, write
-     - 9,216
+     - 9,216; 10,240 in the speed grade
      - Bits 15:0. A block closes by its timeout once its RX grant is
        more than this many core cycles ago.
    * - 0x0002
      - ``PAUSE_LIMIT``
      - read, write
-     - 64
+     - 64; 71 in the speed grade
      - Bits 15:0. Longest run of cycles in which a REP pass waits for a
        beat. The next cycle of that run ends the segment.
    * - 0x0003
@@ -516,11 +516,13 @@ The counters are 16 bits wide in bits 15:0, stop at 0xFFFF, and a write of
 any value clears them. They and the control registers live in the core
 domain.
 
-``BLOCK_TIMEOUT`` and ``PAUSE_LIMIT`` count core cycles, and their reset
-values suit the 904 ps clock, at which 9,216 cycles are two block periods
-(8.33 us) and 64 cycles are 57.9 ns. The speed grade has the same reset
-values, which there are 1.8 block periods (7.50 us) and 52.1 ns. Write
-10,240 and 71 after reset to keep the times of the standard block.
+``BLOCK_TIMEOUT`` and ``PAUSE_LIMIT`` count core cycles. In the standard
+and compact blocks they reset to 9,216 and 64, which at 904 ps are two
+block periods (8.33 us) and 57.9 ns. From release 3.1 the speed grade
+resets them to 10,240 and 71, the same 8.33 us and 57.8 ns at 813.8 ps.
+Release 3.0's speed grade reset them to 9,216 and 64, 1.8 block periods
+(7.50 us) and 52.1 ns, so software that drives it writes 10,240 and 71
+after each core reset.
 
 Resets
 ------

@@ -2040,21 +2040,26 @@ is 3.33 us at 1,228.8 MHz against the 128 samples' 4.17 us at
 At 40 cycles per sample a block period is 5,120 cycles, or 20 frames, of
 which 16 carry passes at 14 entries and 4 are spare. The skid buffer's 16
 samples cover (256 + 256 + 64) / 40 = 14.4. ``BLOCK_TIMEOUT`` and
-``PAUSE_LIMIT`` count cycles and keep their reset values, so you write
-10,240 and 71 after reset to keep the standard block's 8.33 us and
-57.9 ns (interface, section Registers).
+``PAUSE_LIMIT`` count cycles. In release 3.0 they kept the 904 ps reset
+values, so software wrote 10,240 and 71 after reset to keep the standard
+block's 8.33 us and 57.9 ns; release 3.1 makes these the speed grade's
+reset values (section ECO 2; interface, section Registers).
 
 The sign-off runs the bench at the design's period of 904 ps in every
 configuration. The bench paces samples in cycles (one per 36) and times
 only the configuration clock in ns, so at another period only the ratio of
 the two clocks changes. ``make CONFIG=fast bench-period`` runs the twelve
-runs at 813.8 ps: eleven pass, bit-exact to the model. The latency run
-measures 807 cycles and then fails for a reason of the bench's own. Its
-table loading is timed on ``cfg_clk``, so at the shorter period its second
-phase starts one window later, after window 15, and waits for block 16,
-whose samples (up to 2,303) the bench never queues (it queues 2,176). The
-gate-level latency check therefore runs at the design's period, since it
-counts cycles.
+runs at 813.8 ps. In release 3.0 eleven ended bit-exact to the model,
+but the check read four of the twelve failing: three on the lines of the
+FFT's pass-tag assertion in the four-state simulator (design review row
+X1), and the latency run, which measures 807 cycles and then fails for a
+reason of the bench's own. Its table loading is timed on ``cfg_clk``, so
+at the shorter period its second phase starts one window later, after
+window 15, and waits for block 16, whose samples (up to 2,303) the bench
+never queues (it queues 2,176). The gate-level latency check therefore
+ran at the design's period, since it counts cycles. Release 3.1 qualifies
+the assertion, and the ECO's bench, which runs at 813.8 ps, queues the
+samples of each phase (section ECO 2).
 
 Power
 ~~~~~

@@ -40,6 +40,14 @@ to run rel22-s's and rel22-c's (final DEF sha256 ``54c48e90…`` and
 ``6b4934ea…``). The release runs read run rel22-s's and rel22-c's
 databases; the commits after e64a815 change no flow script or setting.
 
+Correction (release 3.1): ``54c48e90…`` is the standard DEF of run
+rel22-1, built at commit 7540476 before e64a815 renamed the spare tie nets
+from ``spare_c*_tie_*`` to ``spare_c*_low_*``; the two DEFs differ only in
+those 168 net names. Run rel22-s's standard DEF was ``cc378e87…``, which
+a sign-off run on its database read at the time and which every later
+build of 55820fe gives. The ECO 2 record, section Reproducibility, gives
+the trace.
+
 Trials and the first sign-off
 -----------------------------
 

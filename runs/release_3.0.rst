@@ -219,7 +219,9 @@ The standard block's final DEF equals, byte for byte, that of release
 2.2's commit 55820fe built again today (run rel22-b), and its sign-off
 figures equal run rel22-s's. Both DEFs differ from the checksum that
 release 2.2 recorded for run rel22-s (``54c48e90…`` against
-``cc378e87…``); the cause was not traced. The compact block's final DEF
+``cc378e87…``); the cause was not traced in this release. Release 3.1
+traced it to a checksum taken from the failed run rel22-1's database (the
+ECO 2 record, section Reproducibility). The compact block's final DEF
 has release 2.2's recorded checksum (``6b4934ea…``). Then, on the same
 databases with the new ``runs/signoff.csv``::
 
@@ -371,7 +373,11 @@ Not checked
 
 * The sign-off runs the bench at 904 ps in the speed grade too. At
   813.8 ps the latency run fails for a reason of the bench, and the other
-  eleven pass.
+  eleven pass. Correction (release 3.1): the other eleven end with
+  ``BENCH PASS``, but ``make CONFIG=fast bench-period`` read 4 of 12 runs
+  failing, since the ordering, span and random runs also print the FFT
+  pass-tag assertion's lines in the four-state simulator (design review
+  row X1).
 * No run places a segment between the two block timeouts (9,216 and
   10,240 cycles), since the bench paces samples at 36 cycles, so the
   register values given for the speed grade are derived, not run.
