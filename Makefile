@@ -264,6 +264,9 @@ ECO_HANDOFF := build/handoff_eco2
 ECO_HANDOFF_VARS := CONFIG=fast HANDOFF_FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) HANDOFF_SIGNOFF=build/signoff/$(ECO_NAME)
 eco-handoff: $(ECO_FLOW)/6_final.odb
 	$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) handoff
+	@test -f $(ECO_FLOW)/masks.rst || $(MAKE) --no-print-directory CONFIG=fast eco-masks
+	cp $(ECO_FLOW)/masks.rst $(ECO_HANDOFF)/masks.rst
+	python3 scripts/handoff_manifest.py $(ECO_HANDOFF) --commit $(HANDOFF_COMMIT) --run $(HANDOFF_RUN)
 eco-views-check:
 	$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) views-check
 

@@ -25,6 +25,7 @@ PURPOSES = (
     ("_shift_fast.sdc", "Scan shift mode constraints, port budgets resolved at FF"),
     ("power.txt", "Full-load and idle power with their basis"),
     ("spares.txt", "Spare cells with master and place, and the decaps' count, area and capacitance"),
+    ("masks.rst", "GDS layers that differ from the released GDS of the same configuration: the new masks"),
 )
 MANIFEST = "MANIFEST.txt"
 
