@@ -209,17 +209,20 @@ ECO_NAME := $(DESIGN)_eco2
 ECO_SIGNOFF := signoff/$(ECO_NAME).toml
 ECO_RTL_LIST := $(ECO)/rtl/files.f
 ECO_MASKS := runs/release_3.0_masks.txt
+# The copy always starts from the repository's RTL list, also when a check runs with RTL_LIST set to the copy's
+ECO_SOURCE_LIST := rtl/files.f
+ECO_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(ECO_SOURCE_LIST))
 eco_config = $(if $(filter fast,$(CONFIG)),,$(error the ECO is made on the speed grade: run it with CONFIG=fast))
 
 $(ECO)/copy.sum: FORCE
-	$(call stamp,$(ECO_PATCHES) eco/design.json $(RTL_LIST) $(RTL_SOURCES) $(wildcard tb/*.sv model/*.sv) \
+	$(call stamp,$(ECO_PATCHES) eco/design.json $(ECO_SOURCE_LIST) $(ECO_SOURCES) $(wildcard tb/*.sv model/*.sv) \
 		signoff/$(DESIGN).faults.toml $(wildcard tests/cases/*.patch))
 $(ECO_RTL_LIST): $(ECO)/copy.sum
 	@echo "eco: patching a copy of the RTL, bench and model"
 	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/model
 	cp -r rtl tb model $(ECO)/
 	for patch in $(ECO_PATCHES); do echo "eco: $$patch"; patch -s -p1 -d $(ECO) < $$patch || exit 1; done
-	sed 's|^rtl/|$(ECO)/rtl/|' $(RTL_LIST) > $@
+	sed 's|^rtl/|$(ECO)/rtl/|' $(ECO_SOURCE_LIST) > $@
 	mkdir -p $(ECO)/faults
 	for patch in $$(sed -n 's|^patch = "tests/cases/\(.*\)"|\1|p' signoff/$(DESIGN).faults.toml); do \
 		sed -e 's|^--- a/rtl/|--- a/$(ECO)/rtl/|' -e 's|^+++ b/rtl/|+++ b/$(ECO)/rtl/|' tests/cases/$$patch > $(ECO)/faults/$$patch || exit 1; done
