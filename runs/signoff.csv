@@ -37,6 +37,25 @@ replica_subtractor_compact,setup_slack_ns,0.022847
 replica_subtractor_compact,synth_cells,45131
 replica_subtractor_compact,timed_endpoints,36530
 replica_subtractor_compact,wire_length_um,262263
+replica_subtractor_eco2,bench_block_interval_cycles,4096
+replica_subtractor_eco2,bench_full_end_ns,87510
+replica_subtractor_eco2,bench_full_start_ns,57503
+replica_subtractor_eco2,bench_idle_end_ns,93346
+replica_subtractor_eco2,bench_idle_start_ns,91311
+replica_subtractor_eco2,bench_latency_cycles,807
+replica_subtractor_eco2,cell_area_um2,7899.62
+replica_subtractor_eco2,core_area_um2,20716.1
+replica_subtractor_eco2,die_area_um2,24475.5
+replica_subtractor_eco2,excepted_endpoints,340
+replica_subtractor_eco2,exceptions,14
+replica_subtractor_eco2,hold_slack_ns,0.011322
+replica_subtractor_eco2,max_delays_ns,5.8138
+replica_subtractor_eco2,period_ns,0.8138
+replica_subtractor_eco2,power_mw,85.5045
+replica_subtractor_eco2,setup_slack_ns,0.015573
+replica_subtractor_eco2,synth_cells,44030
+replica_subtractor_eco2,timed_endpoints,36530
+replica_subtractor_eco2,wire_length_um,254475
 replica_subtractor_fast,bench_block_interval_cycles,4096
 replica_subtractor_fast,bench_full_end_ns,92073
 replica_subtractor_fast,bench_full_start_ns,58747
