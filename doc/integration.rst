@@ -458,6 +458,18 @@ within 1.6 ps. At the boundary these differ from the standard block:
 The figures are those of run rel31-f, the release's sign-off of the
 speed grade.
 
+Release 3.1's speed grade is ECO 2, a metal-only change of this database
+that sets the reset values above (specification, section ECO 2). ``make
+CONFIG=fast eco-handoff`` writes its views into ``build/handoff_eco2/``
+under the same file names, with ``masks.rst``, the GDS layers that differ
+from release 3.0's: the metals and vias from V1 to M7, nothing below M1.
+Its LEF has release 3.0's outline and every pin unchanged (``make
+CONFIG=fast eco-lef-check``), and its timing, power, drop and clock
+figures are those above (run rel32-e). The spare list marks the seven
+spares that the ECO uses and the inverter that it released. A chip that
+already holds release 3.0's speed grade takes the twelve new masks and
+keeps the others.
+
 Estimates and unchecked items
 -----------------------------
 

@@ -2216,26 +2216,31 @@ Register bit           Reset   Spares used                             Distance
 
 Seven spares are used, all within the reach of 20 um, and seven pins join
 ``net2453``, which then has 18 loads against the fanout limit of 32. The
-bit 10 inverter ``_052818_`` is left with its input on the ``AO32``
-output and its output open, as a spare is. The ``AO32`` gates of the other
-bits now drive a net of their own into the spares. The data pin of each
-register keeps its net, now driven by the last spare.
+bit 10 inverter ``_052818_`` is released: its input moves to the tie net
+``spare_c012_low_0`` and its output is left open, and it is marked
+dont_touch, so it becomes a spare inverter that no later repair removes.
+The ``AO32`` gates of the other bits now drive a net of their own into the
+spares. The data pin of each register keeps its net, now driven by the
+last spare.
 
 Ties
 ~~~~
 
 Every input of a used spare is taken off its tie net and connected, so no
 used spare has an input tied or open. The four tie nets of clusters c003
-and c012 lose 3 to 5 inputs each and keep 11, 9, 9 and 9, so each tie cell
-still drives the unused spares of its cluster and none is left without a
-load. The unused spares stay tied as before.
+and c012 lose 3 to 5 inputs each, and the released inverter joins one, so
+they keep 11, 9, 10 and 9. Each tie cell still drives the unused spares of
+its cluster and none is left without a load. The unused spares stay tied
+as before.
 
 Estimated timing
 ~~~~~~~~~~~~~~~~
 
-The layout tool's timer on a trial of the ECO stage (run eco2-trial, on
-the speed grade's rebuilt release 3.0 database, with the flow's own
-extraction) reads, in ps:
+The layout tool's timer on the flow's own extraction, before and after
+the ECO stage (trial eco2-trial, and the stage's ``eco timing:`` lines in
+run rel32-e, which agree), reads in ps, where the same timer reads the
+whole block at −1.8 ps of setup and +11.2 ps of hold both before and
+after:
 
 =====================  ====================  ====================  =================
 Register, data pin     Setup SS, before →    Hold FF, before →     Shift mode, hold
@@ -2249,13 +2254,15 @@ Register, data pin     Setup SS, before →    Hold FF, before →     Shift mod
 =====================  ====================  ====================  =================
 
 Setup at these pins starts at the register port's state register and
-stays at least 170 ps above the block's worst of +15.6 ps. The spare stage
-and up to 11 um of wire cost 41 to 78 ps, the most on ``pause_limit[0]``,
-whose ``AO22`` lies 10 um away with both inputs of each pair on one net.
-Hold at the data pins rises by 9 to 20 ps, since every path gains a gate.
-The new path from the reset is shorter than the released one through the
-``OR3``, inverter and ``AO32``, but starts 166 ps after the clock at FF at
-``net2453`` and has more margin than the data paths. In the shift mode the
+stays at least 170 ps above the sign-off's worst of +15.6 ps. The spare
+stage and up to 11 um of wire cost 41 to 78 ps, the most on
+``pause_limit[0]``, whose ``AO22`` lies 10 um away with both inputs of
+each pair on one net. Hold of the data paths rises by 9 to 20 ps, since
+each gains a gate. The path from the reset is the exception: it passes one
+spare in place of the ``OR3``, inverter and ``AO32``, so its setup at SS
+falls from +332.9–344.1 to +260.8–301.5 ps and its hold at FF from
++108.0–113.7 to +58.7–66.7 ps, still above the data paths' hold, since it
+starts 166 ps after the clock at FF at ``net2453``. In the shift mode the
 data pins are timed against the 5 ns clock with setup above 4,370 ps and
 the same hold as in the functional mode, and the scan inputs, which the
 ECO leaves alone, keep their slack. The sign-off times all three corners.
@@ -2269,13 +2276,17 @@ Reset, scan and registers
 * A configuration reset alone reaches only the configuration side of the
   register port. The settings live in the core domain and keep their
   values, whether reset or written.
-* A write in the first cycle after a core reset ends passes through the
-  released write term, because the reset input of each spare is then low.
-  A read in that cycle returns 10,240 and 71.
+* No write can reach the settings in the first cycle after a core reset:
+  the register port's state and decode registers reset too, and the
+  earliest write lands on the third edge. A write posted while the reset
+  is held waits and lands then, through the released write term, since
+  the reset input of each spare is low by then; the other register keeps
+  its reset value. A read posted so that it is taken in the first cycle
+  returns 10,240 and 71.
 * Scan shift goes through the scan input, which the ECO does not touch,
-  so the chains and their order stay. Scan capture goes through the data
-  pin, now with the new reset logic, and the shift-mode data paths are
-  timed.
+  so the chains and their order stay. Scan capture, with ``scan_en`` low,
+  goes through the data pin, now with the new reset logic, and is timed
+  in the functional mode.
 * ``block_timeout`` bits 12 to 15 and the other ``pause_limit`` bits keep
   their reset values, and no other register changes.
 
