@@ -37,7 +37,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC OUTLINE SYNTH_DIR SUPPLY CORE_PERIOD_PS
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: eco-copy eco-synth eco-final eco-masks eco-checks eco-signoff eco-handoff eco-views-check eco-lef-check signoff-config supply-sources check-supply decap-cells check-decap-cells check-layout-cases all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
+.PHONY: eco-copy eco-synth eco-final eco-masks eco-picture eco-checks eco-signoff eco-handoff eco-views-check eco-lef-check signoff-config supply-sources check-supply decap-cells check-decap-cells check-layout-cases all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -261,6 +261,11 @@ eco-final: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/1_synth/synth.v
 # GDS layers that differ from release 3.0's: the new masks, none below the first metal
 eco-masks: $(ECO_FLOW)/6_final.odb
 	python3 scripts/gds_layer_diff.py $(FLOW_DIR)/6_final.gds $(ECO_FLOW)/6_final.gds --top $(DESIGN) --table $(ECO_FLOW)/masks.rst
+
+# Picture of the change: the two registers, the spares used and the changed nets, in build/eco/flow/eco.png
+eco-picture: $(ECO_FLOW)/6_final.odb
+	DEF=$(ECO_FLOW)/6_final.def PICTURE=$(ECO_FLOW)/eco.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/eco_picture.tcl > $(ECO_FLOW)/eco_picture.log 2>&1
 
 # Hand-off views of the ECO's database, with its sign-off, and their check against the flat block
 ECO_HANDOFF := build/handoff_eco2
