@@ -90,6 +90,16 @@ rel31-f    60621e4   sign-off     +15.6   0       +11.3   0          0         S
 rel31-s-r  7963f0d   release      +23.3   0       +11.5   0          0         SIGNOFF PASS, nothing open
 rel31-c-r  7963f0d   release      +22.8   0       +11.7   0          0         SIGNOFF PASS, nothing open
 rel31-f-r  7963f0d   release      +15.6   0       +11.3   0          0         SIGNOFF PASS, nothing open
+eco2-trial c13ec7b*  ECO stage    −1.8    −3.0    +11.2   0          0         router's timer, 17 nets
+eco2-try   c13ec7b*  sign-off     +15.6   0       +11.3   0          0         26 passed, power failed
+rel32-s    f1628c1   sign-off     +23.3   0       +11.5   0          0         SIGNOFF PASS, standard
+rel32-c    f1628c1   sign-off     +22.8   0       +11.7   0          0         SIGNOFF PASS, compact
+rel32-f    f1628c1   sign-off     +15.6   0       +11.3   0          0         SIGNOFF PASS, speed grade
+rel32-e    49dc845   sign-off     +15.6   0       +11.3   0          0         SIGNOFF PASS, ECO 2
+rel32-s-r  cdd6944   release      +23.3   0       +11.5   0          0         SIGNOFF PASS, nothing open
+rel32-c-r  cdd6944   release      +22.8   0       +11.7   0          0         SIGNOFF PASS, nothing open
+rel32-f-r  cdd6944   release      +15.6   0       +11.3   0          0         SIGNOFF PASS, nothing open
+rel32-e-r  cdd6944   release      +15.6   0       +11.3   0          0         SIGNOFF PASS, nothing open
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
@@ -109,7 +119,9 @@ row gives the row fill and, in parentheses, cells and macros over the core.
 The fast rows are the ``replica_subtractor_fast`` configuration at
 813.8 ps; fast-t's final row is the router's own timer with ``scan_en``
 held low, which the sign-off of the same database (fast-trial) reads
-17.4 ps better.
+17.4 ps better. The eco2 and rel32-e rows are ECO 2 on the speed grade
+(``replica_subtractor_eco2``); eco2-trial's row is the router's own timer
+after the ECO stage, the same as release 3.0's final database.
 
 Records:
 
@@ -146,6 +158,11 @@ Records:
 * ``release_2.1.rst``: the compact derivative, its macro plan and review,
   its runs from the first floorplan to the release bars, the standard
   block rebuilt from its outline file, and a table of both blocks.
+* ``eco_2.rst``: ECO 2, the speed grade's reset values through spare
+  cells on its release 3.0 database: the fault's failing lines, the change
+  and its timing, the frozen figures and the mask list, the four
+  sign-offs of release 3.1, the traced DEF checksum of release 2.2, the
+  FFT's four-state assertion and the speed grade's views check.
 * ``release_2.2.rst``: spare cells and decaps in both blocks, the trials
   and the failed first sign-off, the whole runs and release bars, a
   before-and-after table of each block, the spare flops' clock power and
@@ -154,4 +171,8 @@ Records:
 ``layout.png`` is made by ``make picture`` (``make final-picture`` for the
 routed database) and reduced to 480 pixels with
 ImageMagick (``convert layout.png -resize 480x -colors 64``); the run that
-drew it is named in the README.
+drew it is named in the README. ``layout_eco_2.png`` is made the same way
+by ``make CONFIG=fast eco-picture`` from run rel32-e's database: the area
+from (60, 5) to (90, 32) um with the changed nets in yellow, the flops of
+``block_timeout`` and ``pause_limit`` in magenta and the seven spares used
+in green.

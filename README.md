@@ -22,48 +22,35 @@ between the FFT and the replica banks, with a passage of rows under it;
 on the right the speed grade (run rel31-f), the standard outline at
 813.8 ps.
 
+![ECO 2](runs/layout_eco_2.png)
+
+ECO 2 in release 3.1's speed grade (run rel32-e, `make CONFIG=fast
+eco-picture`): 30 × 27 um around the register file's settings, with the
+flops of `block_timeout` and `pause_limit` in magenta, the seven spares
+that now carry their reset values in green (clusters c012 above and c003
+below) and the rerouted data nets in yellow.
+
 ## Status
 
-**Release 3.0, signed off, at commit 7963f0d** (the tree of the release runs; later commits change only records and documents). Release 3.0 adds the
-1,228.8 MHz speed grade, `replica_subtractor_fast`: the standard block's
-netlist on the standard outline at a core period of 813.8 ps, for chips
-whose core clock runs at 40 times the sample rate (specification, section
-Speed grade). The standard and compact blocks stay at 904 ps with their
-release 2.2 flow and layout. The RTL, the bench, the model and the
-synthesis are release 2.2's. The functional constraints take the period
-from the configuration, each outline file names its period and the
-synthesis it lays out, and `make signoff` builds and signs off all three.
-A trial of release 2.2's netlist at 813.8 ps failed eight endpoints after
-the clock tree, in three classes, by 26.5 ps at worst, and the flow's own
-timing repair closed them all; no RTL or flow change was needed.
-`runs/release_3.0.rst` records the runs, a change to the repair that was
-tried and taken back among them, and a before-and-after table of each
-configuration.
+**Release 3.1, signed off, at commit cdd6944** (the tree of the release runs; later commits change only records and documents). Release 3.1 is ECO 2 on the speed grade: `BLOCK_TIMEOUT` and `PAUSE_LIMIT` now reset to 10,240 and 71 in `replica_subtractor_fast`, the standard block's 8.33 us and 57.8 ns at 813.8 ps (design review row F1; specification, section ECO 2). It is a metal-only change of the speed grade's release 3.0 routed database: seven spare cells of clusters c012 and c003, 1.6 to 10.9 um from the five register bits whose reset changes, are rewired, and only nets change. The standard and compact blocks keep release 3.0's masks and their 904 ps reset values. The RTL change, the bench's new case and the model's values are patches in `eco/`, applied to a copy; `tb/`, `model/` and `sim/macros/` stay equal to their locked copies. `runs/eco_2.rst` records the fault, the change, the runs and what was not checked.
 
-* Whole sign-off of each configuration by `make signoff
-  SIGNOFF_ARGS=--record` from a clean clone of 60621e4 (runs rel31-s,
-  rel31-c and rel31-f):
+* Sign-off with `--record`: the three configurations by `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of f1628c1 (runs rel32-s, rel32-c and rel32-f), the ECO by its last step, `make CONFIG=fast eco-signoff SIGNOFF_ARGS=--record`, in a clean clone of 49dc845 (run rel32-e), because that clone's ECO step failed before the fixes of 49dc845 and a9161a2:
   `SIGNOFF PASS replica_subtractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`,
   `SIGNOFF PASS replica_subtractor_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`,
-  `SIGNOFF PASS replica_subtractor_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`.
-* With `--release` on the same databases and the recorded figures (runs
-  rel31-s-rel, rel31-c-rel and rel31-f-rel): `SIGNOFF PASS replica_subtractor: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+  `SIGNOFF PASS replica_subtractor_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`,
+  `SIGNOFF PASS replica_subtractor_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record`.
+* With `--release` on the same databases at cdd6944 (runs rel32-s-r, rel32-c-r, rel32-f-r and rel32-e-r):
+  `SIGNOFF PASS replica_subtractor: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
   `SIGNOFF PASS replica_subtractor_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
-  `SIGNOFF PASS replica_subtractor_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
-  (record 21 of 21 each).
-* Own checks: all pass on the three (`2 passed, 0 failed` each).
-* CI (`HOME= .ci/run`): `17 passed, 0 failed` on clean clones of 7963f0d
-  (run ci-2) and of the record commit fe46e55 (run ci-3, 16 min alone).
-* Trial of release 2.2's netlist at 813.8 ps, after the clock tree and
-  before its timing repair (`runs/release_3.0.rst`): 8 failing endpoints,
-  −70.5 ps in all, in three classes: register port and control (3,
-  worst −26.5 ps, `registers.event_capture`), the rotators' multipliers
-  (3, −8.2 ps) and the FFT twiddle multipliers (2, −1.6 ps). No SRAM path
-  came within 150 ps. The flow's repair closed them, and the routed
-  database signs off at +15.6 ps.
-* The standard and compact blocks keep release 2.2's layouts: their final
-  DEFs equal a build of release 2.2's commit, and every sign-off figure is
-  release 2.2's.
+  `SIGNOFF PASS replica_subtractor_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+  `SIGNOFF PASS replica_subtractor_eco2: 31 passed; not applicable: antenna, rebuilt, levels` (record 21 of 21 each; the ECO's frozen 7 of 7, goals 9 of 9 and faults 5 of 5).
+* Own checks: `2 passed, 0 failed` on each of the four, the ECO's on its routed database with the patched RTL and bench.
+* F1's case, in the ECO bench's latency run at 40 cycles per sample and 813.8 ps, fails on release 3.0's RTL and on its routed speed grade with the same lines, the first `ERROR at 240.0 ns (cycle 295): BLOCK_TIMEOUT reads 00002400, expected 00002800` (151 errors), and passes on the ECO's RTL and routed netlist (`0 errors`, `BENCH PASS`).
+* Frozen against release 3.0's speed grade: cells added, removed, moved and resized 0, nets rerouted 17 (bound 17); ports, pins, pin order, outline, clock tree, placement and base layers kept. New masks, from a layer-by-layer XOR of the two GDS files: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7; nothing below M1, and M1, M8 and M9 unchanged.
+* The rebuilt databases have release 3.0's final DEF and dateless GDS sums in all three configurations (`runs/release_3.0_masks.txt`), which the ECO stage checks before it edits.
+* CI (`HOME= .ci/run`): @@CILINE@@
+
+Release 3.0 (commit 7963f0d) added the 1,228.8 MHz speed grade, `replica_subtractor_fast`: the standard block's netlist on the standard outline at a core period of 813.8 ps, for chips whose core clock runs at 40 times the sample rate (specification, section Speed grade). Its runs rel31-s, rel31-c and rel31-f signed off all three configurations, 29 passed each with `--record` and 30 with `--release`; `runs/release_3.0.rst` records them. The Targets table below gives release 3.0's figures for the standard and compact blocks, which release 3.1 keeps, and both releases' speed grade.
 
 Release 2.2 (commit 55820fe) added spare cells and decoupling cells to
 both blocks: clusters of every kind (two NAND2, two NOR2, two inverters, a
@@ -118,7 +105,16 @@ synthesized area at 60% starting utilization: a core of
 The figures are release 3.0's, from runs rel31-s, rel31-c and rel31-f, a
 whole sign-off of each configuration from a clean clone of 60621e4,
 unless another run or check is named. The standard and compact targets
-are release 2.2's, and the speed grade's are its own limits.
+are release 2.2's, and the speed grade's are its own limits. Release 3.1
+keeps the standard and compact blocks' databases, and runs rel32-s and
+rel32-c read the same figures. Release 3.1's speed grade (ECO 2, run
+rel32-e, own checks rel32-e-c) reads every figure of the speed grade
+column again: setup +15.6 ps, hold +31.9, +20.2 and +11.3 ps, shift setup
++3,198 ps, 85.5 mW at sign-off, idle standard cells 6.5%, IR 2.43%,
+96.5% of 8,850 flops gated, SLVT 9.5%, fanout 21, clock slew 27.0 ps,
+skew 25.7 ps, insertion 210.0 to 235.7 ps, latency 807 cycles and 53,598
+placed cells, the spares among them (seven now in use). `make
+power-analysis` was not run on it.
 
 | Target | Specification | Standard | Compact | Speed grade | Runs |
 |---|---|---|---|---|---|
@@ -152,6 +148,29 @@ one, and 15.6 ps, 11.3 ps and 3.6 mV in the speed grade.
 
 Nothing is open against the targets, and `tb/pending` and
 `signoff/pending` hold no row. Known weaknesses:
+
+* Release 3.1's four sign-offs ran as the steps of `make signoff`, not as
+  one command: the three configurations in a clean clone of f1628c1 and
+  the ECO in a clean clone of 49dc845, whose commits between change only
+  the ECO's bench and configuration (`runs/eco_2.rst`). The first clone's
+  own ECO step failed (`1 passed, 2 failed`): its configuration set the
+  power check's workload twice, and its own checks emptied the copy's RTL
+  list; 49dc845 and a9161a2 fix them. No single `make signoff` has run at
+  a commit with both fixes.
+* The ECO's endpoint figures before and after the change are the layout
+  tool's timer on the flow's extraction, which reads the whole speed grade
+  at −1.8 ps where the sign-off reads +15.6 ps; the sign-off checks the
+  ECO at SS, TT and FF without figures per changed endpoint. The changed
+  data pins keep at least +186 ps of setup and +57 ps of hold by that timer.
+* The ECO's bench takes 37 to 40 s for its twelve runs beside other work
+  (37.4 s in run rel32-e), close to the 40 s that the sign-off notes.
+* Two of the five changed bits go through an `AO22` whose inputs of each
+  pair are joined, which doubles the load on their nets; it costs
+  `pause_limit[0]` 78 ps of its 264 ps of setup.
+* A write posted through a core reset is checked to land after it, but a
+  write can't reach the settings in the first cycle after a reset, since
+  the register port takes the third edge at the earliest (design review
+  row E7).
 
 * The SRAM read assertions, which replace the macro models' unknown read
   data now that a gated macro sees no edge without an access, run in the
@@ -193,11 +212,16 @@ Nothing is open against the targets, and `tb/pending` and
   timer passes no clock through a gate whose test enable is high.
 * The DRC deck ran on 54 of the die's 266 windows, as the sign-off command
   draws them.
-* `make CONFIG=fast views-check` fails: the speed grade's timing views
-  read the scan inputs' setup 5.0 ps (SS) and 4.1 ps (FF) worse than flat
-  timing, against the check's 2 ps, on the safe side. Every other group
-  agrees within 0.6 ps, and the standard and compact views pass
-  (`runs/release_3.0.rst`). The cause in the timing model was not traced.
+* `make CONFIG=fast views-check` fails, on release 3.0's views and on
+  release 3.1's (scan inputs' setup 5.0 ps at SS and 4.1 ps at FF apart, run rel32-e-h). The cause lies in the layout:
+  `scan_in[2]` to `[4]` reach their input buffers, which stand at their
+  chains' first flops, through 92 to 101 um of wire, which a Liberty pin
+  gives as one capacitance. Their views read setup up to 5.0 ps
+  pessimistic and hold up to 5.3 ps optimistic; the check judges each port
+  group's worst port, which hid the hold side. Placing the buffers at the
+  pins changes every configuration's placement, so it waits for a release
+  that lays the blocks out again; the integration notes give a 6 ps hold
+  margin for those ports (design review row V1, `runs/eco_2.rst`).
 * No chip top has placed or routed the LEF abstract of any configuration.
 * The compact block's supply was analysed only with its bumps at the
   listed points, centred on its die. A copy that the chip places at
@@ -230,29 +254,27 @@ Nothing is open against the targets, and `tb/pending` and
 * In the compact block 85 of the 932 clock drivers and 11 of the 52
   decaps planned at the SRAM clock pins found no free gap in reach, and
   its rows end 69.5% full with the decaps, under the 71% limit.
-* The metal-only fix procedure has not been run, since no fault has
-  called for it, and no fix has been timed through a spare.
+* The metal-only procedure has run once, for ECO 2 on the speed grade,
+  with spares 1.6 to 10.9 um from their registers on paths with over
+  180 ps of setup. No fix on a tight path has gone through a spare.
 * Replica bank A's worst input path in the compact block keeps 145.1 ps
   of setup slack (282.3 ps standard, runs power-6 and power-5). An AND2 in
   the channel drives 108 um of wire to the tracker's logic west of the
   received column, with bank A's address and write enable behind two
   INVx1 that placement repair added (`runs/release_2.2.rst`).
-* The sign-off runs the bench at the design's period of 904 ps in every
-  configuration, the speed grade too; only its power run clocks the core
-  at 813.8 ps. `make CONFIG=fast bench-period` runs the twelve runs at
-  813.8 ps: eleven pass, and the latency run measures 807 cycles and then
-  hangs, because its table loading is timed on `cfg_clk` and its second
-  phase then waits for a window whose samples the bench never queues
-  (`runs/release_3.0.rst`). The bench is the customer's, so this stays a
-  listed miss, and the gate-level latency check runs at the design's
-  period, since it counts cycles.
-* In the four-state simulator the FFT's pass-tag assertion fires in the
-  latency run at every period while the tag's delay field still holds an
-  unknown value after reset. The sign-off's two-state runs pass it.
-* `BLOCK_TIMEOUT` and `PAUSE_LIMIT` reset to values in cycles that suit
-  904 ps. In the speed grade, write 10,240 and 71 to keep the same times
-  (`doc/interface.rst`). No run checks a segment that arrives between the
-  two timeouts, since the bench paces samples at 36 cycles.
+* The speed grade's sign-off of release 3.0's database (run rel32-f) runs
+  the bench that is held equal to its locked copy at the design's period
+  of 904 ps; only its power run clocks the core at 813.8 ps. On that
+  bench at 813.8 ps the latency run hangs after its latency figure, since
+  its table loading is timed on `cfg_clk` and its second phase then waits
+  for a window whose samples it never queues. The ECO's sign-off runs the
+  ECO's patched bench, which queues them, at 813.8 ps, and all its runs
+  pass.
+* Release 3.0's record gave 11 of 12 runs passing at 813.8 ps; its
+  bench-run check read 4 of 12 failing, the FFT pass-tag assertion's
+  four-state lines among them. Release 3.1 compares the tag with case
+  equality, after showing that only the assertion read the unknown
+  fields, and synthesis gives release 3.0's netlist byte for byte.
 * The router's own timer reads some multiplier paths of the speed grade
   up to 17.8 ps worse with `scan_en` held low than the sign-off does, and
   about 4 ps worse with it free, which is how the repair stages judge
@@ -261,10 +283,10 @@ Nothing is open against the targets, and `tb/pending` and
 * The speed grade keeps 15.6 ps of setup, so fewer of its paths have room
   for a metal-only fix through an RVT spare, which adds about 6 ps at
   20 um.
-* Today's build of release 2.2's commit gives a final DEF, equal to
-  release 3.0's standard block, whose checksum differs from the one that
-  release 2.2 recorded, though every sign-off figure is the same. The
-  cause was not traced.
+* Release 2.2's record gave the standard DEF sum of its failed first run,
+  taken before the spare tie nets were renamed; every build of its commit
+  gives the sum that release 3.0 recorded (`runs/eco_2.rst`, section
+  Reproducibility).
 * The per-side row fill in the floorplan check and the compact plan's
   figures count rows less taps. The global placer also keeps the soft
   halos free, so its own fill on the compact block's west side is higher
@@ -275,10 +297,11 @@ Nothing is open against the targets, and `tb/pending` and
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input, spare cluster cases among them; the supply sources against the outline files; the decap table against a fresh simulation; for the compact block the flow through placement, its floorplan check, the equivalence of its placed netlist, its early sign-off and the floorplan and layout checks on their bad inputs; and for the speed grade the flow through placement, the equivalence of its placed netlist and its early sign-off. |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; the idle enable check and every own check on its bad input, spare cluster cases among them; the supply sources against the outline files; the decap table against a fresh simulation; for the compact block the flow through placement, its floorplan check, the equivalence of its placed netlist, its early sign-off and the floorplan and layout checks on their bad inputs; for the speed grade the flow through placement, the equivalence of its placed netlist and its early sign-off; and ECO 2's patches applied to a copy, with the lock, design and bench checks of the ECO's bench, F1's case among its runs. |
 | `make CONFIG=compact <target>`, `make CONFIG=fast <target>` | Any target below for the compact block or the speed grade, which lay out the netlist that their outline file names (the standard build's) into `build/flow_compact` or `build/flow_fast` from `flow/outlines/compact.toml` or `flow/outlines/fast.toml`, at the core period that the outline gives, and sign off with `signoff/replica_subtractor_compact.toml` or `signoff/replica_subtractor_fast.toml`. `CONFIG=standard` is the default. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final`, `views`, `picture`, `final-picture` | One stage each. A stage restarts from the database of the one before and is redone only when its inputs' content changes. |
-| `make signoff` | Builds the three configurations to GDS and, one after the other, runs each one's sign-off and then the project's own checks on its routed database (`make checks`). `make signoff-config` does one configuration. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Builds the three configurations to GDS and, one after the other, runs each one's sign-off and then the project's own checks on its routed database (`make checks`), then does the same for ECO 2 (`make CONFIG=fast eco-signoff`). `make signoff-config` does one configuration. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make CONFIG=fast eco-copy`, `eco-synth`, `eco-final`, `eco-masks`, `eco-signoff`, `eco-checks`, `eco-handoff`, `eco-lef-check`, `eco-views-check` | ECO 2 on the speed grade: the patches of `eco/` applied to a copy of the RTL, bench and model in `build/eco/`, described by `eco/design.json`; the synthesis of the patched RTL; the check of the rebuilt speed grade against release 3.0's masks, the ECO stage and its GDS and endpoint timing; the GDS layers that differ from release 3.0's; the sign-off with `signoff/replica_subtractor_eco2.toml`; the own checks on the ECO's database; its hand-off into `build/handoff_eco2/` with the mask list and the spares it uses; its abstract against release 3.0's outline and pins; and its views check. |
 | `make decap-cells`, `make check-decap-cells` | Simulates each of the kit's decap cells from its cell netlist and transistor models at TT and SS and writes their capacitance and leakage to `flow/decap_cells.toml`, or checks that the committed table matches. |
 | `make supply-sources`, `make check-supply` | Writes each configuration's sign-off supply sources (`signoff/*.supply.toml`) from the bumps and straps of its outline file, or checks that the committed ones match. |
 | `make grid-drop` | The static drop of a stage folder's grid (`build/flow/stage_4_cts` by default, `DROP_DB` names another) at the activity of `make power-analysis` on it, fed at the configuration's bump points. It counts the SRAMs' Liberty power only, so it judges an outline before routing against the same reading of a finished database. |
@@ -287,7 +310,7 @@ Nothing is open against the targets, and `tb/pending` and
 | `make checks`, `make check-cases` | The project's own checks on the routed design (with `make check-idle`, the idle enables of the RTL's workload run), and each of them on a deliberate bad input, which must fail. |
 | `make report-timing REPORT_STAGE=4_cts` | The worst paths of one stage. |
 | `make endpoint-slack REPORT_STAGE=4_1_tree` | The worst path to each endpoint of a stage below `ENDPOINT_SLACK_MAX` ps, by unit and class, with a slack histogram and each SRAM's worst read, write and clock gate enable paths. `4_1_tree` is the tree before its timing repair. |
-| `make bench-period` | The bench's twelve runs on the RTL at the configuration's core period, judged run by run. It is not among the checks, because at 813.8 ps the latency run fails for a reason of the bench's own. |
+| `make bench-period` | The bench's twelve runs on the RTL at the configuration's core period, judged run by run. It is not among the checks, because at 813.8 ps the latency run of the bench that is held equal to its locked copy fails for a reason of the bench's own; the ECO's bench passes it. |
 | `make stage-power STAGE=4_cts` | Writes a stage's netlist, DEF and placement-estimated parasitics into `build/flow/stage_4_cts`, so that `make power-analysis POWER_DB=build/flow/stage_4_cts POWER_SIGNOFF=none` can judge a run before routing. |
 | `make power-analysis` | Measures the full-load power of the finished database folder that `POWER_DB` names (`build/flow` by default) at SS, on the workload's full-load window: a gate-level workload run with a cycle monitor, then power by unit, macro, register group and clock branch, the macro accesses, the loads without new data, the switching on unused inputs and the timing at the SRAM pins, in `$(POWER_DB)/power/summary.txt` (`runs/power_analysis.rst`). `POWER_SIGNOFF` names a sign-off report to compare the totals with. |
 
@@ -306,7 +329,7 @@ simulator.
 
 | Path | Contents |
 |---|---|
-| `doc/plan.rst` | The specification: units, formats, schedule, budgets, floorplan, clocking, power grid and scan, the power plan of release 2.0, the compact derivative, spares and decaps, and the speed grade |
+| `doc/plan.rst` | The specification: units, formats, schedule, budgets, floorplan, clocking, power grid and scan, the power plan of release 2.0, the compact derivative, spares and decaps, the speed grade and ECO 2 |
 | `doc/interface.rst` | Ports, registers, the register-port handshake and the upstream contract |
 | `doc/design_review.rst` | Faults found in the plan and the test or run that covers each |
 | `doc/integration.rst` | Views, outline, pins, power, clocks and budgets for chip integration |
@@ -314,10 +337,11 @@ simulator.
 | `sim/macros/` | Simulation models of the six SRAM macro types |
 | `model/` | The bit-exact reference model and the residual study |
 | `tb/` | The self-checking top-level testbench |
+| `eco/` | ECO 2's patches to the RTL, bench and model, and the ECO's design description |
 | `tests/` | Unit benches, scan and four-state benches, and deliberate bad inputs for the own checks |
 | `constraints/` | Constraints for the functional and scan-shift modes |
 | `flow/` | The layout stages |
 | `scripts/` | The project's own checks and the power analysis |
-| `signoff/` | The sign-off configurations of the three configurations, their shared parts, the generated supply sources and core periods, and the locked limits |
+| `signoff/` | The sign-off configurations of the three configurations and of ECO 2, their shared parts, the generated supply sources and core periods, and the locked limits |
 | `flow/outlines/` | The outline, macro placement, grid straps, supply bumps, placement density, core period and synthesis of each configuration |
 | `runs/` | The table of runs and a record of each run that decided something |
