@@ -48,7 +48,7 @@ below) and the rerouted data nets in yellow.
 * F1's case, in the ECO bench's latency run at 40 cycles per sample and 813.8 ps, fails on release 3.0's RTL and on its routed speed grade with the same lines, the first `ERROR at 240.0 ns (cycle 295): BLOCK_TIMEOUT reads 00002400, expected 00002800` (151 errors), and passes on the ECO's RTL and routed netlist (`0 errors`, `BENCH PASS`).
 * Frozen against release 3.0's speed grade: cells added, removed, moved and resized 0, nets rerouted 17 (bound 17); ports, pins, pin order, outline, clock tree, placement and base layers kept. New masks, from a layer-by-layer XOR of the two GDS files: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7; nothing below M1, and M1, M8 and M9 unchanged.
 * The rebuilt databases have release 3.0's final DEF and dateless GDS sums in all three configurations (`runs/release_3.0_masks.txt`), which the ECO stage checks before it edits.
-* CI (`HOME= .ci/run`): @@CILINE@@
+* CI (`HOME= .ci/run`): `18 passed, 0 failed` on a clean clone of the record commit 89889e4, in 18 min 8 s on a quiet machine (run ci-5); later commits change only this line. The CI adds ECO 2's patches applied to a copy and the lock, design and bench checks of the ECO's bench, and the two mask checks' failing cases.
 
 Release 3.0 (commit 7963f0d) added the 1,228.8 MHz speed grade, `replica_subtractor_fast`: the standard block's netlist on the standard outline at a core period of 813.8 ps, for chips whose core clock runs at 40 times the sample rate (specification, section Speed grade). Its runs rel31-s, rel31-c and rel31-f signed off all three configurations, 29 passed each with `--record` and 30 with `--release`; `runs/release_3.0.rst` records them. The Targets table below gives release 3.0's figures for the standard and compact blocks, which release 3.1 keeps, and both releases' speed grade.
 
