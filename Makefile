@@ -1,7 +1,6 @@
 # Replica subtractor build
 
 DESIGN := replica_subtractor
-RTL_LIST ?= rtl/files.f
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 
@@ -23,7 +22,11 @@ SUPPLY := signoff/$(NAME).supply.toml
 outline_value = $(shell python3 scripts/outline.py get $(1) $(2))
 CORE_PERIOD_PS := $(call outline_value,$(OUTLINE),period_ps)
 SYNTH_CONFIG := $(call outline_value,$(OUTLINE),synthesis)
-SYNTH_PERIOD_PS := $(call outline_value,$(call outline_file,$(SYNTH_CONFIG)),period_ps)
+SYNTH_PERIOD_PS := $(call outline_value,$(call outline_file,$(SYNTH_CONFIG)),synthesis_period_ps)
+# The RTL list and design description of the configuration; the speed grade differs in its reset values
+RTL_LIST ?= $(call outline_value,$(OUTLINE),rtl)
+DESIGN_JSON := $(call outline_value,$(OUTLINE),design)
+BENCH_DEFINES := $(shell python3 -c "import json; print(' '.join('+define+' + name for name in json.load(open('$(DESIGN_JSON)'))['bench'].get('defines', [])))")
 # The bench runs the core clock at the configuration's period, as the sign-off's power run does
 BENCH_PERIOD := +period_ns=$(call outline_value,$(OUTLINE),period_ns)
 
@@ -37,7 +40,7 @@ RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(RTL_LIST))
 export FLOW_DIR NETLIST FUNC_SDC OUTLINE SYNTH_DIR SUPPLY CORE_PERIOD_PS
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: eco-copy eco-synth eco-final eco-masks eco-picture eco-checks eco-signoff eco-handoff eco-views-check eco-lef-check signoff-config supply-sources check-supply decap-cells check-decap-cells check-layout-cases all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
+.PHONY: signoff-config supply-sources check-supply decap-cells check-decap-cells check-layout-cases all synth floorplan place cts route repair final final-picture views picture ci-flow ci-checks equiv signoff signoff-early check-floorplan clean-flow FORCE ci handoff views-check report-timing check-floorplan-case
 all: final
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that rebuilds follow content, not dates
@@ -189,119 +192,11 @@ signoff:
 		echo "signoff: $$config configuration"; \
 		$(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; \
 	done; \
-	echo "signoff: ECO 2 on the fast configuration"; \
-	$(MAKE) --no-print-directory CONFIG=fast eco-signoff || status=1; \
 	exit $$status
 signoff-config: final
 	scripts/ci_steps.sh \
 		"signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 		"$(MAKE) --no-print-directory checks"
-
-# ECO 2 on the speed grade's released routed database
-# The patches in eco/ are applied to a copy of the RTL, bench and model, whose design description is
-# eco/design.json. The released synthesis script turns the patched RTL into the netlist that the ECO's
-# equivalence check reads. The ECO stage starts only from a speed grade database whose masks match release
-# 3.0's, rewires spare cells on it and writes the ECO's final database; nothing else of the layout changes.
-ECO := build/eco
-ECO_FLOW := $(ECO)/flow
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_NAME := $(DESIGN)_eco2
-ECO_SIGNOFF := signoff/$(ECO_NAME).toml
-ECO_RTL_LIST := $(ECO)/rtl/files.f
-ECO_MASKS := runs/release_3.0_masks.txt
-# The copy always starts from the repository's RTL list, also when a check runs with RTL_LIST set to the copy's
-ECO_SOURCE_LIST := rtl/files.f
-ECO_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*[#/+-]' $(ECO_SOURCE_LIST))
-eco_config = $(if $(filter fast,$(CONFIG)),,$(error the ECO is made on the speed grade: run it with CONFIG=fast))
-
-$(ECO)/copy.sum: FORCE
-	$(call stamp,$(ECO_PATCHES) eco/design.json $(ECO_SOURCE_LIST) $(ECO_SOURCES) $(wildcard tb/*.sv model/*.sv) \
-		signoff/$(DESIGN).faults.toml $(wildcard tests/cases/*.patch))
-$(ECO_RTL_LIST): $(ECO)/copy.sum
-	@echo "eco: patching a copy of the RTL, bench and model"
-	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/model
-	cp -r rtl tb model $(ECO)/
-	for patch in $(ECO_PATCHES); do echo "eco: $$patch"; patch -s -p1 -d $(ECO) < $$patch || exit 1; done
-	sed 's|^rtl/|$(ECO)/rtl/|' $(ECO_SOURCE_LIST) > $@
-	mkdir -p $(ECO)/faults
-	for patch in $$(sed -n 's|^patch = "tests/cases/\(.*\)"|\1|p' signoff/$(DESIGN).faults.toml); do \
-		sed -e 's|^--- a/rtl/|--- a/$(ECO)/rtl/|' -e 's|^+++ b/rtl/|+++ b/$(ECO)/rtl/|' tests/cases/$$patch > $(ECO)/faults/$$patch || exit 1; done
-eco-copy: $(ECO_RTL_LIST)
-
-$(ECO_FLOW)/synth.sum: $(ECO_RTL_LIST) FORCE
-	$(call stamp,tools/synth.tcl $(FUNC_SDC) $(ECO_RTL_LIST) $(wildcard $(ECO)/rtl/*.sv),period $(SYNTH_PERIOD_PS) ps)
-$(ECO_FLOW)/1_synth/synth.v: $(ECO_FLOW)/synth.sum
-	$(eco_config)
-	@mkdir -p $(@D)
-	@echo "eco: synthesis of the patched RTL at $(SYNTH_PERIOD_PS) ps, as the released netlist"
-	CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(call synthesize,$(DESIGN),$(ECO_RTL_LIST),$(FUNC_SDC),$(@D))
-	@grep -h "^cells\|^area\|^worst" $(@D)/results.txt
-eco-synth: $(ECO_FLOW)/1_synth/synth.v
-
-# The ECO stage, its GDS and the timing of the changed registers before and after it in both modes
-eco_timing = ECO_TIMING_DB=$(1) ECO_TIMING_MODE=$(2) $(call layout,flow/eco_timing.tcl,$(ECO_FLOW)/eco_timing_$(3)_$(2).log) && \
-	grep -h "^eco timing:" $(ECO_FLOW)/eco_timing_$(3)_$(2).log
-$(ECO_FLOW)/eco.sum: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$(FLOW_DIR)/final.sum $(ECO_MASKS) scripts/gds_checksum.py flow/eco_changes.tcl flow/eco_reset_values.tcl flow/eco_timing.tcl flow/stream_gds.py)
-$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/eco.sum
-	$(eco_config)
-	@echo "eco: the speed grade's database against release 3.0's masks"
-	python3 scripts/gds_checksum.py check $(ECO_MASKS) $(NAME) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
-	@echo "eco: reset values through spare cells, routing of the changed nets"
-	ECO_DIR=$(ECO_FLOW) $(call layout,flow/eco_reset_values.tcl,$(ECO_FLOW)/7_eco.log)
-	@grep -h "^eco:\|^worst slack\|^tns" $(ECO_FLOW)/7_eco.log
-	@echo "eco: GDS"
-	klayout -zz -r flow/stream_gds.py -rd def_file=$(ECO_FLOW)/6_final.def -rd gds_file=$(ECO_FLOW)/6_final.gds > $(ECO_FLOW)/6_gds.log 2>&1
-	@for mode in func shift; do \
-		$(call eco_timing,$(FLOW_DIR),$$mode,release) || exit 1; \
-		$(call eco_timing,$(ECO_FLOW),$$mode,eco) || exit 1; \
-	done
-eco-final: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/1_synth/synth.v
-
-# GDS layers that differ from release 3.0's: the new masks, none below the first metal
-eco-masks: $(ECO_FLOW)/6_final.odb
-	python3 scripts/gds_layer_diff.py $(FLOW_DIR)/6_final.gds $(ECO_FLOW)/6_final.gds --top $(DESIGN) --table $(ECO_FLOW)/masks.rst
-
-# Picture of the change: the two registers, the spares used and the changed nets, in build/eco/flow/eco.png
-eco-picture: $(ECO_FLOW)/6_final.odb
-	DEF=$(ECO_FLOW)/6_final.def PICTURE=$(ECO_FLOW)/eco.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init flow/eco_picture.tcl > $(ECO_FLOW)/eco_picture.log 2>&1
-
-# Hand-off views of the ECO's database, with its sign-off, and their check against the flat block
-ECO_HANDOFF := build/handoff_eco2
-ECO_HANDOFF_VARS := CONFIG=fast HANDOFF_FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) HANDOFF_SIGNOFF=build/signoff/$(ECO_NAME)
-eco-handoff: $(ECO_FLOW)/6_final.odb
-	$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) handoff
-	@test -f $(ECO_FLOW)/masks.rst || $(MAKE) --no-print-directory CONFIG=fast eco-masks
-	cp $(ECO_FLOW)/masks.rst $(ECO_HANDOFF)/masks.rst
-	python3 scripts/handoff_manifest.py $(ECO_HANDOFF) --commit $(HANDOFF_COMMIT) --run $(HANDOFF_RUN)
-eco-views-check:
-	$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) views-check
-
-# The ECO's abstract against release 3.0's: the same outline and the same pins, shape for shape
-lef_outline_pins = sed -n -e '/^ *SIZE /p' -e '/^ *PIN /,/^ *END /p' $(1)
-eco-lef-check:
-	@test -f $(FLOW_DIR)/views/$(DESIGN).lef || $(MAKE) --no-print-directory CONFIG=fast views
-	@test -f $(ECO_FLOW)/views/$(DESIGN).lef || { echo "eco: no abstract of the ECO, run make CONFIG=fast eco-handoff"; exit 1; }
-	@$(call lef_outline_pins,$(FLOW_DIR)/views/$(DESIGN).lef) > $(ECO_FLOW)/lef_release.txt
-	@$(call lef_outline_pins,$(ECO_FLOW)/views/$(DESIGN).lef) > $(ECO_FLOW)/lef_eco.txt
-	@test -s $(ECO_FLOW)/lef_release.txt || { echo "eco: FAIL no outline or pins read from the released abstract"; exit 1; }
-	@if cmp -s $(ECO_FLOW)/lef_release.txt $(ECO_FLOW)/lef_eco.txt; then \
-		echo "eco: abstract PASS outline and $$(grep -c '^ *PIN ' $(ECO_FLOW)/lef_eco.txt) pins equal to release 3.0's"; \
-	else diff $(ECO_FLOW)/lef_release.txt $(ECO_FLOW)/lef_eco.txt | head; echo "eco: abstract FAIL"; exit 1; fi
-
-# Sign-off of the ECO, then the own checks on its routed database with the patched RTL and bench
-ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['bench']['files']))")
-eco-checks: eco-final
-	$(MAKE) --no-print-directory CONFIG=fast CHECKS_DIR=$(ECO_FLOW)/checks FINAL_DEF=$(ECO_FLOW)/6_final.def \
-		FINAL_NETLIST=$(ECO_FLOW)/6_final.v FINAL_SPEF=$(ECO_FLOW)/6_final_slow.spef RTL_LIST=$(ECO_RTL_LIST) \
-		BENCH_FILES="$(ECO_BENCH_FILES)" SIGNOFF=$(ECO_SIGNOFF) SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json \
-		IDLE_REPORT=build/signoff/$(ECO_NAME)-idle/report.json checks
-eco-signoff: eco-final
-	scripts/ci_steps.sh \
-		"signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
-		"$(MAKE) --no-print-directory CONFIG=fast eco-masks" \
-		"$(MAKE) --no-print-directory CONFIG=fast eco-checks"
 
 # Supply sources of each configuration's sign-off, generated from its outline
 supply-sources:
@@ -332,8 +227,8 @@ export CHECK_LEFS CHECK_LIBS
 FINAL_DEF ?= $(FLOW_DIR)/6_final.def
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 FINAL_SPEF ?= $(FLOW_DIR)/6_final_slow.spef
-# The bench's files, in the order that design.json gives them
-BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+# The bench's files, in the order that the design description gives them, after the bench's defines
+BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 BENCH_TOP ?= replica_subtractor_tb
 CELL_MODELS = $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(CHECKS_DIR)/sim/vt_cells.v
 
@@ -366,12 +261,12 @@ check-clock-tree: $(FINAL_DEF) $(FINAL_SPEF)
 $(CHECKS_DIR)/sim/vt_cells.v: scripts/vt_cell_models.py
 	python3 scripts/vt_cell_models.py $(KIT)/verilog/stdcell $@
 $(CHECKS_DIR)/sim/gates.f: $(FINAL_NETLIST) $(CHECKS_DIR)/sim/vt_cells.v
-	printf '%s\n' $(BENCH_FILES) $(FINAL_NETLIST) $(CELL_MODELS) > $@
+	printf '%s\n' $(BENCH_DEFINES) $(BENCH_FILES) $(FINAL_NETLIST) $(CELL_MODELS) > $@
 	cat sim/macros/files.f >> $@
 # The clock gates instantiate the kit's ICG cells, the SRAM gates in LVT, so the list takes every cell model
 $(CHECKS_DIR)/sim/rtl.f: $(RTL_LIST) $(CHECKS_DIR)/sim/vt_cells.v
 	@mkdir -p $(@D)
-	cat $(RTL_LIST) sim/macros/files.f > $@
+	printf '%s\n' $(BENCH_DEFINES) | cat - $(RTL_LIST) sim/macros/files.f > $@
 	printf '%s\n' $(CELL_MODELS) >> $@
 
 # Workload windows from the RTL
@@ -433,7 +328,7 @@ bench-period: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
 	@mkdir -p $(BENCH_RUNS_DIR)
 	cp $< $(BENCH_RUNS_DIR)/bench.f
 	printf '%s\n' $(BENCH_FILES) >> $(BENCH_RUNS_DIR)/bench.f
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | while read -r words; do \
+	@python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" | while read -r words; do \
 		name=$$(echo "$$words" | sed 's/+test=//; s/ +/_/g; s/=//g'); echo "bench runs: $$words $(BENCH_PERIOD)"; \
 		$(call simulate,$(BENCH_RUNS_DIR)/bench.f,$(BENCH_TOP),$$words $(BENCH_PERIOD)) > $(BENCH_RUNS_DIR)/$$name.log 2>&1; \
 	done
@@ -495,11 +390,6 @@ check-cases: check-layout-cases $(CHECKS_DIR)/sim/vt_cells.v $(CHECKS_DIR)/sim/r
 	$(call expect_failure,python3 scripts/compare_views.py slack tests/cases/views_shift_reset --tolerance $(VIEWS_TOLERANCE),$(CASES)/views_shift_slack.log,shift slow setup reset in: views)
 	$(call expect_failure,python3 scripts/compare_views.py abstract tests/cases/views_no_ground/views_no_ground.lef \
 		tests/cases/views_no_ground/views_no_ground.v,$(CASES)/views_abstract.log,no VSS pin)
-	@python3 tests/cases/masks_case.py $(CASES)/masks
-	$(call expect_failure,python3 scripts/gds_checksum.py check $(CASES)/masks/record.txt masks_case $(CASES)/masks/released.def \
-		$(CASES)/masks/released.gds,$(CASES)/masks_checksum.log,masks: FAIL .*released.gds gds is)
-	$(call expect_failure,python3 scripts/gds_layer_diff.py $(CASES)/masks/released.gds $(CASES)/masks/changed.gds --top masks_case,\
-		$(CASES)/masks_layers.log,FAIL not a metal or via from M1 up: 7/0)
 	@echo "cases: every bad input failed its check"
 
 # Activity and cycle counts of a finished database folder
@@ -525,7 +415,7 @@ $(POWER_MONITOR)/power_monitor.sv: $(POWER_DB)/6_final.v scripts/power_monitor.p
 	@python3 scripts/power_monitor.py generate $< $(@D) --liberty $(CHECK_LIBS) --bench-top $(BENCH_TOP)
 
 $(POWER_DIR)/full.saif: $(POWER_DIR)/window.log $(POWER_MONITOR)/power_monitor.sv $(CHECKS_DIR)/sim/vt_cells.v
-	printf '%s\n' $(BENCH_FILES) $(POWER_DB)/6_final.v $(CELL_MODELS) > $(POWER_DIR)/gates.f
+	printf '%s\n' $(BENCH_DEFINES) $(BENCH_FILES) $(POWER_DB)/6_final.v $(CELL_MODELS) > $(POWER_DIR)/gates.f
 	cat sim/macros/files.f >> $(POWER_DIR)/gates.f
 	echo $(POWER_MONITOR)/power_monitor.sv >> $(POWER_DIR)/gates.f
 	rm -f $@
@@ -600,8 +490,7 @@ ci:
 		"$(MAKE) --no-print-directory CONFIG=compact check-layout-cases" \
 		"$(MAKE) --no-print-directory CONFIG=fast ci-flow" \
 		"$(MAKE) --no-print-directory CONFIG=fast equiv" \
-		"$(MAKE) --no-print-directory CONFIG=fast signoff-early" \
-		"$(MAKE) --no-print-directory CONFIG=fast eco-copy && signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_SIGNOFF_OUT)-eco2"
+		"$(MAKE) --no-print-directory CONFIG=fast signoff-early"
 
 # Timing report of one stage: make report-timing REPORT_STAGE=3_3_place
 REPORT_STAGE ?= 3_3_place

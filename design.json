@@ -1,6 +1,7 @@
 {
   "top": "replica_subtractor",
   "files": [
+    "rtl/register_resets.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_cell.sv",
     "rtl/clock_gate.sv",
@@ -73,7 +74,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +reset_values",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=banks",

@@ -38,6 +38,16 @@ package replica_model;
   localparam int BLOCK_TIMEOUTS = 7;
   localparam int COUNTERS = 8;
 
+  // Reset values of BLOCK_TIMEOUT and PAUSE_LIMIT in core cycles: two block periods and about 58 ns
+  // (the interface, section Registers); SPEED_GRADE selects the speed grade's
+`ifdef SPEED_GRADE
+  localparam int RESET_BLOCK_TIMEOUT = 10240;
+  localparam int RESET_PAUSE_LIMIT = 71;
+`else
+  localparam int RESET_BLOCK_TIMEOUT = 9216;
+  localparam int RESET_PAUSE_LIMIT = 64;
+`endif
+
   // Segment outcomes
   localparam int FATE_USED = 0;
   localparam int FATE_LATE = 1;

@@ -132,8 +132,8 @@ module control_registers #(
   // Settings
   always_ff @(posedge register_clock) begin
     if (!reset_n) begin
-      block_timeout <= 16'd9216;
-      pause_limit <= 16'd64;
+      block_timeout <= register_resets::BLOCK_TIMEOUT;
+      pause_limit <= register_resets::PAUSE_LIMIT;
     end else if (register_write) begin
       if (select_timeout) begin
         block_timeout <= access_write_data[15:0];

@@ -1,3 +1,4 @@
+rtl/register_resets.sv
 rtl/reset_sync.sv
 rtl/sync_cell.sv
 rtl/clock_gate.sv

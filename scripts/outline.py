@@ -33,6 +33,7 @@ def read(path, parents=()):
 def load(path):
     outline = read(path)
     outline["period_ns"] = round(outline["period_ps"] / 1000, 6)
+    outline.setdefault("synthesis_period_ps", outline["period_ps"])
     outline["core_width"] = round(outline["sites"] * SITE_WIDTH, 3)
     outline["core_height"] = round(outline["rows"] * ROW_HEIGHT, 3)
     outline["die_width"] = round(outline["core_width"] + 2 * outline["margin"], 3)

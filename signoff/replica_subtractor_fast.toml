@@ -6,14 +6,14 @@ include = [
     "signoff/replica_subtractor.faults.toml",
     "signoff/replica_subtractor_fast.supply.toml",
 ]
-design = "design.json"
+design = "design_fast.json"
 
 # The layout read, which an early power and IR reading points at a stage's DEF (-D layout=...)
 [vars]
 layout = "build/flow_fast/6_final.def"
 
-# The speed grade lays out the netlist that its outline's synthesis names
+# The speed grade lays out its own netlist: the standard RTL with its own reset values
 [files]
-synth = "build/flow/1_synth/synth.v"
+synth = "build/flow_fast/1_synth/synth.v"
 def = "${layout}"
 gds = "build/flow_fast/6_final.gds"
