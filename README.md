@@ -133,7 +133,8 @@ power-analysis` was not run on it.
 | Register fanout, routed | 32 loads or less | 24 | 21 | 21 | `make check-fanout` |
 | Clock slew at registers | 60 ps | 25.3 ps | 29.4 ps | 27.0 ps | rel31 |
 | clk skew and insertion at registers, SS | 30 ps, 350 ps (plan) | 24.5 ps, 216 to 241 ps | 20.8 ps, 218 to 238 ps | 25.7 ps, 210 to 236 ps | `make check-clock-tree` |
-| DRC, LVS, antennas | clean | clean | clean | clean | rel31 |
+| DRC, LVS | clean | clean | clean | clean | rel31 |
+| Antennas | no violation | not checked, the kit has no antenna rules | not checked | not checked | rel31 |
 | Size | about 50,000 placed cells (estimate) | 45,131 synthesized, 52,721 placed | 45,131 synthesized, 52,521 placed | 45,131 synthesized, 53,598 placed | rel31 |
 | Die area | 24,476 um² (standard, speed grade), 21,946 um² (compact) | 24,476 um² | 21,946 um² | 24,476 um² | `make check-floorplan` |
 | Scan chains | eight, shifted through | 8, shift passes | 8, shift passes | 8, shift passes | `make check-scan` |
