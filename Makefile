@@ -320,9 +320,7 @@ check-idle: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
 	$(call idle_activity,$(CHECKS_DIR)/idle/workload.f,$(CHECKS_DIR)/idle)
 	$(call check_idle,$(CHECKS_DIR)/idle)
 
-# The bench's runs on the RTL at the configuration's core period
-# The sign-off runs the bench at the design's period. At 813.8 ps the latency run fails for a reason of the
-# bench's own (its second phase waits for a window whose samples it never queued), so this stays out of the checks.
+# The bench's runs on the RTL at the configuration's core period, as the sign-off runs them
 BENCH_RUNS_DIR := $(CHECKS_DIR)/bench
 bench-period: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
 	@mkdir -p $(BENCH_RUNS_DIR)
@@ -335,7 +333,7 @@ bench-period: $(CHECKS_DIR)/sim/rtl.f $(BENCH_FILES)
 	python3 scripts/check_bench_runs.py $(patsubst +period_ns=%,%,$(BENCH_PERIOD)) $(BENCH_RUNS_DIR)/*.log
 
 # Latency run on the final netlist
-# It counts cycles, so it runs at the design's period in every configuration, as the sign-off's bench does.
+# It runs at the period of the configuration's design description, as the sign-off's bench does.
 check-latency: $(CHECKS_DIR)/sim/gates.f
 	@mkdir -p $(CHECKS_DIR)/latency
 	-$(call simulate_gates,$(CHECKS_DIR)/sim/gates.f,$(BENCH_TOP),+test=latency) > $(CHECKS_DIR)/latency/latency.log 2>&1

@@ -1922,9 +1922,11 @@ Speed grade
 The speed grade is a third configuration, ``replica_subtractor_fast``,
 for the gateway's faster bin, which runs ``clk`` at 1,228.8 MHz
 (40 × 30.72 MHz, 813.8 ps). It is the standard block laid out again on the
-standard outline at the shorter period. Its RTL, function, ports, pins,
-macros, grid, bumps, spares and decaps are the standard block's, and so
-are the configuration clock, the scan shift mode at 200 MHz, the
+standard outline at the shorter period. Its RTL differs only in the reset
+values of ``BLOCK_TIMEOUT`` and ``PAUSE_LIMIT`` (section ECO 2: speed
+grade reset values). Its function, ports, pins, macros, grid, bumps,
+spares and decaps are the standard block's, and so are the configuration
+clock, the scan shift mode at 200 MHz, the
 uncertainty (27 ps setup, 8 ps hold), the 5% OCV and the port budgets in
 ps. The budgets stay in ps because the neighbouring blocks' delays do not
 shrink with the clock. The throughput and latency bounds stay in cycles.
@@ -1932,8 +1934,11 @@ shrink with the clock. The throughput and latency bounds stay in cycles.
 You build it with ``make CONFIG=fast`` into ``build/flow_fast``. Its
 outline file, ``flow/outlines/fast.toml``, takes the standard outline as
 its base and sets ``period_ps = 813.8``. Each outline sets the core
-period and names the configuration whose synthesized netlist it lays out.
-The functional constraints read the period from ``CORE_PERIOD_PS``, which
+period, its RTL list and design description, and names the configuration
+whose synthesized netlist it lays out. The speed grade is synthesized from
+its own RTL list at the standard period of 904 ps, so its netlist is the
+standard one but for the reset values, and the layout's repair closes it
+at 813.8 ps. The functional constraints read the period from ``CORE_PERIOD_PS``, which
 the flow exports from the outline. The sign-off's modes take it from the
 configuration's generated supply file, and its power run clocks the bench
 at the same period (``+period_ns``), so one constraint file serves all
@@ -2138,6 +2143,14 @@ its own, so ECO 2 gives it the reset values 10,240 (0x2800) and 71
 through the spare cells of section Spare cells and decoupling. The
 standard and compact blocks keep release 3.0's masks and their 904 ps
 reset values.
+
+From release 4 the values are in the RTL. Each configuration's RTL list
+names a package of reset values, ``rtl/register_resets.sv`` for the
+standard and compact blocks and ``rtl/register_resets_fast.sv`` for the
+speed grade, and every configuration is laid out again. The rest of this
+section describes ECO 2 as release 3.1 made it. Its stages, patches and
+make targets (``eco/eco.mk``) stay outside the build and run at commit
+cdd6944.
 
 The RTL change is two reset values in the settings of
 ``control_registers``. It is kept, with the bench and model changes, as
