@@ -30,7 +30,7 @@ module block_tracker (
 
   output logic [15:0]      retire_mask,
   output logic [4:0]       retire_count,
-  output logic             timeout_event,
+  output logic [1:0]       timeout_count,
   output logic             tracker_busy
 );
 
@@ -67,13 +67,13 @@ module block_tracker (
 
   always_comb begin
     retire_mask = 16'd0;
-    timeout_event = 1'b0;
+    timeout_count = 2'd0;
     for (int p = 0; p < 2; p++) begin
       if (close_now[p]) begin
         retire_mask = retire_mask | (waiting_granted[p] & valid_mask);
       end
       if (close_timeout[p] && !close_all_delivered[p] && !close_request[p]) begin
-        timeout_event = 1'b1;
+        timeout_count = timeout_count + 2'd1;
       end
     end
   end

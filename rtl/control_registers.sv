@@ -25,7 +25,7 @@ module control_registers #(
   input  logic        pause_retire,
   input  logic        rejected_event,
   input  logic        block_event,
-  input  logic        timeout_event,
+  input  logic [1:0]  timeout_count,
 
   output logic [15:0] block_timeout,
   output logic [15:0] pause_limit,
@@ -76,7 +76,7 @@ module control_registers #(
       event_capture[4] <= 5'(pause_event);
       event_capture[5] <= 5'(rejected_event);
       event_capture[6] <= 5'(block_event);
-      event_capture[7] <= 5'(timeout_event);
+      event_capture[7] <= 5'(timeout_count);
     end
   end
 

@@ -122,7 +122,7 @@ module replica_subtractor #(
   logic [1:0]       close_request;
   logic [15:0]      close_retire_mask;
   logic [4:0]       retire_count;
-  logic             timeout_event;
+  logic [1:0]       timeout_count;
   logic             tracker_busy;
   logic [1:0]       spectrum_stored;
   logic [1:0]       replica_accumulated;
@@ -367,7 +367,7 @@ module replica_subtractor #(
     .record_has_replicas (record_has_replicas),
     .retire_mask         (close_retire_mask),
     .retire_count        (retire_count),
-    .timeout_event       (timeout_event),
+    .timeout_count       (timeout_count),
     .tracker_busy        (tracker_busy)
   );
 
@@ -621,7 +621,7 @@ module replica_subtractor #(
     .pause_retire          (retire_request),
     .rejected_event        (rejected_event),
     .block_event           (block_event),
-    .timeout_event         (timeout_event),
+    .timeout_count         (timeout_count),
     .block_timeout         (block_timeout),
     .pause_limit           (pause_limit),
     .engine_step           (engine_step),

@@ -2187,6 +2187,40 @@ module replica_subtractor_tb;
     end
     if (status_count[SEG_LATE] != 1)
       fail("the late packet did not lose exactly its first segment");
+    timeouts_in_one_cycle(2, 3);
+  endtask
+
+  // Time out both open blocks in one cycle
+  // Entry A covers block b and entry B block b + 1, and neither sends. Both blocks stay open under the
+  // largest BLOCK_TIMEOUT until 3,000 cycles after window b + 1, so lowering it to 200 closes them together.
+  task automatic timeouts_in_one_cycle(int first_entry, int second_entry);
+    int window;
+    int expected [COUNTERS];
+    write_block_timeout(16'hFFFF);
+    window = window_done.size();
+    $display("[%0.1f ns] entries %0d and %0d for blocks %0d and %0d send nothing, both blocks time out together",
+             $realtime, first_entry, second_entry, window, window + 1);
+    queue_rx_random(2 * 128, 2047);
+    void'(queue_desc(random.descriptor(first_entry, window, window), window, -1, -1));
+    void'(queue_desc(random.descriptor(second_entry, window + 1, window + 1), window + 1, -1, -1));
+    for (int c = 0; c < COUNTERS; c++)
+      expected[c] = status_count[c];
+
+    // Lower the timeout below the time that both blocks have been open
+    while (window_done.size() <= window + 1)
+      @(posedge clk);
+    while (cycle < window_done[window + 1] + 3000)
+      @(posedge clk);
+    write_block_timeout(200);
+    schedule_timeout(window);
+    schedule_timeout(window + 1);
+    cfg_expect(16'h0012, 32'(expected[RETIRED] + 2), "RETIRED after two timeouts in one cycle");
+    cfg_expect(16'h0017, 32'(expected[BLOCK_TIMEOUTS] + 2), "BLOCK_TIMEOUTS after two timeouts in one cycle");
+    wait_drained();
+    expected[RETIRED] += 2;
+    expected[BLOCK_TIMEOUTS] += 2;
+    expected[BLOCKS_OUT] += 2;
+    expect_counters(expected, "after two timeouts in one cycle");
   endtask
 
   task automatic test_burst();
