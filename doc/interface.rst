@@ -260,13 +260,18 @@ keep ``rep_tvalid`` high ``rep_tready`` stays high up to TLAST. The beats
 of a dropped segment are taken as they come, up to TLAST.
 
 A gap in the beats first empties the buffer, and each further cycle stalls
-the pass. A gap of G cycles stalls the pass for G + 3 − B cycles, if that
-is more than zero, where B is the number of beats that the buffer holds for
-the pass when the gap starts. With ``rep_tvalid`` high from the first beat
-on, B is the number of cycles from the cycle in which the first beat is
-taken to the REP grant (section Pass grants), but at most 5. A gap that
-stalls the pass leaves B at 1 for the rest of the segment. The pause ends
-the segment in its (``PAUSE_LIMIT`` + 1)-th stall cycle, as the
+the pass. A gap of G cycles, where G counts the cycles in which
+``rep_tvalid`` is low, stalls the pass for G + 3 − B cycles, if that is
+more than zero, where B is the number of beats that the buffer holds for
+the pass when the gap starts. The formula holds for G of 2 or more. A
+one-cycle gap stalls the pass only when B is 2, for one cycle, or when B is
+1, for two single cycles with one cycle between them. With ``rep_tvalid``
+high from the first beat on, B is the number of cycles from the cycle in
+which the first beat is taken to the REP grant (section Pass grants), but
+at most 5. A gap that stalls the pass leaves B at 1 for the rest of the
+segment. A gap that does not stall it lowers B by the cycles in which no
+beat is taken, which are G + 2, or 2 for a one-cycle gap. The pause ends
+the segment in its (``PAUSE_LIMIT`` + 1)-th consecutive stall cycle, as the
 specification, section Replica table and block closing, describes, so the
 shortest gap that ends a segment is as follows.
 
@@ -285,10 +290,18 @@ shortest gap that ends a segment is as follows.
      - ``PAUSE_LIMIT`` + 2
    * - Pass started with the FFT idle, after a segment of the same entry
      - 3
-     - ``PAUSE_LIMIT`` + 1
+     - ``PAUSE_LIMIT`` + 1, but 2 at ``PAUSE_LIMIT`` 0
+   * - After a one-cycle gap with B at 4
+     - 2
+     - ``PAUSE_LIMIT``, but 1 at ``PAUSE_LIMIT`` 0 and 2 at
+       ``PAUSE_LIMIT`` 1
    * - After an earlier gap that stalled the pass
      - 1
-     - ``PAUSE_LIMIT`` − 1
+     - ``PAUSE_LIMIT`` − 1, but 1 at ``PAUSE_LIMIT`` 0 and 2 at
+       ``PAUSE_LIMIT`` 1 and 2
+
+No gap shorter than 2 ends a segment, except with B at 1 or 2 and
+``PAUSE_LIMIT`` at 0.
 
 Cleaned samples
 ~~~~~~~~~~~~~~~
