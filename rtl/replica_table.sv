@@ -252,6 +252,7 @@ module replica_table #(
     end
   end
 
-  assign table_busy = entry_valid != '0 || valid_seen || ready_seen || desc_ready;
+  // Keep the clock running until a taken descriptor has reached its entry
+  assign table_busy = entry_valid != '0 || valid_seen || ready_seen || desc_ready || load_select != '0;
 
 endmodule

@@ -2049,6 +2049,55 @@ module replica_subtractor_tb;
     end
     rep_limit = 1 << 30;
     rx_allowed = 1 << 30;
+
+    // Offer a lone descriptor to the idle block, then another for its busy entry
+    wait_drained();
+    check_counters();
+    descriptor_to_idle_table(1'b0);
+    descriptor_to_idle_table(1'b1);
+  endtask
+
+  // Offer one descriptor with no window waiting, no segment in progress and the FFT idle
+  // The descriptor must reach its entry, so STATUS shows the entry 100 cycles later. With busy_follows
+  // set, a second descriptor for the same entry follows 20 cycles after the first is taken and must
+  // wait for the REP grant of the first packet's segment.
+  task automatic descriptor_to_idle_table(bit busy_follows);
+    int window;
+    int id;
+    int second;
+    longint taken;
+    logic [31:0] status;
+    wait_cycles(3 * POINTS + 100);
+    window = window_done.size();
+    $display("[%0.1f ns] lone descriptor for entry 0, block %0d, with the FFT idle", $realtime, window);
+    id = queue_desc(random.descriptor(0, window, window), window, -1, -1);
+    while (!desc_taken_at.exists(id))
+      @(posedge clk);
+    taken = desc_taken_at[id];
+    if (busy_follows) begin
+      while (cycle < taken + 20)
+        @(posedge clk);
+      second = queue_desc(random.descriptor(0, window + 3, window + 3), window + 3, -1, -1);
+      while (cycle < taken + 150)
+        @(posedge clk);
+      if (desc_taken_at.exists(second))
+        fail($sformatf("descriptor for busy entry 0 taken %0d cycles after the first", desc_taken_at[second] - taken));
+    end else begin
+      while (cycle < taken + 100)
+        @(posedge clk);
+      cfg_read(16'h0003, status);
+      if (status[16] !== 1'b1 || status[31:16] !== schedule_valid_mask())
+        fail($sformatf("STATUS reads %h 100 cycles after the descriptor was taken, expected entry mask %h",
+                       status, schedule_valid_mask()));
+    end
+
+    // Complete the packets
+    queue_rx_windows(busy_follows ? window + 4 : window + 1);
+    void'(queue_segment(0, POINTS, id));
+    if (busy_follows)
+      void'(queue_segment(0, POINTS, second));
+    wait_drained();
+    check_counters();
   endtask
 
   task automatic test_saturation();
