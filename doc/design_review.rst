@@ -261,7 +261,7 @@ that the named test or run checks the case in full.
        retires in the same cycle. The model already counted and freed per
        packet.
      - The pause run, with the timeout 300 cycles and 1 cycle before the
-       end of the pause, in the same cycle, and with a new descriptor
+       end of the pause, in the same cycle, and with a new descriptor offered
        between the two (patch ``eco/retire_once_tests.patch``, which
        release 1.0 fails).
    * - S10

@@ -357,11 +357,22 @@ Bits     Field        Format              Meaning
 =======  ===========  ==================  ===========================================
 
 An entry frees when the REP pass of the segment for its last block is
-granted, when that segment is dropped as late, or when the entry is
-retired. The grant comes as soon as the first beat of the segment is in the
-intake buffer, so the entry can take its next descriptor while the rest of
-that segment is still arriving. The STATUS register shows which entries
-are valid.
+granted, or when that segment is dropped as late. The grant comes as soon
+as the first beat of the segment is in the intake buffer, so the entry can
+take its next descriptor while the rest of that segment is still arriving.
+
+An entry that is retired (specification, section Error handling) is no
+longer valid, but it stays busy until the RX pass of block ``last`` + 2 of
+its packet is granted. Until then the rest of the packet's segments are
+dropped and counted in ``SEG_UNKNOWN``, and a descriptor for the entry
+waits. The entry frees at that grant whether or not those segments have
+come. Block ``last`` + 2 is granted only after block ``last`` has closed,
+and at least one frame before block ``last`` + 3, so the entry's next
+packet, which rule 3 below starts at ``last`` + 3 or later, is accepted
+before the RX grant of its first block.
+
+STATUS bits 31:16 show which entries are busy, that is valid or retired. A
+descriptor for an entry whose bit is clear is accepted at once.
 
 Upstream rules
 --------------
@@ -378,7 +389,10 @@ therefore keep these rules:
    than the cycle in which the last sample of window ``first`` is taken is
    enough. STATUS bits 11:0 give the block whose RX pass is granted next.
 3. Reuse an entry number only for a packet whose first block is at least
-   three blocks after the previous packet's last block.
+   three blocks after the previous packet's last block. If the previous
+   packet was retired, send the rest of its segments before the RX pass of
+   its block ``last`` + 2 is granted, or not at all. A later one is taken
+   as a segment of the next packet on the entry.
 4. Send segments in block-major order. All segments for block b come
    before any segment for block b + 1, and entries may come in any order
    within a block. A valid entry sends one segment for each block from
@@ -470,12 +484,13 @@ before the first descriptor.
      - 0
      - Bits 11:0 hold the count of granted RX passes modulo 4,096, which is
        the number of the block whose RX pass is granted next. Bit 16 + e is
-       set while entry e is valid.
+       set while entry e is busy, from three cycles after its descriptor is
+       accepted until it frees (section Descriptors).
    * - 0x0010
      - ``SEG_UNKNOWN``
      - read, write clears
      - 0
-     - Segments of a free or out-of-range entry.
+     - Segments of an entry that is free, retired or out of range.
    * - 0x0011
      - ``SEG_LATE``
      - read, write clears
@@ -580,7 +595,8 @@ outcomes named can occur.
        replica table).
    * - Descriptor for a busy entry
      - ``desc_ready`` stays low until the entry frees, and descriptors
-       behind it wait. The descriptor then enters the table.
+       behind it wait. The descriptor then enters the table. A retired
+       entry frees at the RX grant of block ``last`` + 2 of its packet.
    * - Descriptor accepted near the RX grant of its first block
      - A descriptor reaches its entry three cycles after it is accepted.
        Accepted at least three cycles before the grant, the entry joins
@@ -599,9 +615,16 @@ outcomes named can occur.
        in ``BLOCK_TIMEOUTS``.
    * - Segment for a block that has closed
      - If the entry was in the block's set, it was retired at the close,
-       so the segment is dropped and counted in ``SEG_UNKNOWN``. If the
-       entry joined after the block's RX grant, the segment is dropped as
-       late.
+       so the segment is dropped and counted in ``SEG_UNKNOWN``, as are
+       the packet's later segments up to the RX grant of its block
+       ``last`` + 2. If the entry joined after the block's RX grant, the
+       segment is dropped as late.
+   * - Segment of a retired packet after the RX grant of its block
+       ``last`` + 2
+     - The entry has freed. The segment is dropped and counted in
+       ``SEG_UNKNOWN`` while the entry is free. Once a new descriptor holds
+       the entry, the segment is taken as that packet's segment for its
+       next block.
    * - Output backpressure and the next blocks
      - INV(b) waits until the last sample of block b − 2 has been read
        out, and RX(b) waits for INV(b − 2). ``rx_tready`` then falls and

@@ -556,8 +556,9 @@ segment is for block first + (segments seen).
   its descriptor was accepted after RX(nb), the segment is dropped, and the
   entry still advances its count and phase.
 * An entry frees when the REP pass of the segment for its last block is
-  granted, when that segment is dropped as late, or when the entry is
-  retired. The rest of that segment can still be arriving.
+  granted, or when that segment is dropped as late. The rest of that
+  segment can still be arriving. A retired entry frees later, as described
+  below.
 
 Block b closes when one of these holds:
 
@@ -570,13 +571,28 @@ Block b closes when one of these holds:
 
 The two open blocks close independently, and INV passes are still granted
 in block order. At the close, each entry of the set that has not delivered
-is retired and freed, so its later segments are dropped as unknown. No rule closes a
-block because later windows arrive. During a burst on ``rx_``, RX(b + 2)
+is retired. No rule closes a block because later windows arrive. During a burst on ``rx_``, RX(b + 2)
 waits for INV(b) and ``rx_tready`` holds back further samples, so replicas
 that are on time are not retired. The reset value of ``BLOCK_TIMEOUT`` is
 two block periods at 904 ps. The timer of an open block is compared with the current
 ``BLOCK_TIMEOUT``, so a block that has already waited longer when the value
 is lowered closes at once.
+
+A retired entry is no longer valid, so it joins no set and closes no block
+by rule 2, and its later segments are dropped as unknown. It stays busy,
+and a descriptor for it waits, until the RX pass of block L + 2 is
+granted, where L is the last block of its packet. It frees at that grant
+whether or not the rest of its segments come. Every retire comes before
+the grant, because a close or a pause retires an entry only for a block up
+to L, and RX(L + 2) waits for INV(L). By then block L has closed, so none
+of the packet's segments can still be used. The next packet on the entry
+starts at L + 3 or later (the interface, section Upstream rules, rule 3),
+so its descriptor is accepted before RX(L + 3). The sample that completes
+window L + 3 is taken only after RX(L + 2) has read window L + 2, so a
+sender that holds that sample until the descriptor is accepted does not
+wait for ever. A segment of the retired packet that comes after
+RX(L + 2) is dropped as unknown while the entry is free, and taken as the
+next packet's once a new descriptor holds the entry.
 
 Once a REP pass has started, a cycle in which the intake buffer holds no
 beat of the segment stalls the engine. The consecutive stall cycles of one
@@ -587,8 +603,9 @@ segments, gives the gap on ``rep_`` that this takes. The pass completes
 with zeros in place of the missing samples and is accumulated, and the
 rest of the segment up to TLAST is dropped. The entry is retired, unless
 the segment is for its last block, because the entry then freed at the
-grant, or unless a block close has already retired it during the pass. A
-new descriptor may hold the entry by then, and it keeps it. An entry that a
+grant, or unless a block close has already retired it during the pass. In
+the first case a new descriptor may hold the entry by then, and it keeps
+it. An entry that a
 close and a pause retire in the same cycle is retired and counted once.
 Release 1.0 retired and counted such an entry again at the end of the pause,
 which ECO 1 corrects in release 1.1.
@@ -610,14 +627,15 @@ counter (the interface, section Registers).
    * - Event
      - Action
      - Counter
-   * - Segment whose entry is free or not below ``REPLICA_ENTRIES``
+   * - Segment whose entry is free, retired or not below
+       ``REPLICA_ENTRIES``
      - Dropped up to TLAST.
      - ``SEG_UNKNOWN``
    * - Segment of an entry that is not in the set of its block
      - Dropped up to TLAST. The entry advances.
      - ``SEG_LATE``
    * - Entry of the set that has not delivered when its block closes
-     - Retired and freed.
+     - Retired. It frees at the RX grant of its last block + 2.
      - ``RETIRED``
    * - Block closed by its timeout
      - Closed, and its missing entries retired.

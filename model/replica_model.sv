@@ -403,6 +403,7 @@ package replica_model;
   int schedule_faults;
   string schedule_fault_text;
   bit entry_valid [MAX_ENTRIES];
+  bit entry_retired [MAX_ENTRIES];
   descriptor_t entry_desc [MAX_ENTRIES];
   int entry_seen [MAX_ENTRIES];
   int entry_serial [MAX_ENTRIES];
@@ -448,6 +449,7 @@ package replica_model;
     waiting_entry = -1;
     for (int e = 0; e < MAX_ENTRIES; e++) begin
       entry_valid[e] = 1'b0;
+      entry_retired[e] = 1'b0;
       entry_desc[e] = '0;
       entry_seen[e] = 0;
       entry_serial[e] = -1;
@@ -465,15 +467,23 @@ package replica_model;
     return block_member[block][entry] >= 0 && entry_valid[entry] && entry_serial[entry] == block_member[block][entry];
   endfunction
 
+  // Retire an entry: it stays busy, and its segments are unknown, up to the RX grant of its last block + 2
+  // The model grants a window when it completes, ahead of the block's RX grant, and that grant comes after
+  // every retire of the packet. A retire that the model sees after it has granted block last + 2 therefore
+  // frees the entry at once.
+  function automatic void retire_entry(int entry);
+    entry_valid[entry] = 1'b0;
+    entry_retired[entry] = blocks_granted <= final_block(entry) + 2;
+    count_event(RETIRED);
+  endfunction
+
   function automatic void close_block(int block, bit timed_out);
     block_closed[block] = 1'b1;
     if (timed_out)
       count_event(BLOCK_TIMEOUTS);
     for (int e = 0; e < schedule_entries; e++)
-      if (member_holds(block, e) && !block_delivered[block][e]) begin
-        entry_valid[e] = 1'b0;
-        count_event(RETIRED);
-      end
+      if (member_holds(block, e) && !block_delivered[block][e])
+        retire_entry(e);
     while (oldest_open < blocks_granted && block_closed[oldest_open])
       oldest_open++;
   endfunction
@@ -520,9 +530,10 @@ package replica_model;
       count_event(DESC_REJECTED);
       return 1'b0;
     end
-    if (entry_valid[entry])
+    if (entry_valid[entry] || entry_retired[entry])
       schedule_fault($sformatf("descriptor taken for busy entry %0d", entry));
     entry_valid[entry] = 1'b1;
+    entry_retired[entry] = 1'b0;
     entry_desc[entry] = desc;
     entry_seen[entry] = 0;
     entry_serial[entry] = packet_serial;
@@ -536,6 +547,9 @@ package replica_model;
       schedule_fault($sformatf("window %0d granted out of order", block));
     blocks_granted = block + 1;
     block_closed[block] = 1'b0;
+    for (int e = 0; e < schedule_entries; e++)
+      if (entry_retired[e] && final_block(e) + 2 == block)
+        entry_retired[e] = 1'b0;
     for (int e = 0; e < MAX_ENTRIES; e++) begin
       block_delivered[block][e] = 1'b0;
       block_member[block][e] = -1;
@@ -594,10 +608,8 @@ package replica_model;
       count_event(PAUSES);
 
       // Retire nothing after the last segment, whose grant freed the entry
-      if (entry_valid[entry] && entry_serial[entry] == serial) begin
-        entry_valid[entry] = 1'b0;
-        count_event(RETIRED);
-      end
+      if (entry_valid[entry] && entry_serial[entry] == serial)
+        retire_entry(entry);
     end
     close_delivered();
   endfunction
@@ -612,11 +624,12 @@ package replica_model;
     count_event(BLOCKS_OUT);
   endfunction
 
-  function automatic logic [15:0] schedule_valid_mask();
+  // Entries that are valid or retired, as STATUS shows them
+  function automatic logic [15:0] schedule_busy_mask();
     logic [15:0] mask;
     mask = '0;
     for (int e = 0; e < schedule_entries; e++)
-      mask[e] = entry_valid[e];
+      mask[e] = entry_valid[e] || entry_retired[e];
     return mask;
   endfunction
 
