@@ -563,7 +563,7 @@ specification, section Clocks and resets. At the ports:
   transfer taken in those three cycles is lost with the rest of the
   traffic in flight. From that edge until the synchronizer releases the
   reset, ``rx_tready``, ``rep_tready``, ``desc_ready`` and ``out_tvalid``
-  are low, and no request is acknowledged. A transfer offered in the first cycle after the reset ends is
+  are low, and no register access is performed. A transfer offered in the first cycle after the reset ends is
   accepted once the port is ready.
 * A block that the core reset cuts off ends without ``out_tlast``, and the
   stream continues with block 0 of the new numbering.
@@ -634,8 +634,11 @@ outcomes named can occur.
      - A request that the core has not performed when the reset is
        asserted, a table write waiting for its table included, is
        performed after the reset. For an access that the core performed
-       just before the reset the order is free: it is acknowledged before
-       the reset, or performed again after it. It is acknowledged once. A
+       just before the reset the order is free: it is acknowledged, or
+       performed again after the reset. It is acknowledged once, and not
+       performed again once acknowledged. Its ``cfg_ack`` can rise while
+       ``rst_n`` is low, stays high until ``cfg_req`` falls, and falls at
+       the fourth edge as outside a reset. A
        written control register then holds either its reset value or the
        written value.
    * - Table write and configuration reset

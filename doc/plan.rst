@@ -683,7 +683,9 @@ A core reset alone clears the replica table, the scheduler, the blocks in
 flight, the status counters, the output stream and the control registers,
 which return to their reset values. It keeps both lookup tables. Sample
 numbering restarts at 0, so the first window waits for 256 samples and
-samples 0 to 63 are not output. The configuration side keeps running.
+samples 0 to 63 are not output. The configuration side keeps running,
+and the register port keeps an access that it has acknowledged until the
+request falls, so the access is not taken again.
 
 A configuration reset alone clears only the configuration side of the
 register port. The core keeps running with its registers, counters and
@@ -691,10 +693,16 @@ tables unchanged. The interface, sections Register port and Where requests
 meet, gives what happens to an access in progress at either reset.
 
 The register port crosses with a four-phase level handshake. The request
-is synchronized into ``clk`` and the acknowledge back into ``cfg_clk``,
-while address, write data, direction and read data are held stable. These
-crossings and the two reset inputs are bounded by a maximum delay of one
-``clk`` period and have no hold check.
+is synchronized into ``clk`` and the acknowledge back into ``cfg_clk``.
+The configuration side holds address, write data and direction from the
+edge that samples the request until one ``cfg_clk`` period after the
+request falls, longer than the core takes to see the fall. The core
+writes the read data in the cycle before it raises the acknowledge, and
+not again before the next request. It takes no access while it
+acknowledges one, a core reset included. Neither side loads these levels
+while they change.
+These crossings and the two reset inputs are bounded by a maximum delay of
+one ``clk`` period and have no hold check.
 
 Floorplan
 ---------

@@ -44,10 +44,15 @@ module register_port (
     end
   end
 
+  // Hold the access levels while the request is up
+  // They load only while request_level is low, so they hold until one cfg_clk period after it falls. A core
+  // that leaves reset while it still sees a dropped request takes that request's levels, not the next ones.
   always_ff @(posedge cfg_clk) begin
-    write_level <= cfg_we;
-    address_level <= cfg_addr;
-    data_level <= cfg_wdata;
+    if (!request_level) begin
+      write_level <= cfg_we;
+      address_level <= cfg_addr;
+      data_level <= cfg_wdata;
+    end
   end
 
   sync_cell acknowledge_sync (
@@ -77,10 +82,15 @@ module register_port (
     .data_out (request_seen)
   );
 
+  // Keep an acknowledged access through a core reset
+  // The crossings and the configuration side do not see the core reset, so the core stays in ACKNOWLEDGE
+  // until the request falls rather than take the access again.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      state <= IDLE;
-      acknowledge_level <= 1'b0;
+      acknowledge_level <= state == ACKNOWLEDGE && request_seen;
+      if (state != ACKNOWLEDGE || !request_seen) begin
+        state <= IDLE;
+      end
     end else begin
       acknowledge_level <= state == ACCESS ? request_seen && access_done : state == ACKNOWLEDGE && request_seen;
       case (state)

@@ -66,14 +66,14 @@ scheme = "qualified"
 from = ["port.address_level", "port.data_level", "port.write_level"]
 to = ["port.access_address", "port.access_write_data", "port.access_write"]
 modes = ["func"]
-reason = "the master holds address, data and direction while the request is high; the core takes them once the synchronised request is seen"
+reason = "the configuration side holds address, data and direction from the edge that samples the request until one cfg_clk period after it falls, and the core takes them only in IDLE while it sees the request, which ends within five core cycles of the fall; a core reset keeps an acknowledged access out of IDLE until its request falls"
 
 [[crossing]]
 scheme = "qualified"
 from = ["port.read_hold"]
 to = ["port.cfg_rdata"]
 modes = ["func"]
-reason = "the core holds the read data while the acknowledge is high; cfg_rdata takes it once the synchronised acknowledge is seen"
+reason = "the core writes the read data in the cycle before it raises the acknowledge and not again before the next request, which the master raises after the acknowledge has fallen, and a core reset does not take an acknowledged access again; cfg_rdata takes the data once the synchronised acknowledge is seen"
 
 # Workload window of the power and IR drop checks
 [power]

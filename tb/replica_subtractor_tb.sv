@@ -1209,6 +1209,202 @@ module replica_subtractor_tb;
     cfg_read(16'h0000, value);
     if (value[31:8] !== 24'h525301)
       fail($sformatf("ID reads %h in the first cfg cycle after core reset", value));
+
+    // Reset the core around register accesses with the traffic drained
+    wait_drained();
+    check_counters();
+    test_reset_accesses();
+  endtask
+
+  // Register access across a core reset
+  // The trials drive cfg_req and rst_n themselves, edge by edge, while the master process waits for work.
+
+  // Raise a request just after a falling edge of cfg_clk and check that cfg_ack rises at the fourth edge
+  task automatic request_on_edge(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 input string name, output logic [31:0] read_data);
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    cfg_acks_this_request = 0;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(negedge cfg_clk);
+      if (cfg_ack !== 1'(edge_count == 4))
+        fail($sformatf("%s: cfg_ack is %b after edge %0d of the access to %h, expected to rise at edge 4", name,
+                       cfg_ack, edge_count, address));
+    end
+    read_data = cfg_rdata;
+  endtask
+
+  // Drop the request and check that cfg_ack falls at the fourth edge
+  task automatic drop_on_edge(input string name);
+    cfg_req = 1'b0;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(negedge cfg_clk);
+      if (cfg_ack !== 1'(edge_count < 4))
+        fail($sformatf("%s: cfg_ack is %b after edge %0d with cfg_req low, expected to fall at edge 4", name, cfg_ack,
+                       edge_count));
+    end
+  endtask
+
+  // Assert rst_n at the next falling edge of clk and release it after a number of cycles
+  task automatic pulse_core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    clear_core_state();
+    fork
+      begin
+        repeat (cycles)
+          @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Reset the core just after a write is acknowledged, then read or write PAUSE_LIMIT at once
+  // The write was acknowledged before the reset, so it must not be performed again, and BLOCK_TIMEOUT keeps
+  // its reset value.
+  task automatic reset_after_acknowledge(int lead, int cycles, int extra, bit next_write);
+    logic [31:0] data;
+    string kind;
+    string name;
+    kind = "read";
+    if (next_write)
+      kind = "write";
+    name = $sformatf("core reset of %0d cycles %0d cycles after cfg_ack, request held %0d edges more, then a %s",
+                     cycles, lead, extra, kind);
+    @(negedge cfg_clk);
+    request_on_edge(1'b1, 16'h0001, 32'h1234, name, data);
+
+    // Pulse rst_n and hold the request a few edges more
+    repeat (lead - 1)
+      @(negedge clk);
+    pulse_core_reset(cycles);
+    for (int edge_count = 1; edge_count <= extra; edge_count++) begin
+      @(negedge cfg_clk);
+      if (cfg_ack !== 1'b1)
+        fail($sformatf("%s: cfg_ack fell with cfg_req high", name));
+    end
+    drop_on_edge(name);
+
+    // Run the next access as soon as cfg_ack is low
+    request_on_edge(next_write, 16'h0002, 32'h77, name, data);
+    if (data !== (next_write ? 32'h0 : 32'(DEFAULT_PAUSE_LIMIT)))
+      fail($sformatf("%s: cfg_rdata reads %h", name, data));
+    drop_on_edge(name);
+    if (next_write)
+      pause_limit_value = 32'h77;
+    cfg_expect(16'h0001, 32'(DEFAULT_BLOCK_TIMEOUT), $sformatf("BLOCK_TIMEOUT after a %s", name));
+    if (next_write)
+      cfg_expect(16'h0002, 32'h77, $sformatf("PAUSE_LIMIT after a %s", name));
+  endtask
+
+  // Reset the core while a write is performed, and expect one acknowledge
+  task automatic reset_in_access(int lead, int cycles);
+    logic [31:0] value;
+    int rises;
+    int waited;
+    string name;
+    name = $sformatf("core reset of %0d cycles %0d cycles after the request", cycles, lead);
+    @(negedge cfg_clk);
+    cfg_we = 1'b1;
+    cfg_addr = 16'h0001;
+    cfg_wdata = 32'h1234;
+    cfg_req = 1'b1;
+    cfg_acks_this_request = 0;
+    @(posedge cfg_clk);
+    repeat (lead - 1)
+      @(negedge clk);
+    pulse_core_reset(cycles);
+
+    // Wait for the acknowledge, drop the request and watch for another
+    waited = 0;
+    while (cfg_ack !== 1'b1) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 20)
+        abort_run($sformatf("%s: no cfg_ack", name));
+    end
+    drop_on_edge(name);
+    rises = 0;
+    repeat (8) begin
+      @(negedge cfg_clk);
+      if (cfg_ack === 1'b1)
+        rises++;
+    end
+    if (rises > 0)
+      fail($sformatf("%s: cfg_ack rose again with cfg_req low", name));
+    cfg_read(16'h0001, value);
+    if (value !== 32'h1234 && value !== 32'(DEFAULT_BLOCK_TIMEOUT))
+      fail($sformatf("BLOCK_TIMEOUT reads %h after a %s", value, name));
+    $display("[%0.1f ns] %s: BLOCK_TIMEOUT reads %h, acknowledged after %0d edges", $realtime, name, value, waited);
+  endtask
+
+  // Drop a request that waits through a core reset, and release the core around the drop
+  // The next access is set up on the port with cfg_req low. The core's first clk edge out of reset is edge
+  // `place` after the cfg_clk edge that samples the drop (1 the first after it, 0 the last before it). At
+  // place 1 the core still sees the old request, and must perform that request's own write or none.
+  task automatic drop_at_reset_release(int place);
+    logic [31:0] value;
+    realtime sampled_low;
+    realtime first_edge;
+    string name;
+    name = $sformatf("request dropped with the core leaving reset at clk edge %0d after the drop", place);
+
+    // Raise the request, then assert rst_n before the core takes it
+    @(negedge cfg_clk);
+    cfg_we = 1'b1;
+    cfg_addr = 16'h0001;
+    cfg_wdata = 32'h1234;
+    cfg_req = 1'b1;
+    cfg_acks_this_request = 0;
+    @(posedge cfg_clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    clear_core_state();
+
+    // Drop it with a write of PAUSE_LIMIT set up
+    repeat (2)
+      @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    cfg_addr = 16'h0002;
+    cfg_wdata = 32'h55;
+    sampled_low = $realtime + cfg_period_ns / 2.0;
+
+    // Release rst_n three clk edges before the first edge with the core out of reset
+    do begin
+      @(negedge clk);
+      first_edge = $realtime + 2.5 * period_ns;
+    end while (first_edge <= sampled_low + (place - 1) * period_ns);
+    rst_n = 1'b1;
+
+    // Expect no acknowledge, then read both registers
+    repeat (4) begin
+      @(negedge cfg_clk);
+      if (cfg_ack !== 1'b0)
+        fail($sformatf("%s: cfg_ack rose", name));
+    end
+    cfg_expect(16'h0002, 32'(DEFAULT_PAUSE_LIMIT), $sformatf("PAUSE_LIMIT with its write set up and a %s", name));
+    cfg_read(16'h0001, value);
+    if (value !== 32'h1234 && value !== 32'(DEFAULT_BLOCK_TIMEOUT))
+      fail($sformatf("BLOCK_TIMEOUT reads %h after a %s", value, name));
+    $display("[%0.1f ns] %s: BLOCK_TIMEOUT reads %h", $realtime, name, value);
+  endtask
+
+  task automatic test_reset_accesses();
+    $display("[%0.1f ns] core resets around register accesses", $realtime);
+    for (int extra = 0; extra <= 3; extra++) begin
+      reset_after_acknowledge(1, 10, extra, 1'b0);
+      reset_after_acknowledge(1, 10, extra, 1'b1);
+      reset_after_acknowledge(3, 20, extra, 1'(extra % 2));
+    end
+    reset_in_access(1, 10);
+    reset_in_access(3, 10);
+    reset_in_access(5, 10);
+    reset_in_access(5, 40);
+    for (int place = -1; place <= 2; place++)
+      drop_at_reset_release(place);
+    $display("[%0.1f ns] core resets around register accesses done", $realtime);
   endtask
 
   // Assert cfg_rst_n at once, the master drops its request with it
@@ -2823,10 +3019,18 @@ module replica_subtractor_tb;
   end
 
   // Register port monitor
+  realtime cfg_request_time;
+  realtime core_reset_time;
+
   always @(posedge cfg_clk) begin
+    if (cfg_req === 1'b1 && cfg_req_at_edge !== 1'b1)
+      cfg_request_time = $realtime;
     cfg_req_at_edge <= cfg_req;
     cfg_rise_time = $realtime;
   end
+
+  always @(negedge rst_n)
+    core_reset_time = $realtime;
 
   initial begin
     wait (started);
@@ -2837,8 +3041,10 @@ module replica_subtractor_tb;
         if ($isunknown(cfg_ack))
           fail("cfg_ack is unknown");
         if (cfg_ack === 1'b1 && cfg_ack_prev === 1'b0) begin
-          if (rst_n !== 1'b1)
-            fail("cfg_ack rose while rst_n is low");
+          // An access acknowledged just before a core reset keeps its acknowledge, which can cross while rst_n
+          // is low. A request sampled less than two clk cycles before rst_n fell can't have been performed.
+          if (rst_n !== 1'b1 && cfg_request_time > core_reset_time - 2.0 * period_ns)
+            fail("cfg_ack rose while rst_n is low for a request that the core could not take before the reset");
           if (cfg_req_at_edge !== 1'b1)
             fail("cfg_ack rose with no request");
           else if (cfg_acks_this_request > 0)
