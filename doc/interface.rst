@@ -417,8 +417,11 @@ The register port uses a four-phase handshake on ``cfg_clk``:
 4. The block drops ``cfg_ack``. You raise the next request only after
    ``cfg_ack`` has fallen.
 
-If ``cfg_req`` falls before the access has been performed, the access is
-dropped and not acknowledged. For a register access, ``cfg_ack`` rises at
+If you drop ``cfg_req`` before ``cfg_ack`` rises, the access is dropped or,
+if the core has already taken it, can still be performed, and ``cfg_ack``
+can then rise and fall with ``cfg_req`` low. Raise the next request only
+after ``cfg_ack`` has been low for three edges, counting the one that first
+samples ``cfg_req`` low. For a register access, ``cfg_ack`` rises at
 the fourth rising edge of ``cfg_clk``, counting the edge that first samples
 ``cfg_req`` high, and it falls at the fourth edge, counting the one that
 first samples ``cfg_req`` low. The configuration side takes ``cfg_req``
@@ -435,9 +438,10 @@ Reset rules:
   performed once the core has left reset. For a register access requested
   while ``rst_n`` is low, ``cfg_ack`` rises at the third rising edge of
   ``cfg_clk`` after the sixth rising edge of ``clk`` after ``rst_n``
-  rises. The acknowledge crosses between the two clocks there, so where
-  a ``cfg_clk`` edge comes within a few tens of picoseconds after that
-  ``clk`` edge, it can rise one edge later.
+  rises, or at the fourth edge counting the one that first samples
+  ``cfg_req`` high, whichever is later. The acknowledge crosses between
+  the two clocks there, so where a ``cfg_clk`` edge comes within a few
+  tens of picoseconds after that ``clk`` edge, it can rise one edge later.
 * A configuration reset drives ``cfg_ack`` low and leaves the core
   running. After it, raise no request until you see ``cfg_ack`` low.
 
