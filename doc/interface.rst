@@ -263,7 +263,8 @@ A gap in the beats first empties the buffer, and each further cycle stalls
 the pass. A gap of G cycles, where G counts the cycles in which
 ``rep_tvalid`` is low, stalls the pass for G + 3 − B cycles, if that is
 more than zero, where B is the number of beats that the buffer holds for
-the pass when the gap starts. The formula holds for G of 2 or more. A
+the pass when the gap starts. The formula holds for a gap that starts
+after the REP grant, with G of 2 or more. A
 one-cycle gap stalls the pass only when B is 2, for one cycle, or when B is
 1, for two single cycles with one cycle between them. With ``rep_tvalid``
 high from the first beat on, B is the number of cycles from the cycle in
@@ -382,10 +383,12 @@ segment its block from the entry's count of segments, so the entry's n-th
 segment is for block first + n. The sender of ``rep_`` and ``desc_`` must
 therefore keep these rules:
 
-1. Send a packet's descriptor before its first segment, and send
-   descriptors in order of first block.
-2. Have the descriptor accepted before the RX pass of its first block is
-   granted, or that block's segment is dropped as late. Acceptance no later
+1. Have a packet's descriptor accepted at least three cycles before the
+   first beat of its first segment, and send descriptors in order of
+   first block.
+2. Have the descriptor accepted at least three cycles before the RX pass
+   of its first block is granted, or that block's segment is dropped as
+   late. Acceptance no later
    than the cycle in which the last sample of window ``first`` is taken is
    enough. STATUS bits 11:0 give the block whose RX pass is granted next.
 3. Reuse an entry number only for a packet whose first block is at least
@@ -417,9 +420,11 @@ The register port uses a four-phase handshake on ``cfg_clk``:
 4. The block drops ``cfg_ack``. You raise the next request only after
    ``cfg_ack`` has fallen.
 
-If you drop ``cfg_req`` before ``cfg_ack`` rises, the access is dropped or,
-if the core has already taken it, can still be performed, and ``cfg_ack``
-can then rise and fall with ``cfg_req`` low. Raise the next request only
+If you drop ``cfg_req`` before ``cfg_ack`` rises, an access that the core
+completes before it sees the request fall is still performed, and
+``cfg_ack`` can then rise and fall with ``cfg_req`` low. Any other access,
+such as a table write still waiting for its table, is dropped and not
+acknowledged. Raise the next request only
 after ``cfg_ack`` has been low for three edges, counting the one that first
 samples ``cfg_req`` low. For a register access, ``cfg_ack`` rises at
 the fourth rising edge of ``cfg_clk``, counting the edge that first samples
@@ -505,7 +510,8 @@ before the first descriptor.
      - read, write clears
      - 0
      - Entries retired at a block close or by a pause that ends a
-       segment. An entry retired by both in one cycle counts once.
+       segment. An entry retired by both, or by two blocks, in one cycle
+       counts once.
    * - 0x0013
      - ``SEG_LENGTH``
      - read, write clears
@@ -545,7 +551,8 @@ before the first descriptor.
        Reads return 0.
 
 The counters are 16 bits wide in bits 15:0, stop at 0xFFFF, and a write of
-any value clears them. They and the control registers live in the core
+any value clears them. An event in the cycle of the clearing write is
+counted after it. They and the control registers live in the core
 domain.
 
 ``BLOCK_TIMEOUT`` and ``PAUSE_LIMIT`` count core cycles. In the standard
