@@ -403,7 +403,7 @@ package replica_model;
   int schedule_faults;
   string schedule_fault_text;
   bit entry_valid [MAX_ENTRIES];
-  bit entry_retired [MAX_ENTRIES];
+  int entry_drain [MAX_ENTRIES];
   descriptor_t entry_desc [MAX_ENTRIES];
   int entry_seen [MAX_ENTRIES];
   int entry_serial [MAX_ENTRIES];
@@ -449,7 +449,7 @@ package replica_model;
     waiting_entry = -1;
     for (int e = 0; e < MAX_ENTRIES; e++) begin
       entry_valid[e] = 1'b0;
-      entry_retired[e] = 1'b0;
+      entry_drain[e] = 0;
       entry_desc[e] = '0;
       entry_seen[e] = 0;
       entry_serial[e] = -1;
@@ -467,13 +467,10 @@ package replica_model;
     return block_member[block][entry] >= 0 && entry_valid[entry] && entry_serial[entry] == block_member[block][entry];
   endfunction
 
-  // Retire an entry: it stays busy, and its segments are unknown, up to the RX grant of its last block + 2
-  // The model grants a window when it completes, ahead of the block's RX grant, and that grant comes after
-  // every retire of the packet. A retire that the model sees after it has granted block last + 2 therefore
-  // frees the entry at once.
+  // Retire an entry: it frees at once, and the segments its packet still owes are dropped as unknown
   function automatic void retire_entry(int entry);
     entry_valid[entry] = 1'b0;
-    entry_retired[entry] = blocks_granted <= final_block(entry) + 2;
+    entry_drain[entry] += final_block(entry) - next_block(entry) + 1;
     count_event(RETIRED);
   endfunction
 
@@ -513,7 +510,8 @@ package replica_model;
   // Close every open block before the next block of the waiting entry
   function automatic void check_waiting();
     int wanted;
-    if (waiting_entry < 0 || waiting_entry >= schedule_entries || !entry_valid[waiting_entry])
+    if (waiting_entry < 0 || waiting_entry >= schedule_entries || !entry_valid[waiting_entry]
+        || entry_drain[waiting_entry] > 0)
       return;
     wanted = next_block(waiting_entry);
     for (int b = oldest_open; b < blocks_granted && b < wanted; b++)
@@ -530,10 +528,9 @@ package replica_model;
       count_event(DESC_REJECTED);
       return 1'b0;
     end
-    if (entry_valid[entry] || entry_retired[entry])
+    if (entry_valid[entry])
       schedule_fault($sformatf("descriptor taken for busy entry %0d", entry));
     entry_valid[entry] = 1'b1;
-    entry_retired[entry] = 1'b0;
     entry_desc[entry] = desc;
     entry_seen[entry] = 0;
     entry_serial[entry] = packet_serial;
@@ -547,9 +544,6 @@ package replica_model;
       schedule_fault($sformatf("window %0d granted out of order", block));
     blocks_granted = block + 1;
     block_closed[block] = 1'b0;
-    for (int e = 0; e < schedule_entries; e++)
-      if (entry_retired[e] && final_block(e) + 2 == block)
-        entry_retired[e] = 1'b0;
     for (int e = 0; e < MAX_ENTRIES; e++) begin
       block_delivered[block][e] = 1'b0;
       block_member[block][e] = -1;
@@ -573,7 +567,9 @@ package replica_model;
     waiting_entry = -1;
     block = -1;
     serial = -1;
-    if (entry >= schedule_entries || !entry_valid[entry]) begin
+    if (entry >= schedule_entries || !entry_valid[entry] || entry_drain[entry] > 0) begin
+      if (entry < schedule_entries && entry_drain[entry] > 0)
+        entry_drain[entry]--;
       count_event(SEG_UNKNOWN);
       return FATE_UNKNOWN;
     end
@@ -624,12 +620,11 @@ package replica_model;
     count_event(BLOCKS_OUT);
   endfunction
 
-  // Entries that are valid or retired, as STATUS shows them
-  function automatic logic [15:0] schedule_busy_mask();
+  function automatic logic [15:0] schedule_valid_mask();
     logic [15:0] mask;
     mask = '0;
     for (int e = 0; e < schedule_entries; e++)
-      mask[e] = entry_valid[e] || entry_retired[e];
+      mask[e] = entry_valid[e];
     return mask;
   endfunction
 

@@ -15,7 +15,7 @@ module control_registers #(
   output logic [31:0] access_read_data,
 
   input  logic [11:0] next_window,
-  input  logic [15:0] busy_mask,
+  input  logic [15:0] valid_mask,
 
   input  logic        unknown_event,
   input  logic        late_event,
@@ -154,7 +154,7 @@ module control_registers #(
     end else if (access_address == PAUSE_LIMIT) begin
       read_value = {16'd0, pause_limit};
     end else if (access_address == STATUS) begin
-      read_value = {busy_mask, 4'd0, next_window};
+      read_value = {valid_mask, 4'd0, next_window};
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
         if (access_address == COUNTER_BASE + 16'(i)) begin

@@ -70,7 +70,6 @@ module replica_subtractor #(
   logic             table_busy;
   logic             rejected_event;
   logic [15:0]      valid_mask;
-  logic [15:0]      busy_mask;
   logic             lookup_fresh;
   logic             lookup_valid;
   logic [11:0]      lookup_next_block;
@@ -276,7 +275,6 @@ module replica_subtractor #(
     .table_busy          (table_busy),
     .descriptor_rejected (rejected_event),
     .valid_mask          (valid_mask),
-    .busy_mask           (busy_mask),
     .lookup_entry        (front_entry),
     .lookup_fresh        (lookup_fresh),
     .lookup_valid        (lookup_valid),
@@ -289,9 +287,9 @@ module replica_subtractor #(
     .lookup_last         (lookup_last),
     .cover_block         (next_window),
     .cover_mask          (cover_mask),
-    .rx_grant            (rx_grant),
     .advance             (advance),
     .advance_entry       (front_entry),
+    .unknown_drop        (unknown_event),
     .retire_mask         (retire_mask),
     .freed_mask          (freed_mask)
   );
@@ -615,7 +613,7 @@ module replica_subtractor #(
     .access_done           (access_done),
     .access_read_data      (access_read_data),
     .next_window           (next_window),
-    .busy_mask             (busy_mask),
+    .valid_mask            (valid_mask),
     .unknown_event         (unknown_event),
     .late_event            (late_event),
     .retire_count          (retire_count),

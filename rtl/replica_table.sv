@@ -14,7 +14,6 @@ module replica_table #(
   output logic               table_busy,
   output logic               descriptor_rejected,
   output logic [15:0]        valid_mask,
-  output logic [15:0]        busy_mask,
 
   input  logic [3:0]         lookup_entry,
   output logic               lookup_fresh,
@@ -29,10 +28,10 @@ module replica_table #(
 
   input  logic [11:0]        cover_block,
   output logic [15:0]        cover_mask,
-  input  logic               rx_grant,
 
   input  logic               advance,
   input  logic [3:0]         advance_entry,
+  input  logic               unknown_drop,
   input  logic [15:0]        retire_mask,
   output logic [15:0]        freed_mask
 );
@@ -48,7 +47,6 @@ module replica_table #(
   logic [ENTRIES-1:0]             load_select;
 
   logic [ENTRIES-1:0]             entry_valid;
-  logic [ENTRIES-1:0]             entry_retired;
   logic [ENTRIES-1:0][11:0]       entry_first;
   logic [ENTRIES-1:0][11:0]       entry_span;
   logic [ENTRIES-1:0][11:0]       entry_next_block;
@@ -61,8 +59,10 @@ module replica_table #(
   logic [ENTRIES-1:0]             advance_select;
   logic [ENTRIES-1:0]             free_now;
   logic [ENTRIES-1:0]             retire_now;
-  logic [ENTRIES-1:0]             release_now;
-  logic [11:0]                    release_block;
+  logic [ENTRIES-1:0]             drain_select;
+  logic [ENTRIES-1:0]             drain_written;
+  logic [ENTRIES-1:0][11:0]       entry_drain;
+  logic [ENTRIES-1:0][11:0]       drain_next;
   logic [ENTRIES-1:0]             entry_written;
   logic                           lookup_touched;
   logic [3:0]                     lookup_index;
@@ -74,7 +74,7 @@ module replica_table #(
   // The ready is raised for one cycle, then held low for three, so that the
   // entry seen belongs to the descriptor now on the port and a taken
   // descriptor has reached its entry.
-  assign entry_free = 5'(entry_seen) >= 5'(ENTRIES) || !(entry_valid[entry_seen] || entry_retired[entry_seen]);
+  assign entry_free = 5'(entry_seen) >= 5'(ENTRIES) || !entry_valid[entry_seen];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -124,29 +124,35 @@ module replica_table #(
   end
 
   // Entry updates
-  // A retired entry stays busy up to the RX grant of its last block + 2, so the rest of its packet's
-  // segments are dropped as unknown and not taken as the next packet's. Block last + 2 is granted only
-  // after block last has closed, and every retire comes before that. The table clock runs in every grant
-  // cycle, because the engine is awake then.
-  assign release_block = cover_block - 12'd2;
-
+  // A retire frees the entry at once and adds the retired packet's segments still to come to its drain
+  // count. A segment carries only the entry number, so each of those segments must be dropped as unknown
+  // rather than taken as the next packet's. An advance and an unknown drop of the same entry never meet,
+  // because both act on the front segment.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       advance_select[i] = advance && advance_entry == 4'(i);
+      drain_select[i] = unknown_drop && advance_entry == 4'(i) && entry_drain[i] != 12'd0;
       retire_now[i] = entry_valid[i] && retire_mask[i];
       free_now[i] = retire_now[i] || (entry_valid[i] && advance_select[i] && entry_next_block[i] == entry_last[i]);
-      release_now[i] = entry_retired[i] && rx_grant && entry_last[i] == release_block;
-      entry_written[i] = load_select[i] || advance_select[i] || free_now[i] || release_now[i];
+      if (retire_now[i]) begin
+        drain_next[i] = entry_drain[i] + entry_last[i] - entry_next_block[i]
+                        + 12'(!(advance_select[i] || drain_select[i]));
+      end else begin
+        drain_next[i] = entry_drain[i] - 12'(drain_select[i]);
+      end
+      drain_written[i] = retire_now[i] || drain_select[i];
+      entry_written[i] = load_select[i] || advance_select[i] || free_now[i] || drain_written[i];
     end
   end
 
   // Clock each entry only when it is written
   // The gate opens on every load of any field: a new descriptor, an advance for a pass or a late drop,
-  // a retire or free, the release of a retired entry, and reset. An entry whose gate missed a retire or
-  // reset would stay valid, and one that missed a late drop would keep a phase one block short.
+  // a retire or free, a drain count update, and reset. An entry whose gate missed a retire or reset would
+  // stay valid, one that missed a late drop would keep a phase one block short, and one that missed a
+  // drain update would take a retired packet's segment as its next packet's.
   for (genvar i = 0; i < ENTRIES; i++) begin : entry
     logic        valid;
-    logic        retired;
+    logic [11:0] drain;
     logic [11:0] first;
     logic [11:0] span;
     logic [11:0] next_block;
@@ -188,11 +194,9 @@ module replica_table #(
 
     always_ff @(posedge entry_clock[i]) begin
       if (!reset_n) begin
-        retired <= 1'b0;
-      end else if (retire_now[i]) begin
-        retired <= 1'b1;
-      end else if (release_now[i]) begin
-        retired <= 1'b0;
+        drain <= 12'd0;
+      end else if (drain_written[i]) begin
+        drain <= drain_next[i];
       end
     end
 
@@ -207,7 +211,7 @@ module replica_table #(
     end
 
     assign entry_valid[i] = valid;
-    assign entry_retired[i] = retired;
+    assign entry_drain[i] = drain;
     assign entry_first[i] = first;
     assign entry_span[i] = span;
     assign entry_next_block[i] = next_block;
@@ -240,7 +244,7 @@ module replica_table #(
     lookup_last <= 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (lookup_entry == 4'(i)) begin
-        lookup_valid <= entry_valid[i];
+        lookup_valid <= entry_valid[i] && entry_drain[i] == 12'd0;
         lookup_next_block <= entry_next_block[i];
         lookup_phase <= entry_phase[i];
         lookup_doppler <= entry_doppler[i];
@@ -270,12 +274,10 @@ module replica_table #(
   always_comb begin
     cover_mask = 16'd0;
     valid_mask = 16'd0;
-    busy_mask = 16'd0;
     freed_mask = 16'd0;
     for (int i = 0; i < ENTRIES; i++) begin
       cover_mask[i] = entry_valid[i] && 12'(cover_block - entry_first[i]) <= entry_span[i];
       valid_mask[i] = entry_valid[i];
-      busy_mask[i] = entry_valid[i] || entry_retired[i];
       freed_mask[i] = free_now[i];
     end
   end

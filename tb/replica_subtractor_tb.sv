@@ -647,7 +647,7 @@ module replica_subtractor_tb;
       segment_after_regular = previous_regular;
       for (int n = 0; n < POINTS; n++)
         segment_words[n] = '0;
-      segment_pending = segment_entry < entries && entry_valid[segment_entry]
+      segment_pending = segment_entry < entries && entry_valid[segment_entry] && entry_drain[segment_entry] == 0
                         && next_block(segment_entry) >= blocks_granted;
       if (segment_pending)
         segment_block = next_block(segment_entry);
@@ -1004,7 +1004,7 @@ module replica_subtractor_tb;
           fail($sformatf("%s reads %0d at read %0d, expected %0d", names[c], value, round, status_count[c]));
       end
     cfg_read(16'h0003, status);
-    mask = schedule_busy_mask();
+    mask = schedule_valid_mask();
     if (status[11:0] !== 12'(window_done.size()) || status[31:16] !== mask)
       fail($sformatf("STATUS reads %h, expected window %0d and entry mask %h", status, window_done.size(), mask));
     if (schedule_faults > 0)
@@ -1575,6 +1575,12 @@ module replica_subtractor_tb;
     write_block_timeout(2000);
     rx_allowed = 1 << 30;
     wait_drained();
+
+    // Send the segments that the retired packets still owe
+    for (int e = 0; e < entries; e++)
+      for (int n = entry_drain[e]; n > 0; n--)
+        void'(queue_segment(e, 1, -1));
+    wait_drained();
     check_counters();
 
     // Clear the counters by writing them
@@ -1651,8 +1657,8 @@ module replica_subtractor_tb;
 
   // Retire an entry at a block timeout while a pause holds its segment for the block before
   // The pause ends that segment lead cycles after the timeout, so the entry meets two retires, and with
-  // reuse set a new descriptor for the entry is offered between them and waits until the retired entry
-  // frees. The stall cycles are not seen at the ports,
+  // reuse set a new descriptor takes the entry between them. The retired packet's segment for the block
+  // that timed out then comes first and must be dropped. The stall cycles are not seen at the ports,
   // so PAUSE_END_LAG, the cycles beyond PAUSE_LIMIT from the start of the gap to the end of a segment
   // that waited for its pass, was measured once. A lead of 1 and 0 then gives the cycle after the timeout
   // and the same cycle. A pause that ends first would close the block by its own rule, so no lead is negative.
@@ -1674,15 +1680,14 @@ module replica_subtractor_tb;
     $display("[%0.1f ns] entry %0d for blocks %0d and %0d, pause ends its first segment %0d cycles after block %0d times out",
              $realtime, entry, window, window + 1, lead, window + 1);
     if (reuse)
-      $display("[%0.1f ns] a new descriptor for entry %0d is offered between the two retires", $realtime, entry);
+      $display("[%0.1f ns] a new descriptor takes entry %0d between the two retires", $realtime, entry);
 
     // Queue the packet and hold its first segment
     queue_rx_random((reuse ? 5 : 2) * 128, 2047);
     rx_allowed = 128 * window + 255;
     id = queue_desc(random.descriptor(entry, window, window + 1), window, -1, -1);
     job = queue_segment(entry, POINTS, id);
-    if (!reuse)
-      void'(queue_segment(entry, POINTS, id));
+    void'(queue_segment(entry, POINTS, id));
     rep_limit = job;
     wait_cycles(1000);
     for (int c = 0; c < COUNTERS; c++)
@@ -1723,8 +1728,8 @@ module replica_subtractor_tb;
       @(posedge clk);
     if (lead > 100) begin
       cfg_read(16'h0003, status);
-      if (status[16 + entry] !== 1'b1)
-        fail($sformatf("STATUS reads %h after block %0d timed out, expected entry %0d busy", status, window + 1, entry));
+      if (status[16 + entry] !== 1'b0)
+        fail($sformatf("STATUS reads %h after block %0d timed out, expected entry %0d free", status, window + 1, entry));
       cfg_expect(16'h0012, 32'(expected[RETIRED] + 1), "RETIRED after the timeout");
       if (reuse)
         fresh = queue_desc(random.descriptor(entry, window + 4, window + 4), window + 4, -1, -1);
@@ -1736,10 +1741,10 @@ module replica_subtractor_tb;
     cfg_expect(16'h0012, 32'(expected[RETIRED] + 1), "RETIRED after the pause");
     cfg_expect(16'h0014, 32'(expected[PAUSES] + 1), "PAUSES after the pause");
     cfg_read(16'h0003, status);
-    if (status[31:16] !== schedule_busy_mask())
-      fail($sformatf("STATUS reads %h after the pause, expected entry mask %h", status, schedule_busy_mask()));
+    if (status[31:16] !== schedule_valid_mask())
+      fail($sformatf("STATUS reads %h after the pause, expected entry mask %h", status, schedule_valid_mask()));
 
-    // Let the new packet run, or the retired entry send its segment for the block that timed out
+    // Let the retired entry send its segment for the block that timed out, then the new packet run
     if (reuse)
       void'(queue_segment(entry, POINTS, fresh));
     rx_allowed = 1 << 30;
@@ -1747,7 +1752,7 @@ module replica_subtractor_tb;
     expected[RETIRED]++;
     expected[PAUSES]++;
     expected[BLOCK_TIMEOUTS]++;
-    expected[SEG_UNKNOWN] += reuse ? 0 : 1;
+    expected[SEG_UNKNOWN]++;
     expected[BLOCKS_OUT] += reuse ? 5 : 2;
     expect_counters(expected, $sformatf("with the pause ending %0d cycles after the timeout", lead));
     check_counters();
@@ -1806,6 +1811,9 @@ module replica_subtractor_tb;
       @(posedge clk);
     if (out_blocks_started <= window)
       fail($sformatf("block %0d did not leave within 1000 cycles of the lowered BLOCK_TIMEOUT", window));
+
+    // Send the retired packet's segment, which must be dropped
+    void'(queue_segment(2, POINTS, -1));
     wait_drained();
     cfg_expect(16'h0017, 32'(timeouts + 1), "BLOCK_TIMEOUTS after the block left");
     check_counters();
@@ -1986,22 +1994,22 @@ module replica_subtractor_tb;
     timeout_retires_member(11);
 
     // Retire an entry of the next block by a pause, with another entry and alone
-    pause_retires_member(5, 6, 1'b0);
-    pause_retires_member(7, 0, 1'b1);
+    pause_retires_member(5, 6, 1'b0, 1'b0);
+    pause_retires_member(7, 0, 1'b1, 1'b1);
   endtask
 
-  // Read STATUS and check the busy bits of two entries against the model and the expected values
-  task automatic expect_busy(int entry, bit entry_busy_now, int other, bit other_busy_now, string what);
+  // Read STATUS and check the valid bits of two entries against the model and the expected values
+  task automatic expect_valid(int entry, bit entry_valid_now, int other, bit other_valid_now, string what);
     logic [31:0] status;
     cfg_read(16'h0003, status);
-    if (status[16 + entry] !== entry_busy_now)
+    if (status[16 + entry] !== entry_valid_now)
       fail($sformatf("STATUS reads %h %s, expected entry %0d %s", status, what, entry,
-                     entry_busy_now ? "busy" : "free"));
-    if (other >= 0 && status[16 + other] !== other_busy_now)
+                     entry_valid_now ? "valid" : "free"));
+    if (other >= 0 && status[16 + other] !== other_valid_now)
       fail($sformatf("STATUS reads %h %s, expected entry %0d %s", status, what, other,
-                     other_busy_now ? "busy" : "free"));
-    if (status[31:16] !== schedule_busy_mask())
-      fail($sformatf("STATUS reads %h %s, the model's entry mask is %h", status, what, schedule_busy_mask()));
+                     other_valid_now ? "valid" : "free"));
+    if (status[31:16] !== schedule_valid_mask())
+      fail($sformatf("STATUS reads %h %s, the model's entry mask is %h", status, what, schedule_valid_mask()));
   endtask
 
   // Time out a block while one of its entries is in its pass
@@ -2044,7 +2052,7 @@ module replica_subtractor_tb;
     if (rep_index != job || segment_beats < 20 || segment_beats > 230)
       fail($sformatf("segment of entry %0d is not in its pass at the timeout, %0d beats taken", entry, segment_beats));
     schedule_timeout(window);
-    expect_busy(entry, 1'b1, missing, 1'b1, "after the timeout");
+    expect_valid(entry, 1'b1, missing, 1'b0, "after the timeout");
     cfg_expect(16'h0012, 32'(expected[RETIRED] + 1), "RETIRED after the timeout");
     cfg_expect(16'h0017, 32'(expected[BLOCK_TIMEOUTS] + 1), "BLOCK_TIMEOUTS after the timeout");
 
@@ -2097,7 +2105,7 @@ module replica_subtractor_tb;
       fail($sformatf("block %0d did not leave before its timeout with its only entry %0d retired", window + 1, entry));
     rx_allowed = 1 << 30;
     wait_drained();
-    expect_busy(entry, 1'b1, -1, 1'b0, "after the timeout");
+    expect_valid(entry, 1'b0, -1, 1'b0, "after the timeout");
     expected[RETIRED]++;
     expected[BLOCK_TIMEOUTS]++;
     expected[BLOCKS_OUT] += 2;
@@ -2111,8 +2119,9 @@ module replica_subtractor_tb;
   // before E's segment for b starts its pass, and a pause beyond PAUSE_LIMIT then ends that segment and
   // retires E. Block b + 1 must leave once F has had its pass, or at once without F, while E's next segment
   // is held back, so that neither a waiting segment nor the timeout can close it. A new descriptor then
-  // takes E once it frees at the RX grant of block b + 3, and its segment must be used.
-  task automatic pause_retires_member(int entry, int other, bit alone);
+  // takes E, and its segment must be used. With early set, that descriptor is offered at once and takes E
+  // at the pause, so E's stale segment must be dropped as unknown rather than taken as the new packet's.
+  task automatic pause_retires_member(int entry, int other, bit alone, bit early);
     int window;
     int id [2];
     int fresh;
@@ -2144,7 +2153,7 @@ module replica_subtractor_tb;
     rep_jobs[paused_job].pause_cycles = pause_limit_value + 300;
     other_job = alone ? -1 : queue_segment(other, POINTS, id[1]);
     stale_job = queue_segment(entry, POINTS, id[0]);
-    fresh = queue_desc(random.descriptor(entry, window + 4, window + 4), window + 4, -1, stale_job);
+    fresh = queue_desc(random.descriptor(entry, window + 4, window + 4), window + 4, -1, early ? -1 : stale_job);
     void'(queue_segment(entry, POINTS, fresh));
     rep_limit = first_job;
     while (desc_jobs.size() > 1)
@@ -2162,7 +2171,7 @@ module replica_subtractor_tb;
       @(posedge clk);
     if (segment_paused_after < 0)
       fail($sformatf("the pause has not ended the segment of entry %0d", entry));
-    expect_busy(entry, 1'b1, alone ? -1 : other, 1'b1, "after the pause");
+    expect_valid(entry, early, alone ? -1 : other, 1'b1, "after the pause");
     cfg_expect(16'h0012, 32'(expected[RETIRED] + 1), "RETIRED after the pause");
     cfg_expect(16'h0017, 32'(expected[BLOCK_TIMEOUTS]), "BLOCK_TIMEOUTS after the pause");
 
@@ -2174,14 +2183,11 @@ module replica_subtractor_tb;
     if (out_blocks_started <= window + 1)
       fail($sformatf("block %0d did not leave before its timeout with entry %0d retired", window + 1, entry));
 
-    // Send the stale segment, then let the windows free E for its new descriptor
+    // Send the stale segment, then the new descriptor of E
     rep_limit = stale_job + 1;
-    while (!rep_job_done.exists(stale_job))
-      @(posedge clk);
-    rx_allowed = 1 << 30;
     while (!desc_taken_at.exists(fresh))
       @(posedge clk);
-    expect_busy(entry, 1'b1, -1, 1'b0, "after the new descriptor");
+    expect_valid(entry, 1'b1, -1, 1'b0, "after the new descriptor");
     rep_limit = 1 << 30;
     rx_allowed = 1 << 30;
     wait_drained();
@@ -2286,9 +2292,9 @@ module replica_subtractor_tb;
       while (cycle < taken + 100)
         @(posedge clk);
       cfg_read(16'h0003, status);
-      if (status[16] !== 1'b1 || status[31:16] !== schedule_busy_mask())
+      if (status[16] !== 1'b1 || status[31:16] !== schedule_valid_mask())
         fail($sformatf("STATUS reads %h 100 cycles after the descriptor was taken, expected entry mask %h",
-                       status, schedule_busy_mask()));
+                       status, schedule_valid_mask()));
     end
 
     // Complete the packets
@@ -2438,9 +2444,178 @@ module replica_subtractor_tb;
       fail("the late packet did not lose exactly its first segment");
 
     // Reuse entries that a timeout has retired
-    retired_entry_reuse();
-    retired_entry_silent();
-    timeouts_in_one_cycle(7, 8);
+    retired_entry_reuse(1'b0);
+    retired_entry_reuse(1'b1);
+    retired_entry_short(7);
+    timeouts_in_one_cycle(2, 3);
+  endtask
+
+  // Wait until RETIRED reads a count
+  task automatic wait_retired(int count);
+    logic [31:0] value;
+    longint limit;
+    limit = cycle + WAIT_LIMIT;
+    cfg_read(16'h0012, value);
+    while (value != 32'(count)) begin
+      if (cycle > limit)
+        abort_run($sformatf("hang waiting for RETIRED to reach %0d", count));
+      cfg_read(16'h0012, value);
+    end
+  endtask
+
+  // Check the model's counters against a directed part's values, before check_counters reads them
+  function automatic void expect_model_counters(input int expected [COUNTERS], input string what);
+    for (int c = 0; c < COUNTERS; c++)
+      if (status_count[c] != expected[c])
+        fail($sformatf("counter %0d is %0d %s, expected %0d", c, status_count[c], what, expected[c]));
+  endfunction
+
+  // Check that a block cancelled exactly
+  function automatic void expect_cancelled(int block);
+    if (residual_power[block] != 0.0)
+      fail($sformatf("block %0d residual power is %0.0f, expected 0", block, residual_power[block] / KEPT));
+  endfunction
+
+  // Reuse an entry whose packet a timeout retired before its late segments come
+  // Entry 2 carries P1 on blocks b + 2 to b + 5, then P2 on b + 8 and b + 9, whose descriptor waits on desc_
+  // behind P1. Entry 5 carries Q on b + 3 to b + 6. Block b + 3 times out before P1 sends its segment for it,
+  // which retires both entries and lets P2 take entry 2. The rest of P1 and Q must be dropped as unknown,
+  // and P2's segments, which equal the received windows at unit gain, must cancel b + 8 and b + 9 exactly.
+  // Window b + 3 completes with the FFT idle, so that its RX grant and the timeout fall in known cycles.
+  // With paced set, window b + 7 waits until P2's first segment is on rep_.
+  task automatic retired_entry_reuse(bit paced);
+    int base;
+    int p1;
+    int q;
+    int p2;
+    int held;
+    int p2_job;
+    int expected [COUNTERS];
+    longint closes;
+    longint limit;
+    base = window_done.size();
+    $display("[%0.1f ns] entry 2 for blocks %0d to %0d and then %0d to %0d, entry 5 for %0d to %0d, block %0d times out%s",
+             $realtime, base + 2, base + 5, base + 8, base + 9, base + 3, base + 6, base + 3,
+             paced ? $sformatf(", window %0d held for P2's first segment", base + 7) : "");
+    write_block_timeout(3000);
+    for (int c = 0; c < COUNTERS; c++)
+      expected[c] = status_count[c];
+
+    // Queue the packets, the segments of P2 taken from the received windows
+    queue_rx_windows(base + 11);
+    p1 = queue_desc(random.descriptor(2, base + 2, base + 5), base + 2, -1, -1);
+    q = queue_desc(random.descriptor(5, base + 3, base + 6), base + 3, -1, -1);
+    p2 = queue_desc(make_descriptor(2, base + 8, base + 9, 0, 0, 1024, 0, 0), base + 8, -1, -1);
+    void'(queue_segment(2, POINTS, p1));
+    held = queue_segment(2, POINTS, p1);
+    void'(queue_segment(5, POINTS, q));
+    void'(queue_segment(2, POINTS, p1));
+    void'(queue_segment(5, POINTS, q));
+    void'(queue_segment(2, POINTS, p1));
+    void'(queue_segment(5, POINTS, q));
+    void'(queue_segment(5, POINTS, q));
+    p2_job = rep_jobs.size();
+    for (int b = base + 8; b <= base + 9; b++) begin
+      for (int n = 0; n < POINTS; n++)
+        segment_scratch[n] = rx_source[128 * b + n];
+      void'(queue_segment_scratch(2, p2));
+    end
+
+    // Complete window b + 3 once block b + 2 has left and the FFT has fallen idle
+    rep_limit = held;
+    rx_allowed = 128 * (base + 3) + 255;
+    wait_blocks_done(base + 3);
+    wait_cycles(3 * POINTS);
+    rx_allowed = paced ? 128 * (base + 6) + 255 : 1 << 30;
+    while (window_done.size() <= base + 3)
+      @(posedge clk);
+    closes = window_done[base + 3] + 4 + block_timeout_value + 1;
+
+    // Tell the model of the timeout before P2 can take entry 2
+    while (cycle < closes - 1)
+      @(posedge clk);
+    schedule_timeout(base + 3);
+
+    // Send P1's segment for block b + 3 just after the timeout has retired both entries
+    while (cycle < closes + 2)
+      @(posedge clk);
+    rep_limit = 1 << 30;
+    cfg_expect(16'h0012, 32'(expected[RETIRED] + 2), $sformatf("RETIRED after block %0d timed out", base + 3));
+
+    // Hold window b + 7 until rep_ has taken a beat of P2's first segment
+    if (paced) begin
+      limit = cycle + 20000;
+      while ((rep_index < p2_job || (rep_index == p2_job && segment_beats == 0)) && cycle < limit)
+        @(posedge clk);
+      if (rep_index < p2_job || (rep_index == p2_job && segment_beats == 0))
+        fail($sformatf("P2's first segment was not taken with window %0d held", base + 7));
+      else if (window_done.size() > base + 7)
+        fail($sformatf("window %0d completed before P2's first segment", base + 7));
+      rx_allowed = 1 << 30;
+    end
+    wait_drained();
+
+    expect_cancelled(base + 8);
+    expect_cancelled(base + 9);
+    expected[SEG_UNKNOWN] += 7;
+    expected[RETIRED] += 2;
+    expected[BLOCK_TIMEOUTS]++;
+    expected[BLOCKS_OUT] += 11;
+    expect_model_counters(expected, "after the reuse of a retired entry");
+    check_counters();
+    write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
+  endtask
+
+  // Reuse an entry whose retired packet never sends the rest of its segments
+  // Entry E carries A on blocks v and v + 1 and sends only its first segment, so block v + 1 times out and E
+  // still owes one segment. B on v + 4 then loses its only segment, block v + 4 times out, and E owes one
+  // segment again. One segment more for E clears that, and C on v + 7 must cancel exactly.
+  task automatic retired_entry_short(int entry);
+    int base;
+    int packet;
+    int expected [COUNTERS];
+    base = window_done.size();
+    $display("[%0.1f ns] entry %0d for blocks %0d and %0d sends one segment, then takes blocks %0d and %0d",
+             $realtime, entry, base, base + 1, base + 4, base + 7);
+    write_block_timeout(1000);
+    for (int c = 0; c < COUNTERS; c++)
+      expected[c] = status_count[c];
+    queue_rx_windows(base + 8);
+
+    // Send A's first segment and let block v + 1 time out
+    rx_allowed = 128 * (base + 2) + 255;
+    packet = queue_desc(random.descriptor(entry, base, base + 1), base, -1, -1);
+    void'(queue_segment(entry, POINTS, packet));
+    wait_retired(expected[RETIRED] + 1);
+    schedule_timeout(base + 1);
+
+    // Send B, whose segment must be dropped, and let block v + 4 time out
+    packet = queue_desc(make_descriptor(entry, base + 4, base + 4, 0, 0, 1024, 0, 0), base + 4, -1, -1);
+    for (int n = 0; n < POINTS; n++)
+      segment_scratch[n] = rx_source[128 * (base + 4) + n];
+    void'(queue_segment_scratch(entry, packet));
+    rx_allowed = 128 * (base + 5) + 255;
+    wait_retired(expected[RETIRED] + 2);
+    schedule_timeout(base + 4);
+    cfg_expect(16'h0010, 32'(expected[SEG_UNKNOWN] + 1), "SEG_UNKNOWN after B's segment");
+
+    // Send one segment more, then C
+    packet = queue_desc(make_descriptor(entry, base + 7, base + 7, 0, 0, 1024, 0, 0), base + 7, -1, -1);
+    void'(queue_segment(entry, POINTS, packet));
+    for (int n = 0; n < POINTS; n++)
+      segment_scratch[n] = rx_source[128 * (base + 7) + n];
+    void'(queue_segment_scratch(entry, packet));
+    rx_allowed = 1 << 30;
+    wait_drained();
+
+    expect_cancelled(base + 7);
+    expected[SEG_UNKNOWN] += 2;
+    expected[RETIRED] += 2;
+    expected[BLOCK_TIMEOUTS] += 2;
+    expected[BLOCKS_OUT] += 8;
+    expect_model_counters(expected, "after the reuse of an entry that was owed a segment");
+    check_counters();
+    write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
   endtask
 
   // Time out both open blocks in one cycle
@@ -2474,143 +2649,6 @@ module replica_subtractor_tb;
     expected[BLOCK_TIMEOUTS] += 2;
     expected[BLOCKS_OUT] += 2;
     expect_counters(expected, "after two timeouts in one cycle");
-  endtask
-
-  // Wait until RETIRED reads a count
-  task automatic wait_retired(int count);
-    logic [31:0] value;
-    longint limit;
-    limit = cycle + WAIT_LIMIT;
-    cfg_read(16'h0012, value);
-    while (value != 32'(count)) begin
-      if (cycle > limit)
-        abort_run($sformatf("hang waiting for RETIRED to reach %0d", count));
-      cfg_read(16'h0012, value);
-    end
-  endtask
-
-  // Check that a block cancelled exactly
-  function automatic void expect_cancelled(int block);
-    if (residual_power[block] != 0.0)
-      fail($sformatf("block %0d residual power is %0.0f, expected 0", block, residual_power[block] / KEPT));
-  endfunction
-
-  // Reuse an entry whose packet a timeout retired before its late segments come
-  // Entry 2 carries P1 on blocks b + 2 to b + 5, then P2 on b + 8 and b + 9, whose descriptor waits on desc_
-  // behind P1. Entry 5 carries Q on b + 3 to b + 6. Block b + 3 times out before P1 sends its segment for it,
-  // which retires both entries, and P1 and Q send the rest of their segments from the next cycle on. These
-  // must be dropped as unknown, P2 must take entry 2 only after the RX grant of block b + 7, and P2's
-  // segments, which equal the received windows at unit gain, must cancel blocks b + 8 and b + 9 exactly.
-  // Window b + 3 completes with the FFT idle, so that its RX grant and the timeout fall in known cycles.
-  task automatic retired_entry_reuse();
-    int base;
-    int p1;
-    int q;
-    int p2;
-    int held;
-    int expected [COUNTERS];
-    longint closes;
-    base = window_done.size();
-    $display("[%0.1f ns] entry 2 for blocks %0d to %0d and then %0d to %0d, entry 5 for %0d to %0d, block %0d times out",
-             $realtime, base + 2, base + 5, base + 8, base + 9, base + 3, base + 6, base + 3);
-    write_block_timeout(3000);
-    for (int c = 0; c < COUNTERS; c++)
-      expected[c] = status_count[c];
-
-    // Queue the packets, the segments of P2 taken from the received windows
-    queue_rx_windows(base + 11);
-    p1 = queue_desc(random.descriptor(2, base + 2, base + 5), base + 2, -1, -1);
-    q = queue_desc(random.descriptor(5, base + 3, base + 6), base + 3, -1, -1);
-    p2 = queue_desc(make_descriptor(2, base + 8, base + 9, 0, 0, 1024, 0, 0), base + 8, -1, -1);
-    void'(queue_segment(2, POINTS, p1));
-    held = queue_segment(2, POINTS, p1);
-    void'(queue_segment(5, POINTS, q));
-    void'(queue_segment(2, POINTS, p1));
-    void'(queue_segment(5, POINTS, q));
-    void'(queue_segment(2, POINTS, p1));
-    void'(queue_segment(5, POINTS, q));
-    void'(queue_segment(5, POINTS, q));
-    for (int b = base + 8; b <= base + 9; b++) begin
-      for (int n = 0; n < POINTS; n++)
-        segment_scratch[n] = rx_source[128 * b + n];
-      void'(queue_segment_scratch(2, p2));
-    end
-
-    // Complete window b + 3 once block b + 2 has left and the FFT has fallen idle
-    rep_limit = held;
-    rx_allowed = 128 * (base + 3) + 255;
-    wait_blocks_done(base + 3);
-    wait_cycles(3 * POINTS);
-    rx_allowed = 1 << 30;
-    while (window_done.size() <= base + 3)
-      @(posedge clk);
-    closes = window_done[base + 3] + 4 + block_timeout_value + 1;
-
-    // Send P1's segment for block b + 3 just after the timeout has retired both entries
-    while (cycle < closes + 2)
-      @(posedge clk);
-    schedule_timeout(base + 3);
-    rep_limit = 1 << 30;
-    expect_busy(2, 1'b1, 5, 1'b1, $sformatf("after block %0d timed out", base + 3));
-    wait_drained();
-
-    if (desc_taken_at[p2] <= window_done[base + 7])
-      fail($sformatf("the descriptor of P2 was taken %0d cycles before window %0d was complete",
-                     window_done[base + 7] - desc_taken_at[p2], base + 7));
-    expect_cancelled(base + 8);
-    expect_cancelled(base + 9);
-    expected[SEG_UNKNOWN] += 7;
-    expected[RETIRED] += 2;
-    expected[BLOCK_TIMEOUTS]++;
-    expected[BLOCKS_OUT] += 11;
-    expect_counters(expected, "after the reuse of a retired entry");
-    check_counters();
-    write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
-  endtask
-
-  // Reuse an entry whose retired packet never sends the rest of its segments
-  // Entry 7 carries A on blocks v and v + 1, then B on v + 4, whose descriptor is offered at once and waits.
-  // A's segment for v + 1 never comes, so block v + 1 times out and retires the entry. B must take the entry
-  // after the RX grant of block v + 3 and cancel block v + 4 exactly.
-  task automatic retired_entry_silent();
-    int base;
-    int first;
-    int next;
-    int expected [COUNTERS];
-    base = window_done.size();
-    $display("[%0.1f ns] entry 7 for blocks %0d and %0d sends one segment, then takes block %0d",
-             $realtime, base, base + 1, base + 4);
-    write_block_timeout(1000);
-    for (int c = 0; c < COUNTERS; c++)
-      expected[c] = status_count[c];
-    queue_rx_windows(base + 5);
-    rx_allowed = 128 * (base + 2) + 255;
-    first = queue_desc(random.descriptor(7, base, base + 1), base, -1, -1);
-    next = queue_desc(make_descriptor(7, base + 4, base + 4, 0, 0, 1024, 0, 0), base + 4, -1, -1);
-    void'(queue_segment(7, POINTS, first));
-    for (int n = 0; n < POINTS; n++)
-      segment_scratch[n] = rx_source[128 * (base + 4) + n];
-    void'(queue_segment_scratch(7, next));
-
-    // Hold window b + 2 until the timeout has retired the entry
-    wait_retired(expected[RETIRED] + 1);
-    schedule_timeout(base + 1);
-    expect_busy(7, 1'b1, -1, 1'b0, $sformatf("after block %0d timed out", base + 1));
-    if (desc_taken_at.exists(next))
-      fail($sformatf("the descriptor of B was taken for retired entry 7 in cycle %0d", desc_taken_at[next]));
-    rx_allowed = 1 << 30;
-    wait_drained();
-
-    if (desc_taken_at[next] <= window_done[base + 3])
-      fail($sformatf("the descriptor of B was taken %0d cycles before window %0d was complete",
-                     window_done[base + 3] - desc_taken_at[next], base + 3));
-    expect_cancelled(base + 4);
-    expected[RETIRED]++;
-    expected[BLOCK_TIMEOUTS]++;
-    expected[BLOCKS_OUT] += 5;
-    expect_counters(expected, "after the reuse of a silent retired entry");
-    check_counters();
-    write_block_timeout(DEFAULT_BLOCK_TIMEOUT);
   endtask
 
   task automatic test_burst();
