@@ -261,7 +261,7 @@ that the named test or run checks the case in full.
        retires in the same cycle. The model already counted and freed per
        packet.
      - The pause run, with the timeout 300 cycles and 1 cycle before the
-       end of the pause, in the same cycle, and with a new descriptor offered
+       end of the pause, in the same cycle, and with a new descriptor
        between the two (patch ``eco/retire_once_tests.patch``, which
        release 1.0 fails).
    * - S10
@@ -369,7 +369,8 @@ that the named test or run checks the case in full.
      - high
      - Each entry gate opens on every load of the entry
        (``entry_written``: descriptor load, pass advance, late-segment
-       advance and retire) and while reset is asserted.
+       advance, retire or free, and drain count update) and while reset is
+       asserted.
      - Covered by the pause, ordering and core_reset runs and
        ``make check-idle``.
    * - S18

@@ -358,22 +358,16 @@ Bits     Field        Format              Meaning
 =======  ===========  ==================  ===========================================
 
 An entry frees when the REP pass of the segment for its last block is
-granted, or when that segment is dropped as late. The grant comes as soon
-as the first beat of the segment is in the intake buffer, so the entry can
-take its next descriptor while the rest of that segment is still arriving.
+granted, when that segment is dropped as late, or when the entry is
+retired. The grant comes as soon as the first beat of the segment is in the
+intake buffer, so the entry can take its next descriptor while the rest of
+that segment is still arriving. The STATUS register shows which entries
+are valid.
 
-An entry that is retired (specification, section Error handling) is no
-longer valid, but it stays busy until the RX pass of block ``last`` + 2 of
-its packet is granted. Until then the rest of the packet's segments are
-dropped and counted in ``SEG_UNKNOWN``, and a descriptor for the entry
-waits. The entry frees at that grant whether or not those segments have
-come. Block ``last`` + 2 is granted only after block ``last`` has closed,
-and at least one frame before block ``last`` + 3, so the entry's next
-packet, which rule 3 below starts at ``last`` + 3 or later, is accepted
-before the RX grant of its first block.
-
-STATUS bits 31:16 show which entries are busy, that is valid or retired. A
-descriptor for an entry whose bit is clear is accepted at once.
+A retired entry (specification, section Error handling) takes its next
+descriptor at once, but the segments that its retired packet still owes
+are not the new packet's. The entry drops that many of the next segments
+sent for it as unknown, and the new packet's own segments follow.
 
 Upstream rules
 --------------
@@ -392,20 +386,20 @@ therefore keep these rules:
    than the cycle in which the last sample of window ``first`` is taken is
    enough. STATUS bits 11:0 give the block whose RX pass is granted next.
 3. Reuse an entry number only for a packet whose first block is at least
-   three blocks after the previous packet's last block. If the previous
-   packet was retired, send the rest of its segments before the RX pass of
-   its block ``last`` + 2 is granted, or not at all. A later one is taken
-   as a segment of the next packet on the entry.
+   three blocks after the previous packet's last block.
 4. Send segments in block-major order. All segments for block b come
    before any segment for block b + 1, and entries may come in any order
    within a block. A valid entry sends one segment for each block from
-   first to last.
+   first to last. Send the remaining segments of a retired packet as well,
+   in the same order.
 5. Send each segment as 256 beats without a pause from the first beat to
    TLAST.
 
 The block does not hang when a rule is broken. It drops or retires what it
 cannot place, counts each event, and goes on. The specification, section
-Error handling, lists the events.
+Error handling, lists the events. A retired packet whose remaining
+segments are not sent costs the later packets on its entry as many
+segments (section Where requests meet).
 
 Register port
 -------------
@@ -493,13 +487,13 @@ before the first descriptor.
      - 0
      - Bits 11:0 hold the count of granted RX passes modulo 4,096, which is
        the number of the block whose RX pass is granted next. Bit 16 + e is
-       set while entry e is busy, from three cycles after its descriptor is
-       accepted until it frees (section Descriptors).
+       set while entry e is valid.
    * - 0x0010
      - ``SEG_UNKNOWN``
      - read, write clears
      - 0
-     - Segments of an entry that is free, retired or out of range.
+     - Segments of an entry that is free, of an entry that drains a
+       retired packet, or of an entry out of range.
    * - 0x0011
      - ``SEG_LATE``
      - read, write clears
@@ -606,8 +600,8 @@ outcomes named can occur.
        replica table).
    * - Descriptor for a busy entry
      - ``desc_ready`` stays low until the entry frees, and descriptors
-       behind it wait. The descriptor then enters the table. A retired
-       entry frees at the RX grant of block ``last`` + 2 of its packet.
+       behind it wait. The descriptor then enters the table. A retire
+       frees the entry at once.
    * - Descriptor accepted near the RX grant of its first block
      - A descriptor reaches its entry three cycles after it is accepted.
        Accepted at least three cycles before the grant, the entry joins
@@ -627,15 +621,16 @@ outcomes named can occur.
    * - Segment for a block that has closed
      - If the entry was in the block's set, it was retired at the close,
        so the segment is dropped and counted in ``SEG_UNKNOWN``, as are
-       the packet's later segments up to the RX grant of its block
-       ``last`` + 2. If the entry joined after the block's RX grant, the
-       segment is dropped as late.
-   * - Segment of a retired packet after the RX grant of its block
-       ``last`` + 2
-     - The entry has freed. The segment is dropped and counted in
-       ``SEG_UNKNOWN`` while the entry is free. Once a new descriptor holds
-       the entry, the segment is taken as that packet's segment for its
-       next block.
+       the packet's later segments, also when a new descriptor already
+       holds the entry. They close no block. If the entry joined after the
+       block's RX grant, the segment is dropped as late.
+   * - Retired packet whose remaining segments never come (rule 4 broken)
+     - The entry drops as many of the next segments sent for it as
+       unknown, so its next packet loses them and takes its later segments
+       one or more blocks early. That packet ends short and is retired
+       owing as many, so the loss passes to each later packet on the entry
+       until as many extra segments come for it or the core is reset. No
+       entry is held busy.
    * - Output backpressure and the next blocks
      - INV(b) waits until the last sample of block b − 2 has been read
        out, and RX(b) waits for INV(b − 2). ``rx_tready`` then falls and

@@ -556,9 +556,8 @@ segment is for block first + (segments seen).
   its descriptor was accepted after RX(nb), the segment is dropped, and the
   entry still advances its count and phase.
 * An entry frees when the REP pass of the segment for its last block is
-  granted, or when that segment is dropped as late. The rest of that
-  segment can still be arriving. A retired entry frees later, as described
-  below.
+  granted, when that segment is dropped as late, or when the entry is
+  retired. The rest of that segment can still be arriving.
 
 Block b closes when one of these holds:
 
@@ -571,28 +570,36 @@ Block b closes when one of these holds:
 
 The two open blocks close independently, and INV passes are still granted
 in block order. At the close, each entry of the set that has not delivered
-is retired. No rule closes a block because later windows arrive. During a burst on ``rx_``, RX(b + 2)
+is retired and freed, so its later segments are dropped as unknown. No rule closes a
+block because later windows arrive. During a burst on ``rx_``, RX(b + 2)
 waits for INV(b) and ``rx_tready`` holds back further samples, so replicas
 that are on time are not retired. The reset value of ``BLOCK_TIMEOUT`` is
 two block periods at 904 ps. The timer of an open block is compared with the current
 ``BLOCK_TIMEOUT``, so a block that has already waited longer when the value
 is lowered closes at once.
 
-A retired entry is no longer valid, so it joins no set and closes no block
-by rule 2, and its later segments are dropped as unknown. It stays busy,
-and a descriptor for it waits, until the RX pass of block L + 2 is
-granted, where L is the last block of its packet. It frees at that grant
-whether or not the rest of its segments come. Every retire comes before
-the grant, because a close or a pause retires an entry only for a block up
-to L, and RX(L + 2) waits for INV(L). By then block L has closed, so none
-of the packet's segments can still be used. The next packet on the entry
-starts at L + 3 or later (the interface, section Upstream rules, rule 3),
-so its descriptor is accepted before RX(L + 3). The sample that completes
-window L + 3 is taken only after RX(L + 2) has read window L + 2, so a
-sender that holds that sample until the descriptor is accepted does not
-wait for ever. A segment of the retired packet that comes after
-RX(L + 2) is dropped as unknown while the entry is free, and taken as the
-next packet's once a new descriptor holds the entry.
+A segment carries only its entry number, so a retired packet's remaining
+segments cannot be told apart from those of the entry's next packet,
+whose descriptor can be accepted as soon as the retire frees the entry.
+Each entry therefore keeps a 12-bit drain count of the segments that its
+retired packets still owe. A retire adds L − nb + 1 to it, where L is the
+packet's last block and nb the entry's next block, or L − nb when the
+entry advances in the same cycle. While the count is not zero, the
+entry's lookup is not valid. Its next segment is then unknown: it is
+dropped up to TLAST, counted in ``SEG_UNKNOWN``, closes no block by rule
+2, and lowers the count by one, and the count and phase of a new packet
+on the entry do not advance. Reset clears the counts.
+
+Under rule 4 of the interface, section Upstream rules, the retired
+packet's remaining segments all come before any segment for a later
+block, so they are exactly the segments drained, at any timing. The next
+packet on the entry starts at L + 3 or later, and its own segments are
+used. If the remaining segments never come, the entry drains as many of
+the segments that come next for it, so its next packet loses them and its
+later segments are taken one or more blocks early. That packet then ends
+short and is retired owing as many, so the loss passes to each later
+packet on the entry until as many extra segments come for it or the core
+is reset. No entry is held busy, and nothing waits for ever.
 
 Once a REP pass has started, a cycle in which the intake buffer holds no
 beat of the segment stalls the engine. The consecutive stall cycles of one
@@ -627,15 +634,16 @@ counter (the interface, section Registers).
    * - Event
      - Action
      - Counter
-   * - Segment whose entry is free, retired or not below
-       ``REPLICA_ENTRIES``
-     - Dropped up to TLAST.
+   * - Segment whose entry is free, drains a retired packet, or is not
+       below ``REPLICA_ENTRIES``
+     - Dropped up to TLAST. A drain count falls by one.
      - ``SEG_UNKNOWN``
    * - Segment of an entry that is not in the set of its block
      - Dropped up to TLAST. The entry advances.
      - ``SEG_LATE``
    * - Entry of the set that has not delivered when its block closes
-     - Retired. It frees at the RX grant of its last block + 2.
+     - Retired and freed. Its drain count grows by the segments that its
+       packet still owes.
      - ``RETIRED``
    * - Block closed by its timeout
      - Closed, and its missing entries retired.
@@ -644,8 +652,8 @@ counter (the interface, section Registers).
      - Completed with zeros or cut.
      - ``SEG_LENGTH``
    * - Pause longer than ``PAUSE_LIMIT``
-     - Pass completed with zeros, rest dropped, entry retired unless the
-       segment was for its last block.
+     - Pass completed with zeros, rest dropped, entry retired and its
+       drain count grown unless the segment was for its last block.
      - ``PAUSES``, and ``RETIRED`` for a retired entry
    * - Descriptor with an entry number not below ``REPLICA_ENTRIES``
      - Accepted and discarded.
@@ -1283,12 +1291,16 @@ flops.
 
 Each replica-table entry gate opens on every load of its entry and while
 reset is asserted. The entry loads on a descriptor, on the advance of a
-pass or of a late segment, and on its retire at the last block or at a
-timeout, which together make ``entry_written``. A gate that missed the
-retire would leave ``entry_valid`` set, so that the entry never frees and
-the descriptor port stalls, one that missed the reset would leave the entry
-valid after a core reset in mid-traffic, and one that missed the late
-advance would leave the phase short by 128 D. At full load the entries are
+pass or of a late segment, on a retire at a close or by a pause and on
+the free at its last block, and on each change of its drain count, which
+together make ``entry_written``. A gate that missed the retire would leave
+``entry_valid`` set, so that the entry never frees and the descriptor port
+stalls, one that missed the reset would leave the entry valid after a core
+reset in mid-traffic, one that missed the late advance would leave the
+phase short by 128 D, and one that missed a drain update would take a
+retired packet's segment as the next packet's. The table clock runs in
+every cycle with such a load, because a drop or a pause needs a segment
+in the intake and a close needs a block in the tracker. At full load the entries are
 written in about 130 of the window's 36,864 cycles, so opening on every
 write costs under 1 uW.
 
