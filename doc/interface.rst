@@ -545,8 +545,7 @@ before the first descriptor.
        Reads return 0.
 
 The counters are 16 bits wide in bits 15:0, stop at 0xFFFF, and a write of
-any value clears them. An event in the cycle of the clearing write is
-counted after it. They and the control registers live in the core
+any value clears them. They and the control registers live in the core
 domain.
 
 ``BLOCK_TIMEOUT`` and ``PAUSE_LIMIT`` count core cycles. In the standard
