@@ -36,7 +36,12 @@ the specification's section ECO 2 through on release 3.0's routed speed
 grade and a trial of the ECO before its sign-off; the section, the stage,
 the bench patch and the configuration are corrected for each. Row X1 is
 the four-state assertion of the FFT, and row V1 the speed grade's views
-check, both traced in release 3.1.
+check, both traced in release 3.1. Rows A1 to A4 are the faults that
+release 4 repairs, found after release 3.1's sign-off, and rows B1 to B9
+were found by a reviewer with no part in the repairs, who worked the
+changed rules of their first version through the specification and the
+interface. The RTL, the model, the documents and the bench are corrected
+for each, or the row gives the reason for none.
 
 Testbench runs are named by their ``+test=`` plusarg. "Covered by" means
 that the named test or run checks the case in full.
@@ -782,12 +787,132 @@ that the named test or run checks the case in full.
        that wire as one capacitance. The views check judged only each
        port group's worst port, which hid the optimistic hold.
      - medium
-     - The fix, buffers placed at their pins, changes the placement of
-       every configuration, so it waits for a release that lays the blocks
-       out again. The integration notes give the figures and a hold margin
-       of 6 ps on those ports.
+     - The fix, buffers placed at their pins, changes the placement
+       rules of every configuration. Release 4 lays the blocks out again
+       for its RTL repairs alone, with the placement rules unchanged, so
+       the fix still waits. The integration notes give the figures and a
+       hold margin of 6 ps on those ports.
      - ``make CONFIG=fast views-check`` still fails; the ECO 2 record gives
        the per-port figures.
+   * - A1
+     - A core reset in the cycle after ``cfg_ack`` was seen high: the
+       core took the acknowledged write again, ``cfg_ack`` fell with
+       ``cfg_req`` high and rose a second time with no request, the next
+       access took that acknowledge, and a write of ``PAUSE_LIMIT`` was
+       lost in 4 of 12 trials. The core also loaded the next access's
+       address and data in the edges after ``cfg_req`` fell.
+     - high
+     - The core side keeps ACKNOWLEDGE through a core reset while it sees
+       the request, and the configuration side holds direction, address
+       and data from the edge that samples a request until one period
+       after it falls. The crossing reasons say why both hold through a
+       reset.
+     - The core_reset run's reset trials (23), which fail on release
+       3.1's register port.
+   * - A2
+     - P1 on entry 2 retired at block 3's timeout, P2 for blocks 8 and 9
+       waiting: P2 was taken at the retire, P1's late segments for blocks
+       3 and 4 were used as P2's and closed blocks 6 and 7, and blocks 8
+       and 9 left with a residual of up to 3,982 LSB.
+     - high
+     - A retire frees the entry and adds the segments that its packet
+       still owes to the entry's drain count. Segments of a draining entry
+       are dropped as unknown and close no block. Upstream rule 4 asks for
+       a retired packet's remaining segments; where they never come the
+       interface gives the loss that follows.
+     - The span run's reuse case, at two window timings, and its short
+       case; the pause run's reuse after a pause retire.
+   * - A3
+     - A lone descriptor taken with the engine idle never reached its
+       entry, because the table's clock stopped with the load pending, and
+       a second descriptor for the entry was then taken in its place.
+     - high
+     - ``table_busy`` includes the pending load. The other registers on
+       the control clock were checked for pending state; none was found.
+     - The tables run's two lone descriptors after the engine has
+       drained.
+   * - A4
+     - Two blocks closed by their timeout in one cycle raised
+       ``BLOCK_TIMEOUTS`` by 1.
+     - low
+     - The tracker counts both records. No other counter can see two
+       events of its kind in one cycle.
+     - The span run's two timeouts in one cycle.
+   * - B1
+     - A table write still waiting for its table when ``cfg_req`` falls:
+       the text let it be performed later, so its acknowledge could meet
+       the next request after the three-edge wait.
+     - medium
+     - The core drops such a write when it sees the request fall, and
+       the interface now says so, so the three-edge wait holds for every
+       access.
+     - None in the bench; a scratch sweep of 400 early drops over register
+       and table accesses saw no acknowledge after the third edge.
+   * - B2
+     - With a retired entry held busy up to the RX grant of its last
+       block + 2 (the first version), a sender that keeps the rules sent
+       the next packet's first segment before that grant. It was dropped
+       as unknown, the descriptor was taken later, and every later segment
+       of the packet was used one block early.
+     - high
+     - The hold is replaced by the drain count of row A2, and the next
+       packet is taken at the retire.
+     - The span run's reuse case with window b + 7 held until the next
+       packet's first beat is taken, written for this case and not run on
+       the first version.
+   * - B3
+     - The first version asked for a retired packet's remaining segments
+       before a grant that no port shows, so a sender could not keep it.
+     - medium
+     - The clause went with the hold. Under rule 4 the remaining segments
+       come before any segment of a later block, so the drain takes
+       exactly them at any timing.
+     - The span run's reuse cases.
+   * - B4
+     - A descriptor taken after the RX grants of all its blocks stays valid
+       and busy until block numbers wrap, about 17 ms, and holds the
+       descriptors behind it.
+     - medium
+     - No change. The case breaks rule 2, the behaviour is release 1.0's,
+       and release 4 repairs only its four faults. Listed in the README.
+     - None.
+   * - B5
+     - The specification's list of what opens an entry's clock gate left
+       out a retire by a pause, a retire by close rule 2 and the release
+       of an entry.
+     - medium
+     - The list names every load: descriptor, advance, retire or free,
+       drain count update and reset.
+     - The span and pause runs' drain cases exercise the drain updates.
+   * - B6
+     - A descriptor taken in cycle t reaches its entry at t + 3, so a first
+       beat taken at t + 1 met a free entry and was dropped, while rule 1
+       only asked for the descriptor to be sent first.
+     - medium
+     - Rule 1 asks for acceptance at least three cycles before the first
+       beat.
+     - None; the behaviour is release 1.0's.
+   * - B7
+     - ``RETIRED`` for an entry that two blocks closing in one cycle both
+       hold was not stated.
+     - low
+     - The register table says it counts once. The order of an event and
+       a clearing write stays free, as the table of meeting requests
+       already gave.
+     - None for one entry in two sets; the span run's two timeouts count
+       two entries.
+   * - B8
+     - The gap formula read a false stall for a gap that starts before
+       the REP grant and ends before the buffer is needed.
+     - low
+     - The formula is stated for gaps that start after the REP grant.
+     - None.
+   * - B9
+     - Rule 2 asked for acceptance before the RX grant, and the table of
+       meeting requests for three cycles before it.
+     - low
+     - Rule 2 gives the three cycles.
+     - None.
 
 One risk was raised without a failing case. At the 35% SLVT ceiling,
 leakage at SS and 100 C would approach the idle power allowance, so the
