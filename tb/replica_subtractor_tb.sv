@@ -2801,6 +2801,19 @@ module replica_subtractor_tb;
     end
   endtask
 
+  // Send a queued segment so that its first beat is taken in the given cycle
+  task automatic send_segment_at(int job, longint target);
+    while (cycle < target - 3)
+      @(posedge clk);
+    rep_limit = job + 1;
+    while (segment_beats == 0)
+      @(posedge clk);
+    if (cycle != target)
+      fail($sformatf("first beat taken in cycle %0d, the case needs cycle %0d", cycle, target));
+    while (!rep_job_done.exists(job))
+      @(posedge clk);
+  endtask
+
   // Run on the reset values of BLOCK_TIMEOUT and PAUSE_LIMIT, which no write changes
   // Windows complete with the FFT idle, so the RX pass is granted five cycles after the last sample of the
   // window and the REP pass four cycles after the first beat of a segment of another entry.
@@ -2867,36 +2880,19 @@ module replica_subtractor_tb;
     cfg_expect(16'h0002, 32'(DEFAULT_PAUSE_LIMIT), "PAUSE_LIMIT after a cfg reset");
 
     // Send the late segment, which its block must still take
-    target = rx_granted + LATE_SEGMENT_DELAY - 4;
-    while (cycle < target - 3)
-      @(posedge clk);
-    rep_limit = late_job + 1;
-    while (segment_beats == 0)
-      @(posedge clk);
-    if (cycle != target)
-      fail($sformatf("first beat taken in cycle %0d, the case needs cycle %0d", cycle, target));
-    while (!rep_job_done.exists(late_job))
-      @(posedge clk);
+    send_segment_at(late_job, rx_granted + LATE_SEGMENT_DELAY - 4);
     cfg_expect(16'h0017, 32'd0, $sformatf("BLOCK_TIMEOUTS with a REP grant %0d cycles after the RX grant",
                                          LATE_SEGMENT_DELAY));
     cfg_expect(16'h0012, 32'd0, "RETIRED after the late segment");
     cfg_expect(16'h0010, 32'd0, "SEG_UNKNOWN after the late segment");
 
     // Send the next block's segment so that its REP pass is granted BLOCK_TIMEOUT cycles after its RX grant
-    // Window b + 2 completes in the same cycle at 40 cycles a sample, and its RX pass waits for INV(b).
+    // Window b + 2 completes in the same cycle at the nominal sample rate, and its RX pass waits for INV(b).
     rx_granted = window_done[window + 1] + 4;
     target = rx_granted + DEFAULT_BLOCK_TIMEOUT - 4;
     $display("[%0.1f ns] block %0d open, its segment of entry 5 due %0d cycles after its RX grant", $realtime,
              window + 1, DEFAULT_BLOCK_TIMEOUT);
-    while (cycle < target - 3)
-      @(posedge clk);
-    rep_limit = edge_job + 1;
-    while (segment_beats == 0)
-      @(posedge clk);
-    if (cycle != target)
-      fail($sformatf("first beat taken in cycle %0d, the case needs cycle %0d", cycle, target));
-    while (!rep_job_done.exists(edge_job))
-      @(posedge clk);
+    send_segment_at(edge_job, target);
     cfg_expect(16'h0017, 32'd0, $sformatf("BLOCK_TIMEOUTS with a REP grant %0d cycles after the RX grant",
                                          DEFAULT_BLOCK_TIMEOUT));
     cfg_expect(16'h0012, 32'd0, "RETIRED after the segment at the timeout");
