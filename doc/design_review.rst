@@ -589,11 +589,11 @@ that the named test or run checks the case in full.
        after window 15 instead of 14 and waits for block 16, whose samples
        the run never queues.
      - low
-     - Release 3.0: the bench is held equal to its locked copy and stayed
-       as it is. Release 3.1: the ECO's bench patch lets each phase of the
-       latency run queue the received samples it needs; at 904 ps its
-       stimulus is unchanged.
-     - The ECO bench's twelve runs at 813.8 ps, latency 807 cycles.
+     - Each phase of the latency run queues the received samples it
+       needs (release 3.1's ECO bench, the bench itself from release 4.0);
+       at 904 ps its stimulus is unchanged.
+     - The speed grade's sign-off runs the bench at 813.8 ps, latency 807
+       cycles.
    * - T3
      - The idle check failed on the speed grade: the bench prints the idle
        window's edges in whole ns, the end rounded up at 813.8 ps, and the

@@ -7,12 +7,40 @@ SRAMs, fed by the channelizer on its west side and the remodulator, and
 delivering cleaned samples on its east side. This note gives what you need
 to place, connect and time a copy at the chip level. The behaviour at the
 ports is in the interface document, and the design in the specification.
-The block comes in three configurations with the same netlist: the
-standard block that the sections below describe, the compact derivative of
-release 2.1, whose differences are in the section Compact derivative, and
-the speed grade of release 3.0, in the section Speed grade. Release 2.2
-adds spare cells and decoupling cells to all of them, as the section Spare
-cells and decoupling describes.
+The block comes in three configurations with the same RTL but for two
+reset values: the standard block that the sections below describe, the
+compact derivative of release 2.1, whose differences are in the section
+Compact derivative, and the speed grade of release 3.0, in the section
+Speed grade. Release 2.2 adds spare cells and decoupling cells to all of
+them, as the section Spare cells and decoupling describes.
+
+Release 4.0
+-----------
+
+Release 4.0 repairs four faults that could be seen at the ports, and lays
+every configuration out again from the repaired RTL, so every view and
+every mask is new: read the GDS, DEF, netlist, LEF, Liberty views, SPEF,
+constraints and power figures of each configuration again. The outlines,
+pin sides, pin layers, macro placement and power grids are release 3.0's,
+so the floorplan, the pin plan and the power grid below still hold. At
+the ports you will see these changes (interface document):
+
+* Register port. An access that the block acknowledged before a core
+  reset keeps ``cfg_ack`` high through the reset until ``cfg_req`` falls,
+  and is never performed again. After a request dropped before its
+  acknowledge, wait until ``cfg_ack`` has been low for three ``cfg_clk``
+  edges before the next request.
+* Replica table. A retired entry frees at once but drops as unknown the
+  segments that its packet still owes, so keep sending a retired packet's
+  segments (upstream rule 4). Have each descriptor accepted at least three
+  cycles before the first beat of its first segment (rule 1).
+* A descriptor taken while the block is otherwise idle now reaches its
+  entry, and ``BLOCK_TIMEOUTS`` counts each of two blocks that time out
+  in one cycle.
+
+The figures in the sections below are release 4.0's standard block (run
+rel4-s) where they name that run, and the sections Compact derivative and
+Speed grade give the other two.
 
 Release 2.0
 -----------
@@ -98,7 +126,14 @@ holds the budget below and the latency of the clock's reference register
 at that corner. ``make views-check`` reads the abstract and the timing
 views of both modes back into a one-instance top and times its ports
 against the flat block (runs base-5a3e68d, release-1.0 and shift-views,
-``runs/handoff_views.rst``). Every path that starts
+``runs/handoff_views.rst``). On release 4.0's standard views (run
+rel4-s) it fails on one port: ``out_tready`` reads 2.3 ps less setup slack
+in the views than flat (2.4 ps in the shift mode), against a tolerance of
+2 ps, on the pessimistic side; every other port group is within it. Its
+input buffer stands about 22 um west of the pin, across received bank B,
+and the view gives that wire as one pin capacitance, as for the speed
+grade's scan inputs (section Speed grade). The compact block's views pass.
+Every path that starts
 or ends at an SRAM rests on the kit's typical-only macro views with a 10%
 derate, so the views are estimates at the SRAM pins.
 
@@ -132,11 +167,11 @@ x = 176.96 − 7.2k um. Under them are M8 straps of the same size, M7 straps
 every 5.4 um, M6 and M5 straps every 2.7 um, and M1 and M2 rails. M5
 straps cover each SRAM and join its M4 supply pins.
 
-The static drop of the block alone is 2.26% on VSS (14.2 mV of 630 mV)
-and 2.03% on VDD at full load (run rel2-b), at the 32-deep FFT delay
+The static drop of the block alone is 2.27% on VSS (14.3 mV of 630 mV)
+and 2.04% on VDD at full load (run rel4-s), at the 32-deep FFT delay
 macro. The supply was fed at M9 bumps on a staggered 40 um grid (16 um
 pads, VDD and VSS alternating), each pad feeding the straps of its net
-under it. Only 0.74% (4.7 mV) of the 3% allowance is left for the chip, so
+under it. Only 0.73% (4.6 mV) of the 3% allowance is left for the chip, so
 it must bring its bumps straight onto these M9 straps at that pitch or
 closer. Any drop in the chip's own grid adds to the block's and is not
 covered by this figure. The analysis charges each SRAM the power of the
@@ -151,11 +186,11 @@ requirement's 30 mW, so the figure is pessimistic.
      - Full load
      - Idle
    * - Whole block
-     - 79.2
-     - 32.3
+     - 79.6
+     - 32.7
    * - Standard cells
-     - 21.3
-     - 0.99
+     - 21.6
+     - 1.41
    * - SRAMs by the kit's views
      - 27.9
      - 1.3
@@ -164,10 +199,10 @@ requirement's 30 mW, so the figure is pessimistic.
      - 30.0
    * - Idle standard cells as a share of full load
      -
-     - 4.7%
+     - 6.5%
 
 Both columns are the sign-off command's power at SS on the routed netlist
-with extracted parasitics (run rel2-b). Full load is the workload run's
+with extracted parasitics (run rel4-s). Full load is the workload run's
 window, with every one of the 14 entries on every block and the inputs at
 full rate. Idle is the same run after the packets end, with no input and an
 empty table. The kit's views charge about 1.3 pJ for each edge on an SRAM
@@ -181,11 +216,11 @@ Clocks and resets
 
 ``clk`` (904 ps) and ``cfg_clk`` (10 ns) are asynchronous to each other and
 enter on the south edge. The insertion delay from the ``clk`` pin to the
-block's registers is 222 to 243 ps at SS, with a mean of 222.7 ps at SS,
-162.1 ps at TT and 129.0 ps at FF. The SRAM clock pins sit at 242 to
-270 ps at SS, the single-port SRAMs behind their own clock gates. The mean
-insertion of ``cfg_clk`` is 69.9 ps at SS, 49.5 ps at TT and 38.6 ps at FF
-(run rel2-b). The port budgets below count from that mean arrival, so
+block's registers is 225 to 251 ps at SS, with a mean of 231.3 ps at SS,
+167.2 ps at TT and 132.3 ps at FF. The SRAM clock pins sit at 257 to
+286 ps at SS, the single-port SRAMs behind their own clock gates. The mean
+insertion of ``cfg_clk`` is 65.9 ps at SS, 46.2 ps at TT and 35.7 ps at FF
+(run rel4-s). The port budgets below count from that mean arrival, so
 balance the chip's clock so that it reaches the block's ``clk`` pin one
 mean insertion delay ahead of the chip registers that talk to the block.
 The hand-off constraints give the same budgets counted from the clock pin
@@ -219,8 +254,8 @@ Scan
 ----
 
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains
-0 to 6 run on ``clk`` with 1,239 or 1,240 flops each, and chain 7 runs on
-``cfg_clk`` with 87 flops. The scan flops have only an inverting output, so
+0 to 6 run on ``clk`` with 1,263 or 1,264 flops each, and chain 7 runs on
+``cfg_clk`` with 87 flops (run rel4-s). The scan flops have only an inverting output, so
 a chain inverts the data once for each flop whose output feeds the next
 one; the chain list that the flow writes (``scan_chains.txt``) and the shift
 testbench give each chain's parity. Each clock gate takes ``scan_en`` on its
@@ -247,17 +282,18 @@ Performance
      - 10 to 16
 
 Both figures come from the testbench's workload and latency runs, and the
-latency was measured again on the routed netlist of run rel2-b.
+latency was measured again on the routed netlist of run rel4-s.
 
 Upstream contract
 -----------------
 
 The remodulator that drives ``rep_`` and ``desc_`` must keep the five rules
-in the Upstream rules section of the interface document: descriptors ahead
-of their first segment and in order of first block, each accepted before
-the RX grant of its first block, an entry reused only three blocks after
-its last one, segments in block-major order, and each segment sent as 256
-beats without a pause. The block does not hang when a rule is broken. It
+in the Upstream rules section of the interface document: each descriptor
+accepted at least three cycles before the first beat of its first segment
+and before the RX grant of its first block, descriptors in order of first
+block, an entry reused only three blocks after its last one, segments in
+block-major order with every segment of a retired packet still sent, and
+each segment sent as 256 beats without a pause. The block does not hang when a rule is broken. It
 drops or retires what it cannot place and counts each event in a register,
 so watch those counters during bring-up.
 The handshake, rate and timeout rules of each port are in the Ports and
@@ -402,9 +438,11 @@ Speed grade
 
 Release 3.0 adds the speed grade ``replica_subtractor_fast``, for chips
 whose core clock runs at 1,228.8 MHz (813.8 ps, 40 times the sample
-rate). It is the standard block's netlist on the standard outline, laid
-out again for the shorter period, so its function, ports, pins, layers,
-macros, grid, bumps, scan chains and spares are the standard block's.
+rate). It is the standard block's RTL with its own reset values of
+``BLOCK_TIMEOUT`` and ``PAUSE_LIMIT``, synthesized on its own and laid out
+on the standard outline for the shorter period, so its ports, pins,
+layers, macros, grid, bumps, scan chains and spares are the standard
+block's.
 Choose the configuration by the chip's core clock and its room:
 
 ==================  ============  =============  =================================
@@ -417,22 +455,20 @@ speed grade (fast)  1,228.8 MHz   24,476         the faster bin's chips
 
 ``make CONFIG=fast handoff`` writes its views into ``build/handoff_fast/``
 under the same file names, since the module is the same. Its Liberty views
-and constraint files are written at 813.8 ps. Read back into a one-instance
-top, the views time the scan inputs' setup 5.0 ps (SS) and 4.1 ps (FF)
-more pessimistically than the flat block, outside the 2 ps that
-``make views-check`` allows, and every other port group within 0.6 ps.
-The cause lies in the layout: ``scan_in[2]``, ``[3]`` and ``[4]`` reach
-their first cell through 92 to 101 um of M4 along the south edge, because
-their input buffers sit at their chains' first flops. A Liberty view gives
-such a wire as one pin capacitance (15.6 to 23.4 fF, against 1.2 fF at
-``scan_in[0]``), so the top's driver sees a lighter load than the flat
-block's resistive wire while the view's arc counts the wire's delay again.
-On those three ports the views read setup 2.7 to 5.0 ps pessimistic and
-hold 2.5 to 5.3 ps optimistic. Keep 6 ps of extra hold margin on
-``scan_in[2]`` to ``[4]`` at the top, or time them flat. Placing the
-buffers at their pins changes the placement, so it waits for a release
-that lays the block out again; the standard block shows the same effect
-within 1.6 ps. At the boundary these differ from the standard block:
+and constraint files are written at 813.8 ps. Read back into a
+one-instance top, release 4.0's views (run rel4-f) time the scan inputs'
+hold at SS 2.3 ps more optimistically than the flat block, outside the
+2 ps that ``make views-check`` allows, and every other port group within
+it. The cause lies in the layout: each scan input's buffer sits at its
+chain's first flop, about 5 to 115 um from its pin (``scan_in[7]`` the
+farthest in the speed grade), and a Liberty view gives such a wire as one
+pin capacitance, so the top's driver sees a lighter load than the flat
+block's resistive wire while the view's arc counts the wire's delay
+again. Release 3.1's views read those ports' setup up to 5.0 ps
+pessimistic and hold up to 5.3 ps optimistic (design review row V1).
+Keep 6 ps of extra hold margin on the scan inputs at the top, or time
+them flat. Placing the buffers at their pins changes the placement rules,
+which release 4.0 keeps. At the boundary these differ from the standard block:
 
 * Clock. ``clk`` has a period of 813.8 ps. The port budgets stay in ps
   (received samples 360 ps, replica segments and descriptors 450 ps,
@@ -440,35 +476,29 @@ within 1.6 ps. At the boundary these differ from the standard block:
   blocks keep the same time and the block's own share of the period is
   90.2 ps smaller.
 * Clock arrival. The mean insertion of ``clk`` at the registers is
-  215.7 ps at SS, 156.1 ps at TT and 123.3 ps at FF, and that of
-  ``cfg_clk`` 69.6, 49.2 and 38.3 ps. The registers see 209.9 to 235.7 ps
-  at SS and the SRAM clock pins 237.2 to 266.3 ps.
-* Timing inside the block. Setup slack is +15.6 ps at SS, and hold slack
-  +11.3 ps at FF.
+  215.9 ps at SS, 157.0 ps at TT and 125.0 ps at FF, and that of
+  ``cfg_clk`` 70.3, 49.7 and 38.7 ps. The registers see 213.9 to 241.4 ps
+  at SS and the SRAM clock pins 238.6 to 265.7 ps.
+* Timing inside the block. Setup slack is +18.9 ps at SS, and hold slack
+  +11.2 ps at FF.
 * Power. Full load is 85.5 mW by the sign-off (24.7 mW of standard cells),
-  and idle 32.9 mW (1.61 mW of standard cells). The static drop is 2.18%
-  on VDD and 2.43% on VSS at full load, so the chip keeps 0.57% of the 3%
+  and idle 33.0 mW (1.68 mW of standard cells). The static drop is 2.19%
+  on VDD and 2.44% on VSS at full load, so the chip keeps 0.56% of the 3%
   allowance for its own grid under a copy.
 * Registers. ``BLOCK_TIMEOUT`` and ``PAUSE_LIMIT`` count core cycles.
-  From release 3.1 (ECO 2) the speed grade resets them to 10,240 and 71,
-  the standard block's 8.33 us and 57.8 ns at 813.8 ps. Release 3.0's
+  The speed grade resets them to 10,240 and 71, the standard block's
+  8.33 us and 57.8 ns at 813.8 ps, from release 3.1 on. Release 3.0's
   speed grade reset them to 9,216 and 64: there, write 10,240 and 71 after
   each core reset (interface, section Registers).
 
-The figures are those of run rel31-f, the release's sign-off of the
-speed grade.
+The figures are those of run rel4-f, release 4.0's sign-off of the speed
+grade.
 
-Release 3.1's speed grade is ECO 2, a metal-only change of this database
-that sets the reset values above (specification, section ECO 2). ``make
-CONFIG=fast eco-handoff`` writes its views into ``build/handoff_eco2/``
-under the same file names, with ``masks.rst``, the GDS layers that differ
-from release 3.0's: the metals and vias from V1 to M7, nothing below M1.
-Its LEF has release 3.0's outline and every pin unchanged (``make
-CONFIG=fast eco-lef-check``), and its timing, power, drop and clock
-figures are those above (run rel32-e). The spare list marks the seven
-spares that the ECO uses and the inverter that it released. A chip that
-already holds release 3.0's speed grade takes the twelve new masks and
-keeps the others.
+Release 3.1's speed grade was ECO 2, a metal-only change of release 3.0's
+database that set the reset values above (specification, section ECO 2).
+Its views are built at commit cdd6944 by ``make CONFIG=fast
+eco-handoff``. Release 4.0 lays the speed grade out again, so a chip
+that holds release 3.0's or 3.1's speed grade takes every mask anew.
 
 Estimates and unchecked items
 -----------------------------

@@ -100,6 +100,17 @@ rel32-s-r  cdd6944   release      +23.3   0       +11.5   0          0         S
 rel32-c-r  cdd6944   release      +22.8   0       +11.7   0          0         SIGNOFF PASS, nothing open
 rel32-f-r  cdd6944   release      +15.6   0       +11.3   0          0         SIGNOFF PASS, nothing open
 rel32-e-r  cdd6944   release      +15.6   0       +11.3   0          0         SIGNOFF PASS, nothing open
+t2-s       25ee1dc   sign-off     +23.4   0       +8.9    0          0         SIGNOFF PASS, first version
+t2-f       25ee1dc   sign-off     +20.2   0       +9.5    0          0         record failed, own synthesis
+rel4-s     785d900   sign-off     +19.7   0       +10.4   0          0         SIGNOFF PASS, standard
+rel4-c     785d900   sign-off     +29.2   0       +12.0   0          0         SIGNOFF PASS, compact
+rel4-f     785d900   sign-off     +18.9   0       +11.2   0          0         SIGNOFF PASS, speed grade
+power-4s   785d900   power                                                     49.67 mW, standard
+power-4c   785d900   power                                                     49.58 mW, compact
+power-4f   785d900   power                                                     55.66 mW, speed grade
+rel4-s-r   dde47c9   release      +19.7   0       +10.4   0          0         SIGNOFF PASS, nothing open
+rel4-c-r   dde47c9   release      +29.2   0       +12.0   0          0         SIGNOFF PASS, nothing open
+rel4-f-r   dde47c9   release      +18.9   0       +11.2   0          0         SIGNOFF PASS, nothing open
 ========== ========= ============ ======= ======= ======= ========== ========= =====================
 
 Rows marked * ran on a working tree whose flow scripts were committed in the
@@ -121,7 +132,9 @@ The fast rows are the ``replica_subtractor_fast`` configuration at
 held low, which the sign-off of the same database (fast-trial) reads
 17.4 ps better. The eco2 and rel32-e rows are ECO 2 on the speed grade
 (``replica_subtractor_eco2``); eco2-trial's row is the router's own timer
-after the ECO stage, the same as release 3.0's final database.
+after the ECO stage, the same as release 3.0's final database. The t2 and
+rel4 rows are release 4.0; t2's ran the first version of the replica
+table's repair, which the review replaced.
 
 Records:
 
@@ -163,6 +176,10 @@ Records:
   and its timing, the frozen figures and the mask list, the four
   sign-offs of release 3.1, the traced DEF checksum of release 2.2, the
   FFT's four-state assertion and the speed grade's views check.
+* ``release_4.0.rst``: release 4.0's four RTL repairs, each test's
+  failing lines on release 3.1's RTL, the review that replaced the first
+  version of the replica table's repair, and the three configurations laid
+  out again and signed off, against release 3.1.
 * ``release_2.2.rst``: spare cells and decaps in both blocks, the trials
   and the failed first sign-off, the whole runs and release bars, a
   before-and-after table of each block, the spare flops' clock power and
