@@ -22,6 +22,8 @@ t2-s          25ee1dc    whole sign-off, clean clone, ``-j 4``, with     SIGNOFF
 t2-f          25ee1dc    the same, speed grade                           29 passed, record failed
 ci-r4         785d900    ``HOME= .ci/run``, clean clone, beside rel4     17 passed, 0 failed,
                                                                          17 min 26 s
+ci-r4b        35cb613    ``HOME= .ci/run``, clean clone, alone           17 passed, 0 failed,
+                                                                         14 min 52 s
 rel4-s/c/f    785d900    ``make signoff THREADS=8 SIGNOFF_JOBS=8         SIGNOFF PASS, 29 passed
                          SIGNOFF_ARGS=--record``, clean clone            each; own checks pass
 power-4s/c/f  785d900    ``make power-analysis`` on rel4's databases     49.67, 49.58 and

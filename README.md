@@ -42,7 +42,7 @@ The speed grade's reset values of `BLOCK_TIMEOUT` and `PAUSE_LIMIT` (10,240 and 
   `SIGNOFF PASS replica_subtractor_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
   `SIGNOFF PASS replica_subtractor_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels` (record 21 of 21 and faults 5 of 5 each).
 * Each repair's test fails on the RTL before the repair, release 3.1's RTL for three of them and the tracker before its repair for the timeout count, and passes on release 4.0's (`runs/release_4.0.rst`).
-* CI (`HOME= .ci/run`): `17 passed, 0 failed` on a clean clone of 785d900 in 17 min 26 s beside the sign-off (run ci-r4); later commits change only records and documents.
+* CI (`HOME= .ci/run`): `17 passed, 0 failed` on a clean clone of 35cb613, the last commit that changes a file CI runs, in 14 min 52 s on a quiet machine (run ci-r4b), and on 785d900 in 17 min 26 s beside the sign-off (run ci-r4); later commits change only this line.
 
 Release 3.1 (commit cdd6944) was ECO 2, a metal-only change of release 3.0's speed grade that set these reset values (`runs/eco_2.rst`). Release 3.0 (commit 7963f0d) added the 1,228.8 MHz speed grade, `replica_subtractor_fast`, the standard block on the standard outline at a core period of 813.8 ps, for chips whose core clock runs at 40 times the sample rate (specification, section Speed grade; `runs/release_3.0.rst`).
 
