@@ -202,6 +202,10 @@ Nothing is open against the targets, and `tb/pending` and
   capacitance counts the cells' transistors only, from the kit's cell
   netlists in the circuit simulator, and they are in no power figure,
   since the kit has no Liberty view of them (about 0.07 uW of leakage).
+* Of the decaps planned beside SRAM clock pins and clock drivers, 78, 137
+  and 36 found no free gap in reach (standard, compact, speed grade), and
+  the compact block's rows end 70.9% full with the decaps, under its 71%
+  limit (route logs of runs rel4-s, rel4-c and rel4-f).
 * The metal-only procedure has run once, for ECO 2 on release 3.0's
   speed grade. No fix on a tight path has gone through a spare.
 * The router's own timer reads some multiplier paths of the speed grade
